@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked
+concrete cases through it. Each finding below has its failing case, its severity, the fix
+that went into the specification, and the testbench run or layout run that covers it. Runs
+named ``+test=NAME`` are runs of the top-level testbench. Findings 15 and 16 were found while
+the interface specification was written and are reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - An entry written at the end of WB, reported one cycle later and retired eight cycles
+       after that is busy for 10 to 11 cycles, so 8 entries carry only 0.73 to 0.8
+       operations per cycle at an eight-cycle trail, or overflow.
+     - serious
+     - The trail is counted from the result cycle to the retire handshake. ``UB_DEPTH`` is
+       the trail plus three (finding 15), so 11.
+     - ``+test=workload`` prints ``ops_per_cycle`` at a trail of eight; ``+test=trail`` runs
+       a longer trail with the core model throttling and no overflow.
+   * - 2
+     - A load to F3 accepted one cycle after an FMA to F3 is written first, and the FMA's WB
+       then overwrites it. The FPR copy and the checkpoint disagree after both retire, and a
+       restore overlays the wrong value.
+     - serious
+     - Write-order rule in the core's duties, a per-thread mask of targets in flight, and a
+       violation is an interface protocol error.
+     - ``+test=west`` runs both orders at their limits; ``+test=checkstop`` shows the
+       violation as checkstop with FIR bit 12.
+   * - 3
+     - A checkpoint read in AD meets the C2 write of a retire in the same macro cycle.
+     - moderate
+     - The read is decoded in RF and holds ``compl_ready`` low in its M1 cycle, so the
+       colliding retire is never accepted.
+     - ``+test=config`` runs back-to-back retires with a checkpoint read of every slice.
+   * - 4
+     - F3 is corrupted and operations A and B read it. A's flag makes E, and B, still in
+       CK during E, registers its flag at the end of E and sets a false checkstop.
+     - serious
+     - A flag registers only for valid work that is not being discarded in that cycle.
+     - ``+test=inject`` injects operand parity with two back-to-back readers and expects a
+       recovery without checkstop.
+   * - 5
+     - A stuck bit in an entry or port fails the retire again after every recovery, for
+       ever.
+     - serious
+     - Recovery stays armed until the failed item has completed, and an error in that
+       window checkstops.
+     - ``+test=checkstop`` uses sticky injection at a port checker and at the UB.
+   * - 6
+     - An upset changes a target from F3 to F7 in M2. No checker fires and the wrong VR is
+       committed.
+     - serious
+     - Parity over opcode, thread, target and tag from the issue register to CK (checker 9)
+       and parity over each entry's control fields, checked at commit and in the overlay
+       (checker 10).
+     - ``+test=inject`` injects checkers 9 and 10 and compares the restored state.
+   * - 7
+     - Commit checked parity, encoded and wrote in one cycle, so the flag came a cycle after
+       a bad word had been written with a valid codeword. The path also needed about
+       1,180 ps in RVT.
+     - serious
+     - Two-stage commit: C1 matches, reads and checks; C2 encodes and writes, blocked by the
+       hold.
+     - ``+test=inject`` injects UB parity and checks the checkpoint word is unchanged;
+       placed timing of the commit path.
+   * - 8
+     - ``rst_n`` registered before the ready flops let a transfer be accepted while the logic
+       behind the port was already in reset.
+     - moderate
+     - The ready flops take the raw ``rst_n``. A transfer accepted in the cycle in which
+       ``rst_n`` falls is discarded, as the interface specification states.
+     - ``+test=reset`` resets in mid-traffic with every valid high and accesses every port
+       in the first cycle after the reset sequence.
+   * - 9
+     - With a register after the correction, an issue-parity error found in RF replayed at
+       ``t+25``, past the limit counted from detection.
+     - moderate
+     - Restore reads start in E itself, and the readies return in E+17, 23 cycles after the
+       earliest detection.
+     - ``+test=inject`` prints ``error_to_replay_cycles`` (goal at most 24).
+   * - 10
+     - A mask written in WB applied to flags registered in the same cycle, so one operation
+       was checked under an unstated setting.
+     - minor
+     - The interface specification states that a mask applies from the second packet after
+       the write.
+     - ``+test=config`` masks and unmasks around an injected operation.
+   * - 11
+     - The plan allowed 60 ps of register overhead, but an RVT ``SDFHx1`` at SS needs 157 ps.
+     - moderate
+     - Budgets redone: about 930 ps of logic in a stage and 498 ps after a 530 ps output
+       delay. SLVT only where a path needs it.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty, and the SLVT
+       count (runs record).
+   * - 12
+     - A mod-15 reduction of the carry-save product after the tree cannot fit in M2, nor the
+       sum residue in AD.
+     - moderate
+     - Both reductions run one stage behind the datapath and compare in CK.
+     - Placed timing; ``+test=inject`` injects both residue checkers.
+   * - 13
+     - Sizing the die before scan insertion leaves about 400 um2 of scan flop growth, which
+       raises utilization from 54% to 58%.
+     - moderate
+     - The die is sized from a netlist mapped to scan flops.
+     - The floorplan check script reports the utilization with scan flops in.
+   * - 14
+     - A one-cycle restore from the macro output through correction, overlay, parity and the
+       write multiplexers needs about 1,280 ps.
+     - minor
+     - A register after the correction.
+     - Placed timing of the restore path; the replay figure of finding 9.
+   * - 15
+     - An entry freed in C1 is lost when the hold blocks its C2 write: the core sends the
+       retire again and it matches nothing, a false protocol checkstop. With a completion
+       parity error the corrupted tag may free the wrong entry.
+     - serious
+     - The entry is freed at the end of C2, only when the hold does not act. The entry is
+       then busy for the trail plus three cycles, so ``UB_DEPTH`` is 11.
+     - ``+test=inject`` injects completion and UB parity with retires in E-2 to E that are
+       sent again; ``+test=workload`` at a trail of eight.
+   * - 16
+     - A load and a vector result accepted in one cycle both need the single west write path
+       into the UB.
+     - moderate
+     - At most one of ``load_ready`` and ``vec_ready`` is high in a cycle, alternating when
+       both ports are presented.
+     - ``+test=west`` presents both in one cycle.

@@ -1,0 +1,635 @@
+Interface specification
+=======================
+
+Floralarch-FPU takes decoded operations from the core's issue queue, loads and vector
+results on its west edge, and retires finished results into its checkpoint when the core's
+completion port says so. This note gives everything that can be seen at the ports and
+through the configuration registers. A testbench written from it alone must be able to
+predict every output bit in every cycle.
+
+Cycles are counted from the rising edge at which a handshake happens. Cycle ``t`` is the
+cycle in which ``issue_valid`` and ``issue_ready`` are both high, and the operation's stages
+are IS (``t``), RF (``t+1``), M1, M2, AD, NR, CK (``t+6``) and WB (``t+7``).
+
+Ports
+-----
+
+Every port is synchronous to ``clk``. Every ready output comes straight from a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 64
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - Clock, 1176 ps in functional mode, 10 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, synchronous
+   * - ``issue_valid``, ``issue_ready``
+     - in, out
+     - 1, 1
+     - Issue handshake
+   * - ``issue_data``
+     - in
+     - 48
+     - Operation or configuration packet (layout below)
+   * - ``issue_parity``
+     - in
+     - 6
+     - Odd parity of each byte of ``issue_data``
+   * - ``compl_valid``, ``compl_ready``
+     - in, out
+     - 1, 1
+     - Retire one update-buffer entry
+   * - ``compl_thread``, ``compl_tag``
+     - in
+     - 1, 8
+     - The entry to retire
+   * - ``compl_parity``
+     - in
+     - 2
+     - Bit 0 over ``compl_tag``, bit 1 over ``compl_thread``
+   * - ``result_valid``
+     - out
+     - 1
+     - One result, compare outcome or configuration answer
+   * - ``result_thread``, ``result_tag``
+     - out
+     - 1, 8
+     - Taken from the packet
+   * - ``result_data``, ``result_parity``
+     - out
+     - 64, 8
+     - Result and the odd parity of each of its bytes
+   * - ``result_flags``
+     - out
+     - 4
+     - IEEE flags {invalid, overflow, underflow, inexact}
+   * - ``result_cc``
+     - out
+     - 2
+     - Condition code
+   * - ``result_ctl_parity``
+     - out
+     - 2
+     - Bit 0 over ``result_tag``, bit 1 over {``result_thread``, ``result_flags``, ``result_cc``}
+   * - ``status_recovery``
+     - out
+     - 1
+     - Recovery in progress
+   * - ``status_rollback``, ``status_thread``
+     - out
+     - 1, 1
+     - The recovery rolls back a thread, and which one
+   * - ``checkstop``
+     - out
+     - 1
+     - Unrecoverable error, held until reset
+   * - ``load_valid``, ``load_ready``
+     - in, out
+     - 1, 1
+     - Load data to an FPR
+   * - ``load_thread``, ``load_reg``, ``load_tag``
+     - in
+     - 1, 4, 8
+     - Thread, FPR number and tag of the load
+   * - ``load_data``
+     - in
+     - 72
+     - Bits 63:0 data, bit 64+i the odd parity of data byte i
+   * - ``load_ctl_parity``
+     - in
+     - 2
+     - Bit 0 over ``load_tag``, bit 1 over {``load_thread``, ``load_reg``}
+   * - ``vec_valid``, ``vec_ready``
+     - in, out
+     - 1, 1
+     - Result of the vector unit
+   * - ``vec_thread``, ``vec_reg``, ``vec_tag``
+     - in
+     - 1, 5, 8
+     - Thread, vector register number and tag
+   * - ``vec_data``, ``vec_parity``
+     - in
+     - 128, 16
+     - Data, and the odd parity of each byte (bit i over bits 8i+7:8i)
+   * - ``vec_ctl_parity``
+     - in
+     - 2
+     - Bit 0 over ``vec_tag``, bit 1 over {``vec_thread``, ``vec_reg``}
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - Eight scan chains; ``scan_out`` is low until scan is inserted
+
+Parity is odd everywhere: a parity bit is the complement of the XOR of the bits it covers.
+Byte i of a word is bits 8i+7 to 8i.
+
+Handshakes
+----------
+
+A transfer happens in a cycle in which valid and ready are both high. The core may raise
+valid at any time and must hold it and the data until the transfer. Outside reset,
+recovery and checkstop the readies behave as follows.
+
+* ``issue_ready`` is high in every cycle, except during the replay of a recovery (see
+  Recovery).
+* ``load_ready`` and ``vec_ready`` share one write path, so at most one of them is high in a
+  cycle. If ``load_valid`` and ``vec_valid`` are both high in a cycle, the ready goes in the
+  next cycle to the port that did not hold it. If only one of them is high, the ready goes
+  to that port. If neither is, the ready stays where it is. After reset the ready is at the
+  load port.
+* ``compl_ready`` is high in every cycle except the one that a checkpoint read reserves
+  (see Checkpoint reads).
+
+Every ready is low from the cycle after ``rst_n`` is first sampled low until the reset
+sequence ends, from the cycle after an error until the restore ends, and for ever after a
+checkstop.
+
+Issue packets
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Bits
+     - Field
+     - Use
+   * - 47:44
+     - opcode
+     - 0 to 7 arithmetic, 8 to 11 configuration, 12 to 15 reserved
+   * - 43
+     - format
+     - 0 binary64, 1 binary32
+   * - 42:41
+     - rounding mode
+     - 0 nearest even, 1 toward zero, 2 toward +inf, 3 toward -inf
+   * - 40
+     - thread
+     - 0 or 1
+   * - 39:36
+     - A
+     - First source FPR
+   * - 35:32
+     - B
+     - Second source FPR
+   * - 31:28
+     - C
+     - Third source FPR
+   * - 27:24
+     - T
+     - Target FPR
+   * - 23:16
+     - tag
+     - Returned with the result, and names the update-buffer entry
+   * - 15:0
+     - data
+     - Write data of a configuration write, ignored otherwise
+
+.. list-table:: Opcodes
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - Code
+     - Name
+     - Result
+     - Writes
+   * - 0
+     - FMADD
+     - A x B + C
+     - FPR T, one update-buffer entry
+   * - 1
+     - FMSUB
+     - A x B - C
+     - FPR T, one entry
+   * - 2
+     - FNMADD
+     - (-A) x B - C
+     - FPR T, one entry
+   * - 3
+     - FNMSUB
+     - (-A) x B + C
+     - FPR T, one entry
+   * - 4
+     - FADD
+     - A + B
+     - FPR T, one entry
+   * - 5
+     - FSUB
+     - A - B
+     - FPR T, one entry
+   * - 6
+     - FMUL
+     - A x B
+     - FPR T, one entry
+   * - 7
+     - FCMP
+     - Condition code of A against B, data 0
+     - Nothing
+   * - 8
+     - CFGW
+     - Writes configuration register ``issue_data[39:32]`` with ``issue_data[15:0]``, answers with data 0
+     - The register
+   * - 9
+     - CFGR
+     - Reads configuration register ``issue_data[39:32]``
+     - Nothing
+   * - 10
+     - CKRD
+     - Reads the checkpoint word of this thread, slice ``issue_data[38:37]``, vector register ``issue_data[36:32]``
+     - Nothing
+   * - 11
+     - FPRRD
+     - Reads FPR A of this thread
+     - Nothing
+   * - 12 to 15
+     - reserved
+     - Data 0, flags 0, code 0
+     - Nothing
+
+The arithmetic operations follow IEEE 754-2019. FMADD to FNMSUB are single fused
+multiply-adds with the signs applied to the operands and one rounding. FMUL has no addend.
+Subnormal operands and results are handled in full. The remaining choices that the
+standard leaves open are these.
+
+* Every NaN result is the default quiet NaN, 0x7FF8000000000000 in binary64 and 0x7FC00000
+  in binary32. Payloads are not propagated.
+* Tininess is detected after rounding. Underflow is raised only when the result is tiny and
+  inexact.
+* Invalid is raised for a signaling NaN among the used operands, for infinity times zero
+  (also when the addend is a quiet NaN) and for the effective subtraction of infinities.
+* An exact zero sum is +0, or -0 when rounding toward -inf, unless both addends are zeros
+  of one sign, which gives that zero.
+
+A binary32 operand is the high word (bits 63:32) of its FPR, and the low word is ignored. A
+binary32 result is written to the high word of the target, and the target's low word keeps
+its value. On the result port a binary32 result stands in bits 63:32 with bits 31:0 zero.
+FMADD to FNMSUB read A, B and C. FADD, FSUB, FMUL, FCMP and FPRRD read only the operands
+that they use, and only these are checked for parity.
+
+The condition code of an arithmetic result is 0 for zero, 1 for negative, 2 for positive
+and 3 for NaN. FCMP is a quiet comparison: 0 equal, 1 A less than B, 2 A greater than B,
+3 unordered. It raises invalid only for a signaling NaN and writes no FPR.
+
+Results
+-------
+
+Every packet accepted gives exactly one result, eight cycles after its handshake
+(``result_valid`` in ``t+8``), in issue order. ``result_thread`` and ``result_tag`` are the
+packet's. ``result_parity`` is computed from ``result_data``. Configuration answers,
+checkpoint reads and FPRRD have flags 0 and code 0. An operation in flight when an error
+is found is discarded and gives no result (see Recovery).
+
+Update buffer and commit
+------------------------
+
+Every arithmetic result other than FCMP, every load and every vector result writes one
+update-buffer entry, which waits for the core to retire it. An entry holds the thread, the
+tag, the vector register number, a mask of the 32-bit word slices written, the data and its
+parity. Slice s of a vector register is bits 127-32s to 96-32s, so an FPR is slices 0 and 1
+of the vector register with its number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Writer
+     - Register
+     - Slices
+     - FPR copy
+     - Entry written at the end of
+   * - Operation, binary64
+     - T
+     - 0, 1
+     - FPR T
+     - ``t+7`` (WB)
+   * - Operation, binary32
+     - T
+     - 0
+     - High word of FPR T
+     - ``t+7``
+   * - Load accepted in cycle ``a``
+     - ``load_reg``
+     - 0, 1
+     - ``load_reg``
+     - ``a+2``
+   * - Vector result accepted in ``a``
+     - ``vec_reg``
+     - 0 to 3
+     - Slices 0 and 1 when ``vec_reg`` is below 16
+     - ``a+2``
+
+The FPR copy is written at the same edge as the entry. The core retires an entry by its
+thread and tag on the completion port. A retire accepted in cycle ``h`` is matched in
+``h+1`` (C1), where the entry's parity and the port's parity are checked, and in ``h+2`` (C2)
+the slices in its mask are encoded (39,32) SEC-DED and written to the thread's checkpoint
+macros at the entry's register number. The entry is freed at the end of ``h+2`` and can be
+written again at that same edge.
+
+An item can be retired from its result cycle on, which is ``t+8`` for an operation and
+``a+2`` for a load or vector result. The trail of an item is the number of cycles from its
+result cycle to its retire handshake. An entry is therefore busy for the trail plus three
+cycles, and ``UB_DEPTH`` entries carry one item per cycle at a trail of at most
+``UB_DEPTH`` minus 3. The default depth of 11 carries one operation per cycle at a trail of
+eight.
+
+Checkpoint array
+----------------
+
+The checkpoint holds both threads' 32 vector registers of 128 bits in eight 32-word by
+46-bit macros, one for each thread and word slice, addressed by the register number. Bits
+38:0 of a word hold the codeword, data in bits 31:0 and check bits in 38:32. Bits 45:39 are
+written as zero and are not read by the restore. The check bits are those of the standard
+Hsiao (39,32) code given in the RTL's encoder. An all-zero word is a valid codeword of
+zero.
+
+Checkpoint reads
+----------------
+
+CKRD reads the word of its thread and slice at its register number in its AD cycle
+(``t+4``) and answers with the raw 46-bit word in ``result_data[45:0]`` (bits 63:46 zero). It
+sees every commit whose C2 came before ``t+4``. Because the macros are single-ported, the
+retire handshake whose C2 would fall in ``t+4`` is not offered: ``compl_ready`` is low in
+``t+2``, the M1 cycle of the read. A retire is never deferred once accepted.
+
+Configuration registers
+-----------------------
+
+CFGW acts in its WB cycle ``t+7``. CFGR reads in its WB cycle. Addresses not listed read as
+zero and ignore writes. Counters saturate at 0xFFFF and are cleared by any write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Address
+     - Name
+     - Contents
+   * - 0x00
+     - CHECK_MASK
+     - Bits 10:0: a one masks the recoverable checker of that number
+   * - 0x01
+     - INJECT
+     - Bits 3:0 checker number (0 to 10), bit 4 armed, bit 5 sticky
+   * - 0x02
+     - FIR
+     - Fault-isolation register, read only; a write clears it unless ``checkstop`` is high
+   * - 0x03
+     - RECOVERIES
+     - Number of recoveries started
+   * - 0x04
+     - MASKED
+     - Number of cycles in which a masked checker fired on valid work
+   * - 0x05
+     - CORRECTED
+     - Number of checkpoint words corrected during a restore
+
+.. list-table:: FIR as read
+   :header-rows: 1
+
+   * - Bits
+     - Contents
+   * - 13:0
+     - Checker bits (table below). Bits 0 to 10 record the checkers of the first error since
+       reset or clear, all that fired in that cycle. Bits 11 to 13 are set by each checkstop
+       cause.
+   * - 15
+     - A record is held
+   * - 16
+     - Thread of the first error
+   * - 31:24
+     - Tag of the first error
+
+A mask written by CFGW in ``t+7`` applies to flags registered from the end of ``t+8``. The
+packet issued right after the CFGW is therefore still checked under the old mask in its CK
+cycle, and the second one after it under the new mask. A masked checker raises no flag and
+counts in MASKED.
+
+Injection
+~~~~~~~~~
+
+An armed INJECT makes its checker fire on the next item that reaches the checker's
+injection point from ``t+8`` of the CFGW on. It never changes data, only the check. A
+one-shot injection clears bit 4 when it has acted. A sticky one acts on every such item
+until it is written again.
+
+Checkers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 34 18 18
+
+   * - Bit
+     - Checker
+     - Items and injection point
+     - Found in
+     - Flag high in (E)
+   * - 0
+     - Issue parity
+     - Every packet, in RF
+     - ``t+1``
+     - ``t+7``
+   * - 1
+     - Completion parity
+     - Every retire, in C1
+     - ``h+1``
+     - ``h+2``
+   * - 2
+     - Load parity (data and control)
+     - Every load, in its port register
+     - ``a+1``
+     - ``a+2``
+   * - 3
+     - Vector parity (data and control)
+     - Every vector result, in its port register
+     - ``a+1``
+     - ``a+2``
+   * - 4
+     - Operand parity
+     - Every arithmetic operation and FPRRD, on its used operands, in M1
+     - ``t+2``
+     - ``t+7``
+   * - 5
+     - Multiplier residue
+     - Arithmetic operations other than FCMP, injected in M1
+     - ``t+6``
+     - ``t+7``
+   * - 6
+     - Adder residue
+     - As bit 5
+     - ``t+6``
+     - ``t+7``
+   * - 7
+     - Normalize predicted parity
+     - As bit 5
+     - ``t+6``
+     - ``t+7``
+   * - 8
+     - Round predicted parity
+     - As bit 5
+     - ``t+6``
+     - ``t+7``
+   * - 9
+     - Pipeline control parity (opcode, thread, target, tag)
+     - Every packet, injected in CK
+     - ``t+6``
+     - ``t+7``
+   * - 10
+     - Update-buffer parity, data and control
+     - Every retire, in C1
+     - ``h+1``
+     - ``h+2``
+   * - 11
+     - Uncorrectable checkpoint word in a restore
+     - Checkstop
+     -
+     -
+   * - 12
+     - Interface protocol error
+     - Checkstop
+     -
+     -
+   * - 13
+     - Second failure
+     - Checkstop
+     -
+     -
+
+The checks of a packet travel with it and are registered together at the end of CK, so the
+item whose flag rises is the oldest one in flight. A flag registers only for work that is
+valid and is not being discarded in that cycle, so work discarded by one error cannot raise
+a second.
+
+Interface protocol errors are these, and each stops the unit at once:
+
+* an update-buffer write for which no entry is free,
+* a retire with good port parity whose thread and tag match no entry,
+* a load, or a vector result to a register below 16, accepted in cycle ``a`` for FPR n of
+  thread h while an operation of thread h with target n, accepted before ``a``, has not
+  finished its WB cycle by ``a-1`` (a write-order violation).
+
+Recovery
+--------
+
+Cycle E is the first cycle in which a registered flag is high. In E every valid bit in the
+pipeline, the west port stages and the commit stages is cleared, update-buffer writes and
+frees are blocked, the macro write enables are held low and the restore reads start.
+
+Discarded work is every packet whose result had not appeared by E, every load and vector
+result accepted in E-2, E-1 or E, and every retire accepted in E-2, E-1 or E. Its effects
+are undone: it wrote no FPR, no entry and no checkpoint word, and a configuration write did
+not act. The core must send all discarded work again, in its original order, once the
+readies return.
+
+``status_recovery`` is high in E+1 to E+16 and every ready is low in those cycles.
+``status_thread`` gives the thread recorded for the error, and ``status_rollback`` is high
+with ``status_recovery`` when a thread is rolled back.
+
+The restore reads address k of slices 0 and 1 of both threads in E+k (k from 0 to 15),
+corrects each word, overlays the valid update-buffer entries of its thread for that
+register and slice from oldest to youngest, and writes FPR k of both threads at the end of
+E+2+k. The overlay checks each entry's parity. The readies return in E+17, and the first
+packet accepted then reads the restored FPRs.
+
+The first packet accepted after a recovery runs alone: ``issue_ready`` is low from the
+cycle after its handshake until its WB cycle, and high again in the cycle after its WB.
+
+An update-buffer parity error (bit 10) rolls back the thread of the failing retire. Its
+entries are invalidated before the restore overlays the rest, so its FPRs come back equal
+to its checkpoint. The core restarts that thread at its oldest retire that was accepted and
+not written, by issuing again every item of the thread from that one on.
+
+Recovery stays armed until the failed item has completed, that is:
+
+* for bits 0 and 4 to 9, the first packet accepted after the recovery has passed its WB,
+* for bit 1, the first retire accepted after the recovery has passed C2,
+* for bits 2 and 3, the first load or vector result on that port after the recovery has
+  been written,
+* for bit 10, the first retire of the rolled-back thread after the recovery has passed C2.
+
+A flag that rises while recovery is armed is a second failure. A second failure, an
+uncorrectable word in the restore, an update-buffer parity error in the overlay, and an
+interface protocol error set ``checkstop`` one cycle after they are found and set the FIR's
+cause bit. From then on every ready stays low, no result, write or commit happens, and only
+a reset clears ``checkstop``.
+
+The figures of a recovery are measured as follows. Error to replay counts from the cycle
+after the failing item's handshake to the first cycle with ``issue_ready`` high after the
+restore. It is E+17 minus (``t+1``), or 23 cycles, for the checkers of a packet, and 18 for a
+retire, a load or a vector result. The limit is 24.
+
+The core's duties
+-----------------
+
+* An operation that reads an FPR written by an older operation is issued at least seven
+  cycles after it. An operation that reads an FPR written by a load or vector result is
+  issued at least two cycles after that transfer's handshake.
+* A load or vector result to FPR n is presented only after the WB cycle of every older
+  operation that targets n. An operation that targets n is issued only after every older
+  load or vector result to n has been accepted.
+* Tags are unique among a thread's update-buffer entries.
+* The core retires in program order per thread and keeps the update buffer from
+  overflowing. It knows every write and every free, so it can count.
+* After a recovery it sends the discarded work again in order, and after a rollback it
+  restarts the thread as stated above.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - WB and a load or vector result write one FPR in one cycle
+     - Only a write-order violation can cause it. The load or vector data is written and the
+       unit checkstops.
+   * - Load and vector result presented in one cycle
+     - Only one ready is high, so one transfer happens. The ready then moves to the other port.
+   * - Checkpoint read against a commit
+     - The retire that would commit in the read's AD cycle is held off by ``compl_ready``.
+       Reads and writes never share a macro cycle.
+   * - Retire accepted in E-2 to E
+     - Discarded. Its entry stays valid, and the core sends the retire again.
+   * - Load or vector result accepted in E-2 to E
+     - Discarded, with no FPR or entry write. The core sends it again.
+   * - Operation caught by the hold
+     - Discarded if its result did not appear by E. The core issues it again.
+   * - Mask change against an operation in flight
+     - Applies from the second packet issued after the CFGW.
+   * - Injection against an item in flight
+     - Applies to the first item that reaches the injection point from ``t+8`` of the CFGW on.
+   * - Two retires of one entry
+     - The second matches no entry, an interface protocol error.
+   * - Packets, west transfers and retires relative to each other
+     - Their order is free. Only the duties above bind it.
+   * - A transfer accepted in the cycle in which ``rst_n`` falls
+     - Discarded by the reset.
+
+Reset
+-----
+
+``rst_n`` is registered once. The ready flops take ``rst_n`` directly, so every ready is low
+from the cycle after ``rst_n`` is first sampled low. Let X be the first cycle with ``rst_n``
+high after a reset. The reset sequence writes address k of all eight macros with a zero
+word in X+1+k (k from 0 to 31), and zeros FPR k of both threads with good parity in X+1+k
+(k from 0 to 15). The readies rise in X+33. Reset clears the update buffer, the masks,
+INJECT, the counters, the FIR, the recovery state and ``checkstop``. Only control flops take
+the reset.
+
+Scan
+----
+
+In shift mode (``scan_en`` high, 10 ns clock) every flop is in one of eight chains from
+``scan_in[i]`` to ``scan_out[i]``. The chains use QN-only scan flops, so data inverts along
+a chain. The macros are not in chains. The clock gates pass the clock while ``scan_en`` is
+high.

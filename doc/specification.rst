@@ -1,0 +1,249 @@
+Floralarch-FPU specification
+============================
+
+Floralarch-FPU is the binary floating-point unit of one SMT-2 mainframe core. It executes
+binary64 and binary32 fused multiply-add, add, multiply and compare for both threads,
+checks every result, and keeps a checkpoint of both threads' vector registers in eight
+ECC-protected SRAM macros. The FPRs are the high doublewords of vector registers 0 to 15.
+On an error the unit restores its FPR copy from the checkpoint and has the failing
+operation replayed alone. The scheme follows the R-unit of "G4: A Fault-Tolerant CMOS
+Mainframe" (the section on the microprocessor) and "IBM S/390 G5 Microprocessor" (the
+R-unit slides): checked results wait in an update buffer, are written to an ECC-protected
+checkpoint array at completion, and the shadow copies are reloaded from it after an
+error. It is
+hardened flat on ASAP7 at 850 MHz with about 50,000 placed cells.
+
+What is seen at the ports and through the configuration registers is specified in the
+interface specification. This note gives the design behind it: pipeline, storage,
+checking, clocking, floorplan, and the budgets from which the main sizes follow.
+
+Pipeline
+--------
+
+One packet can be accepted in every cycle and the latency is fixed, so no stage stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - Cycle
+     - Stage
+     - Work
+   * - t
+     - IS
+     - Issue handshake, packet into the issue register
+   * - t+1
+     - RF
+     - Packet parity and decode, three FPR reads (one thread's 16:1 of 72 bits each)
+   * - t+2
+     - M1
+     - Operand parity, unpack and classify, radix-4 Booth partial products and the first
+       compressor levels, exponent compare and addend alignment, operand residues
+   * - t+3
+     - M2
+     - Compressor tree to carry-save form, addend merged
+   * - t+4
+     - AD
+     - Wide add with leading-zero anticipation, product residue reduced from the M2 register
+   * - t+5
+     - NR
+     - Normalize, round, pack, result parity and predicted parities, sum residue reduced
+   * - t+6
+     - CK
+     - Residue and parity compares; every check of the packet is registered at the end of CK
+   * - t+7
+     - WB
+     - Unless the hold acts, write the FPR copy and the update buffer, load the result register
+   * - t+8
+     -
+     - ``result_valid``
+
+Issue to result is eight cycles, the limit. A dependent operation can issue seven cycles
+after its producer and reads the new value in its RF without a bypass. Binary32 uses the
+same stages.
+
+The residue reductions run one stage behind the datapath. A mod-15 reduction of the
+carry-save product takes about as long as the tree itself, so it cannot follow the tree in
+M2. It is done in AD from the M2 register, and the sum residue in NR, and both are compared
+in CK. Opcode, thread, target and tag carry parity from the issue register to CK.
+
+Configuration packets, checkpoint reads and FPR reads flow down the same pipeline. They act
+or read in WB, except that a checkpoint read reads its macro in AD, and an FPR read reads
+in RF like an operand.
+
+Storage
+-------
+
+FPR copy
+~~~~~~~~
+
+Two banks of 16 registers of 72 bits (64 data and 8 byte parity) are held in flops and
+clock-gated per register. Three read ports serve RF. The first write port takes WB, with a
+word enable so that a binary32 result keeps the register's low word. The second takes load
+data, the high doubleword of a vector result to VR0 to VR15, the restore and the reset
+sequence, with one write per bank and cycle. Both banks can take the second port in one
+cycle, which the restore and the reset sequence need.
+
+Update buffer
+~~~~~~~~~~~~~
+
+The update buffer (UB) holds checked results until the core retires them. An entry holds
+thread, tag, VR number, a mask of the four word slices, 128 data bits, 16 byte-parity bits,
+parity over its control fields and its place in an age matrix. WB and the west ports each
+write one entry per cycle. The core retires by thread and tag. In C1 the entry is matched,
+read and checked and copied into the commit register. In C2 the four words are encoded
+(39,32) SEC-DED and written to the thread's macros at the entry's VR number, and the entry
+is freed at the same edge, unless the hold blocks it.
+
+The entry is freed at the end of C2 and not in C1, so that a retire caught by the hold still
+finds its entry when the core sends it again. An entry is therefore busy from the edge that
+writes it until the edge that ends C2: the trail plus three cycles. One operation per cycle
+at a trail of eight cycles needs 11 entries. ``UB_DEPTH`` is 11, within the 6 to 12 that the
+requirements accept.
+
+Checkpoint array
+~~~~~~~~~~~~~~~~
+
+Eight ``fakeram_32x46`` macros, one for each thread and word slice, hold both threads' 32
+vector registers. Each word holds a (39,32) Hsiao codeword in bits 38:0 and zero in bits
+45:39. The macros are single-ported. Commit writes the retiring thread's macros in the
+entry's mask, the restore reads slices 0 and 1 of both threads, the reset sequence writes
+all eight, and a checkpoint read reads one. The control never lets two of these meet in one
+cycle: a checkpoint read holds ``compl_ready`` low for the one retire whose C2 would fall in
+the read's AD cycle.
+
+The FPR copy always equals the checkpoint overlaid with the thread's valid UB entries in age
+order. This holds because the core keeps its write order per FPR (interface specification,
+the core's duties), so that the UB's age order per register is program order.
+
+Checking and recovery
+---------------------
+
+Eleven recoverable checkers (issue, completion, load and vector port parity, operand
+parity, multiplier and adder residue, normalize and round predicted parity, pipeline
+control parity and UB parity) and three checkstop causes feed the flag registers. The flags
+of a packet travel with it and are registered together at the end of CK. The port and
+commit checkers register their flags at the end of the port register or C1 stage.
+
+Cycle E is the first cycle with a registered flag high. In E the OR of the flags, the net
+``error_hold``, clears every valid bit, blocks UB writes, retire and frees, holds all eight
+macro write enables low, lowers the ready flops and starts the restore reads. This one-cycle
+path from the flag flops across the die is the error-to-hold path. It has no timing
+exception, and it sets the clock (see Budgets and Floorplan).
+
+The restore reads addresses 0 to 15 of the four FPR macros in E to E+15. Each word is
+corrected and registered, because a one-cycle path from the macro output through
+correction, overlay, parity and the write multiplexers to the FPR flops would take about
+1,280 ps. The next cycle overlays the UB entries and writes both banks, at the ends of E+2
+to E+17. Both threads are restored because the four macros are read in parallel at no cost
+in time, and a port error may not name its thread reliably. The readies return in E+17, so
+error to replay is 17 cycles from E and 23 from the earliest detection (issue parity in RF,
+six cycles before E), within the limit of 24.
+
+Recovery stays armed until the failed item has completed. A second error in that window is
+a second failure and checkstops. A persistent fault therefore ends in checkstop after one
+replay instead of looping.
+
+Reset
+-----
+
+``rst_n`` is synchronous and registered once. The ready flops take the raw ``rst_n``, so
+every ready is low from the cycle after ``rst_n`` falls. After reset a 32-cycle sequence
+writes zero codewords to every macro address and zeros both FPR banks with good parity.
+Only control flops take the reset.
+
+Clocking and test
+-----------------
+
+There is one clock, ``clk``. Integrated clock gates (``ICGx1_ASAP7_75t_R`` behind the
+``clk_gate`` wrapper) gate the FPR registers, the UB entries and the pipeline data stages,
+with ``scan_en`` as their test enable. The macros' ``ce_in`` is low when idle. The clock tree
+is built for the slow and fast corners with bounded skew, and the macros' clock pins hang
+on the register tree.
+
+Every flop becomes a QN-only scan flop (``SDFHx1``) after the floorplan and is stitched by
+location, after the first global placement, into eight chains of about equal length. The
+macros are not in chains. Functional mode runs at 1176 ps, scan shift at 10 ns.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, long side east-west, sized at 54% utilization from a
+netlist mapped to scan flops. The keep-out for the core's thermal sensor and critical-path
+monitor is 10 x 10 um, centred 40% of the width in from the west edge and halfway up. It has
+a hard placement blockage and routing obstructions on M1 to M4, so rails and straps below
+M5 stop at its edge. Signals route on M1 to M7, and M8 and M9 carry the power mesh and the
+block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North edge, west half
+     - Issue and completion pins and port registers, decode
+   * - North-west
+     - FPR copy, operand read multiplexers
+   * - West edge
+     - Load pins (upper part), vector pins (lower part), west port registers and arbiter
+   * - South-west
+     - Checkpoint macros in two columns of four: thread 0 on the west facing east, thread 1
+       facing west, with the ECC encoders and decoders in the channel between them and the
+       UB to their north-east
+   * - Centre and south, east of the keep-out
+     - Multiplier tree, aligner
+   * - East
+     - Adder, leading-zero anticipation, normalize and round
+   * - North-east
+     - Check stage, result and status registers and pins
+   * - Beside the keep-out, north side
+     - Checker flag registers and the hold OR
+
+The flag registers sit together near the middle, so ``error_hold`` starts there and reaches
+every corner in about half the outline. Its buffer tree is built by script with branches to
+the macros and UB, to the FPR copy and ports, and to the pipeline. The macros get their own
+grid straps, sized for 1.2 mW each, because they draw far more per area than the logic.
+
+Budgets
+-------
+
+The clock period is 1176 ps. At SS (0.63 V, 100 C) an RVT ``SDFHx1`` takes about 113 ps from
+clock to QN and needs 44 ps of setup. With 35 ps of setup uncertainty and 5% OCV on a path
+of about a nanosecond, about 930 ps of logic fits in a stage, or about 990 ps with SLVT
+flops. SLVT cells are limited to 32% of cells for the chip's leakage budget, so they are
+used only where a path needs them.
+
+.. list-table:: Port budgets (logic left after the external delay, before OCV)
+   :header-rows: 1
+
+   * - Ports
+     - External delay
+     - Left inside
+   * - ``issue_*``, ``compl_*`` inputs
+     - 530 ps
+     - 1176 - 530 - 44 - 35 = 567 ps to the port register
+   * - ``load_*`` inputs
+     - 470 ps
+     - 627 ps
+   * - ``vec_*`` inputs
+     - 590 ps
+     - 507 ps
+   * - ``result_*``, ``status_*``, readies
+     - 530 ps
+     - 1176 - 530 - 113 - 35 = 498 ps from the register
+   * - ``checkstop``
+     - 470 ps
+     - 558 ps
+
+Every input is registered at the edge and every output comes from a register, so these
+budgets hold only wiring and a few gates. The macro's clock-to-output is about 240 ps after
+its 10% typical-view derate, and its setup and hold are 55 ps.
+
+The die is sized from the first synthesis mapped to scan flops. At about 5,400 um2 of cells
+and 545 um2 of macros (eight of 6.08 x 11.2 um), 54% utilization gives a core of about
+11,000 um2, or 129 x 86 um at 3:2. The error-to-hold net then runs at most about
+65 + 43 = 108 um from the flags beside the keep-out to a corner, which a buffered M5 and M6
+route covers in about 200 ps. The cell count by unit is kept in the runs record.
+
+Static IR drop is limited to 3% per rail with each macro counted at 1.2 mW. The grid is fed
+where the core's grid will feed it, at the M9 straps over the block.

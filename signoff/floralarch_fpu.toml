@@ -1,0 +1,26 @@
+include = "signoff/floralarch_fpu.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/floralarch_fpu/synth.v"
+def = "build/floralarch_fpu/final.def"
+gds = "build/floralarch_fpu/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
