@@ -1,0 +1,190 @@
+Reference model
+===============
+
+The reference model is a Python description of the unit, written from the interface
+specification before the RTL. It predicts what the testbenches compare: the result data,
+flags and condition code of every packet, and the FPR copy and checkpoint that a sequence of
+packets, loads, vector results and retires leaves behind. It runs on the project's Python
+(3.11) with NumPy and pytest.
+
+Arithmetic
+----------
+
+``model/fp.py`` implements FMADD, FMSUB, FNMADD, FNMSUB, FADD, FSUB, FMUL and FCMP in
+binary64 and binary32, in all four rounding modes, with the IEEE rules that the interface
+specification fixes (tininess after rounding, default NaN, signed zeros, condition code).
+The computation uses integers only:
+
+* An operand is unpacked into a class, a sign, an integer significand and a power-of-two
+  exponent. A binary32 operand is the high word of its register.
+* The product of the significands is exact, with up to 106 bits.
+* The product and the addend are aligned to a window of 3p + 4 bits below the higher of
+  the two, where p is the precision. Bits of the lower term that fall below the window are
+  replaced by a sticky half-unit. Both terms have their LSB inside the window whenever
+  cancellation can be large, so the sticky never changes the rounded result.
+* The sum is rounded once with an unbounded exponent, which decides overflow and
+  tininess, and once more at the fixed subnormal position when it is tiny.
+
+The entry point is ``fp.execute(op, fmt, rm, a, b, c)``, which takes 64-bit register values
+and returns the result port's data, flags and condition code.
+
+Unit state
+----------
+
+``model/unit.py`` holds both threads' FPR copies, the update buffer in age order, the
+checkpoint (2 threads x 32 VRs x 128 bits), the configuration registers and the recovery
+state. Its calls are ``issue``, ``load``, ``vector`` and ``retire``, each with optional
+port parity. A packet reads its operands and writes its target and entry in the same call.
+A binary32 result writes only slice 0 of the entry and the high word of the FPR.
+
+The model is transaction level. Each call acts at once, and a retire frees its entry at
+once. The testbench therefore makes the calls in the order in which the items take effect
+and leaves out discarded work until the core sends it again. On an error the model
+records the FIR, rolls back the thread for an update-buffer parity error, and rebuilds
+every FPR from the checkpoint overlaid with the valid entries. It also models masks,
+one-shot and sticky injection, the counters, the checkstop causes, checkpoint reads with
+the Hsiao check bits of the RTL's encoder, and single and double upsets of checkpoint
+words.
+
+The following depend on cycles and are left to the testbench: which items an error
+discards, the first item that a mask or an injection applies to, the ``compl_ready`` gap
+of a checkpoint read, write-order violations, and an update-buffer overflow caused by the
+two cycles that an entry stays busy after its retire handshake.
+
+Test inputs
+-----------
+
+``model/gen_vectors.py`` writes the datapath vectors and ``model/gen_programs.py`` the
+programs of the top-level testbench. Both use fixed seeds, so the files are the same on
+every run. Each file starts with a ``//`` line that names its generator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``fp_b64.hex``, ``fp_b32.hex``
+     - 3,000 records each. About half are directed cases, for every operation and rounding
+       mode: signed zeros, infinities, quiet and signaling NaNs, the extreme subnormal and
+       normal values, exact and massive cancellation, exponent differences around 0, 1, p,
+       p + 1, 2p and beyond, ties, results just inside and outside overflow and the
+       underflow threshold, and results that are tiny before rounding only. The rest are
+       random bit patterns and random values with biased exponents.
+   * - ``prog_workload.hex``
+     - Loads of all 32 FPRs, then 3,000 operations of both threads, formats and modes.
+       Operands are chosen so that the values stay finite and lively.
+   * - ``prog_ieee.hex``
+     - 320 vector-file cases through the whole unit. Each loads its operands and then
+       issues the operation, so unit results can be compared with the datapath vectors.
+       A few compares fill the tail, where no loads are left to space the last operations.
+   * - ``prog_west.hex``
+     - Vector results to every VR and loads to every FPR of both threads, interleaved with
+       operations that read them, including binary32 results into registers whose low word
+       came from a load or vector result.
+   * - ``prog_NAME_ckpt.hex``
+     - The checkpoint after every item has been retired: 64 lines of 32 hex digits, thread
+       0 VR0 to VR31, then thread 1.
+   * - ``prog_NAME_fpr.hex``
+     - The final FPR copy: 32 lines of 16 hex digits, thread 0 F0 to F15, then thread 1.
+
+A vector record is one line of 80 hex digits, read into ``logic [319:0]``. The last record
+is all zero with bits 39:0 set, and ends the file. In binary32 records every operand has a
+random low word, and unused operands are random, because the datapath must ignore them.
+
+.. list-table:: Vector record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 319:316
+     - Operation (0 to 7)
+   * - 315:312
+     - Format
+   * - 311:308
+     - Rounding mode
+   * - 303:240, 239:176, 175:112
+     - Registers A, B and C
+   * - 111:48
+     - Expected result data
+   * - 47:44
+     - Expected flags {invalid, overflow, underflow, inexact}
+   * - 43:40
+     - Expected condition code
+
+A program record is one line of 64 hex digits, read into ``logic [255:0]``. Bits 255:252
+give the kind, and an all-zero record ends the program.
+
+.. list-table:: Program record
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Kind
+     - Fields
+   * - 1, packet
+     - 247:200 ``issue_data``, 199:136 expected ``result_data``, 135:132 expected flags,
+       131:130 expected condition code, 129 set when the operation writes an FPR and an
+       update-buffer entry
+   * - 2, load
+     - 248 thread, 247:244 FPR, 243:236 tag, 199:128 ``load_data`` with its byte parity
+   * - 3, vector result
+     - 248 thread, 247:243 VR, 242:235 tag, 127:0 data (the testbench adds the parity)
+
+The records of a program are in program order. Tags come from one 8-bit counter per
+thread that counts every item of that thread, compares included. Where an item of a thread
+writes a register (FPR n and VR n are one register for n below 16), every later item of
+that thread that reads or writes it is at least eight records later. Every source and
+target field counts, also the unused ones and the target of a compare. A testbench that
+presents the records in order, one per cycle, therefore meets every duty of the core.
+Programs hold no configuration packets.
+
+Cross-checks
+------------
+
+``tests/test_model_fp.py`` checks the arithmetic against a reference written apart from
+it. The reference computes the exact result with ``fractions.Fraction`` and rounds by a
+binary search over the ordered bit patterns of the format, with tininess worked out
+directly at the smallest normal. It is run on 12,000 random cases per format (bit patterns,
+wide exponents, near cancellation, the subnormal range, near overflow, and values within a
+few units of the smallest normal), on every pair of 13 special values in every mode and
+the triples of these pairs with seven of them as addend, on the directed cases, and on every record of both vector files. Binary64 FMADD in
+round to nearest is also compared with ``math.fma`` on 30,000 cases and the vector file's
+cases. ``math.fma`` needs Python 3.13, so the test runs it in ``/usr/bin/python3`` when the
+running Python lacks it, and fails when neither has it. FADD, FSUB and FMUL are compared with
+Python floats in binary64 and with NumPy ``float32`` in binary32. These two comparisons check
+the data only.
+
+``tests/test_model_unit.py`` replays every program with a separate, minimal FPR and
+checkpoint model and compares the expected results and final state, checks the IEEE
+program's results against the exact reference, checks the spacing and tag rules, and tests
+the unit model's recovery, rollback, injection, masks, counters, ECC and protocol errors.
+
+Every check was seen to fail on a bad input. The suite itself flips single bits of
+expected data, flags, condition codes, checkpoint and FPR lines, breaks the rounding of the
+model, breaks a program's spacing and a load's parity, and hides ``math.fma``, and asserts
+that each is caught. Outside the suite, we ran the model checks against seven broken copies
+of ``model/fp.py`` (tininess before rounding, no sticky, a window of p + 1 bits, +0 for an
+exact zero in round toward -inf, underflow without inexact, no invalid for infinity times
+zero with a quiet NaN addend, infinity on overflow in round toward zero). Each was caught.
+
+Result of the last run (Python 3.11.7, pytest 9.2.0, NumPy 2.4.6, ``math.fma`` from Python
+3.13.5)::
+
+    $ python3 -m pytest -q tests/test_model_fp.py tests/test_model_unit.py
+    46 passed in 40.18s
+
+Not run: the datapath and top-level testbenches against these files, which is the job of
+the simulator runs. ``math.fma`` does not cover flags, the directed modes or binary32, which
+rest on the exact reference alone.
+
+Regenerating
+------------
+
+::
+
+    python3 model/gen_vectors.py
+    python3 model/gen_programs.py
+
+Both write into ``tests/cases/`` (``--out DIR`` writes elsewhere). The tests fail when a
+committed file differs from what its generator writes now, so a change to the model or a
+generator is committed with the files it changes.
