@@ -346,9 +346,32 @@ Checkpoint array
 The checkpoint holds both threads' 32 vector registers of 128 bits in eight 32-word by
 46-bit macros, one for each thread and word slice, addressed by the register number. Bits
 38:0 of a word hold the codeword, data in bits 31:0 and check bits in 38:32. Bits 45:39 are
-written as zero and are not read by the restore. The check bits are those of the standard
-Hsiao (39,32) code given in the RTL's encoder. An all-zero word is a valid codeword of
-zero.
+written as zero and are not read by the restore. The code is a Hsiao (39,32) code: check bit
+i (word bit 32+i) is the XOR of the data bits selected by mask i below, so every data bit is
+covered by exactly three check bits. An all-zero word is the codeword of zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check bit
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Data mask
+     - 0x00003FFF
+     - 0x007FC01F
+     - 0x0F83C1E1
+     - 0x719C4E22
+     - 0xB664B244
+     - 0xDAA91488
+     - 0xED522910
+
+The restore corrects a word with one bit in error and does not write the corrected word
+back, so the same upset is corrected again at the next restore.
 
 Checkpoint reads
 ----------------
@@ -362,8 +385,9 @@ retire handshake whose C2 would fall in ``t+4`` is not offered: ``compl_ready`` 
 Configuration registers
 -----------------------
 
-CFGW acts in its WB cycle ``t+7``. CFGR reads in its WB cycle. Addresses not listed read as
-zero and ignore writes. Counters saturate at 0xFFFF and are cleared by any write.
+CFGW acts in its WB cycle ``t+7``. CFGR reads in its WB cycle and answers with the register
+in ``result_data[31:0]``, bits 63:32 zero. Addresses not listed read as zero and ignore
+writes. Counters saturate at 0xFFFF and are cleared by any write.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +413,8 @@ zero and ignore writes. Counters saturate at 0xFFFF and are cleared by any write
      - Number of cycles in which a masked checker fired on valid work
    * - 0x05
      - CORRECTED
-     - Number of checkpoint words corrected during a restore
+     - Number of checkpoint words corrected during a restore (up to four in each restore
+       cycle)
 
 .. list-table:: FIR as read
    :header-rows: 1
@@ -410,7 +435,7 @@ zero and ignore writes. Counters saturate at 0xFFFF and are cleared by any write
 A mask written by CFGW in ``t+7`` applies to flags registered from the end of ``t+8``. The
 packet issued right after the CFGW is therefore still checked under the old mask in its CK
 cycle, and the second one after it under the new mask. A masked checker raises no flag and
-counts in MASKED.
+counts in MASKED. MASKED counts a cycle once, however many masked checkers fired in it.
 
 Injection
 ~~~~~~~~~
@@ -418,7 +443,9 @@ Injection
 An armed INJECT makes its checker fire on the next item that reaches the checker's
 injection point from ``t+8`` of the CFGW on. It never changes data, only the check. A
 one-shot injection clears bit 4 when it has acted. A sticky one acts on every such item
-until it is written again.
+until it is written again. Only an item that is valid and not being discarded in that cycle
+takes an injection. An injection at a masked checker still acts (and a one-shot one clears)
+but raises no flag, and counts in MASKED. Checker numbers 11 to 15 inject nothing.
 
 Checkers
 --------
@@ -506,15 +533,26 @@ Checkers
 The checks of a packet travel with it and are registered together at the end of CK, so the
 item whose flag rises is the oldest one in flight. A flag registers only for work that is
 valid and is not being discarded in that cycle, so work discarded by one error cannot raise
-a second.
+a second. Checker 9 also covers the format bit, which selects the FPR word enables and the
+entry's slice mask. Operand parity checks all eight bytes of each used operand, binary32
+included.
 
-Interface protocol errors are these, and each stops the unit at once:
+When flags of several items rise in one cycle, the FIR's thread and tag and
+``status_thread`` name the retire (bits 1 and 10) first, then the packet (bits 0 and 4 to 9),
+then the load or vector result (bits 2 and 3).
+
+Interface protocol errors are these, and each stops the unit at once. An overflow is found
+in the write cycle (WB or the west write cycle ``a+2``), an unknown retire in C1 and a
+write-order violation in ``a+2``, where the load or vector data is still written.
 
 * an update-buffer write for which no entry is free,
-* a retire with good port parity whose thread and tag match no entry,
+* a retire with good port parity whose thread and tag match no entry (a retire with bad
+  port parity is a completion parity error instead, and if that checker is masked the
+  retire is dropped),
 * a load, or a vector result to a register below 16, accepted in cycle ``a`` for FPR n of
-  thread h while an operation of thread h with target n, accepted before ``a``, has not
-  finished its WB cycle by ``a-1`` (a write-order violation).
+  thread h while an operation of thread h with target n that writes an FPR (FCMP and the
+  configuration packets do not), accepted before ``a``, has not finished its WB cycle by
+  ``a-1`` (a write-order violation).
 
 Recovery
 --------
@@ -531,7 +569,8 @@ readies return.
 
 ``status_recovery`` is high in E+1 to E+16 and every ready is low in those cycles.
 ``status_thread`` gives the thread recorded for the error, and ``status_rollback`` is high
-with ``status_recovery`` when a thread is rolled back.
+with ``status_recovery`` when a thread is rolled back. Both are low whenever
+``status_recovery`` is low. RECOVERIES counts each recovery in E.
 
 The restore reads address k of slices 0 and 1 of both threads in E+k (k from 0 to 15),
 corrects each word, overlays the valid update-buffer entries of its thread for that
@@ -539,8 +578,11 @@ register and slice from oldest to youngest, and writes FPR k of both threads at 
 E+2+k. The overlay checks each entry's parity. The readies return in E+17, and the first
 packet accepted then reads the restored FPRs.
 
-The first packet accepted after a recovery runs alone: ``issue_ready`` is low from the
+The first packet accepted after any recovery runs alone: ``issue_ready`` is low from the
 cycle after its handshake until its WB cycle, and high again in the cycle after its WB.
+The west ports and the completion port are not held during the replay. Which of
+``load_ready`` and ``vec_ready`` is high in E+17 follows the arbitration rule from the
+valids of E+16.
 
 An update-buffer parity error (bit 10) rolls back the thread of the failing retire. Its
 entries are invalidated before the restore overlays the rest, so its FPRs come back equal
@@ -555,11 +597,29 @@ Recovery stays armed until the failed item has completed, that is:
   been written,
 * for bit 10, the first retire of the rolled-back thread after the recovery has passed C2.
 
-A flag that rises while recovery is armed is a second failure. A second failure, an
-uncorrectable word in the restore, an update-buffer parity error in the overlay, and an
-interface protocol error set ``checkstop`` one cycle after they are found and set the FIR's
-cause bit. From then on every ready stays low, no result, write or commit happens, and only
-a reset clears ``checkstop``.
+Several checkers can be armed at once, each until its own item completes. Bit 1 is
+completed by the first retire of either thread. A flag that rises while recovery is armed
+is a second failure: no recovery starts, and the unit checkstops. Recovery errors are found
+in the restore cycle E+2+k that uses the word. An uncorrectable word checkstops even where an
+entry would overlay it.
+
+.. list-table:: Checkstop causes
+   :header-rows: 1
+
+   * - FIR bit
+     - Cause
+   * - 11
+     - An uncorrectable checkpoint word, or an update-buffer entry with bad parity, used by
+       the restore
+   * - 12
+     - An interface protocol error
+   * - 13
+     - A second failure
+
+Each cause sets ``checkstop`` one cycle after it is found, together with its FIR bit. The
+FIR's bits 0 to 10, thread and tag are recorded only if no record is held. From the cycle
+after ``checkstop`` rises every ready is low, ``result_valid`` stays low, and no FPR,
+entry, configuration or checkpoint write happens. Only a reset clears ``checkstop``.
 
 The figures of a recovery are measured as follows. Error to replay counts from the cycle
 after the failing item's handshake to the first cycle with ``issue_ready`` high after the
@@ -571,7 +631,8 @@ The core's duties
 
 * An operation that reads an FPR written by an older operation is issued at least seven
   cycles after it. An operation that reads an FPR written by a load or vector result is
-  issued at least two cycles after that transfer's handshake.
+  issued at least two cycles after that transfer's handshake. Only the operands that the
+  opcode uses count as reads.
 * A load or vector result to FPR n is presented only after the WB cycle of every older
   operation that targets n. An operation that targets n is issued only after every older
   load or vector result to n has been accepted.
@@ -622,9 +683,12 @@ Reset
 from the cycle after ``rst_n`` is first sampled low. Let X be the first cycle with ``rst_n``
 high after a reset. The reset sequence writes address k of all eight macros with a zero
 word in X+1+k (k from 0 to 31), and zeros FPR k of both threads with good parity in X+1+k
-(k from 0 to 15). The readies rise in X+33. Reset clears the update buffer, the masks,
-INJECT, the counters, the FIR, the recovery state and ``checkstop``. Only control flops take
-the reset.
+(k from 0 to 15). The readies rise in X+33, with the west ready at the load port. Reset
+clears the update buffer, the masks, INJECT, the counters, the FIR, the recovery state and
+``checkstop``. Only control flops take the reset, so the result outputs other than
+``result_valid`` are unknown until the first result, and hold their last value whenever
+``result_valid`` is low. A packet in WB in the cycle in which ``rst_n`` falls still gives its
+result in the next cycle.
 
 Scan
 ----
