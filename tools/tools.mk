@@ -1,0 +1,19 @@
+# SYNTHESIS
+SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS_VERSION = gatesyn --version
+
+# PLACE AND ROUTE
+LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+LAYOUT_VERSION = laypnr -version
+
+# EQUIVALENCE
+# $(call reference,TOP,LIBS,OUTPUT TO LEAVE OUT,REFERENCE FILE,SOURCES)
+reference = gatesyn ref --threads $(THREADS) --top $(1) $(foreach lib,$(2),--lib $(lib)) --remove-port $(3) \
+            --findings $(4).findings -o $(4) $(5)
+EQUIVALENCE = eqcheck --config
+EQUIVALENCE_JOB = python3 tools/equivalence_job.py
+EQUIVALENCE_BUDGET_S = 1800
+EQUIVALENCE_VERSION = eqcheck --version
+
+# SIMULATION
+SIMULATOR_VERSION = poppy --version
