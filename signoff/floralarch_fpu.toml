@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/floralarch_fpu/synth.v"
+synth = "build/floralarch_fpu/1_synth.v"
 def = "build/floralarch_fpu/final.def"
 gds = "build/floralarch_fpu/final.gds"
 
@@ -23,4 +23,4 @@ model = ["tb/models/fakeram_32x46.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

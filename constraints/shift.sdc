@@ -1,0 +1,20 @@
+# CLOCK
+create_clock -name clk -period 10000 [get_ports clk]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+source [file join [file dirname [info script]] electrical.sdc]
+
+# SCAN ENABLE
+# Shift holds the scan enable high, so every flop takes SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# SCAN AND ALL OTHER PORTS
+set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# FLAG REGISTERS
+# The checker flags and the OR that makes error_hold go into a fence on the keep-out's north side, so
+# that the hold net starts in the middle of the outline and reaches every corner in half its width.
+set hold_net [$block findNet error_hold]
+if {$hold_net eq "NULL"} {
+    error "no net error_hold"
+}
+set flag_cells {}
+set pending [list $hold_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $flag_cells [$inst getName]]} continue
+        dict set flag_cells [$inst getName] $inst
+        if {[[$inst getMaster] isSequential]} continue
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend pending [$input getNet]
+            }
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match u_flags.* [$inst getName]]} {
+        dict set flag_cells [$inst getName] $inst
+    }
+}
+set flag_area 0.0
+dict for {name inst} $flag_cells {
+    set master [$inst getMaster]
+    set flag_area [expr {$flag_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set keepout_box [lindex [$block getBlockages] 0]
+set keepout [[$keepout_box getBBox] getBox]
+set fence_height [expr {max(1.35, ceil($flag_area / $flag_fence_density / $keepout_size / 0.27) * 0.27)}]
+set fence_y1 [expr {[$keepout yMax] + round($flag_fence_gap * $dbu)}]
+set fence [odb::dbRegion_create $block flag_fence]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [$keepout xMin] $fence_y1 [$keepout xMax] [expr {$fence_y1 + round($fence_height * $dbu)}]
+set group [odb::dbGroup_create $fence flag_fence]
+dict for {name inst} $flag_cells {
+    $group addInst $inst
+}
+puts "flag fence: [dict size $flag_cells] cells, [format %.1f $flag_area] um2, $keepout_size x $fence_height um"
+
+# The placer's repairs must neither rename nor buffer error_hold; its tree is built after the chains.
+$hold_net setDoNotTouch 1
+
+# PORT BUFFERS
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# The placer lets a few cells straddle the keep-out; legal sites now also give the chains true places.
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+source [file join [file dirname [info script]] save.tcl]
