@@ -22,7 +22,7 @@ the interface specification was written and are reviewed the same way.
        operations per cycle at an eight-cycle trail, or overflow.
      - serious
      - The trail is counted from the result cycle to the retire handshake. ``UB_DEPTH`` is
-       the trail plus three (finding 15), so 11.
+       the trail plus three (finding 15), so at least 11. It is 12.
      - ``+test=workload`` prints ``ops_per_cycle`` at a trail of eight; ``+test=trail`` runs
        a longer trail with the core model throttling and no overflow.
    * - 2
@@ -124,7 +124,7 @@ the interface specification was written and are reviewed the same way.
        parity error the corrupted tag may free the wrong entry.
      - serious
      - The entry is freed at the end of C2, only when the hold does not act. The entry is
-       then busy for the trail plus three cycles, so ``UB_DEPTH`` is 11.
+       then busy for the trail plus three cycles, so ``UB_DEPTH`` is at least 11 (12 is used).
      - ``+test=inject`` injects completion and UB parity with retires in E-2 to E that are
        sent again; ``+test=workload`` at a trail of eight.
    * - 16
@@ -134,3 +134,13 @@ the interface specification was written and are reviewed the same way.
      - At most one of ``load_ready`` and ``vec_ready`` is high in a cycle, alternating when
        both ports are presented.
      - ``+test=west`` presents both in one cycle.
+   * - 17
+     - A vector result held valid through a recovery is accepted as soon as the readies
+       return, ahead of an older load to the same FPR that was discarded and has to be sent
+       again. The FPR ends with the older value and no checker sees it. Found by the
+       protocol model.
+     - serious
+     - A valid not accepted by E counts as not presented. The core withdraws it and presents
+       it again after the older discarded work (core's duties).
+     - The testbench's core model withdraws held valids at a recovery; ``+test=inject``
+       injects load parity with a vector result waiting.

@@ -337,8 +337,8 @@ An item can be retired from its result cycle on, which is ``t+8`` for an operati
 ``a+2`` for a load or vector result. The trail of an item is the number of cycles from its
 result cycle to its retire handshake. An entry is therefore busy for the trail plus three
 cycles, and ``UB_DEPTH`` entries carry one item per cycle at a trail of at most
-``UB_DEPTH`` minus 3. The default depth of 11 carries one operation per cycle at a trail of
-eight.
+``UB_DEPTH`` minus 3. The depth of 12 carries one operation per cycle at a trail of up to
+nine.
 
 Checkpoint array
 ----------------
@@ -561,11 +561,16 @@ Cycle E is the first cycle in which a registered flag is high. In E every valid 
 pipeline, the west port stages and the commit stages is cleared, update-buffer writes and
 frees are blocked, the macro write enables are held low and the restore reads start.
 
-Discarded work is every packet whose result had not appeared by E, every load and vector
-result accepted in E-2, E-1 or E, and every retire accepted in E-2, E-1 or E. Its effects
-are undone: it wrote no FPR, no entry and no checkpoint word, and a configuration write did
-not act. The core must send all discarded work again, in its original order, once the
-readies return.
+Discarded work is every packet whose result had not appeared by E (a result in E
+counts as complete), every load and vector result accepted in E-2, E-1 or E, and every
+retire accepted in E-2, E-1 or E. Its effects are undone: it wrote no FPR, no entry and no
+checkpoint word, and a configuration write did not act. The core must send all discarded
+work again, in its original order, once the readies return.
+
+A transfer that was presented but not accepted by E counts as not presented. The core must
+drop such a valid from E+1 at the latest and present it again only after all discarded work
+that is older than it. Otherwise a younger load held through the recovery would be accepted
+ahead of the discarded older one, and the FPR would end with the older value.
 
 ``status_recovery`` is high in E+1 to E+16 and every ready is low in those cycles.
 ``status_thread`` gives the thread recorded for the error, and ``status_rollback`` is high
@@ -639,8 +644,17 @@ The core's duties
 * Tags are unique among a thread's update-buffer entries.
 * The core retires in program order per thread and keeps the update buffer from
   overflowing. It knows every write and every free, so it can count.
-* After a recovery it sends the discarded work again in order, and after a rollback it
-  restarts the thread as stated above.
+* Operations that target one FPR are issued in program order, and loads and vector results
+  to one FPR are presented in program order.
+* After a recovery it sends the discarded work again in the order of its first handshakes
+  (within one cycle a retire first, then a west transfer, then a packet), with work
+  discarded by a recovery during a replay ahead of what is left of that replay. A valid not
+  accepted by E is withdrawn, as stated under Recovery. After a rollback the rolled-back
+  thread's discarded work is not sent again. The thread restarts from the failed item as
+  stated above, and the other thread's discarded work is sent again as usual.
+* A tag may be given to a new item from the cycle in which the retire of its last holder is
+  accepted. If that retire is discarded, the new item must be discarded too, which holds
+  because it is younger.
 
 Requests that meet
 ------------------

@@ -98,8 +98,10 @@ is freed at the same edge, unless the hold blocks it.
 The entry is freed at the end of C2 and not in C1, so that a retire caught by the hold still
 finds its entry when the core sends it again. An entry is therefore busy from the edge that
 writes it until the edge that ends C2: the trail plus three cycles. One operation per cycle
-at a trail of eight cycles needs 11 entries. ``UB_DEPTH`` is 11, within the 6 to 12 that the
-requirements accept.
+at a trail of eight cycles needs 11 entries. The first synthesis at 11 entries came to about
+44,000 placed cells, so ``UB_DEPTH`` is set to 12, the size within the 6 to 12 that the
+requirements accept that comes nearest the planned 50,000 cells, with one cycle of trail in
+hand.
 
 Checkpoint array
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,305 @@
+Protocol check
+==============
+
+The commit, retire and recovery protocol of the unit is checked with two Murphi models
+in ``murphi/``. Both are explored exhaustively by rumur. ``messages.m`` follows the
+transfers between the core and the unit without cycle timing. ``pipeline.m`` steps the
+unit cycle by cycle with its tables, as laid down in the interface specification
+(sections Update buffer and commit, Checkpoint reads, Recovery, Requests that meet), and
+adds only the stalls and bypasses stated there. In both, the core keeps the duties of the
+section The core's duties, and anything the unit receives that its state does not allow
+(a retire with no matching entry, a write with no free entry, a write-order violation, a
+transfer while the readies are low) fails the run.
+
+Running the check
+-----------------
+
+``make -C murphi model`` generates the verifiers, compiles them with ``-O2 -mcx16`` and runs
+both. The build goes to ``BUILD`` (default ``../build/murphi``), the thread count is
+``THREADS`` (default 4). A run fails unless rumur reports no error.
+
+``make -C murphi variants`` builds four copies with one rule broken on purpose (the
+switches in the models' first lines) and fails unless every copy gives a counterexample.
+This shows that the properties below can fail.
+
+Properties
+----------
+
+Both models check the following.
+
+* Ownership: a thread's tag is held by at most one entry, every written and unretired
+  item has exactly one entry, and a retire matches exactly one entry.
+* Data: outside a checkstop the FPR copy equals the architected state, and the checkpoint
+  overlaid with the valid entries in age order, per register and slice, gives the same
+  state. This holds in every state, so in particular right after a restore. The
+  checkpoint always equals the retired part of the program, so it equals the program's
+  result once everything has retired.
+* Order: every FPR write comes from an item younger in program order than the value it
+  replaces, and every commit is the oldest unretired item of its thread.
+* Deadlock: no state is left without a move, and from every state a state is reachable in
+  which every item has retired or the unit has checkstopped (``liveness`` property, in the
+  pipeline model only, see below). A checkstop is allowed only after a fault that hit
+  while recovery was armed.
+* Replay: after a recovery, the first item of the failed class (the first packet, the first
+  retire, the first transfer on the failing west port, or the first retire of the
+  rolled-back thread) is the failed item itself, so a stuck fault is caught as a second
+  failure.
+
+The pipeline model adds these.
+
+* An entry is never freed while its retire can still be discarded. With the entry freed at
+  the end of C2, a retire accepted in E-2 to E always finds its entry when sent again.
+* A checkpoint read in AD never meets a C2 write to the same thread's macros.
+* A fault on a packet may also hit later packets until the hold (a bad FPR read by
+  several operations). Flags of packets cleared by the hold never register, so such a
+  fault ends in one recovery, not a checkstop.
+* Recovery stays armed until the failed item has completed, and one more fault while it
+  is armed ends in a checkstop.
+
+Models
+------
+
+Sizes are the smallest at which the requests still meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``messages.m``
+     - ``pipeline.m``
+   * - Threads
+     - 2 (symmetric)
+     - 2
+   * - Items per thread
+     - 3
+     - 2 for thread 0, 1 for thread 1
+   * - Tags per thread
+     - 2
+     - 1, so the second item of thread 0 takes the tag of the first
+   * - Update-buffer entries
+     - 2
+     - 2, with slots and age
+   * - Registers
+     - FPR 0 (VR0) and VR16
+     - FPR 0 (VR0)
+   * - Slices
+     - high word and the rest
+     - high word and the rest
+   * - Writers
+     - binary64 and binary32 operations, loads and vector results to VR16
+     - binary64 operations, loads and vector results to VR0
+   * - Faults
+     - one, plus one more while armed
+     - one (on several packets for a bad FPR), plus one more while armed
+   * - Checkpoint reads
+     - none
+     - one
+
+In ``messages.m`` an item of a thread is sent in program order, and its kind is chosen when
+it is first sent. The unit holds the accepted writers in acceptance order. Operations
+finish in issue order, west transfers in acceptance order, and an operation never finishes
+before a west transfer accepted ahead of it. A fault hits the oldest accepted item of its
+class, because every older one has been written by the time its flag could rise. In a
+recovery every accepted and unwritten writer and retire is discarded and the restore is one
+step.
+
+``pipeline.m`` has the stages RF to WB, the west port stages W1 and W2 with the shared ready,
+the commit register C1 and C2, the update buffer with slot and age, the FPR copy, the
+checkpoint, the registered flag, the restore counter, the armed state and the replay that
+runs alone. Every cycle the core first decides its issue, load, vector and completion
+valids and any fault on this cycle's transfers, then the clock moves everything one
+cycle. The core counts entries at each future edge from the writes and frees already
+scheduled, and reuses a tag once the retire of its earlier holder has been accepted. It
+cannot see the flag in E, so it goes on driving the ports in that cycle. The
+target-in-flight mask is the OR over the valid stages RF to WB with that thread and
+target.
+
+What is left out
+~~~~~~~~~~~~~~~~
+
+The first ``messages.m`` run had three update-buffer entries, vector results to VR0 as well
+and no symmetry. With its liveness property it explored 65,083,239 states without an
+error in 33 minutes, so it was cut to the sizes above. A vector result to VR0 behaves as a load in this model, and the
+pipeline model covers it. The ``messages.m`` state graph has no cycle apart from the final
+idle state, because every move advances an item and the faults are bounded, so the check
+for states without a move also proves that every item retires. Its ``liveness`` property
+was dropped for time.
+
+``pipeline.m`` at two items per thread, with binary32 operations and vector results to VR16,
+ran past ten minutes and 50 million states. The run leaves out:
+
+* binary32 operations and VR16 results (switch ``FULL_KINDS``), which ``messages.m`` covers,
+* a second item of thread 1 and a second tag per thread,
+* cycles E+3 to E+16, folded into one step because every stage is empty and every ready is
+  low in them,
+* operand reads, configuration packets, mask and injection timing, reset and the FIR,
+* a fault on a checkpoint read, and the replay of a discarded checkpoint read.
+
+Neither model sends two items of one thread out of program order, and neither has two
+faults in one cycle. ``UB_DEPTH`` is 2 in both, against 11 in the design.
+
+Results
+-------
+
+Runs of ``make -C murphi model`` with 4 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``messages.m``
+     - 2,408,942
+     - 5,186,938
+     - 45 s
+     - no error
+   * - ``pipeline.m``
+     - 12,750,491
+     - 15,155,731
+     - 228 s, liveness included
+     - no error
+
+``make -C murphi variants`` gave these counterexamples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Broken rule
+     - Failure
+   * - ``ROLLBACK_KEEPS_ENTRIES`` (messages)
+     - Rollback leaves the thread's entries valid
+     - Ownership, the re-issued item's tag is held twice
+   * - ``FREE_AT_C1`` (pipeline)
+     - Entry freed when the retire enters C2
+     - Ownership, an accepted retire has no entry
+   * - ``HOLD_THROUGH_RECOVERY`` (pipeline)
+     - Core keeps a valid that was not accepted by E
+     - The held transfer goes ahead of the discarded work
+   * - ``FLAGS_IN_HOLD`` (pipeline)
+     - The CK stage registers its flag in E
+     - Checkstop with no second fault
+
+Counterexamples and tests
+-------------------------
+
+Each counterexample is a directed test of the testbench. Cycles count from the first
+handshake of the test, all tags are thread-local, and ``INJECT`` is written by a CFGW at
+least eight cycles ahead.
+
+Retire discarded in C2
+~~~~~~~~~~~~~~~~~~~~~~
+
+With the entry freed as the retire enters C2, a retire whose C2 falls in E loses its entry
+and its checkpoint write, and the retire sent again after the recovery matches nothing.
+
+* Cycle 0: load to thread 0, FPR 0, tag 0.
+* Cycle 2: retire thread 0, tag 0, with a one-shot injection of checker 1 (completion
+  parity). E is cycle 4.
+* Expected: ``status_recovery`` in cycles 5 to 20, no checkstop, the entry still valid, FPR 0
+  of thread 0 restored to the load data. The retire is sent again in cycle 21 and completes.
+  A CKRD of thread 0, slice 0, VR0 after that returns the codeword of the high word of the
+  load data.
+
+Valid held through a recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer presented in E and not accepted, if kept valid, is accepted as soon as the
+readies return, ahead of the discarded work that the core must send first. Nothing checks
+the order of two west writes to one FPR, so the FPR copy and later the checkpoint end with
+the older value.
+
+* Cycle 0: load X of thread 1 to FPR 0, tag 0, with a wrong ``load_data`` parity bit. It is
+  found in cycle 1, so E is cycle 2.
+* Cycle 1: load A of thread 0 to FPR 0, tag 0. It is discarded.
+* Cycle 2: the core presents vector result B of thread 0 to VR0, tag 1, younger than A. The
+  ready is at the load port in cycle 2, so B is not accepted.
+* Kept valid, B is accepted in cycle 19 or 20, ahead of A, which follows X. FPR 0 of thread
+  0 then holds A.
+* Expected, with the core lowering ``vec_valid`` from cycle 3: ``status_recovery`` in cycles
+  3 to 18 with FIR bit 2, X and A sent again from cycle 19 in that order, B presented only
+  after A has been accepted. No checkstop, and FPR 0 and, after the retires, VR0 of thread
+  0 hold B.
+
+The same holds for tags. A writer presented in E may take the tag of an item whose retire
+was accepted in E-2 to E, which is legal before E. That retire is discarded and its entry
+stays valid, so a held writer accepted ahead of the retire sent again writes a second
+entry with the same tag, and the retire can match both (the ownership failure the model
+reports).
+
+Flag of discarded work
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Cycle 0: FMADD of thread 0 with a wrong ``issue_parity`` bit. Cycle 1: FMADD of thread 1,
+  also with a wrong parity bit. The first flag makes E in cycle 7, when the second packet is
+  in CK.
+* Expected: the second packet's flag never registers. ``status_recovery`` in cycles 8 to 23,
+  FIR bit 0 with thread 0 and the first tag, RECOVERIES 1. The first packet is issued again
+  with good parity in cycle 24 and runs alone (``issue_ready`` low in 25 to 31), the second
+  follows in cycle 32. No checkstop.
+
+Rollback leaves entries behind
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Cycle 0: vector result of thread 1 to VR16, tag 0. Cycle 2: retire thread 1, tag 0, with a
+  one-shot injection of checker 10. E is cycle 4.
+* Expected: ``status_rollback`` and ``status_thread`` 1 in cycles 5 to 20, the entry
+  invalidated. The core sends the vector result again with tag 0 in cycle 21 and retires it
+  in cycle 23. No checkstop, and a CKRD of thread 1, slice 0, VR16 returns word 0 of the
+  vector data.
+
+Recovery during a replay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first pipeline model put the work discarded by a second recovery behind what remained of
+the first replay, and the failed packet was then not the first one sent.
+
+* Cycle h: retire of thread 0 with a wrong ``compl_parity`` bit, so E1 is h+2. Packet P of
+  thread 1 is issued in h+1 and packet Q of thread 0 in h+2, and both are discarded.
+* Cycle h+19: the retire is sent again and completes in h+21, which disarms the recovery.
+* Cycle h+20: P is sent again with a wrong ``issue_parity`` bit. It runs alone and makes E2
+  in h+27. Q has not been sent again yet.
+* Expected: a second recovery, not a checkstop, RECOVERIES 2. The core sends P in h+44 and
+  Q after the WB of P, and both complete.
+
+Decisions
+---------
+
+The models needed these rules, which the interface specification does not state. They
+belong in it.
+
+* A packet whose ``result_valid`` is in E (WB in E-1) has completed. Its entry was written at
+  the end of E-1, and it must not be sent again.
+* Transfers accepted in E are discarded, so the port registers do not load at the end of E.
+* A valid that has not been accepted by E counts as not presented. The core lowers it from
+  E+1 and presents it again only after all discarded work, checking its duties again. This
+  is a change to the rule that a valid is held until the transfer (see Valid held through a
+  recovery).
+* The core sends discarded work again in the order of its first handshakes across all
+  ports. Within one cycle a retire goes first, then a west transfer, then a packet.
+* Work discarded by a recovery while the replay of an earlier one is still going goes ahead
+  of what remains of that replay.
+* After a rollback the rolled-back thread's discarded work leaves the replay list. The
+  thread is issued again in program order from the failed item, and the other thread's
+  discarded work, retires included, is sent again as usual.
+* Operations that target one FPR are issued in program order, and west writes to one FPR are
+  accepted in program order. The duties cover only the order between the two kinds.
+* An operation may be issued in the cycle in which an older load or vector result to its
+  target is accepted. That load writes first, so the unit does not flag it.
+* A writer may take the tag of an item whose retire was accepted in the same cycle or
+  earlier. The entry is freed at the end of h+2 and the new entry is written at a+2 or
+  t+7, never earlier. If that retire is discarded, so is the writer, because both edges are
+  at or after E.
+* At one edge a C2 free comes before the writes, and the WB write is older than the west
+  write in age.
+* The target-in-flight mask is the OR over the valid stages RF to WB with that thread and
+  target. A set-and-clear bit per target would drop the second of two operations in flight
+  to one FPR.
+* Interface protocol errors follow the flags and are not raised for work that the hold
+  clears in E.
+* A fault that hits while recovery is armed but whose flag rises after the failed item has
+  completed starts a new recovery, not a checkstop.
+* Through a recovery the west ready stays at the port that held it in E.

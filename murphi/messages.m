@@ -1,0 +1,655 @@
+-- SIZES
+const
+  THREADS: 2;
+  ITEMS: 3;                      -- program length per thread
+  TAGS: 2;
+  UB_DEPTH: 2;
+  RETIRE_DEPTH: 2;               -- retires accepted and not yet written
+  ROLLBACK_KEEPS_ENTRIES: false; -- leave the rolled-back thread's entries valid
+
+type
+  thread_t: scalarset(THREADS);
+  index_t: 0..ITEMS-1;
+  count_t: 0..ITEMS;
+  value_t: 0..ITEMS;             -- 0 after reset, i+1 once item i wrote
+  tag_t: 0..TAGS-1;
+  reg_t: 0..1;                   -- 0 is FPR 0 (VR0), 1 is VR16
+  slice_t: 0..1;                 -- 0 is the high word, 1 stands for the others
+  ub_index_t: 0..UB_DEPTH-1;
+  ub_count_t: 0..UB_DEPTH;
+  retire_index_t: 0..RETIRE_DEPTH-1;
+  retire_count_t: 0..RETIRE_DEPTH;
+
+  kind_t: enum { OP64, OP32, LOAD, VEC };
+  progress_t: enum { UNSENT, INFLIGHT, WRITTEN, RETIRING, DONE };
+  phase_t: enum { RUN, RESTORE, CHECKSTOP };
+  armed_t: enum { DISARMED, ARMED_PACKET, ARMED_RETIRE, ARMED_LOAD, ARMED_VEC, ARMED_ROLLBACK };
+  alone_t: enum { FREE, NEXT_ALONE, ALONE };
+
+  item_t: record
+    kind: kind_t;
+    reg: reg_t;
+    progress: progress_t;
+  end;
+
+  ref_t: record
+    thread: thread_t;
+    index: index_t;
+  end;
+
+  entry_t: record
+    thread: thread_t;
+    tag: tag_t;
+    reg: reg_t;
+    mask: array [slice_t] of boolean;
+    data: value_t;
+  end;
+
+-- CORE
+var
+  program: array [thread_t] of array [index_t] of item_t;
+  next_item: array [thread_t] of count_t;
+  resend_items: array [ub_index_t] of ref_t;
+  resend_item_count: ub_count_t;
+  resend_retires: array [retire_index_t] of ref_t;
+  resend_retire_count: retire_count_t;
+
+-- UNIT
+  phase: phase_t;
+  flight: array [ub_index_t] of ref_t;        -- accepted writers in acceptance order
+  flight_count: ub_count_t;
+  retiring: array [retire_index_t] of ref_t;  -- accepted retires in order
+  retiring_count: retire_count_t;
+  ub: array [ub_index_t] of entry_t;          -- valid entries, oldest first
+  ub_count: ub_count_t;
+  fpr: array [thread_t] of array [slice_t] of value_t;
+  checkpoint: array [thread_t] of array [reg_t] of array [slice_t] of value_t;
+  alone: alone_t;
+  alone_ref: ref_t;
+  armed: armed_t;
+  armed_thread: thread_t;
+  failed: ref_t;
+  failed_seen: boolean;
+  errors_left: 0..1;
+
+-- HELPERS
+function tag_of(index: index_t): tag_t;
+begin
+  return index % TAGS;
+end;
+
+function writes(kind: kind_t; slice: slice_t): boolean;
+begin
+  return kind != OP32 | slice = 0;
+end;
+
+function is_west(kind: kind_t): boolean;
+begin
+  return kind = LOAD | kind = VEC;
+end;
+
+function holds_entry(progress: progress_t): boolean;
+begin
+  return progress = INFLIGHT | progress = WRITTEN | progress = RETIRING;
+end;
+
+function reserved(): ub_count_t;
+var count: ub_count_t;
+begin
+  count := 0;
+  for t: thread_t do
+    for i: index_t do
+      if holds_entry(program[t][i].progress) then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+-- Value of a register slice as the program stands: the youngest item
+-- that wrote it and was not undone.
+function golden(t: thread_t; r: reg_t; s: slice_t; done_only: boolean): value_t;
+var value: value_t;
+begin
+  value := 0;
+  for i: index_t do
+    if !isundefined(program[t][i].kind) & program[t][i].reg = r & writes(program[t][i].kind, s) then
+      if program[t][i].progress = DONE | (!done_only & (program[t][i].progress = WRITTEN | program[t][i].progress = RETIRING)) then
+        value := i + 1;
+      end;
+    end;
+  end;
+  return value;
+end;
+
+function overlay(t: thread_t; r: reg_t; s: slice_t): value_t;
+var value: value_t;
+begin
+  value := checkpoint[t][r][s];
+  for e: ub_index_t do
+    if e < ub_count then
+      if ub[e].thread = t & ub[e].reg = r & ub[e].mask[s] then
+        value := ub[e].data;
+      end;
+    end;
+  end;
+  return value;
+end;
+
+function matches(t: thread_t; tag: tag_t): ub_count_t;
+var count: ub_count_t;
+begin
+  count := 0;
+  for e: ub_index_t do
+    if e < ub_count then
+      if ub[e].thread = t & ub[e].tag = tag then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
+end;
+
+function op_in_flight(t: thread_t; r: reg_t): boolean;
+begin
+  for f: ub_index_t do
+    if f < flight_count then
+      if flight[f].thread = t & !is_west(program[t][flight[f].index].kind) & program[t][flight[f].index].reg = r then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Core duties for sending item i of thread t
+function may_send(t: thread_t; i: index_t; kind: kind_t; r: reg_t): boolean;
+begin
+  if phase != RUN then return false; end;
+  if reserved() >= UB_DEPTH then return false; end;
+  if i >= TAGS then
+    if program[t][i - TAGS].progress != DONE then return false; end;
+  end;
+  if !is_west(kind) & alone = ALONE then return false; end;
+  for j: index_t do
+    if j < i then
+      if program[t][j].reg = r then
+        if program[t][j].progress = UNSENT then return false; end;
+        if is_west(kind) & !is_west(program[t][j].kind) & r = 0 & program[t][j].progress = INFLIGHT then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+procedure check_first(t: thread_t; i: index_t; class: armed_t);
+begin
+  if armed = class & !failed_seen then
+    failed_seen := true;
+    assert failed.thread = t & failed.index = i "replay does not start with the failed item";
+  end;
+end;
+
+-- UNIT ACCEPTS A WRITER
+procedure accept(t: thread_t; i: index_t);
+begin
+  assert phase = RUN "writer while not ready";
+  if !is_west(program[t][i].kind) then
+    assert alone != ALONE "packet while the replay runs alone";
+    if alone = NEXT_ALONE then
+      alone := ALONE;
+      alone_ref.thread := t;
+      alone_ref.index := i;
+    end;
+    check_first(t, i, ARMED_PACKET);
+  else
+    if program[t][i].reg = 0 then
+      assert !op_in_flight(t, 0) "write-order violation";
+    end;
+    if program[t][i].kind = LOAD then
+      check_first(t, i, ARMED_LOAD);
+    else
+      check_first(t, i, ARMED_VEC);
+    end;
+  end;
+  flight[flight_count].thread := t;
+  flight[flight_count].index := i;
+  flight_count := flight_count + 1;
+  program[t][i].progress := INFLIGHT;
+end;
+
+procedure send_retire(t: thread_t; i: index_t);
+begin
+  assert phase = RUN "retire while not ready";
+  assert matches(t, tag_of(i)) = 1 "retire matches no entry or several";
+  if armed = ARMED_RETIRE then
+    check_first(t, i, ARMED_RETIRE);
+  end;
+  if armed = ARMED_ROLLBACK & armed_thread = t then
+    check_first(t, i, ARMED_ROLLBACK);
+  end;
+  retiring[retiring_count].thread := t;
+  retiring[retiring_count].index := i;
+  retiring_count := retiring_count + 1;
+  program[t][i].progress := RETIRING;
+end;
+
+procedure drop_flight(f: ub_index_t);
+begin
+  for g: ub_index_t do
+    if g >= f & g + 1 < flight_count then
+      flight[g] := flight[g + 1];
+    end;
+  end;
+  flight_count := flight_count - 1;
+  undefine flight[flight_count];
+end;
+
+procedure drop_retiring();
+begin
+  if retiring_count = 2 then
+    retiring[0] := retiring[1];
+  end;
+  retiring_count := retiring_count - 1;
+  undefine retiring[retiring_count];
+end;
+
+procedure free_entry(e: ub_index_t);
+begin
+  for g: ub_index_t do
+    if g >= e & g + 1 < ub_count then
+      ub[g] := ub[g + 1];
+    end;
+  end;
+  ub_count := ub_count - 1;
+  undefine ub[ub_count];
+end;
+
+procedure startup();
+begin
+  undefine program;
+  for t: thread_t do
+    next_item[t] := 0;
+    for i: index_t do
+      program[t][i].progress := UNSENT;
+    end;
+    for s: slice_t do
+      fpr[t][s] := 0;
+      for r: reg_t do
+        checkpoint[t][r][s] := 0;
+      end;
+    end;
+  end;
+  undefine resend_items;
+  resend_item_count := 0;
+  undefine resend_retires;
+  resend_retire_count := 0;
+  phase := RUN;
+  undefine flight;
+  flight_count := 0;
+  undefine retiring;
+  retiring_count := 0;
+  undefine ub;
+  ub_count := 0;
+  alone := FREE;
+  undefine alone_ref;
+  armed := DISARMED;
+  undefine armed_thread;
+  undefine failed;
+  failed_seen := false;
+  errors_left := 1;
+end;
+
+startstate "reset"
+  startup();
+end;
+
+-- CORE SENDS NEW WORK
+-- The kind of an item is chosen when it is first sent and stays with it
+-- through a rollback.
+ruleset t: thread_t; kind: kind_t; r: reg_t do
+  rule "core sends next item"
+    resend_item_count = 0 & next_item[t] < ITEMS
+    & (r = 0) = (kind != VEC)
+    & (isundefined(program[t][next_item[t]].kind)
+       | (program[t][next_item[t]].kind = kind & program[t][next_item[t]].reg = r))
+    & may_send(t, next_item[t], kind, r)
+  ==>
+  var i: index_t;
+  begin
+    i := next_item[t];
+    program[t][i].kind := kind;
+    program[t][i].reg := r;
+    accept(t, i);
+    next_item[t] := next_item[t] + 1;
+  end;
+endruleset;
+
+-- CORE SENDS DISCARDED WORK AGAIN
+rule "core sends a discarded writer again"
+  resend_item_count > 0
+  & may_send(resend_items[0].thread, resend_items[0].index,
+             program[resend_items[0].thread][resend_items[0].index].kind,
+             program[resend_items[0].thread][resend_items[0].index].reg)
+==>
+begin
+  accept(resend_items[0].thread, resend_items[0].index);
+  for g: ub_index_t do
+    if g + 1 < resend_item_count then
+      resend_items[g] := resend_items[g + 1];
+    end;
+  end;
+  resend_item_count := resend_item_count - 1;
+  undefine resend_items[resend_item_count];
+end;
+
+-- CORE RETIRES
+ruleset t: thread_t; i: index_t do
+  rule "core retires oldest written item"
+    phase = RUN & resend_retire_count = 0 & retiring_count < RETIRE_DEPTH
+    & program[t][i].progress = WRITTEN
+    & forall j: index_t do j >= i | program[t][j].progress = RETIRING | program[t][j].progress = DONE end
+  ==>
+  begin
+    send_retire(t, i);
+  end;
+endruleset;
+
+rule "core sends a discarded retire again"
+  phase = RUN & resend_retire_count > 0 & retiring_count < RETIRE_DEPTH
+==>
+begin
+  send_retire(resend_retires[0].thread, resend_retires[0].index);
+  if resend_retire_count = 2 then
+    resend_retires[0] := resend_retires[1];
+  end;
+  resend_retire_count := resend_retire_count - 1;
+  undefine resend_retires[resend_retire_count];
+end;
+
+-- UNIT WRITES A RESULT OR WEST TRANSFER
+-- Operations finish in issue order, west transfers in acceptance order, and
+-- an operation never finishes before a west transfer accepted ahead of it.
+ruleset f: ub_index_t do
+  rule "unit writes entry"
+    phase = RUN & f < flight_count
+    & forall g: ub_index_t do
+        g >= f | (!is_west(program[flight[g].thread][flight[g].index].kind)
+                  & is_west(program[flight[f].thread][flight[f].index].kind))
+      end
+  ==>
+  var t: thread_t; i: index_t; kind: kind_t; r: reg_t;
+  begin
+    t := flight[f].thread;
+    i := flight[f].index;
+    kind := program[t][i].kind;
+    r := program[t][i].reg;
+
+    assert ub_count < UB_DEPTH "update-buffer overflow";
+    assert matches(t, tag_of(i)) = 0 "tag owned by two entries";
+    ub[ub_count].thread := t;
+    ub[ub_count].tag := tag_of(i);
+    ub[ub_count].reg := r;
+    for s: slice_t do
+      ub[ub_count].mask[s] := writes(kind, s);
+    end;
+    ub[ub_count].data := i + 1;
+    ub_count := ub_count + 1;
+
+    if r = 0 then
+      for s: slice_t do
+        if writes(kind, s) then
+          assert fpr[t][s] <= i "FPR written out of program order";
+          fpr[t][s] := i + 1;
+        end;
+      end;
+    end;
+
+    drop_flight(f);
+    program[t][i].progress := WRITTEN;
+
+    if alone = ALONE & alone_ref.thread = t & alone_ref.index = i then
+      alone := FREE;
+      undefine alone_ref;
+    end;
+    if (armed = ARMED_PACKET | armed = ARMED_LOAD | armed = ARMED_VEC)
+       & failed_seen & failed.thread = t & failed.index = i then
+      armed := DISARMED;
+      undefine armed_thread;
+      undefine failed;
+      failed_seen := false;
+    end;
+  end;
+endruleset;
+
+-- UNIT COMMITS THE OLDEST RETIRE
+rule "unit commits retire"
+  phase = RUN & retiring_count > 0
+==>
+var t: thread_t; i: index_t; found: boolean;
+begin
+  t := retiring[0].thread;
+  i := retiring[0].index;
+  assert forall j: index_t do j >= i | program[t][j].progress = DONE end "retire out of program order";
+  assert matches(t, tag_of(i)) = 1 "commit matches no entry or several";
+  found := false;
+  for e: ub_index_t do
+    if !found & e < ub_count then
+      if ub[e].thread = t & ub[e].tag = tag_of(i) then
+        found := true;
+        assert ub[e].data = i + 1 "entry holds another item";
+        for s: slice_t do
+          if ub[e].mask[s] then
+            checkpoint[t][ub[e].reg][s] := ub[e].data;
+          end;
+        end;
+        free_entry(e);
+      end;
+    end;
+  end;
+  drop_retiring();
+  program[t][i].progress := DONE;
+
+  if (armed = ARMED_RETIRE | armed = ARMED_ROLLBACK)
+     & failed_seen & failed.thread = t & failed.index = i then
+    armed := DISARMED;
+    undefine armed_thread;
+    undefine failed;
+    failed_seen := false;
+  end;
+end;
+
+-- CHECKER ERROR AND RECOVERY
+-- The flag of a class rises only on the oldest accepted item of that class,
+-- because every older one has been written.
+procedure recover(class: armed_t; victim: ref_t);
+var rolled: thread_t;
+begin
+  if armed != DISARMED then
+    phase := CHECKSTOP;
+    return;
+  end;
+  errors_left := 0;
+  armed := class;
+  failed := victim;
+  failed_seen := false;
+  armed_thread := victim.thread;
+
+  -- discard everything accepted and not yet written
+  for f: ub_index_t do
+    if f < flight_count then
+      program[flight[f].thread][flight[f].index].progress := UNSENT;
+    end;
+  end;
+  resend_items := flight;
+  resend_item_count := flight_count;
+  undefine flight;
+  flight_count := 0;
+  for f: retire_index_t do
+    if f < retiring_count then
+      program[retiring[f].thread][retiring[f].index].progress := WRITTEN;
+    end;
+  end;
+  resend_retires := retiring;
+  resend_retire_count := retiring_count;
+  undefine retiring;
+  retiring_count := 0;
+
+  -- rollback of the failing retire thread
+  if class = ARMED_ROLLBACK then
+    rolled := victim.thread;
+    assert forall j: index_t do j >= victim.index | program[rolled][j].progress = DONE end
+      "rolled-back thread has an older unwritten retire";
+    for e: ub_index_t do
+      if ub_count > UB_DEPTH - 1 - e & !ROLLBACK_KEEPS_ENTRIES then
+        if ub[UB_DEPTH - 1 - e].thread = rolled then
+          free_entry(UB_DEPTH - 1 - e);
+        end;
+      end;
+    end;
+    for i: index_t do
+      if i >= victim.index then
+        program[rolled][i].progress := UNSENT;
+      end;
+    end;
+    for g: ub_index_t do
+      if resend_item_count > UB_DEPTH - 1 - g then
+        if resend_items[UB_DEPTH - 1 - g].thread = rolled then
+          for h: ub_index_t do
+            if h >= UB_DEPTH - 1 - g & h + 1 < resend_item_count then
+              resend_items[h] := resend_items[h + 1];
+            end;
+          end;
+          resend_item_count := resend_item_count - 1;
+          undefine resend_items[resend_item_count];
+        end;
+      end;
+    end;
+    for g: retire_index_t do
+      if resend_retire_count > RETIRE_DEPTH - 1 - g then
+        if resend_retires[RETIRE_DEPTH - 1 - g].thread = rolled then
+          if RETIRE_DEPTH - 1 - g = 0 & resend_retire_count = 2 then
+            resend_retires[0] := resend_retires[1];
+          end;
+          resend_retire_count := resend_retire_count - 1;
+          undefine resend_retires[resend_retire_count];
+        end;
+      end;
+    end;
+    next_item[rolled] := victim.index;
+  end;
+
+  -- restore the FPR copy from the checkpoint and the entries
+  for t: thread_t do
+    for s: slice_t do
+      fpr[t][s] := overlay(t, 0, s);
+    end;
+  end;
+  alone := NEXT_ALONE;
+  undefine alone_ref;
+  phase := RESTORE;
+end;
+
+rule "error on the oldest operation"
+  phase = RUN & (errors_left > 0 | armed != DISARMED)
+  & exists f: ub_index_t do f < flight_count & !is_west(program[flight[f].thread][flight[f].index].kind) end
+==>
+var victim: ref_t; found: boolean;
+begin
+  found := false;
+  for f: ub_index_t do
+    if !found & f < flight_count then
+      if !is_west(program[flight[f].thread][flight[f].index].kind) then
+        victim := flight[f];
+        found := true;
+      end;
+    end;
+  end;
+  recover(ARMED_PACKET, victim);
+end;
+
+ruleset kind: kind_t do
+  rule "error on the oldest west transfer"
+    is_west(kind) & phase = RUN & (errors_left > 0 | armed != DISARMED)
+    & exists f: ub_index_t do f < flight_count & program[flight[f].thread][flight[f].index].kind = kind end
+  ==>
+  var victim: ref_t; found: boolean;
+  begin
+    found := false;
+    for f: ub_index_t do
+      if !found & f < flight_count then
+        if program[flight[f].thread][flight[f].index].kind = kind then
+          victim := flight[f];
+          found := true;
+        end;
+      end;
+    end;
+    if kind = LOAD then
+      recover(ARMED_LOAD, victim);
+    else
+      recover(ARMED_VEC, victim);
+    end;
+  end;
+endruleset;
+
+rule "completion parity error on the oldest retire"
+  phase = RUN & (errors_left > 0 | armed != DISARMED) & retiring_count > 0
+==>
+begin
+  recover(ARMED_RETIRE, retiring[0]);
+end;
+
+rule "update-buffer parity error on the oldest retire"
+  phase = RUN & (errors_left > 0 | armed != DISARMED) & retiring_count > 0
+==>
+begin
+  recover(ARMED_ROLLBACK, retiring[0]);
+end;
+
+rule "restore ends"
+  phase = RESTORE
+==>
+begin
+  phase := RUN;
+end;
+
+-- END OF PROGRAM
+rule "idle"
+  phase = CHECKSTOP
+  | forall t: thread_t do next_item[t] = ITEMS & forall i: index_t do program[t][i].progress = DONE end end
+==>
+begin
+end;
+
+-- PROPERTIES
+invariant "each entry owned by one item"
+  forall t: thread_t do forall i: index_t do
+    (program[t][i].progress = WRITTEN | program[t][i].progress = RETIRING)
+      -> exists e: ub_index_t do e < ub_count & ub[e].thread = t & ub[e].tag = tag_of(i) & ub[e].data = i + 1 end
+  end end
+  & forall e: ub_index_t do
+    e < ub_count -> (matches(ub[e].thread, ub[e].tag) = 1
+                     & (program[ub[e].thread][ub[e].data - 1].progress = WRITTEN
+                        | program[ub[e].thread][ub[e].data - 1].progress = RETIRING))
+  end;
+
+invariant "FPR copy equals the architected state"
+  phase != CHECKSTOP ->
+  forall t: thread_t do forall s: slice_t do fpr[t][s] = golden(t, 0, s, false) end end;
+
+invariant "checkpoint with entries equals the architected state"
+  phase != CHECKSTOP ->
+  forall t: thread_t do forall r: reg_t do forall s: slice_t do
+    overlay(t, r, s) = golden(t, r, s, false)
+  end end end;
+
+invariant "checkpoint equals the retired program"
+  forall t: thread_t do forall r: reg_t do forall s: slice_t do
+    checkpoint[t][r][s] = golden(t, r, s, true)
+  end end end;
+
+invariant "checkstop only on a second failure"
+  phase = CHECKSTOP -> errors_left = 0;
