@@ -1,0 +1,41 @@
+Runs
+====
+
+Every run that decided something, with its figures. Timing is at SS (0.63 V, 100 C) with the
+1176 ps clock, 35 ps setup uncertainty and 5% derates, from parasitics estimated at placement
+and an ideal clock until the tree is built. The area is the placer's movable area (cells and
+taps, no macros) after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - `001 <001_first_placement.rst>`_
+     - 2aba1b3
+     - detailed placement
+     - +59.8
+     - 0
+     - not timed
+     - 0 (trial global route)
+     - not run
+     - 43,962
+     - not recorded
+   * - `002 <002_ub_depth_12.rst>`_
+     - c7b064b
+     - detailed placement
+     - +51.2
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 44,830
+     - 7,176
