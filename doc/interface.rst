@@ -547,8 +547,8 @@ write-order violation in ``a+2``, where the load or vector data is still written
 
 * an update-buffer write for which no entry is free,
 * a retire with good port parity whose thread and tag match no entry (a retire with bad
-  port parity is a completion parity error instead, and if that checker is masked the
-  retire is dropped),
+  port parity is a completion parity error instead; if that checker is masked the retire
+  is used as received, and one that matches no entry is dropped),
 * a load, or a vector result to a register below 16, accepted in cycle ``a`` for FPR n of
   thread h while an operation of thread h with target n that writes an FPR (FCMP and the
   configuration packets do not), accepted before ``a``, has not finished its WB cycle by

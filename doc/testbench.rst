@@ -1,0 +1,146 @@
+Top-level testbench
+===================
+
+The testbench drives Floralarch-FPU through its ports only and predicts every output in
+every cycle from the interface specification. It is one file, ``tb/floralarch_fpu_tb.sv``,
+with top module ``floralarch_fpu_tb``. A package holds a class with the core model and the
+unit model, and the module copies the pins in and out of it once a cycle, at the falling
+edge. The clock runs at the period given by ``+period_ns`` (1.1765 ns by default), and the
+bench measures it over cycles 10 to 110 and fails if it is off by more than 1%.
+
+Design
+------
+
+The bench has three parts.
+
+* A core model. It presents packets, loads and vector results in program order, one item
+  a port at a time, and keeps every duty of the core: dependency spacing (seven cycles
+  after a producing operation, two after a load or vector result), write order on each
+  FPR, unique tags among a thread's entries, retires in program order per thread, and no
+  update-buffer overflow. A valid stays high until its transfer, and each port can be
+  given random gaps. After a recovery the core takes back its valids from E+1 and sends
+  the discarded work again one item at a time, in the order of its first handshakes (a
+  retire, then a west transfer, then a packet within one cycle). Only the read-back below
+  goes ahead of it. After a rollback the core restarts the thread at its oldest item not
+  committed. Tags are given again only after the entry that held them is committed.
+* A unit model. It follows the pipeline cycle by cycle: the result of each packet in
+  ``t+8``, the FPR copy written at WB or ``a+2``, the update buffer, the checkpoint written
+  in C2, the configuration registers, injection points and masks, flags, recoveries with
+  their discard, restore and armed windows, checkstop causes, and reset.
+* A checker. Every cycle it compares all readies, ``result_valid``, ``status_*`` and
+  ``checkstop`` with the model. On every result it compares thread, tag, data, flags and
+  code bit-exactly and recomputes ``result_parity`` and ``result_ctl_parity``. While
+  ``result_valid`` is low after the first result, every other result output must hold.
+
+Arithmetic results come from the reference model's program files (``prog_*.hex``). The
+bench computes the answers of CFGW, CFGR, FPRRD, CKRD and the reserved opcodes itself.
+A CKRD answer is checked as the whole 46-bit word, with the check bits computed from the
+Hsiao masks of the specification. At the end of a program run the FPR copy and the
+checkpoint of the model are compared with ``prog_*_fpr.hex`` and ``prog_*_ckpt.hex``, and
+then read back from the unit with 32 FPRRD and 256 CKRD packets. The same read-back
+follows every recovery in the config and inject runs, before any discarded work is sent
+again.
+
+The core plans each retire when its item is accepted, at the result cycle plus the
+trail of the run, plus a random delay in runs with retire gaps. It keeps to the plan, so
+it knows every free and counts the entries at each future write edge before it presents
+an item. A CKRD is offered only where ``issue_ready`` is high. If its ``t+2`` holds a
+planned retire, the later retires slide by one cycle, and the read waits instead where the
+count would no longer fit. With the depth of 12 this carries one operation per cycle at a
+trail of eight.
+
+Some runs build their programs in the bench. Operations then take their operands and
+expected results from the vector files ``fp_b64.hex`` and ``fp_b32.hex``, and the operands
+are loaded through the load port first.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Plusargs
+     - Checks
+     - Figures
+   * - ``+test=workload``
+     - ``prog_workload`` at one operation per cycle, retires exactly eight cycles after each
+       result, then the final read-back. This run gives the power activity.
+     - ``ops_per_cycle`` (packets accepted per cycle from the first to the last packet of
+       the program), ``issue_to_result_cycles``, ``cycles``
+   * - ``+test=ieee``
+     - ``prog_ieee``: directed and random IEEE cases in both formats and all rounding
+       modes, with 10% gaps on every port and a trail of three.
+     - ``issue_to_result_cycles``, ``cycles``
+   * - ``+test=west``
+     - ``prog_west`` with 25 to 30% gaps, including binary32 results beside the FPR low
+       word. Then four short segments meet every ordering duty exactly at its limit: an
+       operation in ``a+1`` after a load to its target, a load in ``t+8`` after the
+       operation's handshake, an operation in ``a+2`` reading a load, an FPRRD in ``t+7``
+       reading an operation's result, and a load and a vector result presented together.
+       The run fails if any of these is missing.
+     - ``issue_to_result_cycles``, ``cycles``
+   * - ``+test=config``
+     - Every register after reset, write and read back, unlisted addresses, FIR read and
+       clear, counters cleared by a write, FPRRD of all 32 FPRs, a binary32 result beside
+       its low word, reserved opcodes 12 to 15, CKRD of every slice between retires in
+       ``t+1`` and ``t+3`` (so ``compl_ready`` must be low in ``t+2``), injection armed at
+       checker numbers above 10, and a one-shot injection at checker 5 around mask changes
+       one and two packets ahead (three masked, two recovering), and one at the masked load
+       port checker. A masked load parity error
+       then leaves an entry with bad parity whose retire rolls its thread back, and a masked
+       completion parity error lets its retire go ahead as received.
+     - ``issue_to_result_cycles``, ``cycles``
+   * - ``+test=inject``
+     - A one-shot injection at each checker 0 to 10, then bad parity driven on the issue,
+       load (data and control), vector (data and control) and completion (tag and thread)
+       ports: 18 recoveries. Each checks the timeline (``status_recovery`` in E+1 to E+16,
+       readies back in E+17, the first packet alone), FIR, RECOVERIES, the restored FPRs and
+       checkpoint by read-back, the replay of the discarded work, and the rollback of the
+       right thread for checker 10. The run fails unless one completion parity error comes
+       with retires in E-2, E-1 and E, and one operand parity error with a second reader
+       issued right behind the failing one (which must recover, not checkstop).
+     - ``error_to_replay_cycles`` (worst), ``issue_to_result_cycles``, ``cycles``
+   * - ``+test=checkstop``
+     - A retire of an unknown tag in the first cycle after reset, sticky injection at the
+       load port and at the update buffer (second failure), a write-order violation, an
+       entry with bad parity met by a restore, and an update-buffer overflow. Each is
+       followed by a reset and a short clean program whose read-back also checks that the
+       reset cleared FIR and the counters.
+     - ``issue_to_result_cycles``, ``cycles``
+   * - ``+test=reset``
+     - Reset in mid-traffic, falling in a cycle with every valid high and with packets in
+       WB in that cycle and the next. Readies must be low from the next cycle and rise
+       exactly in X+33, the result of the packet in WB must still appear, and no later one.
+       In X+33 the issue and load ports transfer, the vector port in X+34 and the retire
+       of the load in X+35 (its earliest legal cycle). The read-back then finds every other
+       FPR and checkpoint word zero.
+     - ``issue_to_result_cycles``, ``cycles``
+   * - ``+test=trail``
+     - ``prog_workload`` with a trail of 14, so the core throttles issue by counting
+       entries. It prints the packets per cycle that this leaves.
+     - ``issue_to_result_cycles``, ``cycles``
+
+Every run has a watchdog: a program that makes no progress for 2000 cycles, a checkstop
+that does not come, or 200,000 cycles in all end the run with ``BENCH FAIL``. All eight runs
+together take about 1 s of simulation on the RTL. ``+seed=N`` changes the random gaps, registers,
+threads and data. ``+trace`` prints every cycle's handshakes and ``+max_errors=N`` lets a run
+report more than the first eight failures. Neither is used by the sign-off.
+
+What is not checked
+-------------------
+
+* ``scan_out`` is not compared, because the netlists carry real chains.
+* Counter saturation at 0xFFFF would take 65,535 events and is not reached.
+* CORRECTED is only seen at zero, and checkstop cause 11 only through an entry with bad
+  parity, because the ports cannot upset a checkpoint word.
+* FIR bits 11 to 13 cannot be read, since every ready stays low after a checkstop and the
+  reset that ends it clears the FIR.
+* CHECK_MASK and INJECT are only written with their defined bits, and FPRRD only with
+  format 0.
+
+We checked the bench itself against a stub that drives every output low, and against a
+shell around the RTL that corrupts one output at a time (a result parity, data or flag
+bit, a control parity bit, a ready during recovery, ``status_thread``, the west readies,
+``checkstop``, the CKRD hold of ``compl_ready``, ``status_recovery`` and a result output
+while ``result_valid`` is low). Every corruption made the run fail.
