@@ -1,4 +1,5 @@
 DESIGN = floralarch_fpu
+.DEFAULT_GOAL := all
 THREADS = 8
 BUILD = build/$(DESIGN)
 LOGS = $(BUILD)/logs
@@ -8,6 +9,9 @@ STAMPS = $(BUILD)/stamps
 include tools/tools.mk
 
 include flow/kit.mk
+
+# The project's own checks of the layout, beside sign-off
+-include scripts/checks.mk
 
 # SOURCES
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -26,7 +30,7 @@ export SYNTH_RESET = rst_n
 export SYNTH_LIBS = $(SLOW_LIBS)
 export SYNTH_DONT_USE = $(DONT_USE)
 
-.PHONY: all synth floorplan place picture ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
+.PHONY: all synth floorplan place picture ci ci-signoff ci-model model ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
         cell-count versions clean-flow FORCE
 all: place
 
@@ -111,6 +115,21 @@ $(PICTURE): $(call stamp,$(BUILD)/3_4_detail_place.odb flow/picture.tcl)
 	    PICTURE_PNG=$@ PICTURE_WIDTH=600 openroad -no_splash -exit flow/picture.tcl)
 
 # CI
+# The whole CI: sign-off of the sources and bench, the model's own tests, the flow through global
+# placement with its checks, the equivalence proof and the early sign-off of the placed design.
+SIGNOFF_CI_CHECKS = lock,design,bench,mutants
+
+ci: ci-signoff ci-model ci-flow check-floorplan-selftest ci-equivalence ci-early
+
+ci-signoff:
+	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
+
+ci-model:
+	python3 -m pytest -q tests
+
+model:
+	$(MAKE) -C murphi model
+
 # The flow through global placement and scan stitching, held to its constraints, macro rules, supply pins
 # and floorplan targets.
 ci-flow: $(BUILD)/3_2_scan_stitch.odb
