@@ -1,0 +1,157 @@
+# OWN CHECKS
+# Checks of the targets that sign-off does not measure, on the final layout by default. Another layout can
+# be named, for example OWN_DEF=$(BUILD)/3_4_detail_place.def OWN_NETLIST=$(BUILD)/3_2_scan_stitch.v.
+OWN_DEF ?= $(BUILD)/final.def
+OWN_NETLIST ?= $(BUILD)/final.v
+OWN_SPEF ?=
+OWN_DIR ?= $(BUILD)/own_checks
+OWN_REPORTS ?= $(BUILD)/reports
+OWN_CHECKS = check-scan-shift check-four-state check-slvt check-error-to-hold
+
+.PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
+
+# Every check runs, and the target fails if any of them did.
+own-checks:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+	@echo "own checks passed"
+
+own-checks-selftest:
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check-selftest || failed="$$failed $$check-selftest"; done; \
+	if [ -n "$$failed" ]; then echo "own selftests failed:$$failed"; exit 1; fi
+	@echo "own selftests passed"
+
+# $(call refused,LOG,WHAT,FAULTS): the check must have failed, and its log must name every planted fault.
+define refused
+	@for fault in $(3); do \
+	    grep -q -- "$$fault" $(1) || { echo "$(2): the log does not name the fault '$$fault'"; exit 1; }; done
+	@echo "$(2): refused, with every planted fault named"
+endef
+
+# SCAN SHIFT
+# The kit has simulation models of its RVT cells only. The LVT and SLVT cells are the same logic, so
+# copies under their names are made at run time, without the primitives that the RVT files define.
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+OWN_CELLS ?= $(OWN_DIR)/cells
+
+$(OWN_CELLS)/stamp: $(wildcard $(CELL_MODELS)/asap7sc7p5t_*.v)
+	@mkdir -p $(@D)
+	@test -n "$^" || { echo "no cell models in $(CELL_MODELS)"; exit 1; }
+	@for model in $^; do for flavour in L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" -e '/^primitive/,/^endprimitive/d' $$model \
+	        > $(@D)/$$(basename $$model .v)_$$flavour.v || exit 1; done; done
+	@touch $@
+
+# $(call scan_shift,NETLIST,FOLDER): chains traced in the netlist, then shifted through in the simulator.
+define scan_shift
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@test -f $(1) || { echo "FAIL no netlist $(1)"; exit 1; }
+	@python3 scripts/scan_chains.py --netlist $(1) --top $(DESIGN) --plusargs $(2)/chains.args > $(2)/chains.log 2>&1; \
+	    status=$$?; cat $(2)/chains.log; exit $$status
+	@{ ls $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v $(OWN_CELLS)/*.v; \
+	   echo tb/models/fakeram_32x46.sv; echo $(1); echo tb/scan_shift_tb.sv; cat $(2)/chains.args; } > $(2)/files.f
+	@timeout 600 $(call simulate_netlist,$(2)/files.f,scan_shift_tb,1) > $(2)/shift.log 2>&1 \
+	    || { grep -v "^chain .*, 0 wrong" $(2)/shift.log | tail -20; echo "FAIL scan shift simulation"; exit 1; }
+	@grep "^chain .* bits checked" $(2)/shift.log
+	@grep -q "^SCAN SHIFT DONE" $(2)/shift.log || { echo "FAIL the scan shift bench did not finish"; exit 1; }
+	@echo "scan shift passed through every chain of $(1)"
+endef
+
+check-scan-shift: $(OWN_CELLS)/stamp
+	$(call scan_shift,$(OWN_NETLIST),$(OWN_DIR)/scan_shift)
+
+# One case with a chain link cut, found by the tracing, and one with a chain behind a clock gate whose
+# test enable is tied low, which only the simulation finds.
+SCAN_CASES = tests/cases/scan_shift
+
+check-scan-shift-selftest: $(OWN_CELLS)/stamp
+	@mkdir -p $(OWN_DIR)/selftest
+	@if $(MAKE) --no-print-directory check-scan-shift OWN_NETLIST=$(SCAN_CASES)/cut_link.v OWN_CELLS=$(OWN_CELLS) \
+	        OWN_DIR=$(OWN_DIR)/selftest/cut_link > $(OWN_DIR)/selftest/cut_link.log 2>&1; then \
+	    echo "check-scan-shift passed $(SCAN_CASES)/cut_link.v"; exit 1; fi
+	$(call refused,$(OWN_DIR)/selftest/cut_link.log,cut_link.v,"FAIL chain 5: 0 scan successors after 1 flops" "FAIL 1 flops in no chain")
+	@if $(MAKE) --no-print-directory check-scan-shift OWN_NETLIST=$(SCAN_CASES)/gate_held.v OWN_CELLS=$(OWN_CELLS) \
+	        OWN_DIR=$(OWN_DIR)/selftest/gate_held > $(OWN_DIR)/selftest/gate_held.log 2>&1; then \
+	    echo "check-scan-shift passed $(SCAN_CASES)/gate_held.v"; exit 1; fi
+	$(call refused,$(OWN_DIR)/selftest/gate_held.log,gate_held.v,"8 chains hold all 16 flops" "chain 2 does not shift its pattern")
+
+# FOUR-STATE RESET
+# $(call four_state,SOURCES,FOLDER): the RTL from X through reset, idle cycles and a few packets.
+define four_state
+	@rm -rf $(2)
+	@mkdir -p $(2)
+	@{ for file in $(1); do echo $$file; done; echo tb/four_state_tb.sv; } > $(2)/files.f
+	@timeout 300 $(call simulate,$(2)/files.f,four_state_tb,1) > $(2)/four_state.log 2>&1 \
+	    || { tail -20 $(2)/four_state.log; echo "FAIL four-state simulation"; exit 1; }
+	@grep "^cycles .* unknown control outputs" $(2)/four_state.log
+	@grep -q "^FOUR STATE DONE" $(2)/four_state.log || { echo "FAIL the four-state bench did not finish"; exit 1; }
+	@echo "no control output unknown after reset"
+endef
+
+FOUR_STATE_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+                     tb/models/fakeram_32x46.sv tb/cells/ICGx1_ASAP7_75t_R.sv
+
+check-four-state:
+	@test -n "$(FOUR_STATE_SOURCES)" || { echo "FAIL no sources"; exit 1; }
+	$(call four_state,$(FOUR_STATE_SOURCES),$(OWN_DIR)/four_state)
+
+FOUR_STATE_CASE = tests/cases/four_state/unreset_status.sv
+
+check-four-state-selftest:
+	@mkdir -p $(OWN_DIR)/selftest
+	@if $(MAKE) --no-print-directory check-four-state FOUR_STATE_SOURCES=$(FOUR_STATE_CASE) \
+	        OWN_DIR=$(OWN_DIR)/selftest/four_state > $(OWN_DIR)/selftest/four_state.log 2>&1; then \
+	    echo "check-four-state passed $(FOUR_STATE_CASE)"; exit 1; fi
+	$(call refused,$(OWN_DIR)/selftest/four_state.log,unreset_status.sv,"status_thread is x")
+
+# SLVT SHARE
+check-slvt:
+	python3 scripts/check_slvt.py --def $(OWN_DEF)
+
+SLVT_CASE = tests/cases/slvt/too_many_slvt.def
+
+check-slvt-selftest:
+	@mkdir -p $(OWN_DIR)/selftest
+	@if python3 scripts/check_slvt.py --def $(SLVT_CASE) > $(OWN_DIR)/selftest/slvt.log 2>&1; then \
+	    echo "check_slvt.py passed $(SLVT_CASE)"; exit 1; fi
+	$(call refused,$(OWN_DIR)/selftest/slvt.log,too_many_slvt.def,"FAIL SLVT share 40.0% is above 32%")
+
+# ERROR TO HOLD
+# The worst paths from the flag registers through error_hold, one session for each corner, written to
+# the reports that go with the hand-off.
+OWN_FAST_LIBS = $(or $(FAST_LIBS),$(subst _SS_,_FF_,$(SLOW_LIBS)))
+OWN_RULES = $(or $(EXTRACTION_RULES),$(PLATFORM_DIR)/rcx_patterns.rules)
+
+# $(call error_to_hold,INPUT,SDC,CORNER,LIBS,REPORT,MORE VARIABLES)
+error_to_hold = env LEF_FILES="$(LEF_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) ERROR_HOLD_INPUT=$(1) ERROR_HOLD_SDC=$(2) \
+                ERROR_HOLD_CORNER=$(3) ERROR_HOLD_LIBS="$(4)" ERROR_HOLD_REPORT=$(5) ERROR_HOLD_NET=error_hold \
+                ERROR_HOLD_START='u_flags.*' ERROR_HOLD_RULES=$(OWN_RULES) ERROR_HOLD_WORK=$(OWN_DIR)/error_to_hold \
+                ERROR_HOLD_SPEF=$(OWN_SPEF) $(6) timeout 1200 $(LAYOUT) scripts/error_to_hold.tcl
+
+check-error-to-hold:
+	@mkdir -p $(LOGS)
+	@test -f $(OWN_DEF) || { echo "FAIL no layout $(OWN_DEF)"; exit 1; }
+	@failed=""; for corner in ss ff; do \
+	    libs="$(SLOW_LIBS)"; [ $$corner = ff ] && libs="$(OWN_FAST_LIBS)"; \
+	    $(call error_to_hold,$(OWN_DEF),constraints/func.sdc,$$corner,$$libs,$(OWN_REPORTS)/error_to_hold_$$corner.rpt) \
+	        > $(LOGS)/error_to_hold_$$corner.log 2>&1; status=$$?; \
+	    grep -h "^error-to-hold at\|^FAIL" $(LOGS)/error_to_hold_$$corner.log \
+	        || { tail -5 $(LOGS)/error_to_hold_$$corner.log; echo "FAIL no verdict at $$corner"; status=1; }; \
+	    [ $$status -eq 0 ] || failed="$$failed $$corner"; done; \
+	if [ -n "$$failed" ]; then echo "FAIL error-to-hold at:$$failed"; exit 1; fi
+	@echo "error-to-hold reports in $(OWN_REPORTS)"
+
+# A tiny netlist with a period that the hold net cannot meet, a multicycle path and a false path.
+HOLD_CASE = tests/cases/error_to_hold
+
+check-error-to-hold-selftest:
+	@mkdir -p $(OWN_DIR)/selftest
+	@if $(call error_to_hold,$(HOLD_CASE)/flags.v,$(HOLD_CASE)/flags.sdc,ss,$(SLOW_LIBS),$(OWN_DIR)/selftest/error_to_hold_ss.rpt,ERROR_HOLD_TOP=flags) \
+	        > $(OWN_DIR)/selftest/error_to_hold.log 2>&1; then \
+	    echo "error_to_hold.tcl passed $(HOLD_CASE)"; exit 1; fi
+	$(call refused,$(OWN_DIR)/selftest/error_to_hold.log,flags.v,"FAIL setup: negative slack" \
+	    "FAIL setup: endpoints left untimed by an exception: 1 (u_pipe.valid_c/D)" \
+	    "FAIL setup: paths under a multicycle or delay exception: 1")
