@@ -65,18 +65,22 @@ every run. Each file starts with a ``//`` line that names its generator.
    * - File
      - Contents
    * - ``fp_b64.hex``, ``fp_b32.hex``
-     - 3,000 records each. About half are directed cases, for every operation and rounding
-       mode: signed zeros, infinities, quiet and signaling NaNs, the extreme subnormal and
-       normal values, exact and massive cancellation, exponent differences around 0, 1, p,
-       p + 1, 2p and beyond, ties, results just inside and outside overflow and the
-       underflow threshold, and results that are tiny before rounding only. The rest are
-       random bit patterns and random values with biased exponents.
+     - 4,000 records each. More than half are directed cases, for every operation and
+       rounding mode: signed zeros, infinities, quiet and signaling NaNs, the extreme
+       subnormal and normal values, exact and massive cancellation, exponent differences
+       around 0, 1, p, p + 1, 2p and beyond, ties, results just inside and outside overflow
+       and the underflow threshold, results that are tiny before rounding only, products
+       below half the smallest subnormal with a zero addend, compares decided below each
+       16-bit slice, every alignment shift near the window edges, and cancellation down to
+       every product bit. The rest are random bit patterns and random values with biased
+       exponents.
    * - ``prog_workload.hex``
      - Loads of all 32 FPRs, then 3,000 operations of both threads, formats and modes.
        Operands are chosen so that the values stay finite and lively.
    * - ``prog_ieee.hex``
-     - 320 vector-file cases through the whole unit. Each loads its operands and then
-       issues the operation, so unit results can be compared with the datapath vectors.
+     - Every record of both vector files (8,000 cases) through the whole unit. Each loads
+       its operands and then issues the operation, so unit results can be compared with the
+       datapath vectors.
        A few compares fill the tail, where no loads are left to space the last operations.
    * - ``prog_west.hex``
      - Vector results to every VR and loads to every FPR of both threads, interleaved with
@@ -171,7 +175,7 @@ Result of the last run (Python 3.11.7, pytest 9.2.0, NumPy 2.4.6, ``math.fma`` f
 3.13.5)::
 
     $ python3 -m pytest -q tests/test_model_fp.py tests/test_model_unit.py
-    46 passed in 40.18s
+    49 passed in 44.39s
 
 Not run: the datapath and top-level testbenches against these files, which is the job of
 the simulator runs. ``math.fma`` does not cover flags, the directed modes or binary32, which

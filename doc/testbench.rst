@@ -69,8 +69,11 @@ Runs
      - ``ops_per_cycle`` (packets accepted per cycle from the first to the last packet of
        the program), ``issue_to_result_cycles``, ``cycles``
    * - ``+test=ieee``
-     - ``prog_ieee``: directed and random IEEE cases in both formats and all rounding
-       modes, with 10% gaps on every port and a trail of three.
+     - ``prog_ieee``: every record of ``fp_b64.hex`` and ``fp_b32.hex`` (8,000 directed and
+       random cases in both formats and all rounding modes) through the whole unit, with 10%
+       gaps on every port and a trail of three. The directed cases include compares decided
+       below each 16-bit slice, every alignment shift near the window edges, and massive
+       cancellation that leaves the leading one at every bit of the product.
      - ``issue_to_result_cycles``, ``cycles``
    * - ``+test=west``
      - ``prog_west`` with 25 to 30% gaps, including binary32 results beside the FPR low
@@ -99,14 +102,22 @@ Runs
        checkpoint by read-back, the replay of the discarded work, and the rollback of the
        right thread for checker 10. The run fails unless one completion parity error comes
        with retires in E-2, E-1 and E, and one operand parity error with a second reader
-       issued right behind the failing one (which must recover, not checkstop).
+       issued right behind the failing one (which must recover, not checkstop). Then 1,030
+       loads with bad data or control parity, each three cycles behind the one before, give
+       one recovery each without the read-back. RECOVERIES must then read 1,048, which sets
+       bit 10, and clear on a write.
      - ``error_to_replay_cycles`` (worst), ``issue_to_result_cycles``, ``cycles``
    * - ``+test=checkstop``
      - A retire of an unknown tag in the first cycle after reset, sticky injection at the
-       load port and at the update buffer (second failure), a write-order violation, an
-       entry with bad parity met by a restore, and an update-buffer overflow. Each is
-       followed by a reset and a short clean program whose read-back also checks that the
-       reset cleared FIR and the counters.
+       load port and at the update buffer (second failure), a second failure on a
+       rolled-back thread, a write-order violation, an entry with bad parity met by a
+       restore, and an update-buffer overflow. Each is followed by a reset and a short clean
+       program whose read-back also checks that the reset cleared FIR and the counters.
+       In the rollback case a thread-1 load taken with bad parity under a mask rolls thread
+       1 back at its retire, the retire of a thread-0 load discarded in E-1 commits first
+       after the restore, and the thread-1 load, sent again with bad parity, fails at its
+       retire while thread 1 is still armed. The run fails unless that thread-0 commit came
+       inside the armed window.
      - ``issue_to_result_cycles``, ``cycles``
    * - ``+test=reset``
      - Reset in mid-traffic, falling in a cycle with every valid high and with packets in
@@ -122,10 +133,17 @@ Runs
      - ``issue_to_result_cycles``, ``cycles``
 
 Every run has a watchdog: a program that makes no progress for 2000 cycles, a checkstop
-that does not come, or 200,000 cycles in all end the run with ``BENCH FAIL``. All eight runs
-together take about 1 s of simulation on the RTL. ``+seed=N`` changes the random gaps, registers,
-threads and data. ``+trace`` prints every cycle's handshakes and ``+max_errors=N`` lets a run
-report more than the first eight failures. Neither is used by the sign-off.
+that does not come, or 200,000 cycles in all end the run with ``BENCH FAIL``. The twelve
+runs of the sign-off take about 4 s of simulation on the RTL together, of which the ieee
+run (28,000 cycles) and the two inject runs (30,000 cycles each) take 2.5 s. ``+seed=N``
+changes the random gaps, registers, threads and data. ``+trace`` prints every cycle's
+handshakes and ``+max_errors=N`` lets a run report more than the first eight failures.
+Neither is used by the sign-off.
+
+The twelve runs reach 813 of the 815 RTL lines (99.8%) and 305 of the 306 branches
+(99.7%). The two lines left are the saturation of CORRECTED, which the next section
+explains. Every test passed with seeds 1 to 60 in the sign-off's build, and the twelve
+sign-off runs also pass in the simulator.
 
 What is not checked
 -------------------
@@ -133,11 +151,22 @@ What is not checked
 * ``scan_out`` is not compared, because the netlists carry real chains.
 * Counter saturation at 0xFFFF would take 65,535 events and is not reached.
 * CORRECTED is only seen at zero, and checkstop cause 11 only through an entry with bad
-  parity, because the ports cannot upset a checkpoint word.
+  parity, because the ports cannot upset a checkpoint word. Every word that the unit
+  writes is a codeword, so the decoder's correction (which data bit a nonzero syndrome
+  flips) is never exercised, and a mutant in its syndrome compare survives every run.
 * FIR bits 11 to 13 cannot be read, since every ready stays low after a checkstop and the
   reset that ends it clears the FIR.
 * CHECK_MASK and INJECT are only written with their defined bits, and FPRRD only with
   format 0.
+
+Two mutants of the sign-off draw change no output, so no run can catch them. In the residue
+prediction, bit 0 of the shift is ignored in the compare that marks significand bit 47 as
+lost (``shift > 157``), and a compare against an odd bound does not depend on that bit. In
+the alignment, a bit of the shift forced high in ``shift_raw <= 0`` changes the outcome only
+at a shift of exactly 0, where the product-relative and addend-relative window exponents
+that the flag selects between are equal. We proved both with a SAT miter of the original
+against the mutated logic, with the selected exponent as an output. The same miter finds a
+difference when the bit is forced low.
 
 We checked the bench itself against a stub that drives every output low, and against a
 shell around the RTL that corrupts one output at a time (a result parity, data or flag

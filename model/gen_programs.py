@@ -20,7 +20,6 @@ KIND_END, KIND_ISSUE, KIND_LOAD, KIND_VECTOR = range(4)
 SPACING = 8
 
 WORKLOAD_OPERATIONS = 3000
-IEEE_CASES_PER_FORMAT = 160
 WEST_ITEMS = 640
 
 
@@ -265,11 +264,7 @@ def workload(rng):
 def ieee(rng):
     cases = []
     for fmt in (fp.BINARY64, fp.BINARY32):
-        records = [gen_vectors.parse_record(line) for line in gen_vectors.build(fmt)]
-        directed = len(gen_vectors.directed(gen_vectors.Values(fmt), random.Random(0)))
-        picks = sorted(rng.sample(range(directed), IEEE_CASES_PER_FORMAT * 3 // 4))
-        picks += sorted(rng.sample(range(directed, len(records)), IEEE_CASES_PER_FORMAT // 4))
-        cases += [records[i] for i in picks]
+        cases += [gen_vectors.parse_record(line) for line in gen_vectors.build(fmt)]
     rng.shuffle(cases)
 
     # each operation follows the loads of the next three cases, away from its own loads

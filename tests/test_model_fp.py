@@ -363,6 +363,59 @@ def test_vector_file_covers_flags(fmt):
         "no result that is tiny only before rounding"
 
 
+@pytest.mark.parametrize("fmt", [0, 1])
+def test_vector_file_reaches_datapath_edges(fmt):
+    s = SPECS[fmt]
+    records, _, _ = vector_cases(fmt)
+
+    def operand(register):
+        bits = register >> 32 if fmt == 1 else register
+        return bits // s.sign, (bits % s.sign) >> s.fraction_bits, bits % 2 ** s.fraction_bits
+
+    def normal(register):
+        return 0 < operand(register)[1] < 2 ** s.exponent_bits - 1
+
+    # compares decided below the top 16 bits, both ways
+    decided = set()
+    for r in records:
+        a, b = (operand(r[name]) for name in "ab")
+        if r["op"] != 7 or not (normal(r["a"]) and normal(r["b"])) or a[0] != b[0]:
+            continue
+        magnitude_a, magnitude_b = ((x[1] << s.fraction_bits) | x[2] for x in (a, b))
+        if magnitude_a != magnitude_b:
+            highest = (magnitude_a ^ magnitude_b).bit_length() - 1 + 32 * fmt
+            decided.add((highest // 16, magnitude_a < magnitude_b))
+    slices = (0, 1, 2) if fmt == 0 else (2,)
+    assert {(k, less) for k in slices for less in (False, True)} <= decided
+
+    # every alignment shift near the window edges, and cancellation down to every product bit
+    shifts = set()
+    full_addend = set()
+    leading = set()
+    for r in records:
+        if r["op"] > 3 or not all(normal(r[name]) for name in "abc"):
+            continue
+        (sa, ea, fa), (sb, eb, fb), (sc, ec, fc) = (operand(r[name]) for name in "abc")
+        shift = ea + eb - ec - s.bias + 56
+        shifts.add(shift)
+        if fc == 2 ** s.fraction_bits - 1:
+            full_addend.add(shift)
+        product = (fa + 2 ** s.fraction_bits) * (fb + 2 ** s.fraction_bits)
+        offset = ec - (ea + eb - s.bias - s.fraction_bits)
+        if offset < 0:
+            continue
+        negate_product = r["op"] in (2, 3)
+        negate_addend = r["op"] in (1, 2)
+        total = (-1) ** (sa ^ sb ^ negate_product) * product \
+            + (-1) ** (sc ^ negate_addend) * ((fc + 2 ** s.fraction_bits) << offset)
+        if 0 < abs(total) < product:
+            leading.add(abs(total).bit_length() - 1)
+    edges = set(range(-6, 9)) | set(range(40, 64)) | set(range(100, 172)) | set(range(244, 262))
+    assert edges <= shifts
+    assert set(range(111, 164)) <= full_addend
+    assert set(range(2 * s.p - 1)) <= leading
+
+
 # AGAINST THE PLATFORM'S FMA
 
 FMA_SCRIPT = r"""

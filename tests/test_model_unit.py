@@ -1,6 +1,7 @@
 import os
 import random
 import sys
+from collections import Counter
 
 import pytest
 
@@ -10,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from model import fp  # noqa: E402
 from model import gen_programs  # noqa: E402
+from model import gen_vectors  # noqa: E402
 from model import unit as unit_model  # noqa: E402
 from model.unit import Checkstop, Unit, byte_parity, issue_packet  # noqa: E402
 from test_model_fp import reference  # noqa: E402
@@ -135,6 +137,26 @@ def test_ieee_program_against_exact():
     for record in records:
         flags |= record.get("flags", 0)
     assert flags == 0b1111
+
+
+def test_ieee_program_holds_every_vector():
+    records, _, _ = program_files("ieee")
+    fpr = [[0] * 16 for _ in range(2)]
+    issued = Counter()
+    for record in records:
+        if record["kind"] == gen_programs.KIND_LOAD:
+            fpr[record["thread"]][record["reg"]] = record["data72"] & (2 ** 64 - 1)
+            continue
+        packet = record["packet"]
+        op, fmt, rm, thread = packet >> 44, (packet >> 43) & 1, (packet >> 41) & 3, (packet >> 40) & 1
+        a, b, c = [fpr[thread][(packet >> shift) & 0xF] for shift in (36, 32, 28)]
+        issued[(op, fmt, rm, a, b, c if op <= 3 else None)] += 1
+    wanted = Counter()
+    for fmt in (0, 1):
+        for r in gen_vectors.read_vectors(os.path.join(CASES, ("fp_b64.hex", "fp_b32.hex")[fmt])):
+            wanted[(r["op"], fmt, r["rm"], r["a"], r["b"], r["c"] if r["op"] <= 3 else None)] += 1
+    assert sum(wanted.values()) >= 8000
+    assert wanted - issued == Counter()
 
 
 def test_west_program_shape():
