@@ -30,7 +30,7 @@ export SYNTH_RESET = rst_n
 export SYNTH_LIBS = $(SLOW_LIBS)
 export SYNTH_DONT_USE = $(DONT_USE)
 
-.PHONY: all synth floorplan place picture ci ci-signoff ci-model model ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
+.PHONY: all synth floorplan place picture cts route final routed-picture handoff signoff ci ci-signoff ci-model model ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
         cell-count versions clean-flow FORCE
 all: place
 
@@ -104,6 +104,105 @@ $(BUILD)/3_4_detail_place.odb: $(call stamp,$(BUILD)/3_3_hold_tree.odb flow/deta
 
 place: $(BUILD)/3_4_detail_place.odb picture
 
+# CLOCK TREE
+# From the tree on, every stage times hold at the fast corner as well, and reads the port budgets from the
+# built tree.
+CORNER_ENV = FAST_LIB_FILES="$(FAST_LIBS)"
+TREE_ENV = $(CORNER_ENV) CLOCK_TREE_BUILT=1
+BACK_END_FILES = flow/report.tcl flow/extract.tcl $(FLOW_FILES)
+export EXTRACTION_RULES
+stage_summary = @grep "^timing\|^threshold\|^macro clock\|GRT-9038\|DRT-0199\|^eco" $(LOGS)/$(1).log || true
+
+cts: $(BUILD)/4_1_cts.odb
+
+$(BUILD)/4_1_cts.odb: $(call stamp,$(BUILD)/3_4_detail_place.odb flow/cts.tcl $(BACK_END_FILES))
+	$(call layout,4_1_cts,$(BUILD)/3_4_detail_place.odb,cts,$(CORNER_ENV))
+	$(call stage_summary,4_1_cts)
+
+# ROUTING
+route: $(BUILD)/5_3_eco.odb
+
+$(BUILD)/5_1_grt.odb: $(call stamp,$(BUILD)/4_1_cts.odb flow/global_route.tcl $(BACK_END_FILES))
+	$(call layout,5_1_grt,$(BUILD)/4_1_cts.odb,global_route,$(TREE_ENV))
+	$(call stage_summary,5_1_grt)
+
+$(BUILD)/5_2_route.odb: $(call stamp,$(BUILD)/5_1_grt.odb flow/detail_route.tcl $(BACK_END_FILES))
+	$(call layout,5_2_route,$(BUILD)/5_1_grt.odb,detail_route,$(TREE_ENV))
+	$(call stage_summary,5_2_route)
+
+# A round of repair on the routed database, for what fails once the wires are extracted. It keeps the database
+# as it is when nothing fails. ECO_SPEF_SLOW and ECO_SPEF_FAST may name sign-off's parasitics of this layout.
+ECO_SPEF_SLOW ?=
+ECO_SPEF_FAST ?=
+
+$(BUILD)/5_3_eco.odb: $(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl $(BACK_END_FILES))
+	$(call layout,5_3_eco,$(BUILD)/5_2_route.odb,eco,$(TREE_ENV) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST))
+	$(call stage_summary,5_3_eco)
+
+# FILL AND FINAL VIEWS
+final: $(BUILD)/final.gds routed-picture
+
+$(BUILD)/6_1_fill.odb: $(call stamp,$(BUILD)/5_3_eco.odb flow/fill.tcl $(BACK_END_FILES))
+	$(call layout,6_1_fill,$(BUILD)/5_3_eco.odb,fill,$(TREE_ENV))
+	@for extension in odb def v; do cp $(BUILD)/6_1_fill.$$extension $(BUILD)/final.$$extension; done
+
+$(BUILD)/final.def: $(BUILD)/6_1_fill.odb
+
+# The GDS is streamed by KLayout with the kit's layer map, and the cells stay instances of the kit's layouts.
+PYTHON_EXE ?= python3
+
+$(BUILD)/final.gds: $(call stamp,$(BUILD)/6_1_fill.odb flow/gds.py)
+	$(call step,6_2_gds,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --top $(DESIGN) --tech $(LAYER_TECH) \
+	    --lef $(LEF_FILES) --cells $(CELL_GDS) --empty $(GDS_EMPTY_CELLS) --output $@)
+	@cat $(LOGS)/6_2_gds.log
+
+# HAND-OFF VIEWS
+# Each mode's SDC is written flat from the final layout, with the port budgets taken from its tree. Each
+# corner's Liberty and SPEF come from a session with that corner alone loaded, and from the functional SDC
+# without its port drivers.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow fast
+HANDOFF_FILES = $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef \
+                $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN).$(mode).sdc) \
+                $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_INPUTS = $(call stamp,$(BUILD)/6_1_fill.odb $(FLOW_FILES))
+
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/6_1_fill.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/final.v $@
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN).func.sdc
+
+$(HANDOFF)/$(DESIGN).%.sdc: $(HANDOFF_INPUTS) $(call stamp,constraints/%.sdc flow/handoff_sdc.tcl)
+	@mkdir -p $(@D)
+	$(call step,handoff_$*,env LIB_FILES="$(SLOW_LIBS)" HANDOFF_DB=$(BUILD)/final.odb HANDOFF_MODE_SDC=constraints/$*.sdc \
+	    HANDOFF_SDC=$@ HANDOFF_VIEW_SDC=$(BUILD)/handoff_$*.views.sdc \
+	    $(if $(filter func,$*),HANDOFF_LEF=$(HANDOFF)/$(DESIGN).lef) $(LAYOUT) flow/handoff_sdc.tcl)
+
+$(HANDOFF)/$(DESIGN)_slow.lib: CORNER_LIBS = $(SLOW_LIBS)
+$(HANDOFF)/$(DESIGN)_fast.lib: CORNER_LIBS = $(FAST_LIBS)
+
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).func.sdc $(call stamp,flow/handoff_views.tcl)
+	$(call step,handoff_$*,env LIB_FILES="$(CORNER_LIBS)" HANDOFF_DB=$(BUILD)/final.odb HANDOFF_CORNER=$* \
+	    HANDOFF_STEM=$(HANDOFF)/$(DESIGN)_$* HANDOFF_VIEW_SDC=$(BUILD)/handoff_func.views.sdc \
+	    $(LAYOUT) flow/handoff_views.tcl)
+
+# The routed picture, like the placed one, from the final DEF.
+ROUTED_PICTURE = doc/images/routed.png
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/picture.tcl)
+	@mkdir -p $(@D)
+	$(call step,routed_picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def \
+	    PICTURE_PNG=$@ PICTURE_WIDTH=600 openroad -no_splash -exit flow/picture.tcl)
+
 # PICTURE
 # The router draws no pictures, so the open tool renders the placed DEF.
 PICTURE = doc/images/placed.png
@@ -113,6 +212,18 @@ $(PICTURE): $(call stamp,$(BUILD)/3_4_detail_place.odb flow/picture.tcl)
 	@mkdir -p $(@D)
 	$(call step,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_4_detail_place.def \
 	    PICTURE_PNG=$@ PICTURE_WIDTH=600 openroad -no_splash -exit flow/picture.tcl)
+
+# SIGN-OFF
+# Every stage up to the GDS and the hand-off views, then the sign-off command and the project's own checks.
+# Both run even when the first fails; a missing check target is a failure too.
+signoff: final handoff
+	@status=0; signoff run signoff/$(DESIGN).toml || status=1; \
+	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
+	    $(MAKE) --no-print-directory own-checks || status=1; \
+	else \
+	    echo "own-checks: the Makefile has no such target"; status=1; \
+	fi; \
+	exit $$status
 
 # CI
 # The whole CI: sign-off of the sources and bench, the model's own tests, the flow through global

@@ -60,10 +60,11 @@ proc cluster {iterms} {
            [cluster [lmap pair [lrange $sorted $half end] { lindex $pair 0 }]]
 }
 
-# A buffer at the loads' centroid that takes them over from their net.
+# A buffer at the loads' centroid that takes them over from their net. The new net is named apart from the
+# buffer, since a Verilog module can't hold a wire and an instance of one name.
 proc add_buffer {name master iterms} {
     set block [ord::get_db_block]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_out]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$buffer findITerm A] connect [[lindex $iterms 0] getNet]
     [$buffer findITerm Y] connect $net

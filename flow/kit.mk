@@ -12,6 +12,7 @@ SLOW_LIBS = $(foreach vt,$(THRESHOLDS),\
               $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz) \
             $(LIB_DIR)/fakeram_32x46.lib
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 
 # Every flop maps to DFFHQNx1, which has a scan twin (SDFHx1); the weak x1p and xp cells stay out, as the
 # kit's own flow keeps them.
@@ -21,3 +22,10 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFLQ* DFFASRHQ
 
 # Layout repairs may size scan flops and clock gates but bring in no other sequential cell.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*
+
+# BACK END
+# The macro has no layout of its own, so the GDS keeps it as an empty cell.
+CELL_GDS = $(foreach vt,$(THRESHOLDS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_EMPTY_CELLS = fakeram_32x46
+LAYER_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -1,8 +1,19 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 # LIBRARIES
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+# From the clock tree on, the stages time hold at the fast corner too.
+if {[info exists ::env(FAST_LIB_FILES)]} {
+    define_corners slow fast
+    foreach lib $::env(LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIB_FILES) {
+        read_liberty $lib
+    }
 }
 
 # DESIGN
@@ -23,6 +34,9 @@ set dbu [$block getDbUnitsPerMicron]
 # CONSTRAINTS
 # Scan enable stays free in layout, so that the scan paths are timed and repaired too.
 set ::scan_enable_free 1
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[llength [$block getRows]]} {

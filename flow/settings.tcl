@@ -57,3 +57,22 @@ set hold_cone_depth 3                ;# gate levels from error_hold to the regis
 set hold_leaf_fanout 12
 set hold_leaf_buffer BUFx4_ASAP7_75t_R
 set hold_branch_buffer BUFx8_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_max_skew 30                ;# ps, the tree's own skew and a reserve for routing
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set setup_margin 10                  ;# ps
+set hold_margin 10                   ;# ps, for the extracted wires at the fast corner
+
+# GLOBAL ROUTE
+set route_adjustment 0.25            ;# capacity held back on M2 to M7 for detailed routing
+set route_setup_reach 20             ;# ps of setup miss that detailed routing may still make up
+
+# ECO
+set eco_setup_margin 5               ;# ps
+set eco_hold_margin 5                ;# ps
+
+# FILL
+# One filler of each threshold flavour, since the placer keeps implant layers apart by flavour.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

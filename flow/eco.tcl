@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# PARASITICS
+# Sign-off's own SPEF of this layout is used where it is given, and the router's extraction otherwise.
+if {[info exists ::env(ECO_SPEF_SLOW)] && $::env(ECO_SPEF_SLOW) ne ""} {
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    puts "eco: parasitics from $::env(ECO_SPEF_SLOW) and $::env(ECO_SPEF_FAST)"
+} else {
+    source [file join [file dirname [info script]] extract.tcl]
+    puts "eco: parasitics extracted"
+}
+
+# FAILING ENDS
+set failing {}
+foreach scene [sta::scenes] {
+    foreach {check side} {setup max hold min} {
+        set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+        if {$worst < 0} {
+            lappend failing $check [$scene name] $worst
+        }
+    }
+}
+if {![llength $failing]} {
+    puts "eco: nothing fails, the routed database is kept"
+    foreach extension {odb def} {
+        file copy -force [file rootname $::env(STAGE_INPUT)].$extension $::env(STAGE_OUTPUT).$extension
+    }
+    source [file join [file dirname [info script]] report.tcl]
+    exit
+}
+foreach {check corner worst} $failing {
+    puts [format "eco: %s fails at %s by %.1f ps" $check $corner [expr {-$worst}]]
+}
+
+# REPAIR
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+if {"setup" in $failing} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Unchanged cells are locked while the new and resized ones are legalized, so that nothing else moves.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins were added, resized or moved lose their wires and are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set changed [$net getName] $net
+    }
+}
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
+check_antennas
+
+source [file join [file dirname [info script]] save.tcl]
+
+# REPORTS
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] report.tcl]
