@@ -226,11 +226,12 @@ signoff: final handoff
 	exit $$status
 
 # CI
-# The whole CI: sign-off of the sources and bench, the model's own tests, the flow through global
-# placement with its checks, the equivalence proof and the early sign-off of the placed design.
-SIGNOFF_CI_CHECKS = lock,design,bench,mutants
+# The whole CI: sign-off of the sources, bench, mutants and coverage, the model's own tests, the
+# four-state reset check, the flow through global placement with its checks, the own checks'
+# selftests, the equivalence proof and the early sign-off of the placed design.
+SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
-ci: ci-signoff ci-model ci-flow check-floorplan-selftest ci-equivalence ci-early
+ci: ci-signoff ci-model check-four-state ci-flow check-floorplan-selftest own-checks-selftest ci-equivalence ci-early
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)

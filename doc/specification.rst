@@ -249,3 +249,11 @@ route covers in about 200 ps. The cell count by unit is kept in the runs record.
 
 Static IR drop is limited to 3% per rail with each macro counted at 1.2 mW. The grid is fed
 where the core's grid will feed it, at the M9 straps over the block.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 0e1f804, after the first routed layout passed setup and hold in
+both modes at every corner and the testbench reached 99.8% of lines and 99.7% of branches.
+From then on an RTL change needs a reason from a report, a review or a failing test, stated
+in its commit message and in the runs record.

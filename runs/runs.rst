@@ -3,8 +3,10 @@ Runs
 
 Every run that decided something, with its figures. Timing is at SS (0.63 V, 100 C) with the
 1176 ps clock, 35 ps setup uncertainty and 5% derates, from parasitics estimated at placement
-and an ideal clock until the tree is built. The area is the placer's movable area (cells and
-taps, no macros) after detailed placement.
+and an ideal clock until the tree is built. For placed runs the cells are the logic cells
+and the area is the placer's movable area (cells and taps, no macros). For a sign-off run
+both are sign-off's figures (placed_cells and cell_area_um2, without fill and taps), and the
+timing is sign-off's, from extracted parasitics over every mode and corner.
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +41,13 @@ taps, no macros) after detailed placement.
      - not run
      - 44,830
      - 7,176
+   * - `003 <003_first_routed_signoff.rst>`_
+     - e281443
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +58.8
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 48,259
+     - 7,498

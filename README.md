@@ -9,54 +9,63 @@ threads' vector registers in eight ECC-protected `fakeram_32x46` macros. On an e
 restores its FPR copy from the checkpoint and replays the failing operation alone. The block
 is hardened flat on ASAP7 at 850 MHz.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the placed design of run 002 (detailed placement, before the clock tree and
-routing): the eight checkpoint macros in the south-west, the keep-out left of centre.
+The picture is the routed block of run 003: the eight checkpoint macros in two columns in the
+south-west, the keep-out left of centre (its M1 to M4 are empty), pins on the north, west and
+south edges.
 
 ## Status
 
-**Not signed off.** The design has been placed with scan flops and stitched chains, but the
-clock tree, routing, GDS and the whole sign-off run have not been done yet. The figures below
-come from commit c7b064b (placement, run 002) and from the sign-off bench check of the
-current RTL.
+**Signed off.** A whole sign-off run of commit e281443 (layout) on the RTL frozen at commit
+0e1f804 ended in SIGNOFF PASS, in both modes at the SS, TT and FF corners, and the project's
+own checks passed on the same layout (runs/003_first_routed_signoff.rst). The figures below
+come from that run.
 
-| Target | Limit | Measured | Where |
-|---|---|---|---|
-| Clock | 850 MHz (1176 ps) at SS | WNS +51.2 ps, TNS 0 after placement, ideal clock | run 002 |
-| Error-to-hold path | one cycle, no exception | +136.1 ps worst slack after placement | run 002 |
-| Issue to result | at most 8 cycles | 8 | sign-off bench, every run |
-| Throughput | 1 operation per cycle at an 8-cycle trail | 1.000 | sign-off bench, `+test=workload` |
-| Error to replay | at most 24 cycles | 23 | sign-off bench, `+test=inject` |
-| Update-buffer depth | 6 to 12 | 12 | RTL |
-| Placed cells | about 50,000 | 44,830 logic cells and 2,323 taps | run 002 |
-| Utilization | 54% at the floorplan | 54.0% | run 002 |
-| SLVT share | at most 32% of cells | 0% (87.2% RVT, 12.8% LVT) | run 002 |
-| Uncertainty, port delays | setup 35 ps, hold 8 ps; 470 to 590 ps | in the SDC, held by the early sign-off | CI |
-| Static IR drop | at most 3% per rail | not run | |
-| Hold at FF | no violation | not run | |
+| Target | Limit | Measured |
+|---|---|---|
+| Clock | 850 MHz (1176 ps), setup at SS | setup slack +58.8 ps (func, SS) |
+| Hold | at SS and FF | hold slack +8.6 ps (FF), +18.3 ps (SS) |
+| Uncertainty | setup 35 ps, hold 8 ps | in the SDC, held by sign-off's sdc check |
+| Input delay | issue and completion 530 ps, load 470 ps, vector 590 ps | met, against the mean clock arrival |
+| Output delay | result and status 530 ps, checkstop 470 ps | met |
+| Error-to-hold path | one cycle, no exception | +156.9 ps at SS, +649.7 ps at FF, 2,639 endpoints, no exception (own check) |
+| Issue to result | at most 8 cycles | 8 (bench, every run) |
+| Throughput | 1 operation per cycle at an 8-cycle trail | 1.0 (bench, `+test=workload`) |
+| Error to replay | at most 24 cycles | 23 (bench, `+test=inject`) |
+| SLVT share | at most 32% of cells | 0% (86.1% RVT, 13.9% LVT) (own check) |
+| Static IR drop | at most 3% per rail, macros at 1.2 mW | passed, fed at the M9 supply pins (estimate: typical-only macro views) |
+| Floorplan | 3:2, 54% starting utilization, keep-out at 40% and half height | 147.6 x 98.3 um die, 54.3% at the floorplan (own check) |
+| Size | about 50,000 placed cells | 48,259 placed cells (sign-off), 42,061 after synthesis |
+| Update-buffer depth | 6 to 12 | 12 |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS clean |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.8% and 99.7%; 27 of 30 and 20 of 20 |
+
+Paths through the checkpoint macros, their power and the IR drop rest on the macros' typical-
+only timing view and the stated 1.2 mW, so those figures are estimates.
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification (doc/specification.rst), interface specification (doc/interface.rst),
-  review table (doc/design_review.rst).
+  review table (doc/design_review.rst), integration notes (doc/integration.rst).
 - Reference model in Python (doc/model.rst), cross-checked against exact rational arithmetic
   and the platform's fused multiply-add.
 - Murphi models of the commit, retire and recovery protocol (doc/protocol_check.rst).
-- Full-size RTL and the self-checking testbench (doc/testbench.rst). All twelve runs pass in
-  the sign-off bench check.
-- Constraints for the functional and shift modes, and the flow from synthesis through
-  detailed placement with scan stitching and the hold-net buffer tree. The stitched netlist
-  is proved equal to the RTL.
+- Full-size RTL, frozen at commit 0e1f804, and the self-checking testbench
+  (doc/testbench.rst).
+- Constraints for the functional and shift modes, and the flow from synthesis to GDS, with
+  scan, the clock tree, routing, an ECO stage, fill and the hand-off views (`make handoff`).
+- The own checks beside sign-off (doc/own_checks.rst).
 
 Open:
 
-- Clock tree, timing repair at SS and FF, routing, antenna repair, fill, GDS and the
-  hand-off views.
-- A whole sign-off run in both modes, coverage, the project's own scan, four-state, SLVT,
-  skew and IR-drop scripts, and RTL freeze.
+- Three mutants survive: two are proved equivalent, and one (an ECC decoder compare) needs
+  an upset checkpoint word that no port can cause (doc/testbench.rst).
+- `make signoff` has not yet been run from a clean checkout in one call; its stages were run
+  one by one in the same build folder.
+- The DRC deck ran on 36 of the die's 150 windows, as sign-off draws them.
 
 ## Running it
 
@@ -67,8 +76,12 @@ and the synthesis, place-and-route, simulation and equivalence tools named in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the sources and bench, the model's tests, the flow through global placement with its checks, the equivalence proof and the early sign-off |
+| `make ci` | The test command: sign-off of the sources, bench, mutants and coverage, the model's tests, the four-state reset check, the flow through global placement with its checks, the own checks' selftests, the equivalence proof and the early sign-off |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement, scan stitching, hold tree, detailed placement |
+| `make final` | The rest of the layout: clock tree, routing, ECO, fill, GDS |
+| `make handoff` | GDS, LEF, Liberty and SPEF for SS and FF, netlist and the SDC of each mode |
+| `make signoff` | Every stage from synthesis, then the whole sign-off run and the own checks |
+| `make own-checks` | Scan shift through every chain, four-state reset, SLVT share, error-to-hold report |
 | `make cell-count` | Cell count by unit into runs/cell_count.rst |
 | `make model` | The Murphi protocol models (outside CI, about five minutes) |
 
