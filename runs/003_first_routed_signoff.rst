@@ -105,5 +105,7 @@ exception on any of its 2,639 endpoints::
 
     1      156.9     1226.7     1383.6  u_flags.flags[9]$_SDFF_PP0_/QN  u_ckpt.u_ram_t1_s3.u_macro/ce_in
 
-Not run: ``make signoff`` from a clean checkout in one call; each stage was run by make from
-this build folder.
+``make signoff`` from a clean checkout of commit 92604c6 then rebuilt every stage from
+synthesis, ran the whole sign-off and the own checks in one call (42 minutes), and ended in
+SIGNOFF PASS with every figure equal to runs/signoff.csv (the record check passed), and
+``own checks passed``.

@@ -19,8 +19,9 @@ south edges.
 
 **Signed off.** A whole sign-off run of commit e281443 (layout) on the RTL frozen at commit
 0e1f804 ended in SIGNOFF PASS, in both modes at the SS, TT and FF corners, and the project's
-own checks passed on the same layout (runs/003_first_routed_signoff.rst). The figures below
-come from that run.
+own checks passed on the same layout (runs/003_first_routed_signoff.rst). `make signoff`
+from a clean checkout of commit 92604c6 rebuilt every stage and gave the same verdict and the
+same figures. The figures below come from that run.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -63,8 +64,6 @@ Open:
 
 - Three mutants survive: two are proved equivalent, and one (an ECC decoder compare) needs
   an upset checkpoint word that no port can cause (doc/testbench.rst).
-- `make signoff` has not yet been run from a clean checkout in one call; its stages were run
-  one by one in the same build folder.
 - The DRC deck ran on 36 of the die's 150 windows, as sign-off draws them.
 
 ## Running it
