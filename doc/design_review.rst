@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 concrete cases through it. Each finding below has its failing case, its severity, the fix
 that went into the specification, and the testbench run or layout run that covers it. Runs
 named ``+test=NAME`` are runs of the top-level testbench. Findings 15 and 16 were found while
-the interface specification was written and are reviewed the same way.
+the interface specification was written and are reviewed the same way. Findings 18 to 22
+come from a second review of the plan against the requirements, and each was run on the
+design as it stood before it was fixed.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,50 @@ the interface specification was written and are reviewed the same way.
        it again after the older discarded work (core's duties).
      - The testbench's core model withdraws held valids at a recovery; ``+test=inject``
        injects load parity with a vector result waiting.
+   * - 18
+     - Packet A reads F3 in RF and a younger load to F3 is accepted two cycles later, which
+       the write-order rule allowed because A does not target F3. The load is written before
+       A's own error at ``t+7``, so it survives the recovery, and the replayed A reads the
+       load's value. Parity and residues are good, so a wrong result commits. Vector
+       results to VR0 to VR15 do the same.
+     - serious
+     - A west transfer to FPR n is accepted only after the AD cycle of every older packet
+       that reads n (``t+5`` or later), besides the WB bound for older targets. The
+       write-order mask holds the used operands of packets in RF to AD, and a violation is
+       a protocol error. Packets with bad issue parity are left out of the mask, so that a
+       flipped target or source bit cannot raise a false violation.
+     - ``+test=west`` meets the reader bound at ``t+5``; ``+test=checkstop`` shows a load at
+       ``t+4`` as checkstop with FIR bit 12; ``+test=inject`` replays a reader with a load at
+       ``t+5`` and a packet with a flipped target bit followed by a load to that register.
+   * - 19
+     - A retire blocked in C2 by another checker's error is sent again and finds its entry
+       gone, a false protocol checkstop.
+     - serious
+     - Already fixed by finding 15: the entry is freed at the end of C2 only when the hold
+       does not act, and the restore overlays it while it is still valid.
+     - ``+test=inject`` injects a residue error with retires accepted in E-2, E-1 and E.
+   * - 20
+     - An upset flips a stored tag bit of an entry. Its retire matches nothing and is taken
+       for a protocol error, so a recoverable upset checkstops.
+     - serious
+     - Entry control parity is checked on every valid entry. A retire that matches nothing
+       while an entry is bad is a UB parity error (bit 10), its thread is rolled back and
+       every bad entry is dropped. A retire with bad port parity was already a completion
+       parity error and never a protocol error.
+     - The upset bench flips a stored tag bit and a stored thread bit (own checks);
+       ``+test=inject`` flips a ``compl_tag`` bit with the true tag's parity.
+   * - 21
+     - Back-to-back retires of thread 0 and thread 1, thread 0's entry bad. Rolling back the
+       thread named by the completion port register would roll back thread 1.
+     - serious
+     - Already fixed in the interface specification: the thread comes from the failing
+       retire's own C2 stage, and the retire behind it is discarded and sent again.
+     - ``+test=inject`` injects UB parity on a thread-0 retire with a thread-1 retire in the
+       next cycle.
+   * - 22
+     - After a checkstop every ready stays low, so the FIR bits 11 to 13 and the first error
+       can only be read after the reset that clears them.
+     - moderate
+     - The issue port reopens two cycles after ``checkstop`` rises and executes only CFGR.
+       The other ports stay closed and nothing is written.
+     - ``+test=checkstop`` reads FIR and the counters after every checkstop case.

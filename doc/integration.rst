@@ -31,6 +31,16 @@ Timing
 * ``rst_n`` is synchronous and must be held low for at least one cycle. The readies rise 33
   cycles after the first cycle with ``rst_n`` high.
 
+Errors and checkstop
+--------------------
+
+* The core must keep the write-order duty for readers as well as targets: a load or vector
+  result to an FPR is accepted at the earliest five cycles after an older packet that reads
+  that FPR. The unit checkstops on a violation.
+* After ``checkstop`` rises the issue port opens again two cycles later and answers CFGR
+  packets only. The fault-isolation register (address 0x02) and the counters should be read
+  there, before the reset that clears them. Other packets are dropped without a result.
+
 Test
 ----
 

@@ -150,8 +150,8 @@ recovery and checkstop the readies behave as follows.
   (see Checkpoint reads).
 
 Every ready is low from the cycle after ``rst_n`` is first sampled low until the reset
-sequence ends, from the cycle after an error until the restore ends, and for ever after a
-checkstop.
+sequence ends, and from the cycle after an error until the restore ends. After a checkstop
+only ``issue_ready`` returns, for reading the configuration registers (see Checkstop).
 
 Issue packets
 -------------
@@ -404,7 +404,7 @@ writes. Counters saturate at 0xFFFF and are cleared by any write.
      - Bits 3:0 checker number (0 to 10), bit 4 armed, bit 5 sticky
    * - 0x02
      - FIR
-     - Fault-isolation register, read only; a write clears it unless ``checkstop`` is high
+     - Fault-isolation register, set by the checkers; a write of any value clears it
    * - 0x03
      - RECOVERIES
      - Number of recoveries started
@@ -546,13 +546,24 @@ in the write cycle (WB or the west write cycle ``a+2``), an unknown retire in C1
 write-order violation in ``a+2``, where the load or vector data is still written.
 
 * an update-buffer write for which no entry is free,
-* a retire with good port parity whose thread and tag match no entry (a retire with bad
-  port parity is a completion parity error instead; if that checker is masked the retire
-  is used as received, and one that matches no entry is dropped),
+* a retire with good port parity whose thread and tag match no entry while every valid
+  entry has good control parity (a retire with bad port parity is a completion parity
+  error instead, and if that checker is masked the retire is used as received and one that
+  matches no entry is dropped; with an entry of bad control parity the retire is an
+  update-buffer parity error, see Recovery, or is dropped if checker 10 is masked),
 * a load, or a vector result to a register below 16, accepted in cycle ``a`` for FPR n of
-  thread h while an operation of thread h with target n that writes an FPR (FCMP and the
-  configuration packets do not), accepted before ``a``, has not finished its WB cycle by
-  ``a-1`` (a write-order violation).
+  thread h while a packet of thread h accepted before ``a`` either targets n and writes an
+  FPR (FCMP and the configuration packets do not) and has not finished its WB cycle by
+  ``a-1``, or reads n and has not finished its AD cycle by ``a-1`` (a write-order
+  violation).
+
+A packet reads the FPRs that its opcode uses: A, B and C for FMADD to FNMSUB, A and B for
+FADD, FSUB, FMUL and FCMP, and A for FPRRD. A packet with bad issue parity
+(``issue_parity`` wrong for its ``issue_data``) is left out of the write-order check in
+every stage, also when checker 0 is masked, because its fields cannot be trusted. A single
+wrong bit on the issue port therefore never stops the unit. Leaving the packet out can only
+hide a violation by the core. With checker 0 unmasked the packet is discarded by its own
+error and sent again.
 
 Recovery
 --------
@@ -589,9 +600,14 @@ The west ports and the completion port are not held during the replay. Which of
 ``load_ready`` and ``vec_ready`` is high in E+17 follows the arbitration rule from the
 valids of E+16.
 
-An update-buffer parity error (bit 10) rolls back the thread of the failing retire. Its
-entries are invalidated before the restore overlays the rest, so its FPRs come back equal
-to its checkpoint. The core restarts that thread at its oldest retire that was accepted and
+An update-buffer parity error (bit 10) rolls back the thread of the failing retire. Bit
+10 is raised by a retire whose entry has bad data or control parity, and also by a retire
+with good port parity that matches no entry while a valid entry has bad control parity,
+because a flipped thread or tag bit in the entry makes its own retire miss it. The
+rolled-back thread's entries, and every entry with bad control parity, are invalidated in
+E+1, before the restore overlays the rest, so the thread's FPRs come back equal to its
+checkpoint. The thread is taken from the retire's own C2 stage, so a retire of the other
+thread accepted right behind it is discarded and sent again, not rolled back. The core restarts that thread at its oldest retire that was accepted and
 not written, by issuing again every item of the thread from that one on.
 
 Recovery stays armed until the failed item has completed, that is:
@@ -622,9 +638,25 @@ entry would overlay it.
      - A second failure
 
 Each cause sets ``checkstop`` one cycle after it is found, together with its FIR bit. The
-FIR's bits 0 to 10, thread and tag are recorded only if no record is held. From the cycle
-after ``checkstop`` rises every ready is low, ``result_valid`` stays low, and no FPR,
-entry, configuration or checkpoint write happens. Only a reset clears ``checkstop``.
+FIR's bits 0 to 10, thread and tag are recorded only if no record is held. Only a reset
+clears ``checkstop``.
+
+Checkstop
+~~~~~~~~~
+
+Let S be the first cycle with ``checkstop`` high. A packet whose WB cycle was S-1 and was
+not discarded by a hold in that cycle (as it is when S-1 is the E of a second failure) has
+made its writes and gives its result in S as usual. A CFGW to the FIR in that WB clears the
+record, and the cause's bit is set at the same edge and kept. Every other packet, and every
+transfer and retire, in flight in S is dropped. From S+1 on ``compl_ready``,
+``load_ready`` and ``vec_ready`` stay low, and no FPR, entry, configuration or checkpoint
+write happens. ``issue_ready`` is low in S+1 and high in every cycle from S+2 on, so that
+the FIR and the counters can be read before the reset that clears them. Of the packets
+accepted from S+2 on only CFGR is executed, and it answers in ``t+8`` as usual. Every other
+packet is dropped and gives no result. No checker raises a flag, no injection acts and no
+counter counts in checkstop, so the registers read the same as in S. A CFGR with bad issue
+parity is therefore executed as received, and its ``result_tag`` and ``result_parity`` let
+the reader see that.
 
 The figures of a recovery are measured as follows. Error to replay counts from the cycle
 after the failing item's handshake to the first cycle with ``issue_ready`` high after the
@@ -638,9 +670,13 @@ The core's duties
   cycles after it. An operation that reads an FPR written by a load or vector result is
   issued at least two cycles after that transfer's handshake. Only the operands that the
   opcode uses count as reads.
-* A load or vector result to FPR n is presented only after the WB cycle of every older
-  operation that targets n. An operation that targets n is issued only after every older
-  load or vector result to n has been accepted.
+* A load or vector result to FPR n is accepted only after the WB cycle of every older
+  operation that targets n, and only after the AD cycle of every older packet that reads n
+  (at least five cycles after its handshake). An operation that targets n is issued only
+  after every older load or vector result to n has been accepted. The bound for readers
+  holds because a packet is discarded by any error up to ``t+7`` and a west transfer by
+  any error up to ``a+2``. A younger load written earlier would survive the recovery and
+  be read by the older packet when it is sent again.
 * Tags are unique among a thread's update-buffer entries.
 * The core retires in program order per thread and keeps the update buffer from
   overflowing. It knows every write and every free, so it can count.
@@ -685,6 +721,12 @@ Requests that meet
      - Applies to the first item that reaches the injection point from ``t+8`` of the CFGW on.
    * - Two retires of one entry
      - The second matches no entry, an interface protocol error.
+   * - Load or vector result to FPR n while an older packet that reads n is in RF to AD
+     - A write-order violation. The unit checkstops.
+   * - Retire that matches no entry while an entry has bad control parity
+     - An update-buffer parity error. The retire's thread is rolled back.
+   * - Packets after a checkstop
+     - CFGR answers, every other packet is dropped without a result.
    * - Packets, west transfers and retires relative to each other
      - Their order is free. Only the duties above bind it.
    * - A transfer accepted in the cycle in which ``rst_n`` falls

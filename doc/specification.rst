@@ -116,7 +116,13 @@ the read's AD cycle.
 
 The FPR copy always equals the checkpoint overlaid with the thread's valid UB entries in age
 order. This holds because the core keeps its write order per FPR (interface specification,
-the core's duties), so that the UB's age order per register is program order.
+the core's duties), so that the UB's age order per register is program order. The same
+duty keeps a load or vector result from being written ahead of an older packet that reads
+its FPR and may still be replayed. A packet is replayed for an error up to its WB cycle,
+and a west transfer is discarded for an error up to two cycles after its handshake, so a
+transfer accepted five or more cycles after the reader's handshake is always safe. The unit
+checks both rules with one registered mask per thread and FPR, built from the targets of
+the packets in RF to WB and the used operands of those in RF to AD.
 
 Checking and recovery
 ---------------------
@@ -145,6 +151,16 @@ six cycles before E), within the limit of 24.
 Recovery stays armed until the failed item has completed. A second error in that window is
 a second failure and checkstops. A persistent fault therefore ends in checkstop after one
 replay instead of looping.
+
+An upset in an entry's thread or tag makes its own retire match nothing. Because entry
+control parity is checked on every valid entry, a retire that matches nothing while an entry
+is bad counts as a UB parity error, and the rollback also drops every bad entry. Only a
+retire that matches nothing with every entry good is a protocol error.
+
+After a checkstop the unit drops the work in flight once, keeps the completion and west
+ports closed and reopens the issue port two cycles later. From then on only CFGR packets
+are executed, so that the fault-isolation register and the counters can be read before the
+reset that clears them.
 
 Reset
 -----
@@ -257,3 +273,8 @@ The RTL was frozen at commit 0e1f804, after the first routed layout passed setup
 both modes at every corner and the testbench reached 99.8% of lines and 99.7% of branches.
 From then on an RTL change needs a reason from a report, a review or a failing test, stated
 in its commit message and in the runs record.
+
+The second review of the plan (design review, findings 18 to 22) reopened the RTL for three
+faults: write order against older readers, an upset entry tag or thread taken for a
+protocol error, and a fault record that could not be read after a checkstop. The changed
+RTL is frozen again at the commit that records run 004 in the runs table.
