@@ -16,21 +16,34 @@ The bench has three parts.
 * A core model. It presents packets, loads and vector results in program order, one item
   a port at a time, and keeps every duty of the core: dependency spacing (seven cycles
   after a producing operation, two after a load or vector result), write order on each
-  FPR, unique tags among a thread's entries, retires in program order per thread, and no
-  update-buffer overflow. A valid stays high until its transfer, and each port can be
-  given random gaps. After a recovery the core takes back its valids from E+1 and sends
-  the discarded work again one item at a time, in the order of its first handshakes (a
-  retire, then a west transfer, then a packet within one cycle). Only the read-back below
-  goes ahead of it. After a rollback the core restarts the thread at its oldest item not
-  committed. Tags are given again only after the entry that held them is committed.
+  FPR (a load or vector result eight cycles after an older operation that targets the
+  register and five after an older packet that reads it), unique tags among a thread's
+  entries, retires in program order per thread, and no update-buffer overflow. A valid
+  stays high until its transfer, and each port can be given random gaps. After a
+  recovery the core takes back its valids from E+1 and sends the discarded work again one
+  item at a time, in the order of its first handshakes (a retire, then a west transfer,
+  then a packet within one cycle). Only the read-back below goes ahead of it. After a
+  rollback the core restarts the thread at its oldest item not committed. Tags are given
+  again only after the entry that held them is committed. After a checkstop the core
+  drops its program and, in the checkstop run, reads the registers with the packets
+  described under Runs.
 * A unit model. It follows the pipeline cycle by cycle: the result of each packet in
   ``t+8``, the FPR copy written at WB or ``a+2``, the update buffer, the checkpoint written
   in C2, the configuration registers, injection points and masks, flags, recoveries with
-  their discard, restore and armed windows, checkstop causes, and reset.
+  their discard, restore and armed windows, checkstop causes with their FIR bits, the
+  checkstop itself, and reset. The write-order check covers older writers up to WB and
+  older readers up to AD, and leaves out a packet sent with bad issue parity, masked or
+  not. A retire is recorded in the FIR with the tag that it was received with. A packet
+  that passed WB in S-1 has made its FPR, entry or configuration write there and answers
+  in S as usual. Everything else in flight in S is dropped. From then on the model
+  answers only CFGR and freezes the registers as they were in S. A cause found in S-1
+  sets its FIR bit after any FIR write in WB at that edge.
 * A checker. Every cycle it compares all readies, ``result_valid``, ``status_*`` and
-  ``checkstop`` with the model. On every result it compares thread, tag, data, flags and
-  code bit-exactly and recomputes ``result_parity`` and ``result_ctl_parity``. While
-  ``result_valid`` is low after the first result, every other result output must hold.
+  ``checkstop`` with the model. The readies are not compared in S, the first cycle with
+  ``checkstop`` high, and ``status_*`` are not compared from S on. On every result it
+  compares thread, tag, data, flags and code bit-exactly and recomputes ``result_parity``
+  and ``result_ctl_parity``. While ``result_valid`` is low after the first result, every
+  other result output must hold.
 
 Arithmetic results come from the reference model's program files (``prog_*.hex``). The
 bench computes the answers of CFGW, CFGR, FPRRD, CKRD and the reserved opcodes itself.
@@ -81,7 +94,9 @@ Runs
        operation in ``a+1`` after a load to its target, a load in ``t+8`` after the
        operation's handshake, an operation in ``a+2`` reading a load, an FPRRD in ``t+7``
        reading an operation's result, and a load and a vector result presented together.
-       The run fails if any of these is missing.
+       Two more segments accept a load in ``t+5`` after an operation that reads its
+       register, and a vector result to a register below 16 in ``t+5`` after an FPRRD of
+       that register. The run fails if any of these is missing.
      - ``issue_to_result_cycles``, ``cycles``
    * - ``+test=config``
      - Every register after reset, write and read back, unlisted addresses, FIR read and
@@ -90,34 +105,54 @@ Runs
        ``t+1`` and ``t+3`` (so ``compl_ready`` must be low in ``t+2``), injection armed at
        checker numbers above 10, and a one-shot injection at checker 5 around mask changes
        one and two packets ahead (three masked, two recovering), and one at the masked load
-       port checker. A masked load parity error
-       then leaves an entry with bad parity whose retire rolls its thread back, and a masked
-       completion parity error lets its retire go ahead as received.
+       port checker. A masked load parity error then leaves an entry with bad parity whose
+       retire rolls its thread back, and a masked completion parity error lets its retire go
+       ahead as received. A packet with masked bad issue parity has a load to its first
+       operand two cycles behind it, which must not be taken as a write-order violation.
      - ``issue_to_result_cycles``, ``cycles``
    * - ``+test=inject``
      - A one-shot injection at each checker 0 to 10, then bad parity driven on the issue,
        load (data and control), vector (data and control) and completion (tag and thread)
-       ports: 18 recoveries. Each checks the timeline (``status_recovery`` in E+1 to E+16,
-       readies back in E+17, the first packet alone), FIR, RECOVERIES, the restored FPRs and
-       checkpoint by read-back, the replay of the discarded work, and the rollback of the
-       right thread for checker 10. The run fails unless one completion parity error comes
-       with retires in E-2, E-1 and E, and one operand parity error with a second reader
-       issued right behind the failing one (which must recover, not checkstop). Then 1,030
-       loads with bad data or control parity, each three cycles behind the one before, give
-       one recovery each without the read-back. RECOVERIES must then read 1,048, which sets
-       bit 10, and clear on a write.
+       ports. Then a multiplier residue error with retires of the other thread in E-2, E-1
+       and E, an update-buffer error on a thread-0 retire with a thread-1 retire in the next
+       cycle (only thread 0 is rolled back), a retire whose tag has one bit flipped under
+       the parity of the true tag (once naming no entry, once naming the next entry of its
+       thread), an adder residue error on a packet whose first operand is loaded again in
+       ``t+5`` (the replayed packet must read the older value), and a packet with one target
+       bit flipped under the parity of the true packet, followed one to four cycles later by
+       a load to the flipped target (an issue parity recovery, not a checkstop): 24
+       recoveries. Each checks the timeline (``status_recovery`` in E+1 to E+16, readies back
+       in E+17, the first packet alone), FIR, RECOVERIES, the restored FPRs and checkpoint by
+       read-back, the replay of the discarded work, and the rollback of the right thread for
+       checker 10. The run fails unless each of these cases met its timing, one completion
+       parity error came with retires in E-2, E-1 and E, and one operand parity error with a
+       second reader issued right behind the failing one (which must recover, not
+       checkstop). Then 1,030 loads with bad data or control parity, each three cycles
+       behind the one before, give one recovery each without the read-back. RECOVERIES must
+       then read 1,054, which sets bit 10, and clear on a write.
      - ``error_to_replay_cycles`` (worst), ``issue_to_result_cycles``, ``cycles``
    * - ``+test=checkstop``
      - A retire of an unknown tag in the first cycle after reset, sticky injection at the
        load port and at the update buffer (second failure), a second failure on a
-       rolled-back thread, a write-order violation, an entry with bad parity met by a
-       restore, and an update-buffer overflow. Each is followed by a reset and a short clean
-       program whose read-back also checks that the reset cleared FIR and the counters.
-       In the rollback case a thread-1 load taken with bad parity under a mask rolls thread
-       1 back at its retire, the retire of a thread-0 load discarded in E-1 commits first
-       after the restore, and the thread-1 load, sent again with bad parity, fails at its
-       retire while thread 1 is still armed. The run fails unless that thread-0 commit came
-       inside the armed window.
+       rolled-back thread, a load two cycles after an operation on its register and one four
+       cycles after an operation that reads it (write-order violations), an entry with bad
+       parity met by a restore, and an update-buffer overflow. In the rollback case a
+       thread-1 load taken with bad parity under a mask rolls thread 1 back at its retire,
+       the retire of a thread-0 load discarded in E-1 commits first after the restore, and
+       the thread-1 load, sent again with bad parity, fails at its retire while thread 1 is
+       still armed. The run fails unless that thread-0 commit came inside the armed window.
+       After each checkstop the core holds a FIR write on the issue port from S+1, which
+       must be accepted in S+2, then sends an operation with bad issue parity, one other
+       packet that is not CFGR, CFGR of FIR, RECOVERIES, MASKED and INJECT, and a CFGR of
+       FIR with a tag bit flipped under the parity of the true packet. Only the reads may
+       answer, the last one with the tag as received, and they must show the FIR with its
+       bits 11 to 13 and the record, the counters and INJECT as in S. In the first
+       write-order case checker 0 is masked and a one-shot injection at checker 9 is still
+       armed at the checkstop. In the second the CFGW that arms an injection at checker 0
+       passes WB in S-1, so INJECT must read armed and the CFGW answer must appear in S. The
+       run fails unless that answer is due in S and appears. Each case then ends with a
+       reset and a short clean program whose read-back also checks that the reset cleared
+       FIR and the counters.
      - ``issue_to_result_cycles``, ``cycles``
    * - ``+test=reset``
      - Reset in mid-traffic, falling in a cycle with every valid high and with packets in
@@ -134,16 +169,19 @@ Runs
 
 Every run has a watchdog: a program that makes no progress for 2000 cycles, a checkstop
 that does not come, or 200,000 cycles in all end the run with ``BENCH FAIL``. The twelve
-runs of the sign-off take about 4 s of simulation on the RTL together, of which the ieee
-run (28,000 cycles) and the two inject runs (30,000 cycles each) take 2.5 s. ``+seed=N``
+runs of the sign-off take about 4.3 s of simulation on the RTL together, of which the ieee
+run (28,000 cycles) and the two inject runs (32,000 cycles each) take 2.7 s. ``+seed=N``
 changes the random gaps, registers, threads and data. ``+trace`` prints every cycle's
 handshakes and ``+max_errors=N`` lets a run report more than the first eight failures.
 Neither is used by the sign-off.
 
-The twelve runs reach 813 of the 815 RTL lines (99.8%) and 305 of the 306 branches
-(99.7%). The two lines left are the saturation of CORRECTED, which the next section
-explains. Every test passed with seeds 1 to 60 in the sign-off's build, and the twelve
-sign-off runs also pass in the simulator.
+The twelve sign-off runs and seeds 1 to 20 of each of the eight tests pass in the
+simulator, and the bench builds in Verilator. The sign-off's bench and coverage checks,
+run alone on the same RTL, pass, and the coverage run reached 834 of the 836 RTL lines
+(99.8%) and 307 of the 308 branches (99.7%). The two lines left are the saturation of
+CORRECTED, which the next section explains. We also ran the checkstop run against a shell
+around the RTL that holds ``result_valid`` low in S, and the bench reported the missing
+CFGW answer.
 
 What is not checked
 -------------------
@@ -152,10 +190,22 @@ What is not checked
 * Counter saturation at 0xFFFF would take 65,535 events and is not reached.
 * CORRECTED is only seen at zero, and checkstop cause 11 only through an entry with bad
   parity, because the ports cannot upset a checkpoint word. Every word that the unit
-  writes is a codeword, so the decoder's correction (which data bit a nonzero syndrome
-  flips) is never exercised, and a mutant in its syndrome compare survives every run.
-* FIR bits 11 to 13 cannot be read, since every ready stays low after a checkstop and the
-  reset that ends it clears the FIR.
+  writes is a codeword, so this bench never exercises the decoder's correction (which data
+  bit a nonzero syndrome flips), and a mutant in its syndrome compare survives every run.
+  The upset check (``check-upset``, own checks) corrects each of the 39 codeword bits and
+  reaches cause 11 through a two-bit upset, but it is not part of the sign-off's mutant
+  runs.
+* The update-buffer parity error of a retire that matches no entry while an entry has
+  bad control parity, because the ports cannot write such an entry. The upset check
+  covers it.
+* ``status_*`` after a checkstop and the readies in S, which the specification leaves
+  open.
+* A packet in WB in E of a second failure. The model discards it with the rest of the
+  work in flight, as the Results section of the interface specification says of work in
+  flight when an error is found, but no run has one. Nor does any run have a FIR write
+  in WB in S-1.
+* A flipped field under bad issue parity is only driven with checker 0 unmasked. With
+  the mask set, only a flipped parity bit is driven.
 * CHECK_MASK and INJECT are only written with their defined bits, and FPRRD only with
   format 0.
 
