@@ -20,6 +20,9 @@ or verdict), and each has been seen to fail on a planted fault in ``tests/cases/
    * - ``check-four-state``
      - Control outputs of the RTL, from X through reset and a few packets
      - None unknown from the second reset edge on
+   * - ``check-upset``
+     - Recovery of the RTL from upsets planted in update-buffer entries and checkpoint words
+     - Every case as the interface specification states
    * - ``check-slvt``
      - Share of SLVT cells among the placed logic cells
      - At most 32%
@@ -66,6 +69,79 @@ not arrive or ``checkstop`` is set.
 
 The selftest replaces the unit with a small stand-in whose ``status_thread`` comes from a
 flop without reset.
+
+Upsets
+------
+
+The sign-off testbench sees the unit only at its ports, so upsets of stored state are
+checked by ``tb/upset_tb.sv``. It runs the RTL with the behavioural macro model and flips
+stored bits through hierarchical references: the tag or thread flop of an update-buffer
+entry, found by its valid bit, thread and tag, and a word of a checkpoint macro model. A
+flop is forced and released at once, so it keeps the upset until the entry is written
+again. Everything else happens at the ports. Expected values are computed in the bench from
+the interface specification, and the bench checks the cycles of ``status_recovery``,
+``status_rollback``, ``status_thread``, ``checkstop`` and the four readies, the FIR,
+RECOVERIES and CORRECTED read with CFGR, FPRs read with FPRRD and checkpoint words read
+with CKRD. The unit is reset before each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - Case
+     - Upset
+     - Expected
+   * - 1
+     - One tag bit of a load's entry for FPR 3, each of the eight bits, with threads 0 and
+       1 in turn. The other thread holds a load entry for FPR 5.
+     - The retire of the true tag (handshake ``h``) is an update-buffer parity error, with
+       FIR bit 10 and the retire's thread and tag. ``status_recovery`` and
+       ``status_rollback`` are high in E+1 to E+16 with E = ``h+2``, ``status_thread`` names
+       the retire's thread, every ready is low there and returns in E+17, and ``checkstop``
+       stays low. FPR 3 of both threads reads zero, FPR 5 of the other thread reads its
+       load, and RECOVERIES is 1. The load is then sent again and retired, the other entry
+       is retired, and CKRD and FPRRD return both values.
+   * - 2
+     - The thread bit of such an entry, for each thread
+     - As case 1
+   * - 3
+     - Codeword bit b (0 to 38) of a committed word, in thread b[0] and slice b[1] of FPR 7
+       (thread 0) or FPR 12 (thread 1). A one-shot injection at the load port and a load
+       start each recovery, and the load is sent again and retired.
+     - No rollback. The FPR reads the committed value, CORRECTED and RECOVERIES rise by one
+       in each recovery, the FIR keeps the first record, and CKRD returns the upset word.
+       The upset is then removed before the next bit.
+   * - 4
+     - Two bits (3 and 36) of the word at address 7, thread 0, slice 1, and one bit of
+       the words at addresses 2 and 10. Checker 0 is masked, and a load with a one-shot
+       injection starts the restore.
+     - ``checkstop`` rises in S = E+10, because the uncorrectable word is found in E+9.
+       ``result_valid`` is low in S, ``issue_ready`` is low in S+1 and high from S+2 on,
+       and the other readies stay low. CFGR reads the FIR with bits 2 and 11 set and the
+       load's thread and tag, RECOVERIES as 1 and CORRECTED as 1, because the word at
+       address 10 is restored after S. A CFGW to the FIR, an FPRRD and a CKRD give no
+       result, and the FIR reads the same afterwards. A CFGR with bad issue parity answers,
+       and MASKED still reads 0.
+
+The bench prints a PASS or FAIL line for each case and ``UPSET DONE`` with the number of
+failed cases, and exits with an error on any mismatch. A watchdog ends it after 40,000
+cycles. When a case meets a checkstop it did not expect, the bench reads the FIR with CFGR
+and prints it. The whole run takes about 5,000 cycles and less than 2 s.
+
+The selftest copies the RTL to the build folder and ties the port control's
+``c1_entry_bad`` input to zero in the copy of the top module, which brings back the
+behaviour before the update-buffer parity rule for retires that match no entry. It fails
+if the substitution changes nothing. The check must then refuse the copy, with cases 1
+and 2 ending in a checkstop in E and the FIR read as 0x00001000 (bit 12 alone).
+
+We ran the check on the RTL before and after the update-buffer parity rule for retires
+that match no entry. Before it, cases 1 and 2 failed with a checkstop in E, and the FIR
+held bit 12 alone (seen inside the design, because that RTL never raises ``issue_ready``
+after a checkstop). Case 3 passed, and case 4 failed because ``issue_ready`` stayed low
+from S+1 on. After it, cases 1 to 3 passed. Case 4 still failed, because CORRECTED read 2:
+the word at address 10, corrected in S+2, was counted although the unit was in checkstop.
+With the count blocked in checkstop, all twelve runs of the four cases pass (``UPSET DONE
+12 cases, 0 failed``). The selftest refused its copy with every expected message.
 
 SLVT share
 ----------
