@@ -41,15 +41,35 @@ The model is transaction level. Each call acts at once, and a retire frees its e
 once. The testbench therefore makes the calls in the order in which the items take effect
 and leaves out discarded work until the core sends it again. On an error the model
 records the FIR, rolls back the thread for an update-buffer parity error, and rebuilds
-every FPR from the checkpoint overlaid with the valid entries. It also models masks,
+every FPR from the checkpoint overlaid with the valid entries. A rollback drops the
+thread's entries and every entry with bad control parity. The model also covers masks,
 one-shot and sticky injection, the counters, the checkstop causes, checkpoint reads with
 the Hsiao check bits of the RTL's encoder, and single and double upsets of checkpoint
 words.
 
+Two calls upset an entry. ``upset_entry`` spoils its data parity, and
+``upset_entry_control`` flips one bit of its stored thread, tag, register number or slice
+mask. The entry keeps the control parity it was written with, one odd parity over these
+four fields as in the RTL, so a single flip makes it bad. From then on the entry matches,
+overlays and commits under the flipped fields. A retire that matches no entry is an
+update-buffer parity error while any entry has bad control parity, and an interface
+protocol error otherwise. When the checker that such a retire raises is masked, the retire
+is dropped. The check that a thread's tags are unique skips entries with bad control
+parity, because the core cannot know their stored tag.
+
+After a checkstop ``issue`` executes only CFGR, which answers as usual, and drops every
+other packet without a result (it returns ``None``). No checker, injection or counter acts
+in checkstop, so the registers read as they were when the unit stopped. ``load``,
+``vector`` and ``retire`` raise ``Checkstop`` once the unit has stopped, as for a port whose
+ready is low, and the call that causes a checkstop raises it too.
+
 The following depend on cycles and are left to the testbench: which items an error
 discards, the first item that a mask or an injection applies to, the ``compl_ready`` gap
-of a checkpoint read, write-order violations, and an update-buffer overflow caused by the
-two cycles that an entry stays busy after its retire handshake.
+of a checkpoint read, the items in flight that a checkstop drops and the cycle in which
+``issue_ready`` returns after it, write-order violations, and an update-buffer overflow
+caused by the two cycles that an entry stays busy after its retire handshake. A
+write-order violation is a load or vector result to an FPR that an older packet of its
+thread has still to write in WB or to read in AD.
 
 Test inputs
 -----------
@@ -161,13 +181,17 @@ the data only.
 ``tests/test_model_unit.py`` replays every program with a separate, minimal FPR and
 checkpoint model and compares the expected results and final state, checks the IEEE
 program's results against the exact reference, checks the spacing and tag rules, and tests
-the unit model's recovery, rollback, injection, masks, counters, ECC and protocol errors.
+the unit model's recovery, rollback, injection, masks, counters, ECC, protocol errors,
+upsets of every control field of an entry in both threads, and the read-out after each
+checkstop cause.
 
 Every check was seen to fail on a bad input. The suite itself flips single bits of
 expected data, flags, condition codes, checkpoint and FPR lines, breaks the rounding of the
 model, breaks a program's spacing and a load's parity, and hides ``math.fma``, and asserts
-that each is caught. Outside the suite, we ran the model checks against seven broken copies
-of ``model/fp.py`` (tininess before rounding, no sticky, a window of p + 1 bits, +0 for an
+that each is caught. The tests of control upsets and of the checkstop read-out fail on a
+model with the earlier rules, in which an unmatched retire always checkstops and no call is
+accepted in checkstop. Outside the suite, we ran the model checks against seven broken
+copies of ``model/fp.py`` (tininess before rounding, no sticky, a window of p + 1 bits, +0 for an
 exact zero in round toward -inf, underflow without inexact, no invalid for infinity times
 zero with a quiet NaN addend, infinity on overflow in round toward zero). Each was caught.
 
@@ -175,7 +199,7 @@ Result of the last run (Python 3.11.7, pytest 9.2.0, NumPy 2.4.6, ``math.fma`` f
 3.13.5)::
 
     $ python3 -m pytest -q tests/test_model_fp.py tests/test_model_unit.py
-    49 passed in 44.39s
+    67 passed in 54.81s
 
 Not run: the datapath and top-level testbenches against these files, which is the job of
 the simulator runs. ``math.fma`` does not cover flags, the directed modes or binary32, which

@@ -85,6 +85,9 @@ def issue_packet(opcode, fmt=0, rm=0, thread=0, a=0, b=0, c=0, t=0, tag=0, value
 
 # STATE
 
+CONTROL_WIDTHS = {"thread": 1, "tag": 8, "vr": 5, "mask": 4}
+
+
 @dataclass
 class Entry:
     thread: int
@@ -93,6 +96,18 @@ class Entry:
     mask: int  # bit s set: slice s written
     data: int  # 128 bits, slice 0 in 127:96
     parity_good: bool = True
+    control_parity: int = None  # odd parity over thread, tag, vr and mask as written
+
+    def __post_init__(self):
+        if self.control_parity is None:
+            self.control_parity = self._control_parity()
+
+    def _control_parity(self):
+        return odd_parity((self.thread << 17) | (self.tag << 9) | (self.vr << 4) | self.mask)
+
+    @property
+    def control_good(self):
+        return self.control_parity == self._control_parity()
 
 
 @dataclass(frozen=True)
@@ -142,9 +157,11 @@ class Unit:
     # PORTS
 
     def issue(self, data, parity=None):
-        """One packet. Returns its PortResult, or None when it was discarded."""
-        self._require_running()
+        """One packet. Returns its PortResult, or None when it was discarded or dropped."""
         f = issue_fields(data)
+        if self.checkstop:
+            return self._checkstop_issue(f, data)
+
         opcode = f["opcode"]
         thread = f["thread"]
         arithmetic = opcode <= fp.FCMP
@@ -213,18 +230,27 @@ class Unit:
         return True
 
     def retire(self, thread, tag, parity=None):
-        """Retire one entry into the checkpoint. Returns False when it was discarded."""
+        """Retire one entry into the checkpoint. Returns False when nothing was written."""
         self._require_running()
         natural = []
-        if parity is not None and parity != (odd_parity(thread) << 1 | odd_parity(tag)):
+        port_good = parity is None or parity == (odd_parity(thread) << 1 | odd_parity(tag))
+        if not port_good:
             natural.append(COMPLETION_PARITY)
         matches = [e for e in self.ub if e.thread == thread and e.tag == tag]
-        if matches and not matches[0].parity_good:
+        if any(not (e.parity_good and e.control_good) for e in matches):
             natural.append(UB_PARITY)
+
+        # A flipped thread or tag bit makes the entry's own retire miss it
+        entry_bad = any(not e.control_good for e in self.ub)
+        if not matches and port_good and entry_bad:
+            natural.append(UB_PARITY)
+
         if self._check([COMPLETION_PARITY, UB_PARITY], natural, thread, tag):
             return False
         if not matches:
-            self._stop(PROTOCOL)
+            if port_good and not entry_bad:
+                self._stop(PROTOCOL)
+            return False
 
         entry = matches[0]
         self.ub.remove(entry)
@@ -250,11 +276,14 @@ class Unit:
         self.flipped[key] = self.flipped.get(key, 0) ^ bits
 
     def upset_entry(self, thread, tag):
-        for entry in self.ub:
-            if entry.thread == thread and entry.tag == tag:
-                entry.parity_good = False
-                return
-        raise KeyError((thread, tag))
+        self._find_entry(thread, tag).parity_good = False
+
+    def upset_entry_control(self, thread, tag, field, bit):
+        """Flip one bit of an entry's stored thread, tag, vr or mask."""
+        if not 0 <= bit < CONTROL_WIDTHS[field]:
+            raise ValueError("%s has no bit %d" % (field, bit))
+        entry = self._find_entry(thread, tag)
+        setattr(entry, field, getattr(entry, field) ^ (1 << bit))
 
     # VIEWS
 
@@ -276,6 +305,12 @@ class Unit:
         return all(self.fpr[h][r] == self.restored_fpr(h, r) for h in range(THREADS) for r in range(FPRS))
 
     # INTERNALS
+
+    def _find_entry(self, thread, tag):
+        for entry in self.ub:
+            if entry.thread == thread and entry.tag == tag:
+                return entry
+        raise KeyError((thread, tag))
 
     def _require_running(self):
         if self.checkstop:
@@ -301,7 +336,7 @@ class Unit:
         return PortResult(thread, f["tag"], r.data, r.flags, r.cc)
 
     def _allocate(self, entry):
-        if any(e.thread == entry.thread and e.tag == entry.tag for e in self.ub):
+        if any(e.control_good and e.thread == entry.thread and e.tag == entry.tag for e in self.ub):
             raise ValueError("tag %d of thread %d is already in the update buffer" % (entry.tag, entry.thread))
         if self.ub_depth is not None and len(self.ub) >= self.ub_depth:
             self._stop(PROTOCOL)
@@ -339,7 +374,7 @@ class Unit:
 
         rollback = UB_PARITY in checkers
         if rollback:
-            self.ub = [e for e in self.ub if e.thread != thread]
+            self.ub = [e for e in self.ub if e.thread != thread and e.control_good]
         self._restore()
         self.armed = (bits, thread if rollback else None)
         self.recoveries.append(Recovery(bits, thread, tag, rollback))
@@ -355,7 +390,7 @@ class Unit:
                     elif weight > 1:
                         self._stop(UNCORRECTABLE)
         for entry in self.ub:
-            if entry.vr < FPRS and entry.mask & 0b0011 and not entry.parity_good:
+            if entry.vr < FPRS and entry.mask & 0b0011 and not (entry.parity_good and entry.control_good):
                 self._stop(UNCORRECTABLE)
         for thread in range(THREADS):
             for reg in range(FPRS):
@@ -393,6 +428,13 @@ class Unit:
         if address < len(self.config):
             return self.config[address]
         return 0
+
+    def _checkstop_issue(self, f, data):
+        if f["opcode"] != OP_CFGR:
+            return None
+        result = PortResult(f["thread"], f["tag"], self._config_read(data >> 32 & 0xFF), 0, 0)
+        self.results.append(result)
+        return result
 
     def _checkpoint_read(self, thread, tag, index, vr):
         word = get_slice(self.checkpoint[thread][vr], index)

@@ -13,7 +13,7 @@ from model import fp  # noqa: E402
 from model import gen_programs  # noqa: E402
 from model import gen_vectors  # noqa: E402
 from model import unit as unit_model  # noqa: E402
-from model.unit import Checkstop, Unit, byte_parity, issue_packet  # noqa: E402
+from model.unit import Checkstop, PortResult, Recovery, Unit, byte_parity, issue_packet  # noqa: E402
 from test_model_fp import reference  # noqa: E402
 
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -427,3 +427,195 @@ def test_hsiao_code_corrects_single_errors():
         columns.add(column)
     assert len(columns) == 32
     assert unit_model.hsiao_encode(0) == 0
+
+
+# UPDATE-BUFFER CONTROL UPSETS
+
+THREE = 0x4008000000000000
+FOUR = 0x4010000000000000
+VICTIM_TAGS = (3, 5)
+
+
+def two_thread_buffer():
+    """Both threads with a committed F1, then three live entries each."""
+    unit = Unit()
+    for thread, value in ((0, ONE), (1, TWO)):
+        unit.load(thread, 1, 1, load_data(value))
+        unit.retire(thread, 1)
+    unit.load(0, 2, 2, load_data(THREE))
+    unit.load(1, 2, 2, load_data(FOUR))
+    unit.issue(victim_packet(0))
+    unit.issue(victim_packet(1))
+    unit.load(0, 4, 4, load_data(FOUR))
+    unit.load(1, 4, 6, load_data(THREE))
+    return unit
+
+
+def victim_packet(thread):
+    return issue_packet((fp.FADD, fp.FMUL)[thread], thread=thread, a=1, b=2, t=3, tag=VICTIM_TAGS[thread])
+
+
+def restart(unit, thread):
+    assert unit.issue(victim_packet(thread)) is not None
+    assert unit.retire(thread, VICTIM_TAGS[thread])
+    assert unit.armed is None
+    unit.load(thread, 4, 4 + 2 * thread, load_data((FOUR, THREE)[thread]))
+
+
+@pytest.mark.parametrize("field, bit", [("tag", 7), ("tag", 0), ("thread", 0), ("vr", 3), ("mask", 2)])
+@pytest.mark.parametrize("victim", [0, 1])
+def test_entry_control_upset_rolls_back(victim, field, bit):
+    unit = two_thread_buffer()
+    other = 1 - victim
+    tag = VICTIM_TAGS[victim]
+    assert unit.retire(victim, 2)
+    kept = [(e.thread, e.tag) for e in unit.ub if e.thread == other]
+    other_fprs = list(unit.fpr[other])
+
+    unit.upset_entry_control(victim, tag, field, bit)
+    assert unit.retire(victim, tag) is False
+    assert not unit.checkstop
+    assert unit.recoveries == [Recovery(1 << unit_model.UB_PARITY, victim, tag, True)]
+    assert unit.config[unit_model.FIR] == (1 << 10) | (1 << 15) | (victim << 16) | (tag << 24)
+    assert [(e.thread, e.tag) for e in unit.ub] == kept
+    assert unit.fpr[victim] == [v >> 64 for v in unit.checkpoint[victim][:16]]
+    assert unit.fpr[victim][2] == (THREE, FOUR)[victim] and unit.fpr[victim][3] == 0
+    assert unit.fpr[other] == other_fprs
+    assert unit.consistent()
+
+    restart(unit, victim)
+    unit.retire_all()
+    clean = two_thread_buffer()
+    clean.retire_all()
+    assert unit.fpr == clean.fpr and unit.checkpoint == clean.checkpoint
+
+
+def test_entry_control_upset_used_by_restore_checkstops():
+    unit = two_thread_buffer()
+    unit.upset_entry_control(1, 5, "mask", 3)
+    with pytest.raises(Checkstop):
+        unit.load(0, 7, 7, load_data(ONE) ^ (1 << 64))
+    assert unit.config[unit_model.FIR] & (1 << unit_model.UNCORRECTABLE)
+
+
+def test_unmatched_retire_is_protocol_error_without_bad_entry():
+    unit = two_thread_buffer()
+    with pytest.raises(Checkstop):
+        unit.retire(0, 77)
+    assert unit.recoveries == []
+    assert unit.config[unit_model.FIR] == 1 << unit_model.PROTOCOL
+
+    # the same retire after a rollback has dropped the bad entry
+    unit = two_thread_buffer()
+    unit.upset_entry_control(0, 3, "tag", 1)
+    assert unit.retire(0, 3) is False
+    assert unit.recoveries[-1].rollback and not any(e.thread == 0 for e in unit.ub)
+    restart(unit, 0)
+    with pytest.raises(Checkstop):
+        unit.retire(0, 77)
+    assert unit.config[unit_model.FIR] == (1 << 10) | (1 << 12) | (1 << 15) | (3 << 24)
+
+
+def test_unmatched_retire_under_mask_is_dropped():
+    unit = two_thread_buffer()
+    unit.issue(issue_packet(unit_model.OP_CFGW, b=unit_model.CHECK_MASK, value=1 << unit_model.COMPLETION_PARITY))
+    assert unit.retire(0, 77, parity=0b11 ^ 1) is False
+    assert not unit.checkstop and unit.config[unit_model.MASKED] == 1
+
+    unit.issue(issue_packet(unit_model.OP_CFGW, b=unit_model.CHECK_MASK, value=1 << unit_model.UB_PARITY))
+    unit.upset_entry_control(1, 5, "thread", 0)
+    assert unit.retire(1, 5) is False
+    assert not unit.checkstop and unit.recoveries == [] and unit.config[unit_model.MASKED] == 2
+
+
+# CHECKSTOP READ-OUT
+
+def counted_unit():
+    """One masked issue-parity error and one recovery behind it."""
+    unit = Unit(ub_depth=4)
+    unit.issue(issue_packet(unit_model.OP_CFGW, b=unit_model.CHECK_MASK, value=1 << unit_model.ISSUE_PARITY))
+    packet = issue_packet(fp.FADD, a=1, b=1, t=2, tag=1)
+    assert unit.issue(packet, byte_parity(packet, 6) ^ 1) is not None
+    unit.issue(issue_packet(unit_model.OP_CFGW, b=unit_model.INJECT, value=0x10 | unit_model.ROUND_PARITY))
+    packet = issue_packet(fp.FMUL, a=1, b=2, t=3, tag=2)
+    assert unit.issue(packet) is None
+    assert unit.issue(packet) is not None
+    return unit
+
+
+def stop_uncorrectable(unit):
+    unit.upset_checkpoint(1, 0, 0, 0b11)
+    unit.load(0, 5, 3, load_data(ONE) ^ (1 << 64))
+
+
+def stop_bad_entry(unit):
+    unit.upset_entry_control(0, 2, "mask", 2)
+    unit.load(0, 5, 3, load_data(ONE) ^ (1 << 64))
+
+
+def stop_overflow(unit):
+    for tag in (3, 4, 5):
+        unit.load(1, 5, tag, load_data(ONE))
+
+
+def stop_unknown_retire(unit):
+    unit.retire(1, 9)
+
+
+def stop_second_failure(unit):
+    unit.issue(issue_packet(unit_model.OP_CFGW, b=unit_model.INJECT, value=0x30 | unit_model.CONTROL_PARITY))
+    assert unit.issue(issue_packet(fp.FCMP, tag=3)) is None
+    unit.issue(issue_packet(fp.FCMP, tag=3))
+
+
+CAUSES = [
+    (stop_uncorrectable, unit_model.UNCORRECTABLE, 2),
+    (stop_bad_entry, unit_model.UNCORRECTABLE, 2),
+    (stop_overflow, unit_model.PROTOCOL, 1),
+    (stop_unknown_retire, unit_model.PROTOCOL, 1),
+    (stop_second_failure, unit_model.SECOND_FAILURE, 2),
+]
+
+
+def unit_state(unit):
+    entries = [(e.thread, e.tag, e.vr, e.mask, e.data, e.parity_good, e.control_good) for e in unit.ub]
+    return (list(unit.config), unit.fpr_view(), entries, [list(bank) for bank in unit.checkpoint],
+            dict(unit.flipped), list(unit.recoveries), unit.armed)
+
+
+@pytest.mark.parametrize("stop, cause, recoveries", CAUSES, ids=[c[0].__name__ for c in CAUSES])
+def test_checkstop_read_out(stop, cause, recoveries):
+    unit = counted_unit()
+    with pytest.raises(Checkstop):
+        stop(unit)
+    assert unit.checkstop
+    state = unit_state(unit)
+    config = state[0]
+    assert config[unit_model.FIR] & (1 << cause) and config[unit_model.FIR] & (1 << 15)
+    assert config[unit_model.RECOVERIES] == recoveries and config[unit_model.MASKED] == 1
+
+    dropped = [
+        (issue_packet(fp.FADD, a=1, b=2, t=6, tag=20), None),
+        (issue_packet(fp.FADD, a=1, b=2, t=6, tag=21), 0),
+        (issue_packet(unit_model.OP_CFGW, b=unit_model.FIR, tag=22), None),
+        (issue_packet(unit_model.OP_CFGW, b=unit_model.CHECK_MASK, value=0x7FF, tag=23), None),
+        (issue_packet(unit_model.OP_FPRRD, a=2, tag=24), None),
+        (issue_packet(unit_model.OP_CKRD, tag=25), None),
+    ]
+    results = len(unit.results)
+    for tag, address in enumerate((unit_model.FIR, unit_model.RECOVERIES, unit_model.MASKED)):
+        for packet, parity in dropped:
+            assert unit.issue(packet, parity) is None
+        read = issue_packet(unit_model.OP_CFGR, thread=1, b=address, tag=tag)
+        parity = byte_parity(read, 6) ^ (tag == 2)
+        assert unit.issue(read, parity) == PortResult(1, tag, config[address], 0, 0)
+        assert unit_state(unit) == state
+    assert len(unit.results) == results + 3
+
+    with pytest.raises(Checkstop):
+        unit.load(0, 1, 30, load_data(ONE))
+    with pytest.raises(Checkstop):
+        unit.vector(0, 1, 31, 0)
+    with pytest.raises(Checkstop):
+        unit.retire(0, 1)
+    assert unit_state(unit) == state
