@@ -18,7 +18,7 @@ Running the check
 both. The build goes to ``BUILD`` (default ``../build/murphi``), the thread count is
 ``THREADS`` (default 4). A run fails unless rumur reports no error.
 
-``make -C murphi variants`` builds four copies with one rule broken on purpose (the
+``make -C murphi variants`` builds five copies with one rule broken on purpose (the
 switches in the models' first lines) and fails unless every copy gives a counterexample.
 This shows that the properties below can fail.
 
@@ -47,6 +47,10 @@ Both models check the following.
 
 The pipeline model adds these.
 
+* An FPRRD reads FPR 0 of its thread in RF and must get the value that the program gives
+  at its place, that is the value written by the youngest older writer of its thread. A
+  younger load or vector result that was written before a recovery and kept through it
+  fails this check when the FPRRD is sent again.
 * An entry is never freed while its retire can still be discarded. With the entry freed at
   the end of C2, a retire accepted in E-2 to E always finds its entry when sent again.
 * A checkpoint read in AD never meets a C2 write to the same thread's macros.
@@ -88,6 +92,9 @@ Sizes are the smallest at which the requests still meet.
    * - Writers
      - binary64 and binary32 operations, loads and vector results to VR16
      - binary64 operations, loads and vector results to VR0
+   * - Readers
+     - none
+     - an FPRRD of FPR 0, as the first item of thread 0 only
    * - Faults
      - one, plus one more while armed
      - one (on several packets for a bad FPR), plus one more while armed
@@ -114,6 +121,12 @@ cannot see the flag in E, so it goes on driving the ports in that cycle. The
 target-in-flight mask is the OR over the valid stages RF to WB with that thread and
 target.
 
+An FPRRD reads FPR 0 in RF, takes no entry and no retire, and completes in WB. The core
+accepts a load or vector result to FPR 0 only after every older FPRRD of the thread has
+left AD, and the write-order check at the west ports flags a valid FPRRD of that thread in
+RF to AD as it does an operation to FPR 0 in RF to WB. The core retires in program order,
+so a writer is retired only after every older FPRRD of its thread has given its result.
+
 What is left out
 ~~~~~~~~~~~~~~~~
 
@@ -126,14 +139,29 @@ for states without a move also proves that every item retires. Its ``liveness`` 
 was dropped for time.
 
 ``pipeline.m`` at two items per thread, with binary32 operations and vector results to VR16,
-ran past ten minutes and 50 million states. The run leaves out:
+ran past ten minutes and 50 million states. With an FPRRD allowed as any item of either
+thread it explored 26.5 million states in 307 s and was stopped in its liveness proof after
+seven minutes. An FPRRD older than a writer of its operand is the smallest case of the
+reader rule, and the run keeps only that. The fault class is also cleared when the recovery
+starts, because it only matters while the first fault can still spread, and this took the
+run from 15,433,281 to 12,731,572 states. The run leaves out:
 
-* binary32 operations and VR16 results (switch ``FULL_KINDS``), which ``messages.m`` covers,
+* binary32 operations, VR16 results and an FPRRD after the first item of thread 0 (switch
+  ``FULL_KINDS``), so the read-after-write duties (an FPRRD issued seven cycles after an
+  operation to its operand and two cycles after a west transfer to it) are not exercised,
 * a second item of thread 1 and a second tag per thread,
 * cycles E+3 to E+16, folded into one step because every stage is empty and every ready is
   low in them,
-* operand reads, configuration packets, mask and injection timing, reset and the FIR,
-* a fault on a checkpoint read, and the replay of a discarded checkpoint read.
+* operand reads of the arithmetic operations, configuration packets, mask and injection
+  timing, reset and the FIR,
+* a fault on a checkpoint read, and the replay of a discarded checkpoint read,
+* the exemption of a packet with bad issue parity from the write-order check, which matters
+  only when the core breaks its duties.
+
+An operation that reads FPR 0 and writes another FPR meets the reader rule exactly as an
+FPRRD does. With one tag per thread, however, the younger load could not take its tag
+until that operation had been retired, long after its AD cycle, so the FPRRD stands for
+every reader.
 
 Neither model sends two items of one thread out of program order, and neither has two
 faults in one cycle. ``UB_DEPTH`` is 2 in both, against 11 in the design.
@@ -157,9 +185,9 @@ Runs of ``make -C murphi model`` with 4 threads.
      - 45 s
      - no error
    * - ``pipeline.m``
-     - 12,750,491
-     - 15,155,731
-     - 228 s, liveness included
+     - 12,731,572
+     - 15,183,556
+     - 238 s, liveness included
      - no error
 
 ``make -C murphi variants`` gave these counterexamples.
@@ -182,6 +210,10 @@ Runs of ``make -C murphi model`` with 4 threads.
    * - ``FLAGS_IN_HOLD`` (pipeline)
      - The CK stage registers its flag in E
      - Checkstop with no second fault
+   * - ``READERS_UNCOUNTED`` (pipeline)
+     - A load or vector result to FPR n waits only for older operations that target n, not
+       for older packets that read it
+     - Data, the FPRRD sent again reads the younger load's value
 
 Counterexamples and tests
 -------------------------
@@ -240,6 +272,25 @@ Flag of discarded work
   FIR bit 0 with thread 0 and the first tag, RECOVERIES 1. The first packet is issued again
   with good parity in cycle 24 and runs alone (``issue_ready`` low in 25 to 31), the second
   follows in cycle 32. No checkstop.
+
+Load ahead of an older reader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With readers not counted, a load to FPR 0 is accepted two cycles after an older FPRRD of FPR
+0 and written two cycles later. The FPRRD fails in CK, so E is t+7. The load was accepted
+before E-2 and is kept, the restore overlays its entry on FPR 0, and the FPRRD sent again
+reads the load's value. The trace found also has a checkpoint read ahead of the FPRRD and a
+load and retire of thread 1, which play no part. As a test:
+
+* Cycle 0: FPRRD of thread 0 of FPR 0, which holds its reset value, with a one-shot
+  injection of checker 4 (operand parity). E is cycle 7.
+* Cycle 2: load of thread 0 to FPR 0, tag 0, which the old rule allowed. It is written to FPR
+  0 and an entry at the end of cycle 4, and E does not discard it.
+* Expected: the load is a write-order violation, found in cycle 4, and ``checkstop`` rises in
+  cycle 5 with FIR bit 12.
+* With the load in cycle 5, the first cycle the rule allows, E discards it with the FPRRD.
+  No checkstop, RECOVERIES 1, the FPRRD is sent again in cycle 24 and returns the reset
+  value, and the load is sent again from cycle 29.
 
 Rollback leaves entries behind
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,7 +9,8 @@ MODELS = messages pipeline
 
 # Variants that break one rule on purpose, each expected to give a counterexample
 VARIANTS = messages:ROLLBACK_KEEPS_ENTRIES pipeline:FREE_AT_C1 \
-           pipeline:HOLD_THROUGH_RECOVERY pipeline:FLAGS_IN_HOLD
+           pipeline:HOLD_THROUGH_RECOVERY pipeline:FLAGS_IN_HOLD \
+           pipeline:READERS_UNCOUNTED
 
 .PHONY: model variants clean
 

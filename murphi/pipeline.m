@@ -10,7 +10,8 @@ const
   HOLD_THROUGH_RECOVERY: false;  -- the core keeps a valid that was not accepted by E
   FAULT_ON_DISCARDED: true;      -- one fault may hit several packets before the hold
   FLAGS_IN_HOLD: false;          -- let the CK stage register its flag in E
-  FULL_KINDS: false;             -- also binary32 operations and VR16 results
+  FULL_KINDS: false;             -- also binary32 operations, VR16 results and later FPRRDs
+  READERS_UNCOUNTED: false;      -- west writes wait for older targets only, not readers
 
 type
   thread_t: 0..THREADS-1;
@@ -28,17 +29,17 @@ type
   restore_t: 0..RESTORE_CYCLES;
   offset_t: 0..7;
 
-  kind_t: enum { OP64, OP32, LOAD, VEC };
+  kind_t: enum { OP64, OP32, FPRRD, LOAD, VEC };
   progress_t: enum { UNSENT, SENT, WRITTEN, RETIRING, DONE };
   class_t: enum { NO_CLASS, PACKET, RETIRE_PORT, RETIRE_ENTRY, LOAD_PORT, VEC_PORT };
   fault_t: enum { FAULT_UNUSED, FAULT_ACTIVE, FAULT_REPLAY, FAULT_SPENT };
   alone_t: enum { FREE, NEXT_ALONE, ALONE };
   step_t: enum { STEP_ISSUE, STEP_LOAD, STEP_VEC, STEP_RETIRE, STEP_CLOCK };
-  issue_pick_t: enum { PICK_NONE, PICK_OP64, PICK_OP32, PICK_CKRD };
+  issue_pick_t: enum { PICK_NONE, PICK_OP64, PICK_OP32, PICK_FPRRD, PICK_CKRD };
 
   item_t: record
     kind: kind_t;
-    reg: reg_t;
+    reg: reg_t;                  -- target, or the operand of an FPRRD
     progress: progress_t;
   end;
 
@@ -133,7 +134,7 @@ end;
 
 function writes(kind: kind_t; slice: slice_t): boolean;
 begin
-  return kind != OP32 | slice = 0;
+  return kind != FPRRD & (kind != OP32 | slice = 0);
 end;
 
 function is_west(kind: kind_t): boolean;
@@ -144,6 +145,18 @@ end;
 function is_op(p: packet_t): boolean;
 begin
   return !isundefined(p.thread) & !p.ckrd;
+end;
+
+-- FPRRD reads FPR 0 and answers on the result port only
+function is_reader(p: packet_t): boolean;
+begin
+  if !is_op(p) then return false; end;
+  return program[p.thread][p.index].kind = FPRRD;
+end;
+
+function is_writer(p: packet_t): boolean;
+begin
+  return is_op(p) & !is_reader(p);
 end;
 
 function valid_entries(): slot_count_t;
@@ -202,6 +215,21 @@ begin
   return value;
 end;
 
+-- FPR 0 as item i of thread t must read it
+function program_value(t: thread_t; i: index_t; s: slice_t): value_t;
+var value: value_t;
+begin
+  value := 0;
+  for j: index_t do
+    if j < i then
+      if program[t][j].reg = 0 & writes(program[t][j].kind, s) then
+        value := j + 1;
+      end;
+    end;
+  end;
+  return value;
+end;
+
 function items_of(t: thread_t): count_t;
 begin
   return (t = 0 ? ITEMS : SHORT_ITEMS);
@@ -234,7 +262,7 @@ var count: 0..16;
 begin
   count := valid_entries();
   for s: stage_t do
-    if is_op(pipe[s]) & 7 - s <= y then count := count + 1; end;
+    if is_writer(pipe[s]) & 7 - s <= y then count := count + 1; end;
   end;
   if !isundefined(west2.thread) then count := count + 1; end;
   if !isundefined(west1.thread) & y >= 1 then count := count + 1; end;
@@ -260,30 +288,67 @@ begin
   return true;
 end;
 
--- The tag of item i is free at its write edge once the retire of the item
--- before it with that tag has been accepted, or is accepted in this cycle.
+-- The tag of item i is free at its write edge once the retire of the last
+-- older item with that tag and an entry has been accepted, or is accepted in
+-- this cycle. An FPRRD takes no entry.
 function tag_free(t: thread_t; i: index_t): boolean;
+var holder: index_t;
 begin
-  if i < TAGS then return true; end;
-  if program[t][i - TAGS].progress = RETIRING | program[t][i - TAGS].progress = DONE then
+  undefine holder;
+  for j: index_t do
+    if j < i & tag_of(j) = tag_of(i) & program[t][j].kind != FPRRD then holder := j; end;
+  end;
+  if isundefined(holder) then return true; end;
+  if program[t][holder].progress = RETIRING | program[t][holder].progress = DONE then
     return true;
   end;
   if !isundefined(compl_hold.thread) & compl_ready() then
-    return compl_hold.thread = t & compl_hold.index = i - TAGS;
+    return compl_hold.thread = t & compl_hold.index = holder;
   end;
   return false;
 end;
 
--- Duties for a writer, apart from space and tag
+function in_stage(t: thread_t; i: index_t; s: stage_t): boolean;
+begin
+  if !is_op(pipe[s]) then return false; end;
+  return pipe[s].thread = t & pipe[s].index = i;
+end;
+
+-- An FPRRD is issued seven cycles after an older operation to its operand and
+-- two cycles after an older west transfer to it.
+function operand_written(t: thread_t; j: index_t): boolean;
+begin
+  if program[t][j].progress = UNSENT then return false; end;
+  if program[t][j].progress != SENT then return true; end;
+  if is_west(program[t][j].kind) then
+    if isundefined(west2.thread) then return false; end;
+    return west2.thread = t & west2.index = j;
+  end;
+  return in_stage(t, j, 7);
+end;
+
+-- Duties for a packet or west transfer, apart from space and tag
 function order_ok(t: thread_t; i: index_t; kind: kind_t; r: reg_t): boolean;
 begin
   for j: index_t do
-    if j < i then
-      if program[t][j].reg = r then
-        if program[t][j].progress = UNSENT then return false; end;
-        if is_west(kind) & !is_west(program[t][j].kind) & r = 0 & program[t][j].progress = SENT then
-          return false;
+    if j < i & program[t][j].reg = r then
+      if program[t][j].progress = UNSENT then return false; end;
+
+      -- older operations to the target until their WB cycle
+      if is_west(kind) & r = 0 & program[t][j].progress = SENT
+         & !is_west(program[t][j].kind) & program[t][j].kind != FPRRD then
+        return false;
+      end;
+
+      -- older readers until their AD cycle
+      if is_west(kind) & program[t][j].kind = FPRRD & !READERS_UNCOUNTED then
+        for s: stage_t do
+          if s <= 4 & in_stage(t, j, s) then return false; end;
         end;
+      end;
+
+      if kind = FPRRD & program[t][j].kind != FPRRD then
+        if !operand_written(t, j) then return false; end;
       end;
     end;
   end;
@@ -314,6 +379,7 @@ function may_write(t: thread_t; kind: kind_t; r: reg_t): boolean;
 var i: index_t;
 begin
   if !next_writer(t, i) then return false; end;
+  if kind = FPRRD & !FULL_KINDS & (t != 0 | i != 0) then return false; end;
   if !isundefined(load_hold.thread) then
     if load_hold.thread = t & load_hold.index = i then return false; end;
   end;
@@ -321,7 +387,9 @@ begin
     if vec_hold.thread = t & vec_hold.index = i then return false; end;
   end;
   if !kind_fits(t, i, kind, r) then return false; end;
-  if !order_ok(t, i, kind, r) | !tag_free(t, i) then return false; end;
+  if !order_ok(t, i, kind, r) then return false; end;
+  if kind = FPRRD then return true; end;
+  if !tag_free(t, i) then return false; end;
   if is_west(kind) then
     return fits(2, issue_pick = PICK_OP64 | issue_pick = PICK_OP32);
   end;
@@ -536,7 +604,7 @@ begin
         push_resend(pipe[back].thread, pipe[back].index, false);
       end;
     end;
-    if back = 0 & issued & (issue_pick = PICK_OP64 | issue_pick = PICK_OP32) then
+    if back = 0 & issued & issue_pick != PICK_CKRD then
       i := issued_index;
       consume(issue_thread, i, false, earlier, earlier_count);
       push_resend(issue_thread, i, false);
@@ -568,7 +636,7 @@ begin
     drop_resend_thread(t);
     for j: index_t do
       if j >= flag.item.index then
-        assert program[t][j].progress != DONE "rollback undoes a written retire";
+        assert program[t][j].progress != DONE | program[t][j].kind = FPRRD "rollback undoes a written retire";
         program[t][j].progress := UNSENT;
       else
         assert program[t][j].progress = DONE "rollback leaves an older retire unwritten";
@@ -580,7 +648,10 @@ begin
   armed := flag.class;
   failed := flag.item;
   failed_seen := false;
-  if fault = FAULT_ACTIVE then fault := FAULT_REPLAY; end;
+  if fault = FAULT_ACTIVE then
+    fault := FAULT_REPLAY;
+    fault_class := NO_CLASS;
+  end;
   undefine flag;
   restore := 1;
   alone := NEXT_ALONE;
@@ -666,6 +737,7 @@ ruleset t: thread_t; pick: issue_pick_t; bad: boolean do
     & (pick = PICK_CKRD -> (ckrd_left & resend_count = 0))
     & (pick = PICK_OP64 -> may_write(t, OP64, 0))
     & (pick = PICK_OP32 -> (FULL_KINDS & may_write(t, OP32, 0)))
+    & (pick = PICK_FPRRD -> may_write(t, FPRRD, 0))
   ==>
   var ref: ref_t;
   begin
@@ -673,6 +745,7 @@ ruleset t: thread_t; pick: issue_pick_t; bad: boolean do
     issue_thread := t;
     if pick = PICK_OP64 then ref := bind(t, OP64, 0); end;
     if pick = PICK_OP32 then ref := bind(t, OP32, 0); end;
+    if pick = PICK_FPRRD then ref := bind(t, FPRRD, 0); end;
     if bad then take_fault(PACKET); end;
     step := STEP_LOAD;
   end;
@@ -839,10 +912,22 @@ begin
       i := west_ref.index;
       if program[t][i].reg = 0 then
         for s: stage_t do
-          if is_op(pipe[s]) then
+          if is_writer(pipe[s]) then
             assert !(pipe[s].thread = t & program[t][pipe[s].index].reg = 0) "write-order violation";
           end;
+          if is_reader(pipe[s]) & s <= 4 & !READERS_UNCOUNTED then
+            assert pipe[s].thread != t "write-order violation";
+          end;
         end;
+      end;
+    end;
+
+    -- RF: operand read
+    if is_reader(pipe[1]) then
+      t := pipe[1].thread;
+      i := pipe[1].index;
+      for s: slice_t do
+        assert fpr[t][s] = program_value(t, i, s) "operand read out of program order";
       end;
     end;
 
@@ -908,11 +993,17 @@ begin
 
     -- WB
     wb_fpr := false;
-    if is_op(pipe[7]) then
+    if is_writer(pipe[7]) then
       t := pipe[7].thread;
       i := pipe[7].index;
       write_entry(t, i);
       wb_fpr := true;
+      disarm(t, i, PACKET);
+    end;
+    if is_reader(pipe[7]) then
+      t := pipe[7].thread;
+      i := pipe[7].index;
+      program[t][i].progress := DONE;
       disarm(t, i, PACKET);
     end;
     if !isundefined(pipe[7].thread) & alone = ALONE then
