@@ -227,11 +227,12 @@ signoff: final handoff
 
 # CI
 # The whole CI: sign-off of the sources, bench, mutants and coverage, the model's own tests, the
-# four-state reset check, the flow through global placement with its checks, the own checks'
-# selftests, the equivalence proof and the early sign-off of the placed design.
+# four-state reset, upset and retire-in-rollback checks of the RTL, the flow through global placement
+# with its checks, the own checks' selftests, the equivalence proof and the early sign-off of the
+# placed design.
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
-ci: ci-signoff ci-model check-four-state ci-flow check-floorplan-selftest own-checks-selftest ci-equivalence ci-early
+ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback ci-flow check-floorplan-selftest own-checks-selftest ci-equivalence ci-early
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)

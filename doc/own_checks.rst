@@ -23,6 +23,9 @@ or verdict), and each has been seen to fail on a planted fault in ``tests/cases/
    * - ``check-upset``
      - Recovery of the RTL from upsets planted in update-buffer entries and checkpoint words
      - Every case as the interface specification states
+   * - ``check-retire-in-rollback``
+     - Proof that no retire is in C1 while a rollback acts
+     - Proved by induction
    * - ``check-slvt``
      - Share of SLVT cells among the placed logic cells
      - At most 32%
@@ -69,6 +72,24 @@ not arrive or ``checkstop`` is set.
 
 The selftest replaces the unit with a small stand-in whose ``status_thread`` comes from a
 flop without reset.
+
+Retire during a rollback
+------------------------
+
+``scripts/retire_in_rollback.sby`` proves the RTL assertion ``a_no_retire_rollback``: the
+rollback signal and a valid retire in C1 are never high together. Both are registered from
+the same cycle's ``error_hold``, the rollback only when it is high and the C1 valid only
+when it is low, so the property holds whatever the rest of the state is. The proof reads
+the top with the port, flag and recovery control, cuts out the datapath, FPR copy, update
+buffer, checkpoint, configuration registers and pipeline control (their outputs become free
+inputs), replaces the clock-gate wrapper with an ungated stand-in
+(``tests/cases/formal/clk_gate_ungated.sv``, sound here because no gated register is in the
+property's cone), removes every other assertion, starts from zero and proves the property
+by k-induction in about two seconds. It shows that a mutant of the rollback term in the
+commit register's load enable changes no output (doc/testbench.rst).
+
+The selftest lets a retire accepted in E reach C1 (``c1_valid`` without the hold) in a
+copy of the port control, and the proof must fail on ``a_no_retire_rollback``.
 
 Upsets
 ------

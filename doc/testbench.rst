@@ -218,6 +218,14 @@ that the flag selects between are equal. We proved both with a SAT miter of the 
 against the mutated logic, with the selected exponent as an output. The same miter finds a
 difference when the bit is forced low.
 
+One mutant of the control draw also changes no output. It sticks the thread compare of the
+rollback term in the commit register's load enable
+(``~(rollback & (rollback_thread == c1_thread))``) at one. The rollback acts in E+1, and
+a retire can be in C1 in E+1 only if it was accepted in E, where the hold discards it, so
+the term never sees a valid retire. Sign-off's own analysis did not decide it within its
+time. The assertion ``a_no_retire_rollback`` states it in every bench run, and
+``check-retire-in-rollback`` proves it by induction (own checks).
+
 We checked the bench itself against a stub that drives every output low, and against a
 shell around the RTL that corrupts one output at a time (a result parity, data or flag
 bit, a control parity bit, a ready during recovery, ``status_thread``, the west readies,

@@ -6,7 +6,7 @@ OWN_NETLIST ?= $(BUILD)/final.v
 OWN_SPEF ?=
 OWN_DIR ?= $(BUILD)/own_checks
 OWN_REPORTS ?= $(BUILD)/reports
-OWN_CHECKS = check-scan-shift check-four-state check-upset check-slvt check-error-to-hold
+OWN_CHECKS = check-scan-shift check-four-state check-upset check-retire-in-rollback check-slvt check-error-to-hold
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -145,6 +145,43 @@ check-upset-selftest:
 	$(call refused,$(OWN_DIR)/selftest/upset.log,upset_rtl,"FAIL case 1 (update-buffer tag bit 0 of thread 0)" \
 	    "FAIL case 1 (update-buffer tag bit 1 of thread 1)" "FAIL case 2 (update-buffer thread bit of thread 0)" \
 	    "where a recovery from an error in cycle" "FIR 0x00001000 after the checkstop")
+
+# RETIRE DURING A ROLLBACK
+# Proof that no retire is in C1 while a rollback acts, which makes the rollback term of the commit
+# register's load enable redundant. The units outside the term's cone are cut out, and their outputs
+# are free. The proof runs in the build folder, because the prover copies its sources there.
+ROLLBACK_PROOF = scripts/retire_in_rollback.sby
+
+# $(call prove_rollback,SBY FILE,FOLDER)
+define prove_rollback
+	@rm -rf $(2)
+	@mkdir -p $(dir $(2))
+	@timeout 300 sby -f -d $(abspath $(2)) $(1) > $(2).log 2>&1 \
+	    || { grep "failed assertion\|ERROR\|summary" $(2).log | tail -8; echo "FAIL proof of $(1)"; exit 1; }
+	@grep -q "successful proof by k-induction" $(2).log || { echo "FAIL no proof in $(2).log"; exit 1; }
+	@echo "proved: no retire in C1 while a rollback acts"
+endef
+
+check-retire-in-rollback:
+	$(call prove_rollback,$(ROLLBACK_PROOF),$(OWN_DIR)/retire_in_rollback)
+
+# The selftest lets a retire accepted in E reach C1, so the proof must fail.
+ROLLBACK_CASE = $(OWN_DIR)/selftest/retire_in_rollback_case
+ROLLBACK_UNFIX = s/c1_valid <= compl_handshake \& ~discard;/c1_valid <= compl_handshake;/
+
+check-retire-in-rollback-selftest:
+	@rm -rf $(ROLLBACK_CASE)
+	@mkdir -p $(ROLLBACK_CASE)
+	@sed -e "$(ROLLBACK_UNFIX)" rtl/port_control.sv > $(ROLLBACK_CASE)/port_control.sv
+	@! cmp -s rtl/port_control.sv $(ROLLBACK_CASE)/port_control.sv \
+	    || { echo "FAIL the selftest change '$(ROLLBACK_UNFIX)' matches nothing in rtl/port_control.sv"; exit 1; }
+	@sed -e "s#^rtl/port_control.sv#$(ROLLBACK_CASE)/port_control.sv#" $(ROLLBACK_PROOF) > $(ROLLBACK_CASE)/proof.sby
+	@grep -q "^$(ROLLBACK_CASE)/port_control.sv" $(ROLLBACK_CASE)/proof.sby \
+	    || { echo "FAIL $(ROLLBACK_PROOF) does not list rtl/port_control.sv"; exit 1; }
+	@if $(MAKE) --no-print-directory check-retire-in-rollback ROLLBACK_PROOF=$(ROLLBACK_CASE)/proof.sby \
+	        OWN_DIR=$(OWN_DIR)/selftest/rollback > $(OWN_DIR)/selftest/rollback.log 2>&1; then \
+	    echo "check-retire-in-rollback proved the copy that lets a retire into C1 in E"; exit 1; fi
+	$(call refused,$(OWN_DIR)/selftest/rollback.log,retire_in_rollback_case,"failed assertion floralarch_fpu.a_no_retire_rollback")
 
 # SLVT SHARE
 check-slvt:
