@@ -277,4 +277,4 @@ in its commit message and in the runs record.
 The second review of the plan (design review, findings 18 to 22) reopened the RTL for three
 faults: write order against older readers, an upset entry tag or thread taken for a
 protocol error, and a fault record that could not be read after a checkstop. The changed
-RTL is frozen again at the commit that records run 004 in the runs table.
+RTL is frozen again as signed off in run 004 of the runs table.

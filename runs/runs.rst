@@ -51,3 +51,13 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 0
      - 48,259
      - 7,498
+   * - `004 <004_second_review_fixes.rst>`_
+     - a74359e
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +61.4
+     - 0
+     - +8.3 (FF)
+     - 1 track on 1 edge, free tracks left
+     - 0
+     - 48,483
+     - 7,562
