@@ -193,3 +193,19 @@ design as it stood before it was fixed.
      - The issue port reopens two cycles after ``checkstop`` rises and executes only CFGR.
        The other ports stay closed and nothing is written.
      - ``+test=checkstop`` reads FIR and the counters after every checkstop case.
+
+Known weaknesses
+----------------
+
+These cases remain after findings 18 to 22. Each ends in a checkstop, never in a wrong
+committed result.
+
+* The write-order mask and the pipeline's target and read fields have no parity. An upset
+  there can raise a false write-order violation, and so a checkstop.
+* An upset that turns an entry's thread and tag into those of another live entry makes the
+  retire of that identity match two entries. The merged data fails its parity and the
+  retire's thread is rolled back with the bad entry. When the two entries belong to
+  different threads, the owner of the upset entry is not rolled back, and its own retire
+  later matches nothing, a protocol checkstop.
+* An entry with bad control parity that a restore without rollback has to overlay
+  checkstops (FIR bit 11) instead of being recovered.
