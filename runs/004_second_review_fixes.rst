@@ -140,6 +140,14 @@ register's load enable. No retire is ever in C1 while the rollback acts, which
 ``check-retire-in-rollback`` proves, so no test can catch it. The other three survivors are
 the two proved equivalent before and the ECC decoder compare that no port can reach.
 
+``make signoff`` from a clean checkout of commit faa11e0 (35 minutes) rebuilt every stage,
+ran the whole sign-off with the locked limits compared and the figures held to the record,
+and ran the own checks::
+
+    SIGNOFF PASS floralarch_fpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equalled the recorded one, and the own checks passed, the proof included.
+
 Not run: the DRC deck on windows other than the 36 that sign-off draws, and the unit
 testbench of the update buffer, which the simulator stops at its first clock edges with a
 loop between processes (Verilator runs it and it passes).

@@ -23,7 +23,9 @@ entry tag taken for a protocol error, and a fault record that could not be read 
 checkstop. A whole sign-off run of the layout of the fixed RTL (commit a74359e, with the
 assertions of commit 2bc7182, which leave the netlist unchanged) ended in SIGNOFF PASS, in
 both modes at the SS, TT and FF corners, and the project's own checks passed on the same
-layout (runs/004_second_review_fixes.rst). The figures below come from that run.
+layout (runs/004_second_review_fixes.rst). `make signoff` from a clean checkout of commit
+faa11e0 rebuilt every stage and gave SIGNOFF PASS with every figure equal to the recorded
+ones, and the own checks passed. The figures below come from those runs.
 
 | Target | Limit | Measured |
 |---|---|---|
