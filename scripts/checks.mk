@@ -107,45 +107,6 @@ check-four-state-selftest:
 	    echo "check-four-state passed $(FOUR_STATE_CASE)"; exit 1; fi
 	$(call refused,$(OWN_DIR)/selftest/four_state.log,unreset_status.sv,"status_thread is x")
 
-# UPSETS
-# $(call upset,SOURCES,FOLDER): single-event upsets planted in the update buffer and the checkpoint.
-define upset
-	@rm -rf $(2)
-	@mkdir -p $(2)
-	@{ for file in $(1); do echo $$file; done; echo tb/upset_tb.sv; } > $(2)/files.f
-	@timeout 120 $(call simulate,$(2)/files.f,upset_tb,1) > $(2)/upset.log 2>&1 \
-	    || { grep "^cycle\|^FAIL\|^PASS\|^UPSET" $(2)/upset.log; echo "FAIL upset simulation"; exit 1; }
-	@grep "^PASS\|^UPSET DONE" $(2)/upset.log
-	@grep -q "^UPSET DONE 12 cases, 0 failed" $(2)/upset.log || { echo "FAIL the upset bench did not finish"; exit 1; }
-	@echo "every planted upset recovered or checkstopped as specified"
-endef
-
-UPSET_SOURCES = $(FOUR_STATE_SOURCES)
-
-check-upset:
-	@test -n "$(UPSET_SOURCES)" || { echo "FAIL no sources"; exit 1; }
-	$(call upset,$(UPSET_SOURCES),$(OWN_DIR)/upset)
-
-# A copy of the RTL in which the port control no longer hears that an entry has bad control
-# parity, so a retire that misses an upset entry is an unknown retire again.
-UPSET_CASE = $(OWN_DIR)/selftest/upset_rtl
-UPSET_UNFIX = s/\.c1_entry_bad\( *\)(c1_entry_bad)/.c1_entry_bad\1(1'b0)/
-
-check-upset-selftest:
-	@rm -rf $(UPSET_CASE)
-	@mkdir -p $(UPSET_CASE)
-	@cp $(filter rtl/%,$(UPSET_SOURCES)) $(UPSET_CASE)/
-	@sed -i -e "$(UPSET_UNFIX)" $(UPSET_CASE)/$(DESIGN).sv
-	@! cmp -s rtl/$(DESIGN).sv $(UPSET_CASE)/$(DESIGN).sv \
-	    || { echo "FAIL the selftest change '$(UPSET_UNFIX)' matches nothing in rtl/$(DESIGN).sv"; exit 1; }
-	@if $(MAKE) --no-print-directory check-upset \
-	        UPSET_SOURCES="$(patsubst rtl/%,$(UPSET_CASE)/%,$(UPSET_SOURCES))" \
-	        OWN_DIR=$(OWN_DIR)/selftest/upset > $(OWN_DIR)/selftest/upset.log 2>&1; then \
-	    echo "check-upset passed the RTL without the entry parity input"; exit 1; fi
-	$(call refused,$(OWN_DIR)/selftest/upset.log,upset_rtl,"FAIL case 1 (update-buffer tag bit 0 of thread 0)" \
-	    "FAIL case 1 (update-buffer tag bit 1 of thread 1)" "FAIL case 2 (update-buffer thread bit of thread 0)" \
-	    "where a recovery from an error in cycle" "FIR 0x00001000 after the checkstop")
-
 # RETIRE DURING A ROLLBACK
 # Proof that no retire is in C1 while a rollback acts, which makes the rollback term of the commit
 # register's load enable redundant. The units outside the term's cone are cut out, and their outputs
@@ -195,39 +156,5 @@ check-slvt-selftest:
 	    echo "check_slvt.py passed $(SLVT_CASE)"; exit 1; fi
 	$(call refused,$(OWN_DIR)/selftest/slvt.log,too_many_slvt.def,"FAIL SLVT share 40.0% is above 32%")
 
-# ERROR TO HOLD
-# The worst paths from the flag registers through error_hold, one session for each corner, written to
-# the reports that go with the hand-off.
-OWN_FAST_LIBS = $(or $(FAST_LIBS),$(subst _SS_,_FF_,$(SLOW_LIBS)))
-OWN_RULES = $(or $(EXTRACTION_RULES),$(PLATFORM_DIR)/rcx_patterns.rules)
-
-# $(call error_to_hold,INPUT,SDC,CORNER,LIBS,REPORT,MORE VARIABLES)
-error_to_hold = env LEF_FILES="$(LEF_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) ERROR_HOLD_INPUT=$(1) ERROR_HOLD_SDC=$(2) \
-                ERROR_HOLD_CORNER=$(3) ERROR_HOLD_LIBS="$(4)" ERROR_HOLD_REPORT=$(5) ERROR_HOLD_NET=error_hold \
-                ERROR_HOLD_START='u_flags.*' ERROR_HOLD_RULES=$(OWN_RULES) ERROR_HOLD_WORK=$(OWN_DIR)/error_to_hold \
-                ERROR_HOLD_SPEF=$(OWN_SPEF) $(6) timeout 1200 $(LAYOUT) scripts/error_to_hold.tcl
-
-check-error-to-hold:
-	@mkdir -p $(LOGS)
-	@test -f $(OWN_DEF) || { echo "FAIL no layout $(OWN_DEF)"; exit 1; }
-	@failed=""; for corner in ss ff; do \
-	    libs="$(SLOW_LIBS)"; [ $$corner = ff ] && libs="$(OWN_FAST_LIBS)"; \
-	    $(call error_to_hold,$(OWN_DEF),constraints/func.sdc,$$corner,$$libs,$(OWN_REPORTS)/error_to_hold_$$corner.rpt) \
-	        > $(LOGS)/error_to_hold_$$corner.log 2>&1; status=$$?; \
-	    grep -h "^error-to-hold at\|^FAIL" $(LOGS)/error_to_hold_$$corner.log \
-	        || { tail -5 $(LOGS)/error_to_hold_$$corner.log; echo "FAIL no verdict at $$corner"; status=1; }; \
-	    [ $$status -eq 0 ] || failed="$$failed $$corner"; done; \
-	if [ -n "$$failed" ]; then echo "FAIL error-to-hold at:$$failed"; exit 1; fi
-	@echo "error-to-hold reports in $(OWN_REPORTS)"
-
-# A tiny netlist with a period that the hold net cannot meet, a multicycle path and a false path.
-HOLD_CASE = tests/cases/error_to_hold
-
-check-error-to-hold-selftest:
-	@mkdir -p $(OWN_DIR)/selftest
-	@if $(call error_to_hold,$(HOLD_CASE)/flags.v,$(HOLD_CASE)/flags.sdc,ss,$(SLOW_LIBS),$(OWN_DIR)/selftest/error_to_hold_ss.rpt,ERROR_HOLD_TOP=flags) \
-	        > $(OWN_DIR)/selftest/error_to_hold.log 2>&1; then \
-	    echo "error_to_hold.tcl passed $(HOLD_CASE)"; exit 1; fi
-	$(call refused,$(OWN_DIR)/selftest/error_to_hold.log,flags.v,"FAIL setup: negative slack" \
-	    "FAIL setup: endpoints left untimed by an exception: 1 (u_pipe.valid_c/D)" \
-	    "FAIL setup: paths under a multicycle or delay exception: 1")
+include scripts/upset.mk
+include scripts/error_to_hold.mk
