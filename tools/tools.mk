@@ -1,10 +1,14 @@
 # SYNTHESIS
 SYNTHESIS = gatesyn tools/synth.tcl
 SYNTHESIS_VERSION = gatesyn --version
+# The summary line of cells, area and estimated slack
+SYNTHESIS_SUMMARY = FLOW-040
 
 # PLACE AND ROUTE
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 LAYOUT_VERSION = laypnr -version
+# Global-route overflow and detailed-route violation counts, for the stage summaries
+LAYOUT_SUMMARY = GRT-9038\|DRT-0199
 
 # EQUIVALENCE
 # $(call reference,TOP,LIBS,OUTPUT TO LEAVE OUT,REFERENCE FILE,SOURCES)
