@@ -11,7 +11,10 @@ include tools/tools.mk
 include flow/kit.mk
 
 # The project's own checks of the layout, beside sign-off
--include scripts/checks.mk
+include scripts/checks.mk
+
+# Unit testbenches
+include tb/unit/unit.mk
 
 # SOURCES
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
@@ -66,7 +69,7 @@ $(BUILD)/1_synth.v: $(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools
 	@mkdir -p $(EQUIVALENCE_DIR)
 	@mv $(BUILD)/1_synth/stages $(EQUIVALENCE_DIR)/stages
 	@cp $(BUILD)/1_synth/synth.v $@
-	@grep -h "FLOW-040" $(LOGS)/1_synth.log || true
+	@grep -h "$(SYNTHESIS_SUMMARY)" $(LOGS)/1_synth.log || true
 
 # FLOORPLAN
 floorplan: $(BUILD)/2_3_scan_swap.odb
@@ -111,7 +114,7 @@ CORNER_ENV = FAST_LIB_FILES="$(FAST_LIBS)"
 TREE_ENV = $(CORNER_ENV) CLOCK_TREE_BUILT=1
 BACK_END_FILES = flow/report.tcl flow/extract.tcl $(FLOW_FILES)
 export EXTRACTION_RULES
-stage_summary = @grep "^timing\|^threshold\|^macro clock\|GRT-9038\|DRT-0199\|^eco" $(LOGS)/$(1).log || true
+stage_summary = @grep "^timing\|^threshold\|^macro clock\|$(LAYOUT_SUMMARY)\|^eco" $(LOGS)/$(1).log || true
 
 cts: $(BUILD)/4_1_cts.odb
 
@@ -197,7 +200,8 @@ signoff: final handoff
 # placed design.
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
-ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback ci-flow check-floorplan-selftest own-checks-selftest ci-equivalence ci-early
+ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback check-unit-update-buffer \
+    check-unit-update-buffer-selftest ci-flow check-floorplan-selftest own-checks-selftest ci-equivalence ci-early
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
