@@ -26,6 +26,8 @@ if {$count_units} {
 
 # SOURCES
 read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_FILES)
+# The electrical limits are for layout, which buffers with the cells in place.
+set ::electrical_limits_later 1
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # HOLD NET
