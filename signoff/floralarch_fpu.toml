@@ -2,6 +2,10 @@ include = "signoff/floralarch_fpu.limits.toml"
 design = "design.json"
 patience = 3
 
+[timing]
+max_slew_ns = 0.12
+max_fanout = 32
+
 [files]
 synth = "build/floralarch_fpu/1_synth.v"
 def = "build/floralarch_fpu/final.def"
