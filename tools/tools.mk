@@ -22,7 +22,7 @@ EQUIVALENCE_VERSION = eqcheck --version
 # SIMULATION
 # $(call simulate,FILE LIST,TOP,SEED) runs in four states from X and fails on an error or a failed assertion.
 # Netlists take the kit's cell models without their timing.
-SIMULATOR = poppy sim --threads 1
+SIMULATOR = poppy sim --threads 1 --build-threads 2
 simulate = $(SIMULATOR) -f $(1) --top $(2) --seed $(3)
 simulate_netlist = $(call simulate,$(1),$(2),$(3)) -nospecify
 SIMULATOR_VERSION = poppy --version
