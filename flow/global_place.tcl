@@ -55,7 +55,9 @@ $hold_net setDoNotTouch 1
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+# Routability mode spreads the cells where the first routes overflow: the update buffer's and the FPR
+# copy's read multiplexers, and the macro pins in the channel between the columns.
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # The placer lets a few cells straddle the keep-out; legal sites now also give the chains true places.
 detailed_placement

@@ -2,6 +2,8 @@ source [file join [file dirname [info script]] open.tcl]
 
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
+# The router writes no report when nothing overflows, so an old one must not stay behind.
+file delete -force $::env(STAGE_OUTPUT).congestion.rpt
 global_route -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt -verbose
 
 # ANTENNAS

@@ -31,7 +31,12 @@ def tcl_list(text):
 def read_settings(path):
     """The 'set name value' lines of a Tcl settings file, as numbers, strings or lists."""
     settings = {}
+    pending = ""
     for number, line in enumerate(open(path), 1):
+        if line.rstrip().endswith("\\"):
+            pending += line.rstrip()[:-1] + " "
+            continue
+        line, pending = pending + line, ""
         line = line.split(";#")[0].strip()
         if not line or line.startswith("#"):
             continue

@@ -42,6 +42,7 @@ set scan_chains 8
 set scan_flop_plain DFFHQNx1
 set scan_flop SDFHx1
 set scan_flop_family SDFH            ;# any drive strength that repair picks
+set scan_band_height 4.32            ;# um, the height in which a chain keeps flops of one clock net together
 
 # GLOBAL PLACEMENT
 set port_buffer BUFx2_ASAP7_75t_R
@@ -74,5 +75,8 @@ set eco_setup_margin 5               ;# ps
 set eco_hold_margin 5                ;# ps
 
 # FILL
-# One filler of each threshold flavour, since the placer keeps implant layers apart by flavour.
+# Decap cells take every gap that they fit, fillers the rest. One cell of each threshold flavour, since
+# the placer keeps implant layers apart by flavour.
+set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R \
+                 DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
