@@ -63,7 +63,7 @@ set hold_branch_buffer BUFx8_ASAP7_75t_R
 set clock_wire_layer M5
 set clock_max_skew 30                ;# ps, the tree's own skew and a reserve for routing
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
-set setup_margin 10                  ;# ps
+set setup_margin 40                  ;# ps, so that repair works the worst paths beyond what placement left
 set hold_margin 10                   ;# ps, for the extracted wires at the fast corner
 
 # GLOBAL ROUTE
