@@ -53,3 +53,94 @@ Power
 
 Static IR drop is budgeted at 3% per rail for the block alone, with each checkpoint macro
 counted at 1.2 mW. The core's grid adds its own drop, so the core must budget the sum.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into ``build/floralarch_fpu/handoff``.
+The abstract and the three timing views are also kept in the repository under ``views/``,
+copied there by ``make handoff-commit-views``, and sign-off requires the kept copies to equal
+the rebuilt ones. Each file names its generator in its first lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 10 52
+
+   * - File
+     - Corner
+     - Mode
+     - How it is made
+   * - ``floralarch_fpu.gds``
+     - none
+     - none
+     - The final layout streamed with the kit's layer map. The checkpoint macros are empty
+       cells
+   * - ``floralarch_fpu.lef``
+     - none
+     - none
+     - Abstract from the router. Every layer in use is blocked over the whole outline, except
+       M1 to M4 and the implant layers over the keep-out, which are cut open once an abstract
+       of the drawn shapes has shown nothing of the layout there
+   * - ``floralarch_fpu_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - SS, TT, FF
+     - func
+     - Timing model written in a session with only that corner's libraries loaded, on the
+       extracted wires, from the functional constraints without their port drivers. The
+       checkpoint macros' typical view stands in at every corner
+   * - ``floralarch_fpu.v``
+     - none
+     - none
+     - Netlist of the final layout, with its 2,328 tap cells
+   * - ``floralarch_fpu.spef``
+     - all
+     - none
+     - ``make handoff-spef``. One extraction serves every corner, because the kit has a single
+       set of extraction rules
+   * - ``floralarch_fpu.func.sdc``, ``floralarch_fpu.shift.sdc``
+     - none
+     - func, shift
+     - Each mode's constraints written flat after the clock tree, with the port budgets as
+       numbers and the electrical limits. The writer fails if any kind of constraint that the
+       mode's files set is missing from the written file
+   * - ``reports/error_to_hold_ss.rpt``, ``_tt.rpt``, ``_ff.rpt``
+     - SS, TT, FF
+     - func
+     - Paths from the flag registers to every group of endpoints that the hold must reach,
+       one section a group, with no exception allowed
+
+The timing views hold the block's delays without derates. The core should time the block
+with the same 5% early and late derates as the block's own constraints, and with a
+propagated clock, since the views' clock-tree arcs count only then. The port budgets of the
+SDC files count from the clock pin of an internal register, so they serve timing of the
+block alone.
+
+Read-back
+---------
+
+Each view was read once by the tool that would use it (``make handoff-read-back``). The
+figures below come from the layout before the final one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - View
+     - Read as
+     - Result
+   * - Abstract
+     - In the router with the technology LEF alone, pin by pin against the final DEF, and
+       the obstructions against the DEF's keep-out
+     - 435 of 435 pins on the DEF's layers and shapes. M1 to M4 open over the keep-out and
+       blocked over the rest of the outline. M5 to M9 stay blocked over it
+   * - Timing views
+     - As one cell in a top of its own, with the block's derates and a propagated clock,
+       against the routed block timed at the same corner with zero port delays: setup and
+       hold needed at each input, latest and earliest arrival at each output
+     - 431 ports agree at each corner, the largest difference 0.79 ps at SS, 0.43 ps at TT
+       and 0.40 ps at FF. ``scan_en`` is untimed in both, under case analysis
+   * - Netlist, SPEF and SDC
+     - With the SS libraries in a timing session of their own, once for each mode
+     - Every cell but the tap cells linked, check_setup clean. Worst setup and hold slack
+       45.4 ps and 26.0 ps in func, 5,472.4 ps and 26.0 ps in shift. 10,040 pins (func) and
+       10,111 (shift) exceed the slew and fanout limits, since that layout was built before
+       the present limits

@@ -13,6 +13,7 @@ SLOW_LIBS = $(foreach vt,$(THRESHOLDS),\
               $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz) \
             $(LIB_DIR)/fakeram_32x46.lib
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+TYP_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 
 # Every flop maps to DFFHQNx1, which has a scan twin (SDFHx1); the weak x1p and xp cells stay out, as the
 # kit's own flow keeps them.
