@@ -33,7 +33,7 @@ export SYNTH_RESET = rst_n
 export SYNTH_LIBS = $(SLOW_LIBS)
 export SYNTH_DONT_USE = $(DONT_USE)
 
-.PHONY: all synth floorplan place picture cts route final routed-picture handoff signoff ci ci-signoff ci-model model ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
+.PHONY: all synth floorplan place picture cts route final routed-picture hold-classes handoff signoff ci ci-signoff ci-model model ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
         cell-count versions clean-flow FORCE
 all: place
 
@@ -142,6 +142,14 @@ $(BUILD)/5_3_eco.odb: $(call stamp,$(BUILD)/5_2_route.odb flow/eco.tcl $(BACK_EN
 	$(call layout,5_3_eco,$(BUILD)/5_2_route.odb,eco,$(TREE_ENV) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST))
 	$(call stage_summary,5_3_eco)
 
+# Hold buffers and the worst hold slack by path class on the final layout
+HOLD_CLASSES_REPORT = $(BUILD)/reports/hold_classes.rpt
+
+hold-classes: $(BUILD)/6_1_fill.odb
+	@mkdir -p $(dir $(HOLD_CLASSES_REPORT))
+	$(call layout,hold_classes,$(BUILD)/6_1_fill.odb,hold_classes,$(TREE_ENV) HOLD_CLASSES_REPORT=$(HOLD_CLASSES_REPORT))
+	@cat $(HOLD_CLASSES_REPORT)
+
 # FILL AND FINAL VIEWS
 final: $(BUILD)/final.gds routed-picture
 
@@ -201,7 +209,7 @@ signoff: final handoff
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback check-unit-update-buffer \
-    check-unit-update-buffer-selftest ci-flow check-floorplan-selftest own-checks-selftest ci-equivalence ci-early
+    check-unit-update-buffer-selftest campaign-short campaign-selftest ci-flow check-floorplan-selftest own-checks-selftest ci-equivalence ci-early
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)

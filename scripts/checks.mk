@@ -158,3 +158,6 @@ check-slvt-selftest:
 
 include scripts/upset.mk
 include scripts/error_to_hold.mk
+
+# ERROR-INJECTION CAMPAIGN
+include scripts/campaign.mk

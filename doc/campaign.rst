@@ -1,0 +1,375 @@
+Error-injection campaign
+========================
+
+The campaign drives Floralarch-FPU into every recovery and checkstop that the interface
+specification describes, and plants single upsets in the state that each checker protects. A
+reference model predicts every output and the architected state, so each recovery is checked
+bit-exactly and each upset ends in one of four outcomes: a checker fires and the unit recovers or
+stops as specified, nothing fires and nothing changes, a wrong value leaves the unit without a flag
+(an escape), or the unit departs from the model after a flag (a failure).
+
+Bench
+-----
+
+The bench is ``tb/campaign_tb.sv`` with the package ``tb/campaign/campaign_pkg.sv``. It reuses the
+core and unit model of the top-level testbench and extends them in three places.
+
+* The recovery start follows the single-upset rules: a recovery for another cause that finds
+  entries with bad control parity, all of one thread, rolls that thread back and adds checker 10 to
+  the record, and upset checkpoint words are corrected or stop the restore as the decoder would.
+* While discarded work is sent again, the oldest entry of a thread that was not discarded may retire,
+  and a discarded retire may go ahead of a replayed item that waits for the entry it frees. The
+  model's core holds both back, which deadlocks dense traffic.
+* An item is offered only while the entries held or on their way stay within ``UB_DEPTH``, since a
+  retire can go a cycle or two after its plan once a replay is over.
+
+A probe module reads and upsets the RTL's internal state by hierarchical reference. For the netlist
+a second probe reads nothing, and every check goes through the ports.
+
+Injections
+~~~~~~~~~~
+
+Each case loads operands for both threads, arms INJECT, lets the CFGW settle and then sends the
+failing item first among the items its checker sees, inside traffic of both threads. The order of
+packets, loads, vector results and retires is chosen per checker group so that in E:
+
+* packets of both threads are in flight (``both``),
+* another retire is in C1 and one in C2 (``c1``, ``c2``),
+* another load or vector result is in the west port register and one in the west write stage
+  (``port``, ``write``).
+
+C2 holds the failing retire itself for checkers 1 and 10, and the write stage the failing transfer
+for checkers 2 and 3. A sticky injection makes the replayed item fail again while recovery is armed,
+a second failure (FIR bit 13). Five more cases reach FIR bits 11 and 12 as the top-level testbench's
+checkstop run does. After each checkstop the core writes the FIR, sends packets that must be
+dropped and reads FIR, RECOVERIES, MASKED and INJECT with CFGR from S+2.
+
+After every recovery the bench compares both FPR banks (data and byte parity) and all 256
+checkpoint words (the raw 46-bit word in the macro model) with the model in E+18, after the last
+restore write. The comparison also runs in every other cycle outside reset and the restore, and a
+one-shot case reads back all 32 FPRs, all 256 words and the FIR with FPRRD, CKRD and CFGR before
+the discarded work is sent again. Results, flags, condition codes, status and readies are compared
+in every cycle by the model. On the RTL the unit's registered flags in E must equal the model's.
+
+Error to replay is measured as the interface specification defines it (Recovery): from the cycle
+after the failing item's handshake to the first cycle with ``issue_ready`` high after the restore.
+E to replay is measured from E.
+
+Upsets
+~~~~~~
+
+An upset flips one bit of a flop for the rest of the cycle in which the target item is in that
+stage, by a force released at once, so the flop keeps the value until it is next written. The
+normalizer output, the rounding increment and the rounded significand are nets: they are forced to
+the flipped value until just after the next rising edge. Each case starts from reset, loads and
+retires operands for both threads, runs three groups of operations, loads and vector results of
+both threads with a trail of one cycle, plants the upset on the k-th suitable item and ends with the
+full read-back.
+
+Some sites need a scenario of their own.
+
+* Write-order fields: a packet, and a load or vector result behind it in the cycle in which the
+  packet is in the named stage, to the FPR that the upset bit names (target bit, thread, write flag
+  of an FCMP, read mask bit). The mask register is upset in the transfer's port-register cycle.
+* Entry identity: two live entries with one tag, one per thread, and the thread of the later one
+  upset; two entries of one thread whose tags differ in bit 0, with the older or younger one's tag
+  made equal to the other's.
+* An entry with an upset tag, register number, mask or control parity whose retire waits eight
+  cycles, and an injected error on the next packet, so the restore meets the entry.
+* A checkpoint word with one or two bits flipped (three times in four a word that the restore reads),
+  then an injected error whose restore reads it.
+* An FNMADD whose opcode bit 3 is flipped in M2, which makes it a CKRD.
+
+The unit's flags are read in every cycle. A flag that the model did not predict names its item from
+the stage that reports it (the retire in C2, the packet in WB, the transfer in its write stage), and
+the model then recovers as the specification says. A checkstop that the model did not predict is
+taken over with the causes that the FIR shows. The FIR and ``status_thread`` after E are compared
+with the model, and may differ only in the tag or thread of the upset item when that field was the
+one upset.
+
+An upset case counts as an escape when the first difference from the model comes before any flag
+or checkstop: a result, an FPR whose parity still matches its data, or a checkpoint word. An FPR
+with bad parity is not yet wrong, because its first reader finds it. A difference after a flag fails
+the case. ``tests/cases/campaign/upset_outcomes.txt`` lists the outcomes accepted at each site.
+Escapes are accepted only where the table lists them as a weakness, with the reason.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Runs
+     - Output
+   * - ``campaign``
+     - Seeds ``CAMPAIGN_SEEDS`` (1 to 6), two one-shot injections at each checker in each thread,
+       one sticky injection and the five checkstop cases a seed, two cases at each upset site. Needs
+       20 injections a checker, six cases a site, every meeting case, both threads and a second
+       failure at every checker.
+     - ``$(CAMPAIGN_DIR)/full/summary.rst`` and one log a seed
+   * - ``campaign-short``
+     - Seeds 1 and 2, one injection a checker and thread, one case a site
+     - ``$(CAMPAIGN_DIR)/short``
+   * - ``campaign-gates``
+     - One one-shot injection at every checker and one sticky injection on ``CAMPAIGN_NETLIST``
+       (``final.v`` by default), with the cell models of the scan shift check
+     - ``$(CAMPAIGN_DIR)/gates``
+   * - ``campaign-selftest``
+     - ``campaign-short`` on a copy of the RTL whose normalize checker raises no flag and whose
+       restore writes thread 1's value into F5 of thread 0. It must fail and name both.
+     - ``$(CAMPAIGN_DIR)/selftest``
+
+``CAMPAIGN_SOURCES`` names the RTL. A target fails when a seed does not finish, a case fails, a
+comparison differs, an error to replay exceeds 24 cycles, a coverage count is short, or an outcome is
+not in the table. An RTL assertion that fails inside an upset case is listed with the case, because
+the upset can break what the assertion assumes. Any other simulator error fails the target.
+
+Results
+-------
+
+The figures below are from ``make campaign``, ``make campaign-gates`` and ``make campaign-selftest``
+on the RTL of commit fb13d1b, which has the single-upset rules. The full run takes 49 s, the short
+one 12 s.
+
+Injections
+~~~~~~~~~~
+
+Every checker had 30 injections (24 one-shot, 12 in each thread, and six sticky). All fired, all
+recovered, every state comparison after E+18 and every read-back matched the model, and all six
+sticky injections ended in checkstop with FIR bit 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checker
+     - Injections
+     - Fired
+     - Recovered
+     - State equal
+     - Second failures
+     - Worst error to replay
+     - Worst E to replay
+   * - 0
+     - 30
+     - 30
+     - 30
+     - 30
+     - 6
+     - 23
+     - 17
+   * - 1
+     - 30
+     - 30
+     - 30
+     - 30
+     - 6
+     - 18
+     - 17
+   * - 2, 3
+     - 30 each
+     - 30
+     - 30
+     - 30
+     - 6
+     - 18
+     - 17
+   * - 4 to 9
+     - 30 each
+     - 30
+     - 30
+     - 30
+     - 6
+     - 23
+     - 17
+   * - 10
+     - 30
+     - 30
+     - 30
+     - 30
+     - 6
+     - 18
+     - 17
+
+Each of the 30 injections at a checker met in E every case listed above that its group allows.
+
+.. list-table:: Checkstops, FIR read with CFGR from S+2
+   :header-rows: 1
+
+   * - FIR bit
+     - Case
+     - Runs, passed
+   * - 11
+     - Entry with bad parity (load taken under a mask) met by the restore of an injected error
+     - 6, 6
+   * - 12
+     - Retire of an unknown tag; load behind a writer; load behind a reader; update-buffer overflow
+     - 24, 24
+   * - 13
+     - Second failure under a sticky injection, at every checker
+     - 66, 66
+
+Upsets
+~~~~~~
+
+There were 1,368 upset cases at 114 sites, twelve at each site: 1,069 detected, 115 with no effect
+and 184 escapes. None failed, hung or missed its target. The table groups the sites, the summary
+lists each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Location
+     - Cases
+     - Outcome
+   * - Issue register, data and parity
+     - 24
+     - Checker 0, recovered
+   * - Completion register, tag, thread, parity
+     - 36
+     - Checker 1, recovered
+   * - West port register, data, parity, tag, thread, register, control parity
+     - 96
+     - Checker 2 for a load, 3 for a vector result, recovered
+   * - West write stage, data and parity
+     - 24
+     - Checker 10 at the entry's retire, thread rolled back
+   * - FPR copy, a bit of an operand
+     - 12
+     - Checker 4 at the reader, recovered
+   * - Partial products, tree sum and carry
+     - 36
+     - Checkers 5 and 6 (once also 7); one flip outside the window had no effect
+   * - Adder sum, residue registers
+     - 36
+     - Checker 6 (sometimes with 7), or 5 for the product residue
+   * - Normalizer output, normalize and round parity pairs, rounded significand
+     - 48
+     - Checker 7 or 8; four flips of unused rounded bits had no effect
+   * - Pipeline control M1 to CK (opcode, thread, target, tag, format, control parity)
+     - 360
+     - Checker 9; a thread or target flip that names a west transfer's FPR is found first as that
+       transfer's port error (2 or 3)
+   * - Write-order fields M1 to AD, mask register, write flags M1 to WB
+     - 192
+     - Checker 2 or 3, no write-order checkstop
+   * - Write-order target and thread in NR, CK
+     - 48
+     - Checkers 2 or 3 with 9 in NR, 9 in CK
+   * - Write-order parity bits
+     - 36
+     - No effect
+   * - Entry data, parity, tag, register, mask, control parity; tag equal to another entry
+     - 96
+     - Checker 10 at the retire, thread rolled back
+   * - Entry thread (one of three copies); thread equal to the other thread's entry
+     - 36
+     - No effect, the vote keeps the thread
+   * - Entry control field met by another error's restore
+     - 12
+     - The thread is rolled back with the recovery, bit 10 in the record, no checkstop
+   * - Checkpoint word, one bit
+     - 12
+     - Corrected in the restore and counted in CORRECTED (7), or not read by a restore (5)
+   * - Checkpoint word, two bits
+     - 12
+     - Checkstop with FIR bit 11 (8), or not read by a restore (4)
+
+Escapes and other weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row is a single upset that committed or returned a wrong value with no flag. The counts are
+cases of the full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Site
+     - Escapes
+     - Cause
+   * - WB opcode, thread, target, tag, format, result data
+     - 58 of 72
+     - The WB fields steer the FPR, entry and result writes after the CK check, and the entry's
+       control parity and the result's parity are made from them. The rest wrote the value already
+       there.
+   * - Write-order target and thread in WB
+     - 24 of 24
+     - The same WB write goes to the upset FPR before the transfer's port error recovers.
+   * - Result register in CK
+     - 12 of 12
+     - Neither the round parity nor any later check covers it.
+   * - Commit register (C2): data, register number, mask, thread
+     - 43 of 48
+     - The entry is checked in C1; C2 is encoded and written unchecked, and the entry is freed.
+   * - West write stage: thread, register number, load or vector bit
+     - 29 of 36
+     - The stage is past the port check, and the entry's control parity is made from the upset
+       fields. Three thread upsets ended in a checkstop (bit 12) at the entry's retire instead.
+   * - West port register: load or vector bit
+     - 4 of 12
+     - The bit is outside the control parity. A vector taken for a load loses slices 2 and 3 or
+       writes an FPR for a register of 16 or above; once it stopped the unit as a write-order
+       violation.
+   * - Normalize shift amount
+     - 6 of 12
+     - A shift that loses no ones leaves both normalize parities equal.
+   * - Rounding increment, one cycle
+     - 4 of 12
+     - The predicted and the actual round parity take the same increment.
+   * - Opcode of an FNMADD made CKRD in M2
+     - 4 of 12
+     - The false checkpoint read takes the macros in AD over a commit in that cycle (the RTL
+       assertion ``a_no_commit_in_ckrd`` fails). The commit is lost, and the checker-9 recovery
+       that follows restores from the damaged checkpoint.
+
+An upset of the west write stage's tag ends in checkstop (bit 12) in ten of twelve cases: the
+entry's control parity is made from the upset tag, so its retire matches nothing while every entry
+is good. In the other two the upset tag equalled another live entry's and checker 10 recovered.
+
+Gate level
+~~~~~~~~~~
+
+On ``build/floralarch_fpu/final.v`` of the same RTL, each checker 0 to 10 took one one-shot injection
+and checker 2 a sticky one. All fired, recovered with error to replay of 23 cycles (packet checkers)
+or 18 (the others) and E to replay of 17, the read-back of every FPR and checkpoint word matched,
+and the sticky injection ended in checkstop with bit 13 and the registers read from S+2.
+
+Selftest
+~~~~~~~~
+
+On the planted copy, ``campaign-short`` failed: all six injections at checker 7 raised no flag,
+both normalize parity upsets found no flag, and the state comparison after the restore named F5 of
+thread 0 in 52 of the other 60 injections and in 94 upset cases.
+
+RTL before the single-upset rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The full campaign on the RTL of commit 2bc7182 failed at the sites that the rules changed, with
+267 failures. Every write-order case with the packet in M1 to AD, and every write flag, read mask
+and mask register case, checkstopped with bit 12 (in NR checker 9 came first). Five plain thread and
+target upsets in M1 and M2 did the same where a west transfer happened to name the upset FPR. The
+entry thread flip rolled its thread back, the thread made equal to the other thread's entry ended
+in checkstop bit 12 at the later retire, and the entry met by another error's restore ended in
+checkstop bit 11. The four sites of the new parity and vote registers do not exist there. All its
+injections and checkstop cases passed.
+
+A flag and a checkstop cause found in the same cycle (seen there on write-order cases in AD) raise
+checkstop and the flag together. The unit records the flag in the FIR, because no record is held.
+The interface specification does not say whether such a flag is recorded, and the top-level
+testbench's model does not record it. The campaign reads the FIR as the unit does.
+
+What is not checked
+-------------------
+
+* Upsets are single bits for one cycle in the registers listed above. Valid bits, the age matrix,
+  counters, the configuration registers, the flag and recovery registers, the ready flops and the
+  clock gates are not upset.
+* An FPR-copy upset is planted just before a packet reads the register. An upset that lies there
+  until a restore rewrites it is not planted.
+* The gate-level run has no upsets, and checks the state through the ports only.
+* The campaign runs in the simulator only, not in Verilator.
+* The simulator's own build threads are not limited by the make function; a run uses about three
+  cores while it compiles.
