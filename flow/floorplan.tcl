@@ -44,6 +44,21 @@ foreach layer $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_dbu
 }
 
+# PIN STRIPS
+# Each macro has about a hundred pins on its channel edge, all leaving on M4. Beyond the halo and the
+# row-end caps (two cap widths, for the site grid) a strip at half density leaves their wires room to fan out before they meet the ECC cells.
+set cap_width [expr {[[[ord::get_db] findMaster $tap_master] getWidth] / double($dbu)}]
+set strip_start [expr {$macro_halo_x + 2 * $cap_width}]
+set pin_strip(0) [list [expr {$column_x(0) + $macro_width + $strip_start}] \
+                       [expr {$column_x(0) + $macro_width + $strip_start + $macro_pin_strip}]]
+set pin_strip(1) [list [expr {$column_x(1) - $strip_start - $macro_pin_strip}] [expr {$column_x(1) - $strip_start}]]
+set column_y1 [expr {$core_y1 + $macro_south_gap}]
+set column_y2 [expr {$column_y1 + 4 * $macro_height + 3 * $macro_stack_gap}]
+foreach thread {0 1} {
+    lassign $pin_strip($thread) strip_x1 strip_x2
+    create_blockage -region [list $strip_x1 $column_y1 $strip_x2 $column_y2] -max_density $macro_pin_strip_density
+}
+
 # Rows stop at the keep-out's edges, so that rails, taps and cells stay out of it.
 lassign $keepout_dbu keepout_x1 keepout_y1 keepout_x2 keepout_y2
 foreach row [$block getRows] {

@@ -35,7 +35,12 @@ dict for {name inst} $flag_cells {
     set master [$inst getMaster]
     set flag_area [expr {$flag_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set keepout_box [lindex [$block getBlockages] 0]
+set keepout_box ""
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == 0} {
+        set keepout_box $blockage
+    }
+}
 set keepout [[$keepout_box getBBox] getBox]
 set fence_height [expr {max(1.35, ceil($flag_area / $flag_fence_density / $keepout_size / 0.27) * 0.27)}]
 set fence_y1 [expr {[$keepout yMax] + round($flag_fence_gap * $dbu)}]

@@ -22,6 +22,8 @@ set macro_channel 12.96              ;# between the columns, for ECC encode and 
 set macro_stack_gap 1.08             ;# between macros of one column
 set macro_halo_x 1.08
 set macro_halo_y 0.54
+set macro_pin_strip 2.16             ;# beside the halo on the pin edge, for the pins' wires to fan out
+set macro_pin_strip_density 50      ;# percent
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
