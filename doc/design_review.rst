@@ -194,18 +194,96 @@ design as it stood before it was fixed.
        The other ports stay closed and nothing is written.
      - ``+test=checkstop`` reads FIR and the counters after every checkstop case.
 
+   * - 23
+     - An upset in a packet's target or read field, or in the registered write-order mask,
+       makes a legal load or vector result look like a write-order violation, so a single
+       upset checkstops.
+     - serious
+     - The fields carry parity from RF and the mask has its own bit. A conflict found while
+       any is bad raises the transfer's port checker (bit 2 or 3) instead; the recovery
+       discards the transfer and the packets in flight.
+     - ``check-upset`` (target, read-mask and mask-register upsets in both threads, and with
+       checker 2 masked); campaign sites ``order.*``.
+   * - 24
+     - An upset turns an entry's thread and tag into another live entry's. The retire of
+       that identity matches two entries, and across threads the owner of the upset entry
+       later retires into a protocol checkstop.
+     - serious
+     - The entry's thread is held three times and voted, control parity covers tag, VR
+       and mask, a retire matches only good entries, and a double match is a bit-10 error.
+     - ``check-upset`` (tag twin in one thread, thread twin across threads, both threads);
+       the update buffer's unit testbench; campaign sites ``ub.*``.
+   * - 25
+     - An entry with bad control parity met by a restore for another cause checkstops
+       (FIR bit 11), although the upset is single.
+     - serious
+     - A recovery that finds bad entries of one thread rolls that thread back too and adds
+       bit 10 to the record. Bad entries in both threads still checkstop.
+     - ``check-upset`` (VR and mask upsets met by an injected residue error, both threads).
+   * - 26
+     - The ECC decoder mutant survives sign-off's mutant runs, because the bench that upsets
+       checkpoint words is not among them.
+     - moderate
+     - The upset bench is named to sign-off as an extra bench of the same top. The design is
+       unchanged.
+     - Sign-off's mutants check with the extra bench.
+   * - 27
+     - The update buffer's unit testbench stops in the simulator with a loop between
+       processes and is in no make target.
+     - moderate
+     - The bench forced a parity bit to its own complement, a true zero-delay loop that
+       Verilator evaluates once. The flipped value now goes through a variable; the bench
+       runs in CI.
+     - ``check-unit-update-buffer`` and its selftest.
+   * - 28
+     - ``scan_en`` is held by case analysis in both modes, so its tree and the change from
+       shift to capture are timed nowhere.
+     - moderate
+     - The shift mode times it as an input with the shift budget and no case analysis.
+     - Sign-off's timing of the shift mode.
+   * - 29
+     - No transition, capacitance or fanout limit is set, so slow edges are judged by the
+       kit's tables alone and integration gets no limits.
+     - moderate
+     - 120 ps data and 70 ps clock transition, 60 fF and a fanout of 32 in the SDC (derived
+       in the specification), held by sign-off and carried in the hand-off SDC.
+     - Sign-off's electrical check; the hand-off SDC writer checks that the limits are
+       carried.
+   * - 30
+     - An upset that turns an arithmetic opcode into CKRD in M1 to AD reads a macro over a
+       commit that the completion port did not hold off. The commit is lost and the
+       recovery restores from the damaged checkpoint (found by the error-injection
+       campaign).
+     - serious
+     - A checkpoint read needs good opcode parity in AD; checker 9 flags the packet in CK.
+     - Campaign sites ``ctl.m1.op``, ``ctl.m2.op``, ``ctl.m2.op_ckrd``, ``ctl.ad.op``: on the
+       earlier RTL 4 of 12 committed wrong data, now 12 of 12 found by checker 9.
+
 Known weaknesses
 ----------------
 
-These cases remain after findings 18 to 22. Each ends in a checkstop, never in a wrong
-committed result.
+The error-injection campaign planted single upsets in the state behind
+every checker. Findings 23 to 25 and 30 are fixed. These cases remain. The first group
+commits a wrong value with no flag (an escape), the second ends in a checkstop.
 
-* The write-order mask and the pipeline's target and read fields have no parity. An upset
-  there can raise a false write-order violation, and so a checkstop.
-* An upset that turns an entry's thread and tag into those of another live entry makes the
-  retire of that identity match two entries. The merged data fails its parity and the
-  retire's thread is rolled back with the bad entry. When the two entries belong to
-  different threads, the owner of the upset entry is not rolled back, and its own retire
-  later matches nothing, a protocol checkstop.
-* An entry with bad control parity that a restore without rollback has to overlay
-  checkstops (FIR bit 11) instead of being recovered.
+* The WB register's opcode, thread, target, tag, format and result data are past the CK
+  check, and the FPR copy and the entry are written from them with parity computed afresh
+  (58 of 72 upsets escaped, and the write-order target and thread in WB 24 of 24).
+* The CK result register has no check of its own (12 of 12).
+* The commit register in C2 (data, VR number, mask, thread) is written to the macros with
+  ECC computed afresh (43 of 48).
+* The west write stage's thread, VR number and load-or-vector bit are past the port check
+  (29 of 36). Its tag upset gives a protocol checkstop (10 of 12).
+* The west port register's load-or-vector bit is outside the control parity (4 of 12).
+* A normalize shift amount that loses no ones leaves the predicted and the actual parity
+  equal (6 of 12), and a rounding increment enters both alike (4 of 12).
+* A data upset in the west write stage gives an entry with bad data parity. When a reader
+  of that FPR raises an operand error first, the restore meets the entry and checkstops
+  with FIR bit 11.
+* An upset of a pipeline valid bit, the age matrix, the counters, the configuration, flag
+  and recovery registers, the ready flops or a clock gate was not planted.
+
+The remedy for the first group is parity carried from the check into the write, so that the
+FPR copy, the entry and the commit are written with the parity that was checked rather than
+with parity made from the register that follows it.
+

@@ -381,6 +381,8 @@ CKRD reads the word of its thread and slice at its register number in its AD cyc
 sees every commit whose C2 came before ``t+4``. Because the macros are single-ported, the
 retire handshake whose C2 would fall in ``t+4`` is not offered: ``compl_ready`` is low in
 ``t+2``, the M1 cycle of the read. A retire is never deferred once accepted.
+A packet whose opcode, format, thread and target fail their parity in AD reads no macro,
+so that an upset opcode never takes the macros from a commit. Checker 9 flags it in CK.
 
 Configuration registers
 -----------------------
@@ -470,12 +472,12 @@ Checkers
      - ``h+1``
      - ``h+2``
    * - 2
-     - Load parity (data and control)
+     - Load parity (data and control), and the write-order mask in doubt
      - Every load, in its port register
      - ``a+1``
      - ``a+2``
    * - 3
-     - Vector parity (data and control)
+     - Vector parity (data and control), and the write-order mask in doubt
      - Every vector result, in its port register
      - ``a+1``
      - ``a+2``
@@ -547,15 +549,28 @@ write-order violation in ``a+2``, where the load or vector data is still written
 
 * an update-buffer write for which no entry is free,
 * a retire with good port parity whose thread and tag match no entry while every valid
-  entry has good control parity (a retire with bad port parity is a completion parity
-  error instead, and if that checker is masked the retire is used as received and one that
-  matches no entry is dropped; with an entry of bad control parity the retire is an
-  update-buffer parity error, see Recovery, or is dropped if checker 10 is masked),
+  entry of its thread has good control parity (a retire with bad port parity is a
+  completion parity error instead, and if that checker is masked the retire is used as
+  received and one that matches no entry is dropped; with an entry of its thread with bad
+  control parity the retire is an update-buffer parity error, see Recovery, or is dropped
+  if checker 10 is masked),
 * a load, or a vector result to a register below 16, accepted in cycle ``a`` for FPR n of
   thread h while a packet of thread h accepted before ``a`` either targets n and writes an
   FPR (FCMP and the configuration packets do not) and has not finished its WB cycle by
   ``a-1``, or reads n and has not finished its AD cycle by ``a-1`` (a write-order
   violation).
+
+The unit builds the write-order check from a registered mask of the targets and read
+operands of the packets in flight. Each packet carries parity over its thread, target and
+write flag, and over its read operands, from RF to the last stage that the mask takes them
+from, and the mask register has a parity bit of its own. A conflict that the west port
+register finds in ``a+1`` while the mask or a field it was built from has bad parity is not
+a write-order violation: it raises the transfer's own checker (bit 2 for a load, bit 3 for a
+vector result) in ``a+1``, so that the transfer is discarded with the rest of the work in
+flight and sent again, and the upset field goes with the discarded packets. If that checker
+is masked, the conflict is ignored and the transfer is written. A single upset in the mask
+or in a packet's fields therefore never stops the unit, and a violation by the core that
+coincides with such an upset can go unseen.
 
 A packet reads the FPRs that its opcode uses: A, B and C for FMADD to FNMSUB, A and B for
 FADD, FSUB, FMUL and FCMP, and A for FPRRD. A packet with bad issue parity
@@ -585,7 +600,8 @@ ahead of the discarded older one, and the FPR would end with the older value.
 
 ``status_recovery`` is high in E+1 to E+16 and every ready is low in those cycles.
 ``status_thread`` gives the thread recorded for the error, and ``status_rollback`` is high
-with ``status_recovery`` when a thread is rolled back. Both are low whenever
+with ``status_recovery`` when a thread is rolled back. While ``status_rollback`` is high,
+``status_thread`` names the rolled-back thread. Both are low whenever
 ``status_recovery`` is low. RECOVERIES counts each recovery in E.
 
 The restore reads address k of slices 0 and 1 of both threads in E+k (k from 0 to 15),
@@ -600,15 +616,28 @@ The west ports and the completion port are not held during the replay. Which of
 ``load_ready`` and ``vec_ready`` is high in E+17 follows the arbitration rule from the
 valids of E+16.
 
+An entry holds its thread three times and uses the majority, so a single upset never moves
+an entry to the other thread. Its control parity covers the tag, the register number and
+the slice mask. A retire matches only valid entries with good control parity, so an entry
+whose tag was flipped can neither take another entry's retire nor be committed.
+
 An update-buffer parity error (bit 10) rolls back the thread of the failing retire. Bit
-10 is raised by a retire whose entry has bad data or control parity, and also by a retire
-with good port parity that matches no entry while a valid entry has bad control parity,
-because a flipped thread or tag bit in the entry makes its own retire miss it. The
-rolled-back thread's entries, and every entry with bad control parity, are invalidated in
-E+1, before the restore overlays the rest, so the thread's FPRs come back equal to its
-checkpoint. The thread is taken from the retire's own C2 stage, so a retire of the other
-thread accepted right behind it is discarded and sent again, not rolled back. The core restarts that thread at its oldest retire that was accepted and
-not written, by issuing again every item of the thread from that one on.
+10 is raised by a retire whose entry has bad data parity, by a retire that matches two or
+more entries, and by a retire with good port parity that matches no entry while a valid
+entry of its thread has bad control parity, because a flipped tag or register bit makes
+the entry's own retire miss it. The rolled-back thread's entries, bad ones included, are
+invalidated in E+1, before the restore overlays the rest, so the thread's FPRs come back
+equal to its checkpoint. The thread is taken from the retire's own C2 stage, so a retire
+of the other thread accepted right behind it is discarded and sent again, not rolled back.
+The core restarts that thread at its oldest retire that was accepted and not written, by
+issuing again every item of the thread from that one on.
+
+A recovery for any other cause that finds, in E, valid entries with bad control parity,
+all of one thread, rolls that thread back as well, because the overlay cannot use them.
+FIR bit 10 is recorded with the cause's bit (the FIR's thread and tag still name the item of
+the cause), ``status_rollback`` is high and ``status_thread`` names that thread, and the
+recovery stays armed for bit 10 as below. With bad entries in both threads, or with
+checker 10 masked, the restore meets the bad entry and the unit checkstops (bit 11).
 
 Recovery stays armed until the failed item has completed, that is:
 
@@ -723,8 +752,14 @@ Requests that meet
      - The second matches no entry, an interface protocol error.
    * - Load or vector result to FPR n while an older packet that reads n is in RF to AD
      - A write-order violation. The unit checkstops.
-   * - Retire that matches no entry while an entry has bad control parity
+   * - Retire that matches no entry while an entry of its thread has bad control parity
      - An update-buffer parity error. The retire's thread is rolled back.
+   * - Retire that matches two entries
+     - An update-buffer parity error. The retire's thread is rolled back.
+   * - Recovery for another cause while an entry has bad control parity
+     - The entry's thread is rolled back as well, FIR bit 10 is added.
+   * - Load or vector result against a write-order mask in doubt
+     - A conflict is a load or vector parity error of the transfer, not a violation.
    * - Packets after a checkstop
      - CFGR answers, every other packet is dropped without a result.
    * - Packets, west transfers and retires relative to each other

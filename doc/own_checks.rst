@@ -86,7 +86,7 @@ inputs), replaces the clock-gate wrapper with an ungated stand-in
 (``tests/cases/formal/clk_gate_ungated.sv``, sound here because no gated register is in the
 property's cone), removes every other assertion, starts from zero and proves the property
 by k-induction in about two seconds. It shows that a mutant of the rollback term in the
-commit register's load enable changes no output (doc/testbench.rst).
+commit register's load enable changes no output (Top-level testbench, What is not checked).
 
 The selftest lets a retire accepted in E reach C1 (``c1_valid`` without the hold) in a
 copy of the port control, and the proof must fail on ``a_no_retire_rollback``.
@@ -96,14 +96,35 @@ Upsets
 
 The sign-off testbench sees the unit only at its ports, so upsets of stored state are
 checked by ``tb/upset_tb.sv``. It runs the RTL with the behavioural macro model and flips
-stored bits through hierarchical references: the tag or thread flop of an update-buffer
-entry, found by its valid bit, thread and tag, and a word of a checkpoint macro model. A
-flop is forced and released at once, so it keeps the upset until the entry is written
-again. Everything else happens at the ports. Expected values are computed in the bench from
-the interface specification, and the bench checks the cycles of ``status_recovery``,
-``status_rollback``, ``status_thread``, ``checkstop`` and the four readies, the FIR,
-RECOVERIES and CORRECTED read with CFGR, FPRs read with FPRRD and checkpoint words read
-with CKRD. The unit is reset before each case.
+stored bits through hierarchical references, all of which are defined in one block at the
+top of the file:
+
+* the tag, any of the three thread copies, the VR or the mask of an update-buffer entry,
+  found by its valid bit, thread and tag,
+* the target, thread, order-write flag or read mask of a packet in one pipeline stage, after
+  the bench has checked that the packet is valid there,
+* one bit of the registered write-order mask,
+* a word of a checkpoint macro model.
+
+A flop is forced and released at once. An entry keeps the upset until it is written again,
+a stage register carries it with its packet to WB, and the write-order mask keeps it for
+one cycle. Everything else happens at the ports. The bench acts as the core: it sends the
+discarded work again in the order of its first handshakes, restarts a rolled-back thread at
+its failed retire, and at the end of each case retires every item and reads the FPRs with
+FPRRD and the checkpoint words with CKRD. Expected values are computed in the bench from the
+interface specification. It checks the cycles of ``status_recovery``, ``status_rollback``,
+``status_thread``, ``checkstop`` and the four readies, every result that a packet owes, and
+the FIR, RECOVERIES, MASKED and CORRECTED read with CFGR. The unit is reset before each case.
+
+Upsets are planted only when ``UPSET_PLANT`` is defined, which ``check-upset`` does. Without
+it the bench reaches nothing inside the design, runs the same traffic and expects the outcome
+without upsets, and prints ``UPSET DONE 50 cases without upsets``. Sign-off runs it in that
+form as an extra bench, for its coverage and mutants. ``UPSET_ONE_THREAD_FLOP`` lets the bench
+compile against RTL that holds an entry's thread in one flop.
+
+In the table, ``a`` is the handshake of a load or vector result and ``t`` that of a packet.
+Operations read FPR 1 (1.5) and FPR 2 (2.0), which are loaded and retired in both threads
+first, and a writing operation targets FPR 4. Cases 2 and 5 to 12 run in both threads.
 
 .. list-table::
    :header-rows: 1
@@ -123,8 +144,10 @@ with CKRD. The unit is reset before each case.
        load, and RECOVERIES is 1. The load is then sent again and retired, the other entry
        is retired, and CKRD and FPRRD return both values.
    * - 2
-     - The thread bit of such an entry, for each thread
-     - As case 1
+     - One of the three thread copies of a load's entry for FPR 3, each in turn, while the
+       other thread holds an entry with the same tag for FPR 5
+     - Nothing. The other thread's retire and then the entry's own retire commit their own
+       entries, no recovery starts, and the FIR and RECOVERIES read zero.
    * - 3
      - Codeword bit b (0 to 38) of a committed word, in thread b[0] and slice b[1] of FPR 7
        (thread 0) or FPR 12 (thread 1). A one-shot injection at the load port and a load
@@ -143,26 +166,124 @@ with CKRD. The unit is reset before each case.
        address 10 is restored after S. A CFGW to the FIR, an FPRRD and a CKRD give no
        result, and the FIR reads the same afterwards. A CFGR with bad issue parity answers,
        and MASKED still reads 0.
+   * - 5
+     - A packet field that makes the write-order mask hold the FPR of a transfer accepted
+       in ``a``, with the packet in the named stage in ``a``: target bit 3 of an FMUL in M2
+       (load and vector result to FPR 12), the thread of an FMUL of the other thread in M1
+       (load to FPR 4), target bit 0 of an FMUL in NR (load to FPR 5), and the order-write
+       flag of an FCMP in CK (vector result) and in WB (load).
+     - Recovery with E = ``a+2``, no rollback, no checkstop. The FIR holds bit 2 for a load
+       or bit 3 for a vector result, with the transfer's thread and tag. The NR upset also
+       raises checker 9 in E, so that FIR holds bits 2 and 9 with the FMUL's thread and
+       tag. The FMUL, whose result was not out by E, and the transfer are sent again. The
+       FCMP gives its result in ``t+8``. After the retires FPR 4 and the transfer's FPR
+       read the FMUL's result and the transfer's data, the checkpoint holds both (four
+       slices for a vector result), and RECOVERIES is 1.
+   * - 6
+     - One bit of an FADD's read mask: FPR 13 in M1 (load), FPR 14 in M2 (vector result)
+       and FPR 0 in AD (load)
+     - As case 5, with FIR bit 2 or 3 and the transfer's thread and tag
+   * - 7
+     - The write-order mask bit of the transfer's FPR, set in ``a+1`` with no packet in
+       flight (load to FPR 9, vector result to FPR 10)
+     - As case 6
+   * - 8
+     - As case 6 in M2 with a load to FPR 13, with checker 2 masked
+     - No recovery and no checkstop. The FADD gives its result in ``t+8``, the load is
+       written, MASKED reads 1 and the FIR zero, and both commit.
+   * - 9
+     - The tag of the younger of two loads of one thread (FPR 6, tag 0x31) made equal to
+       the older one's (FPR 4, tag 0x30). The other thread holds an entry for FPR 5.
+     - The retire of tag 0x30 commits FPR 4 with no recovery. The retire of tag 0x31 is an
+       update-buffer parity error that rolls its thread back (as case 1), FPR 6 reads
+       zero and FPR 4 its committed value. The load is sent again and every entry commits.
+   * - 10
+     - VR bit 2 (3 to 7) or mask bit 2 of a load's entry for FPR 3, while the other thread
+       holds an entry for FPR 5, then an FMUL of the other thread with a one-shot
+       multiplier residue injection (checker 5)
+     - Recovery with E = ``t+7`` that also rolls the entry's thread back. The FIR holds bits
+       5 and 10 with the FMUL's thread and tag, ``status_rollback`` is high and
+       ``status_thread`` names the entry's thread. The upset entry is invalid after the
+       recovery and the other thread's is valid, FPR 3 reads zero and FPR 5 its load. The
+       FMUL is sent again, the load is sent again, and all three commit.
+   * - 11
+     - As case 10 with checker 10 masked, VR bit in thread 0 and mask bit in thread 1
+     - The overlay meets the entry, and ``checkstop`` rises in E+10 (VR 7) or E+6 (VR 3),
+       with ``status_rollback`` low and ``status_thread`` naming the FMUL's thread. The FIR
+       holds bits 5 and 11, RECOVERIES reads 1.
+   * - 12
+     - As case 10 with the mask bit, then after the recovery a load of the other thread
+       with a one-shot injection at the load port, before the rolled-back thread retires
+     - The recovery stays armed for bit 10, so the load's error is a second failure:
+       ``checkstop`` rises in ``a+3`` with no new recovery, and the FIR adds bit 13 to the
+       first record.
 
-The bench prints a PASS or FAIL line for each case and ``UPSET DONE`` with the number of
-failed cases, and exits with an error on any mismatch. A watchdog ends it after 40,000
-cycles. When a case meets a checkstop it did not expect, the bench reads the FIR with CFGR
-and prints it. The whole run takes about 5,000 cycles and less than 2 s.
+The bench prints a PASS or FAIL line for each case and ``UPSET DONE`` with the numbers of
+cases, failed cases and cycles, then ``BENCH PASS`` or ``BENCH FAIL``, and exits with an
+error on any mismatch. A watchdog ends it after 60,000 cycles. When a case meets a
+checkstop it did not expect, the bench reads the FIR with CFGR and prints it. The whole run
+takes 12,156 cycles and about 4 s in the simulator. Every case is listed first and run from
+one call, because Verilator inlines tasks and took more than 5 minutes to read the bench
+when each case had a call of its own.
 
-The selftest copies the RTL to the build folder and ties the port control's
-``c1_entry_bad`` input to zero in the copy of the top module, which brings back the
-behaviour before the update-buffer parity rule for retires that match no entry. It fails
-if the substitution changes nothing. The check must then refuse the copy, with cases 1
-and 2 ending in a checkstop in E and the FIR read as 0x00001000 (bit 12 alone).
+The selftest runs the check on five copies of the RTL, each with one change, and fails if
+a change matches nothing or if a copy passes. Each copy must be refused with the cases
+that its change breaks named in the log:
 
-We ran the check on the RTL before and after the update-buffer parity rule for retires
-that match no entry. Before it, cases 1 and 2 failed with a checkstop in E, and the FIR
-held bit 12 alone (seen inside the design, because that RTL never raises ``issue_ready``
-after a checkstop). Case 3 passed, and case 4 failed because ``issue_ready`` stayed low
-from S+1 on. After it, cases 1 to 3 passed. Case 4 still failed, because CORRECTED read 2:
-the word at address 10, corrected in S+2, was counted although the unit was in checkstop.
-With the count blocked in checkstop, all twelve runs of the four cases pass (``UPSET DONE
-12 cases, 0 failed``). The selftest refused its copy with every expected message.
+* the port control's ``c1_entry_bad`` input tied to zero, so a retire that misses an upset
+  entry is an unknown retire again (case 1 ends in a checkstop in E with the FIR read as
+  0x00001000),
+* ``order_doubt`` tied to zero, so every conflict with the write-order mask is a violation
+  (cases 5 to 8 checkstop),
+* an entry's thread read from ``entry_thread_q`` alone (case 2, copy 0),
+* the C1 match without its good-parity term (case 9),
+* ``restore_rollback`` tied to zero, so the overlay meets the bad entry (case 10 checkstops
+  with FIR bit 11).
+
+An earlier form of the bench, with twelve runs of cases 1 to 4 and case 2 flipping the
+single thread flop, found the unknown-retire checkstop before the update-buffer parity rule
+for retires that match no entry, and a count of CORRECTED in checkstop. Both were mended,
+and all twelve runs passed.
+
+We ran the present bench on the RTL of commit 1aafd0a, before the write-order doubt, the
+voted entry thread and the rollback of a bad entry's thread in a restore, with
+``UPSET_ONE_THREAD_FLOP`` defined. Cases 1, 3, 4 and 11 passed, and 38 of the 50 runs
+failed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Case
+     - Failure before the new rules
+   * - 2, copy 0
+     - The other thread's retire matched both entries and raised bit 10, rolling that
+       thread back (``status_recovery`` high in ``h+3``). The entry's own retire then
+       matched nothing and checkstopped, FIR 0x44019400 (thread 0 case) and 0x44009400
+       (thread 1 case): bits 10 and 12, tag 0x44.
+   * - 2, copies 1, 2
+     - Not planted, because that RTL has no thread copies
+   * - 5, 6, 7
+     - ``checkstop`` in ``a+3`` = E+1 for a write-order violation, FIR 0x00001000, in all
+       20 runs, except the NR upset
+   * - 5, NR
+     - Recovery for checker 9 alone, FIR 0x50008200 and 0x50018200 in place of
+       0x50008204 and 0x50018204, because the load was discarded in E and raised no flag
+   * - 8
+     - ``checkstop`` in ``a+3``, FIR 0x00001000, MASKED 0, and the FADD gave no result
+   * - 9
+     - The retire of tag 0x30 matched both entries and rolled the thread back, so FPR 4
+       was not committed. The retire of tag 0x31 then matched nothing and checkstopped,
+       FIR 0x30009400 and 0x30019400.
+   * - 10
+     - ``checkstop`` in E+10 (VR upset) or E+6 (mask upset) from the overlay, FIR
+       0x50018820 (thread 0 entry) and 0x50008820 (thread 1 entry): bits 5 and 11
+   * - 12
+     - As case 10, the checkstop of the first recovery in E+6
+
+On the RTL with the new rules all 50 runs pass (``UPSET DONE 50 cases, 0 failed, 12156
+cycles``), the bench without ``UPSET_PLANT`` passes all 50 on both RTLs, and the selftest
+refused its five copies with every expected message.
 
 SLVT share
 ----------

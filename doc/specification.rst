@@ -112,7 +112,9 @@ vector registers. Each word holds a (39,32) Hsiao codeword in bits 38:0 and zero
 entry's mask, the restore reads slices 0 and 1 of both threads, the reset sequence writes
 all eight, and a checkpoint read reads one. The control never lets two of these meet in one
 cycle: a checkpoint read holds ``compl_ready`` low for the one retire whose C2 would fall in
-the read's AD cycle.
+the read's AD cycle. A checkpoint read also needs good opcode parity in AD, because an
+opcode upset into CKRD would otherwise take a macro from a commit that the completion port
+did not hold off.
 
 The FPR copy always equals the checkpoint overlaid with the thread's valid UB entries in age
 order. This holds because the core keeps its write order per FPR (interface specification,
@@ -122,7 +124,11 @@ its FPR and may still be replayed. A packet is replayed for an error up to its W
 and a west transfer is discarded for an error up to two cycles after its handshake, so a
 transfer accepted five or more cycles after the reader's handshake is always safe. The unit
 checks both rules with one registered mask per thread and FPR, built from the targets of
-the packets in RF to WB and the used operands of those in RF to AD.
+the packets in RF to WB and the used operands of those in RF to AD. Each packet carries
+parity over its thread, target and write flag and over its read operands, and the mask
+register has a parity bit. A conflict found while any of them is bad is taken as an error of
+the transfer (its port checker), which the recovery discards and the core sends again, so an
+upset in the mask or in those fields never stops the unit.
 
 Checking and recovery
 ---------------------
@@ -152,10 +158,15 @@ Recovery stays armed until the failed item has completed. A second error in that
 a second failure and checkstops. A persistent fault therefore ends in checkstop after one
 replay instead of looping.
 
-An upset in an entry's thread or tag makes its own retire match nothing. Because entry
-control parity is checked on every valid entry, a retire that matches nothing while an entry
-is bad counts as a UB parity error, and the rollback also drops every bad entry. Only a
-retire that matches nothing with every entry good is a protocol error.
+An entry holds its thread three times and votes it, so that a single upset never moves an
+entry to the other thread, where no parity error could name its owner. The entry's control
+parity covers tag, VR number and mask, and a retire matches only entries whose control
+parity is good. An upset tag therefore makes its own retire miss, and a retire that matches
+nothing while an entry of its thread is bad counts as a UB parity error with a rollback of
+that thread. A retire that matches two entries is a UB parity error too. Only a retire that
+matches nothing with every entry of its thread good is a protocol error. A recovery for any
+other cause that finds bad entries of one thread rolls that thread back as well, since the
+overlay cannot use them, so a single upset entry never ends in checkstop.
 
 After a checkstop the unit drops the work in flight once, keeps the completion and west
 ports closed and reopens the issue port two cycles later. From then on only CFGR packets
@@ -180,7 +191,12 @@ is built for the slow and fast corners with bounded skew, and the macros' clock 
 on the register tree.
 
 Every flop becomes a QN-only scan flop (``SDFHx1``) after the floorplan and is stitched by
-location, after the first global placement, into eight chains of about equal length. The
+location, after the first global placement, into eight chains of about equal length. Each
+chain runs up one half of a vertical strip and down the other in bands 4.32 um high, and
+within a band it keeps the flops of one clock net (a clock gate's output or the clock)
+together. A link between two flops of one gate sees little skew, while a link across gates
+sees up to the tree's skew of about 25 ps with no logic to cover it, and in the first
+routed layouts such links took two thirds of the hold buffers. The
 macros are not in chains. Functional mode runs at 1176 ps, scan shift at 10 ns.
 
 Floorplan
@@ -257,11 +273,39 @@ Every input is registered at the edge and every output comes from a register, so
 budgets hold only wiring and a few gates. The macro's clock-to-output is about 240 ps after
 its 10% typical-view derate, and its setup and hold are 55 ps.
 
-The die is sized from the first synthesis mapped to scan flops. At about 5,400 um2 of cells
-and 545 um2 of macros (eight of 6.08 x 11.2 um), 54% utilization gives a core of about
-11,000 um2, or 129 x 86 um at 3:2. The error-to-hold net then runs at most about
-65 + 43 = 108 um from the flags beside the keep-out to a corner, which a buffered M5 and M6
-route covers in about 200 ps. The cell count by unit is kept in the runs record.
+The die is sized from the synthesized netlist mapped to scan flops. In run 005 that is
+6,890 um2 of cells (42,531 cells, 7,988 of them flops) with 582 um2 more for the scan flops,
+545 um2 of macros (eight of 6.08 x 11.2 um) and the taps. At 54% this gives a core of
+145.04 x 96.66 um and a die of 148.28 x 98.82 um, or 14,653 um2 against the goal of
+14,800 um2. The area of any later RTL change is paid in the outline in the same way.
+
+The flag registers and the OR that makes ``error_hold`` sit in a fence just north of the
+keep-out, at about (59.6, 55.6) um. The farthest corner of the die (south-east) is then
+about 89 + 56 = 145 um away, and the farthest macro enable (thread 1, slice 3) about 76 um.
+On the routed layout of run 005 at SS the worst error-to-hold path runs from a flag's
+clock-to-QN (111 ps) through the OR of the flags and the enable logic of an FPR clock gate,
+about 660 ps in all, and meets the gate's check with 164 ps to spare; the macro enables
+have 174 ps. The cell count by unit is kept in the runs record.
+
+Electrical limits are set in the SDC for layout and carried to integration. The data
+transition is held to 120 ps, about a tenth of the period, which a BUFx2 reaches at SS with
+about 16 fF of load and a BUFx4 with about 33 fF. Clock pins are held to 70 ps, since the tree
+reaches about 55 ps at SS at its leaves and sign-off wants 60 ps at TT. The load on a net is
+held to 60 fF, at which a BUFx8 reaches the data limit at SS, and the fanout to 32. Synthesis
+does not see these limits, so that the outline is sized from the logic, and the layout
+buffers to them with the cells in place. The scan enable is timed against them in the shift
+mode, where it has no case analysis.
+
+The fill puts decap cells wherever the rows have room for one. At the 45.4 mW of run 004 the
+block switches P / (V^2 f) = 45.4 mW / (0.7 V^2 x 850 MHz), about 109 pF, in every cycle,
+and draws about 76 pC. The kit's INVx1 has 0.62 fF of input capacitance on one 3-fin n and
+p gate pair, or about 0.31 fF a gate, so a DECAPx10 (20 gates) holds about 6.2 fF. The
+free row area after routing takes about 28,000 decap cells in run 005, some 3,950 um2 or 28%
+of the core, with about 215,000 gates or 67 pF. That is about 0.6 of the capacitance
+switched in a cycle, on top of the capacitance of the cells that do not switch, and far
+below what would hold the supply within a few percent over a whole cycle on its own, so
+the decap serves the fast edges and the grid and package carry the rest. Decap cells go
+in gaps of at least 0.216 um; fillers take the rest.
 
 Static IR drop is limited to 3% per rail with each macro counted at 1.2 mW. The grid is fed
 where the core's grid will feed it, at the M9 straps over the block.
