@@ -282,8 +282,15 @@ failed as follows.
      - As case 10, the checkstop of the first recovery in E+6
 
 On the RTL with the new rules all 50 runs pass (``UPSET DONE 50 cases, 0 failed, 12156
-cycles``), the bench without ``UPSET_PLANT`` passes all 50 on both RTLs, and the selftest
-refused its five copies with every expected message.
+cycles``), the bench without ``UPSET_PLANT`` passes all 50 on both RTLs in the simulator and
+on the new RTL in Verilator (0.15 s), and the selftest refused its five copies with every
+expected message.
+
+One weakness was found beside the bench, with a copy of it that is not kept. Target bit 2
+of an FMUL to FPR 4 was flipped in WB. FPRRD then read the result in FPR 0, FPR 4 read zero,
+the retire committed VR 0, and no checker fired, because checker 9 checks the target in CK
+and nothing checks it in WB. A single upset of the WB target therefore corrupts an FPR and
+the checkpoint without a flag. The WB thread and format were not tried.
 
 SLVT share
 ----------
