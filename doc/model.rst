@@ -40,22 +40,12 @@ A binary32 result writes only slice 0 of the entry and the high word of the FPR.
 The model is transaction level. Each call acts at once, and a retire frees its entry at
 once. The testbench therefore makes the calls in the order in which the items take effect
 and leaves out discarded work until the core sends it again. On an error the model
-records the FIR, rolls back the thread for an update-buffer parity error, and rebuilds
-every FPR from the checkpoint overlaid with the valid entries. A rollback drops the
-thread's entries and every entry with bad control parity. The model also covers masks,
+records the FIR, rolls back a thread where the error calls for it (see Update-buffer
+entries), and rebuilds every FPR from the checkpoint overlaid with the valid entries. A
+rollback drops every entry of the rolled-back thread. The model also covers masks,
 one-shot and sticky injection, the counters, the checkstop causes, checkpoint reads with
 the Hsiao check bits of the RTL's encoder, and single and double upsets of checkpoint
 words.
-
-Two calls upset an entry. ``upset_entry`` spoils its data parity, and
-``upset_entry_control`` flips one bit of its stored thread, tag, register number or slice
-mask. The entry keeps the control parity it was written with, one odd parity over these
-four fields as in the RTL, so a single flip makes it bad. From then on the entry matches,
-overlays and commits under the flipped fields. A retire that matches no entry is an
-update-buffer parity error while any entry has bad control parity, and an interface
-protocol error otherwise. When the checker that such a retire raises is masked, the retire
-is dropped. The check that a thread's tags are unique skips entries with bad control
-parity, because the core cannot know their stored tag.
 
 After a checkstop ``issue`` executes only CFGR, which answers as usual, and drops every
 other packet without a result (it returns ``None``). No checker, injection or counter acts
@@ -66,10 +56,80 @@ ready is low, and the call that causes a checkstop raises it too.
 The following depend on cycles and are left to the testbench: which items an error
 discards, the first item that a mask or an injection applies to, the ``compl_ready`` gap
 of a checkpoint read, the items in flight that a checkstop drops and the cycle in which
-``issue_ready`` returns after it, write-order violations, and an update-buffer overflow
-caused by the two cycles that an entry stays busy after its retire handshake. A
-write-order violation is a load or vector result to an FPR that an older packet of its
-thread has still to write in WB or to read in AD.
+``issue_ready`` returns after it, which transfers meet the write-order mask and when the
+mask is in doubt (the testbench passes both, see Write-order check), and an update-buffer
+overflow caused by the two cycles that an entry stays busy after its retire handshake.
+
+Update-buffer entries
+---------------------
+
+An entry holds its thread three times, and the model uses the majority. Its control
+parity is one odd parity over the tag, the VR and the slice mask as written. Two calls
+upset an entry. ``upset_entry`` spoils its data parity, and ``upset_entry_control`` flips
+one bit of its tag, VR or mask, or one copy of its thread (``bit`` selects the copy). A
+flipped tag, VR or mask bit makes the control parity bad, and from then on the entry
+overlays and commits under the flipped fields. A flipped thread copy is outvoted and
+changes nothing.
+
+A retire looks only at valid entries of its thread and tag with good control parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Retire
+     - Outcome
+   * - One match with good data parity
+     - Commit
+   * - One match with bad data parity, or two or more matches
+     - Update-buffer parity error (bit 10), rollback of the retire's thread
+   * - No match, good port parity, a valid entry of the retire's thread with bad control
+       parity
+     - Bit 10, rollback of the retire's thread
+   * - No match, good port parity, no such entry
+     - Interface protocol error (checkstop, bit 12)
+   * - No match, bad port parity
+     - Completion parity error (bit 1)
+
+With the checker that the retire raises masked, a retire that matches nothing is dropped.
+Two matches under a masked checker 10 commit the OR of their VRs, masks and data and free
+both entries, as the RTL does. The check that a thread's tags are unique skips entries with
+bad control parity, because the core cannot know their stored tag.
+
+A recovery for any cause other than bit 10 that finds entries with bad control parity,
+all of one thread T, also rolls back T when checker 10 is not masked. The record holds bit
+10 together with the cause's bits, and the thread and tag of the cause's item. The
+``Recovery`` entry has ``rollback`` set and ``status_thread`` T. The unit is then armed for
+the cause as usual and, on its own, for bit 10 until the next retire of T. With bad entries
+of both threads, with checker 10 masked, or in a bit-10 rollback of the other thread, the
+bad entries stay. The restore checks the parity of the entries it uses, which are the
+youngest of each thread for each FPR and slice, and a bad one checkstops with bit 11. A bad
+entry whose flipped VR or mask keeps it out of the overlay is not met. No checkstop follows
+then, and its thread's FPR lacks that entry's value until the entry's own retire rolls the
+thread back.
+
+Write-order check
+-----------------
+
+A write-order violation is a load or vector result to an FPR that an older packet of its
+thread has still to write in WB or to read in AD. ``load`` and ``vector`` take two
+arguments for it, because both depend on cycles. ``order_conflict`` says that the
+write-order mask holds the transfer's FPR in the cycle after its handshake, and
+``order_doubt`` that the mask, or a pipeline field it is built from, has bad parity then.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Conflict
+     - Outcome
+   * - With the mask in doubt
+     - Error of the port's own checker (2 for a load, 3 for a vector result), with the
+       transfer's thread and tag. The transfer is discarded and the usual recovery follows.
+   * - With the mask in doubt and that checker masked
+     - Ignored, the transfer is written
+   * - With the mask not in doubt
+     - The transfer is written and the unit checkstops with bit 12
 
 Test inputs
 -----------
@@ -181,16 +241,28 @@ the data only.
 ``tests/test_model_unit.py`` replays every program with a separate, minimal FPR and
 checkpoint model and compares the expected results and final state, checks the IEEE
 program's results against the exact reference, checks the spacing and tag rules, and tests
-the unit model's recovery, rollback, injection, masks, counters, ECC, protocol errors,
-upsets of every control field of an entry in both threads, and the read-out after each
-checkstop cause.
+the unit model's recovery, rollback, injection, masks, counters, ECC, protocol errors and
+the read-out after each checkstop cause. The update-buffer and write-order rules are tested
+in both threads: upsets of the tag, VR and mask and of each thread copy, a younger entry
+whose flipped tag equals an older live one, two flips that give a live tag with good
+parity, a retire that misses while only the other thread has a bad entry, a rollback that
+leaves the other thread's bad entry to the restore, the rollback of a bad entry's thread
+in recoveries for issue, load and completion parity errors of either thread, a second
+error before that thread's next retire, bad entries of both threads or with checker 10
+masked, and a write-order conflict with and without doubt and under a mask.
 
 Every check was seen to fail on a bad input. The suite itself flips single bits of
 expected data, flags, condition codes, checkpoint and FPR lines, breaks the rounding of the
 model, breaks a program's spacing and a load's parity, and hides ``math.fma``, and asserts
 that each is caught. The tests of control upsets and of the checkstop read-out fail on a
 model with the earlier rules, in which an unmatched retire always checkstops and no call is
-accepted in checkstop. Outside the suite, we ran the model checks against seven broken
+accepted in checkstop. We also ran the suite on the model of the rules before thread voting
+and the write-order doubt. 46 of the 93 unit tests failed there. For 27 the outcome was wrong:
+a flipped thread bit rolled its thread back, an entry with a flipped tag took the retire of
+an older live entry, a double match committed, a miss with a bad entry of the other thread
+only rolled back the retire's thread, a rollback dropped the other thread's bad entry, and a
+recovery that met a bad entry checkstopped with bit 11. The other 19 failed because that
+model has one thread bit and no write-order arguments. Outside the suite, we ran the model checks against seven broken
 copies of ``model/fp.py`` (tininess before rounding, no sticky, a window of p + 1 bits, +0 for an
 exact zero in round toward -inf, underflow without inexact, no invalid for infinity times
 zero with a quiet NaN addend, infinity on overflow in round toward zero). Each was caught.
@@ -199,10 +271,11 @@ Result of the last run (Python 3.11.7, pytest 9.2.0, NumPy 2.4.6, ``math.fma`` f
 3.13.5)::
 
     $ python3 -m pytest -q tests/test_model_fp.py tests/test_model_unit.py
-    67 passed in 54.81s
+    114 passed in 55.11s
 
 Not run: the datapath and top-level testbenches against these files, which is the job of
-the simulator runs. ``math.fma`` does not cover flags, the directed modes or binary32, which
+the simulator runs, and any comparison of the update-buffer and write-order rules of the
+model with the RTL in simulation. ``math.fma`` does not cover flags, the directed modes or binary32, which
 rest on the exact reference alone.
 
 Regenerating

@@ -9,7 +9,8 @@ unit cycle by cycle with its tables, as laid down in the interface specification
 adds only the stalls and bypasses stated there. In both, the core keeps the duties of the
 section The core's duties, and anything the unit receives that its state does not allow
 (a retire with no matching entry, a write with no free entry, a write-order violation, a
-transfer while the readies are low) fails the run.
+transfer while the readies are low) fails the run. Both models also take a single upset
+of an update-buffer entry or of the write-order mask (see Upsets).
 
 Running the check
 -----------------
@@ -18,18 +19,22 @@ Running the check
 both. The build goes to ``BUILD`` (default ``../build/murphi``), the thread count is
 ``THREADS`` (default 4). A run fails unless rumur reports no error.
 
-``make -C murphi variants`` builds five copies with one rule broken on purpose (the
+``make -C murphi variants`` builds eleven copies with one rule broken on purpose (the
 switches in the models' first lines) and fails unless every copy gives a counterexample.
-This shows that the properties below can fail.
+This shows that the properties below can fail. Three switches in each model bring back
+the update-buffer and write-order rules that held before the upset rules, and
+``SINGLE_FAULT`` keeps a run to one fault or upset.
 
 Properties
 ----------
 
 Both models check the following.
 
-* Ownership: a thread's tag is held by at most one entry, every written and unretired
-  item has exactly one entry, and a retire matches exactly one entry.
-* Data: outside a checkstop the FPR copy equals the architected state, and the checkpoint
+* Ownership: a thread's tag is held by at most one entry, and every written and unretired
+  item has exactly one entry. A retire matches exactly that entry, or none when an upset
+  has made the entry bad. A retire that matches nothing otherwise is a protocol error.
+* Data: outside a checkstop the FPR copy equals the architected state (with one exception
+  after two events, see Upsets), and the checkpoint
   overlaid with the valid entries in age order, per register and slice, gives the same
   state. This holds in every state, so in particular right after a restore. The
   checkpoint always equals the retired part of the program, so it equals the program's
@@ -38,12 +43,17 @@ Both models check the following.
   replaces, and every commit is the oldest unretired item of its thread.
 * Deadlock: no state is left without a move, and from every state a state is reachable in
   which every item has retired or the unit has checkstopped (``liveness`` property, in the
-  pipeline model only, see below). A checkstop is allowed only after a fault that hit
-  while recovery was armed.
+  pipeline model only, see below).
+* Checkstop: a single fault or upset never ends in a checkstop. After two, a checkstop is
+  allowed only for a fault that hit while recovery was armed, or for a restore that uses an
+  entry with bad control parity while the other thread is being rolled back for bit 10. A
+  protocol error fails the run in every case.
 * Replay: after a recovery, the first item of the failed class (the first packet, the first
   retire, the first transfer on the failing west port, or the first retire of the
   rolled-back thread) is the failed item itself, so a stuck fault is caught as a second
-  failure.
+  failure. When a recovery also rolls back the thread of a bad entry, the first retire of
+  that thread is its oldest item not yet committed. If that thread is the failed item's
+  own, the failed class is completed by its first item, whichever it is.
 
 The pipeline model adds these.
 
@@ -98,6 +108,11 @@ Sizes are the smallest at which the requests still meet.
    * - Faults
      - one, plus one more while armed
      - one (on several packets for a bad FPR), plus one more while armed
+   * - Upsets
+     - one, in place of the first fault, on any valid entry or on the oldest west transfer
+       to FPR 0 of a port
+     - one, in place of the first fault, on the entry written in that cycle or on the west
+       transfer to FPR 0 accepted in that cycle
    * - Checkpoint reads
      - none
      - one
@@ -126,6 +141,34 @@ accepts a load or vector result to FPR 0 only after every older FPRRD of the thr
 left AD, and the write-order check at the west ports flags a valid FPRRD of that thread in
 RF to AD as it does an operation to FPR 0 in RF to WB. The core retires in program order,
 so a writer is retired only after every older FPRRD of its thread has given its result.
+
+Upsets
+~~~~~~
+
+Each entry keeps its fields as written and the field that an upset has flipped since.
+The unit's retire match, overlay and commit use the stored fields, and the properties use
+the written ones, so a lost entry fails the ownership property and a wrong commit fails the
+commit check. A flipped tag or register field makes the control parity bad. The register
+field stands for both the VR and the slice mask, because either upset keeps the entry out
+of the overlay of its FPR. In ``messages.m`` a flipped tag takes the other tag value, which
+can be that of another live entry of the thread. In ``pipeline.m``, with one tag per thread,
+it matches no retire. The thread of an entry is held three times and voted, so one flipped
+copy changes nothing, and only the variants with the old rule flip an entry's thread.
+
+An upset of the write-order mask, or of a pipeline field it is built from, shows a
+conflict to a load or vector result to FPR 0. With the mask in doubt the transfer's own port
+checker rises in the cycle after the handshake, which is the same recovery as a port
+parity fault. Any later transfer is accepted in E-1 or E and discarded, or after the
+restore, when the upset state is gone.
+
+The upset takes the place of the first fault. One fault may follow it while an entry is
+bad, which gives the rollback of a bad entry's thread in a recovery for another cause, or
+while recovery is armed. A bit-10 rollback of the other thread leaves a bad entry in place.
+If the restore uses it, the unit checkstops, which the checkstop property allows. If the
+entry's flipped register hides it from the overlay, the restore writes the thread's FPR 0
+from the checkpoint, and the FPR copy property is held off for that thread until the
+entry's own retire rolls the thread back. A separate invariant checks that this happens
+only after two events.
 
 What is left out
 ~~~~~~~~~~~~~~~~
@@ -163,13 +206,31 @@ FPRRD does. With one tag per thread, however, the younger load could not take it
 until that operation had been retired, long after its AD cycle, so the FPRRD stands for
 every reader.
 
+For the upsets both models leave out:
+
+* a flipped thread copy, which the vote hides, and two flips in one entry,
+* a flip of a slice-mask bit on its own, which the register flip stands for,
+* checker masks, so the cases of a masked checker 2, 3 or 10 are not covered,
+* an upset that is not the first event, and a second fault after an upset once no entry is
+  bad and recovery is disarmed,
+* in ``pipeline.m``, an entry upset later than the cycle in which the entry is written, and
+  an upset of a pipeline field that raises checker 9 in CK as well as the doubt,
+* upsets of the WB and west write registers after their checks, of the valid, age and commit
+  registers of the update buffer, and of the registered write-order violation.
+
+In ``pipeline.m`` the upset counts as a first fault of no class, so that the states after
+its recovery are those after a port or update-buffer fault. With the upset counted apart,
+as first written, the run explored 24,929,993 states in 972 s with 2 threads.
+
 Neither model sends two items of one thread out of program order, and neither has two
 faults in one cycle. ``UB_DEPTH`` is 2 in both, against 11 in the design.
 
 Results
 -------
 
-Runs of ``make -C murphi model`` with 4 threads.
+Runs of ``make -C murphi model THREADS=2`` (rumur 2025.02.02). The run took 1,071 s in
+all. Before the upset rules the same command gave 2,408,942 states in 94 s and 12,731,572
+states in 396 s, and with 4 threads 45 s and 238 s.
 
 .. list-table::
    :header-rows: 1
@@ -180,17 +241,17 @@ Runs of ``make -C murphi model`` with 4 threads.
      - Time
      - Result
    * - ``messages.m``
-     - 2,408,942
-     - 5,186,938
-     - 45 s
+     - 5,406,484
+     - 11,404,778
+     - 260 s
      - no error
    * - ``pipeline.m``
-     - 12,731,572
-     - 15,183,556
-     - 238 s, liveness included
+     - 17,925,580
+     - 21,189,589
+     - 758 s, liveness included
      - no error
 
-``make -C murphi variants`` gave these counterexamples.
+``make -C murphi variants THREADS=2`` (408 s) gave these counterexamples.
 
 .. list-table::
    :header-rows: 1
@@ -206,14 +267,28 @@ Runs of ``make -C murphi model`` with 4 threads.
      - Ownership, an accepted retire has no entry
    * - ``HOLD_THROUGH_RECOVERY`` (pipeline)
      - Core keeps a valid that was not accepted by E
-     - The held transfer goes ahead of the discarded work
+     - The core's entry count goes out of range: a retire held through the recovery names
+       a load that the recovery discarded
    * - ``FLAGS_IN_HOLD`` (pipeline)
      - The CK stage registers its flag in E
-     - Checkstop with no second fault
+     - Checkstop on a single fault
    * - ``READERS_UNCOUNTED`` (pipeline)
      - A load or vector result to FPR n waits only for older operations that target n, not
        for older packets that read it
      - Data, the FPRRD sent again reads the younger load's value
+   * - ``OLD_ORDER_CHECK`` (both)
+     - A conflict with the write-order mask in doubt is a write-order violation
+     - Checkstop on a single upset, the load with the false conflict stops the unit
+   * - ``OLD_ENTRY_MATCH`` and ``SINGLE_FAULT`` (both)
+     - The thread is one bit under the entry parity, a bad entry takes a retire, a miss with
+       any bad entry rolls back the retire's thread, and a rollback drops every bad entry
+     - Ownership after a single upset: a flipped thread bit puts one thread's entry on the
+       other thread's live tag, and the rollback that the next retire of that tag starts
+       drops it
+   * - ``OLD_RESTORE`` (both)
+     - A recovery for another cause does not roll back the thread of a bad entry
+     - Checkstop: a tag upset, then a packet error (messages) or a completion parity error
+       (pipeline) whose restore uses the bad entry
 
 Counterexamples and tests
 -------------------------
@@ -302,6 +377,51 @@ Rollback leaves entries behind
   in cycle 23. No checkstop, and a CKRD of thread 1, slice 0, VR16 returns word 0 of the
   vector data.
 
+Conflict with the mask in doubt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The old rule stops the unit on a conflict that only an upset of the write-order mask
+shows.
+
+* Cycle 0: load of thread 1 to FPR 0, tag 0, with no packet of thread 1 in flight. Flip
+  bit 16 of ``order_busy`` (thread 1, FPR 0) at the start of cycle 1, when the port
+  register checks the load against it.
+* Expected: FIR bit 2 with thread 1 and tag 0, E in cycle 2, ``status_recovery`` in cycles
+  3 to 18, RECOVERIES 1, no checkstop. The load is sent again from cycle 19 and written.
+* With bit 2 masked: the load is written in cycle 2, MASKED 1, no recovery.
+* Old rule: a write-order violation found in cycle 2, ``checkstop`` from cycle 3 with FIR
+  bit 12.
+
+Thread bit flipped onto a live tag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Cycle 0: vector result of thread 0 to VR0, tag 0, written at the end of cycle 2. Cycle
+  2: load of thread 1 to FPR 0, tag 0, written at the end of cycle 4. Flip one copy of the
+  thread of the load's entry (the only one under the old rule) in cycle 5.
+* Cycle 4: retire of thread 0, tag 0, in C1 in cycle 5. Cycle 5: retire of thread 1, tag 0.
+* Expected: both retires commit, no recovery. A CKRD of VR0, slice 0, of each thread returns
+  the codeword of its own data.
+* Old rule: in cycle 5 the retire of thread 0 matches both entries, one with bad control
+  parity, so E is cycle 6 and thread 0 is rolled back. That rollback also drops the load's
+  entry, and the retire of thread 1, discarded and sent again, matches nothing: checkstop
+  with FIR bit 12.
+
+Bad entry met by a restore
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Cycle 0: load of thread 1 to FPR 0, tag 0, written at the end of cycle 2. Flip bit 0 of
+  its entry's tag in cycle 3.
+* Cycle 3: retire of thread 1, tag 0, with a wrong ``compl_parity`` bit. E is cycle 5.
+* Expected: FIR bits 1 and 10 with thread 1 and tag 0, ``status_recovery`` and
+  ``status_rollback`` with ``status_thread`` 1 in cycles 6 to 21, the entry dropped in
+  cycle 6, FPR 0 of thread 1 restored to zero. The core restarts thread 1 at the load from
+  cycle 22, and its retire disarms bits 1 and 10. No checkstop.
+* Old rule: the restore uses the bad entry for FPR 0 in cycle 7, ``checkstop`` from cycle 8
+  with FIR bit 11.
+
+With the completion parity error on a retire of thread 0 instead, the record names thread 0
+and ``status_thread`` is 1.
+
 Recovery during a replay
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -354,3 +474,11 @@ belong in it.
 * A fault that hits while recovery is armed but whose flag rises after the failed item has
   completed starts a new recovery, not a checkstop.
 * Through a recovery the west ready stays at the port that held it in E.
+* A recovery that rolls back the thread of a bad entry for another cause restarts that
+  thread at its oldest item whose retire has not been written, that is, not accepted
+  before E-2. The rule for bit 10 names the oldest retire accepted and not written, which
+  need not exist in this case.
+* If that thread is the failed item's own, the failed item is no longer the first of its
+  class to be sent again. The cause stays armed until the first item of its class
+  completes, as the arming rules say, and the model does not require that item to be the
+  failed one.

@@ -85,25 +85,25 @@ def issue_packet(opcode, fmt=0, rm=0, thread=0, a=0, b=0, c=0, t=0, tag=0, value
 
 # STATE
 
-CONTROL_WIDTHS = {"thread": 1, "tag": 8, "vr": 5, "mask": 4}
+CONTROL_WIDTHS = {"thread": 3, "tag": 8, "vr": 5, "mask": 4}  # thread: one bit per copy
 
 
-@dataclass
 class Entry:
-    thread: int
-    tag: int
-    vr: int
-    mask: int  # bit s set: slice s written
-    data: int  # 128 bits, slice 0 in 127:96
-    parity_good: bool = True
-    control_parity: int = None  # odd parity over thread, tag, vr and mask as written
+    def __init__(self, thread, tag, vr, mask, data):
+        self.copies = [thread] * 3  # thread, stored three times and voted
+        self.tag = tag
+        self.vr = vr
+        self.mask = mask  # bit s set: slice s written
+        self.data = data  # 128 bits, slice 0 in 127:96
+        self.parity_good = True
+        self.control_parity = self._control_parity()  # odd parity over tag, vr and mask as written
 
-    def __post_init__(self):
-        if self.control_parity is None:
-            self.control_parity = self._control_parity()
+    @property
+    def thread(self):
+        return int(sum(self.copies) >= 2)
 
     def _control_parity(self):
-        return odd_parity((self.thread << 17) | (self.tag << 9) | (self.vr << 4) | self.mask)
+        return odd_parity((self.tag << 9) | (self.vr << 4) | self.mask)
 
     @property
     def control_good(self):
@@ -125,6 +125,11 @@ class Recovery:
     thread: int
     tag: int
     rollback: bool
+    status_thread: int = None  # rolled-back thread, else the recorded one
+
+    def __post_init__(self):
+        if self.status_thread is None:
+            object.__setattr__(self, "status_thread", self.thread)
 
 
 class Checkstop(Exception):
@@ -152,7 +157,7 @@ class Unit:
         self.checkstop = False
         self.results = []
         self.recoveries = []
-        self.armed = None  # (checkers, thread) of the recovery awaiting completion
+        self.armed = None  # (checkers, rollback thread) of each item awaiting completion
 
     # PORTS
 
@@ -195,8 +200,13 @@ class Unit:
         self._completed(PACKET_CHECKERS, None)
         return result
 
-    def load(self, thread, reg, tag, data72, ctl_parity=None):
-        """One load. Returns False when it was discarded."""
+    def load(self, thread, reg, tag, data72, ctl_parity=None, order_conflict=False, order_doubt=False):
+        """One load. Returns False when it was discarded.
+
+        order_conflict says that the write-order mask holds the FPR when the load reaches
+        the port register, and order_doubt that the mask or a field it was built from had
+        bad parity then. Both depend on cycles, so the testbench supplies them.
+        """
         self._require_running()
         natural = []
         data = data72 & 0xFFFFFFFFFFFFFFFF
@@ -204,21 +214,30 @@ class Unit:
             natural.append(LOAD_PARITY)
         if ctl_parity is not None and ctl_parity != self._ctl_parity(thread, reg, 4, tag):
             natural.append(LOAD_PARITY)
+        if order_conflict and order_doubt:
+            natural.append(LOAD_PARITY)
         if self._check([LOAD_PARITY], natural, thread, tag):
             return False
 
         self._allocate(Entry(thread, tag, reg, 0b0011, data << 64))
         self.fpr[thread][reg] = data
+        if order_conflict and not order_doubt:
+            self._stop(PROTOCOL)
         self._completed((LOAD_PARITY,), None)
         return True
 
-    def vector(self, thread, vr, tag, data, parity=None, ctl_parity=None):
-        """One vector result. Returns False when it was discarded."""
+    def vector(self, thread, vr, tag, data, parity=None, ctl_parity=None, order_conflict=False,
+               order_doubt=False):
+        """One vector result. Returns False when it was discarded. Only a result to a VR
+        below 16 meets the write-order check."""
         self._require_running()
+        conflict = order_conflict and vr < FPRS
         natural = []
         if parity is not None and parity != byte_parity(data, 16):
             natural.append(VECTOR_PARITY)
         if ctl_parity is not None and ctl_parity != self._ctl_parity(thread, vr, 5, tag):
+            natural.append(VECTOR_PARITY)
+        if conflict and order_doubt:
             natural.append(VECTOR_PARITY)
         if self._check([VECTOR_PARITY], natural, thread, tag):
             return False
@@ -226,6 +245,8 @@ class Unit:
         self._allocate(Entry(thread, tag, vr, 0b1111, data))
         if vr < FPRS:
             self.fpr[thread][vr] = data >> 64
+        if conflict and not order_doubt:
+            self._stop(PROTOCOL)
         self._completed((VECTOR_PARITY,), None)
         return True
 
@@ -236,29 +257,34 @@ class Unit:
         port_good = parity is None or parity == (odd_parity(thread) << 1 | odd_parity(tag))
         if not port_good:
             natural.append(COMPLETION_PARITY)
-        matches = [e for e in self.ub if e.thread == thread and e.tag == tag]
-        if any(not (e.parity_good and e.control_good) for e in matches):
+
+        # only entries with good control parity take part
+        matches = [e for e in self.ub if e.control_good and e.thread == thread and e.tag == tag]
+        if len(matches) > 1 or any(not e.parity_good for e in matches):
             natural.append(UB_PARITY)
 
-        # A flipped thread or tag bit makes the entry's own retire miss it
-        entry_bad = any(not e.control_good for e in self.ub)
-        if not matches and port_good and entry_bad:
+        # An upset tag, VR or mask makes the entry's own retire miss it
+        own_bad = any(not e.control_good and e.thread == thread for e in self.ub)
+        if not matches and port_good and own_bad:
             natural.append(UB_PARITY)
 
         if self._check([COMPLETION_PARITY, UB_PARITY], natural, thread, tag):
             return False
         if not matches:
-            if port_good and not entry_bad:
+            if port_good and not own_bad:
                 self._stop(PROTOCOL)
             return False
 
-        entry = matches[0]
-        self.ub.remove(entry)
+        # With checker 10 masked, a double match commits the OR of the entries and frees both
+        vr = mask = data = 0
+        for entry in matches:
+            vr, mask, data = vr | entry.vr, mask | entry.mask, data | entry.data
+            self.ub.remove(entry)
         for index in range(SLICES):
-            if entry.mask >> index & 1:
-                vector = self.checkpoint[thread][entry.vr]
-                self.checkpoint[thread][entry.vr] = put_slice(vector, index, get_slice(entry.data, index))
-                self.flipped.pop((thread, entry.vr, index), None)
+            if mask >> index & 1:
+                vector = self.checkpoint[thread][vr]
+                self.checkpoint[thread][vr] = put_slice(vector, index, get_slice(data, index))
+                self.flipped.pop((thread, vr, index), None)
         self._completed((COMPLETION_PARITY, UB_PARITY), thread)
         return True
 
@@ -279,11 +305,14 @@ class Unit:
         self._find_entry(thread, tag).parity_good = False
 
     def upset_entry_control(self, thread, tag, field, bit):
-        """Flip one bit of an entry's stored thread, tag, vr or mask."""
+        """Flip one bit of an entry's stored tag, vr or mask, or one copy of its thread."""
         if not 0 <= bit < CONTROL_WIDTHS[field]:
             raise ValueError("%s has no bit %d" % (field, bit))
         entry = self._find_entry(thread, tag)
-        setattr(entry, field, getattr(entry, field) ^ (1 << bit))
+        if field == "thread":
+            entry.copies[bit] ^= 1
+        else:
+            setattr(entry, field, getattr(entry, field) ^ (1 << bit))
 
     # VIEWS
 
@@ -363,21 +392,33 @@ class Unit:
         return True
 
     def _error(self, checkers, thread, tag):
-        bits = sum(1 << k for k in checkers)
         if self.armed is not None:
             self._stop(SECOND_FAILURE)
+
+        cause = sum(1 << k for k in checkers)
+        rollback = thread if UB_PARITY in checkers else None
+        bits = cause
+        arms = [(cause, rollback)]
+
+        # The overlay cannot use an entry with bad control parity, so a recovery for another
+        # cause rolls back the thread of such entries when they all belong to one thread
+        bad_threads = {e.thread for e in self.ub if not e.control_good}
+        if rollback is None and len(bad_threads) == 1 and not self.config[CHECK_MASK] >> UB_PARITY & 1:
+            rollback = bad_threads.pop()
+            bits |= 1 << UB_PARITY
+            arms.append((1 << UB_PARITY, rollback))
 
         fir = self.config[FIR]
         if not fir & (1 << 15):
             self.config[FIR] = bits | (1 << 15) | (thread << 16) | (tag << 24)
         self._count(RECOVERIES)
 
-        rollback = UB_PARITY in checkers
-        if rollback:
-            self.ub = [e for e in self.ub if e.thread != thread and e.control_good]
+        if rollback is not None:
+            self.ub = [e for e in self.ub if e.thread != rollback]
         self._restore()
-        self.armed = (bits, thread if rollback else None)
-        self.recoveries.append(Recovery(bits, thread, tag, rollback))
+        self.armed = tuple(arms)
+        status_thread = thread if rollback is None else rollback
+        self.recoveries.append(Recovery(bits, thread, tag, rollback is not None, status_thread))
 
     def _restore(self):
         for thread in range(THREADS):
@@ -389,22 +430,32 @@ class Unit:
                         self._count(CORRECTED)
                     elif weight > 1:
                         self._stop(UNCORRECTABLE)
-        for entry in self.ub:
-            if entry.vr < FPRS and entry.mask & 0b0011 and not (entry.parity_good and entry.control_good):
-                self._stop(UNCORRECTABLE)
+
+        # the overlay checks only the entry it uses
+        for thread in range(THREADS):
+            for reg in range(FPRS):
+                for index in (0, 1):
+                    used = self._overlay_entry(thread, reg, index)
+                    if used is not None and not (used.parity_good and used.control_good):
+                        self._stop(UNCORRECTABLE)
         for thread in range(THREADS):
             for reg in range(FPRS):
                 self.fpr[thread][reg] = self.restored_fpr(thread, reg)
 
+    def _overlay_entry(self, thread, reg, index):
+        """Youngest entry of the thread that writes this FPR slice, as stored."""
+        used = None
+        for entry in self.ub:
+            if entry.thread == thread and entry.vr == reg and entry.mask >> index & 1:
+                used = entry
+        return used
+
     def _completed(self, checkers, thread):
         if self.armed is None:
             return
-        bits, rollback_thread = self.armed
-        if not any(bits >> k & 1 for k in checkers):
-            return
-        if rollback_thread is not None and thread != rollback_thread:
-            return
-        self.armed = None
+        left = tuple((bits, rollback) for bits, rollback in self.armed
+                     if not (any(bits >> k & 1 for k in checkers) and rollback in (None, thread)))
+        self.armed = left or None
 
     def _stop(self, cause):
         self.config[FIR] |= 1 << cause

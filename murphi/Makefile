@@ -7,10 +7,13 @@ CFLAGS = -O2 -mcx16
 
 MODELS = messages pipeline
 
-# Variants that break one rule on purpose, each expected to give a counterexample
-VARIANTS = messages:ROLLBACK_KEEPS_ENTRIES pipeline:FREE_AT_C1 \
-           pipeline:HOLD_THROUGH_RECOVERY pipeline:FLAGS_IN_HOLD \
-           pipeline:READERS_UNCOUNTED
+# Variants that break one rule on purpose, each expected to give a counterexample. Switches
+# joined by + are set together, and the first names the variant.
+VARIANTS = messages:ROLLBACK_KEEPS_ENTRIES messages:OLD_ORDER_CHECK \
+           messages:OLD_ENTRY_MATCH+SINGLE_FAULT messages:OLD_RESTORE \
+           pipeline:FREE_AT_C1 pipeline:HOLD_THROUGH_RECOVERY pipeline:FLAGS_IN_HOLD \
+           pipeline:READERS_UNCOUNTED pipeline:OLD_ORDER_CHECK \
+           pipeline:OLD_ENTRY_MATCH+SINGLE_FAULT pipeline:OLD_RESTORE
 
 .PHONY: model variants clean
 
@@ -29,9 +32,12 @@ $(BUILD)/%.log: %.m
 variants:
 	@mkdir -p $(BUILD)
 	@set -e; for pair in $(VARIANTS); do \
-	  model=$${pair%%:*}; switch=$${pair#*:}; name=$$model-$$switch; \
-	  sed "s/^  $$switch: false;/  $$switch: true;/" $$model.m > $(BUILD)/$$name.m; \
-	  grep -q "^  $$switch: true;" $(BUILD)/$$name.m; \
+	  model=$${pair%%:*}; switches=$${pair#*:}; name=$$model-$${switches%%+*}; \
+	  cp $$model.m $(BUILD)/$$name.m; \
+	  for switch in $$(echo $$switches | tr + ' '); do \
+	    sed -i "s/^  $$switch: false;/  $$switch: true;/" $(BUILD)/$$name.m; \
+	    grep -q "^  $$switch: true;" $(BUILD)/$$name.m; \
+	  done; \
 	  $(RUMUR) $(RUMURFLAGS) --output $(BUILD)/$$name.c $(BUILD)/$$name.m; \
 	  $(CC) $(CFLAGS) -o $(BUILD)/$$name $(BUILD)/$$name.c -lpthread; \
 	  if $(BUILD)/$$name > $(BUILD)/$$name.log 2>&1; then \

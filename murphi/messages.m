@@ -6,6 +6,11 @@ const
   UB_DEPTH: 2;
   RETIRE_DEPTH: 2;               -- retires accepted and not yet written
   ROLLBACK_KEEPS_ENTRIES: false; -- leave the rolled-back thread's entries valid
+  OLD_ORDER_CHECK: false;        -- a conflict while the write-order mask is in doubt checkstops
+  OLD_ENTRY_MATCH: false;        -- one thread bit under the entry parity, bad entries take
+                                 -- retires, a rollback drops every bad entry
+  OLD_RESTORE: false;            -- a restore that meets a bad entry checkstops
+  SINGLE_FAULT: false;           -- no second fault or upset
 
 type
   thread_t: scalarset(THREADS);
@@ -25,6 +30,9 @@ type
   phase_t: enum { RUN, RESTORE, CHECKSTOP };
   armed_t: enum { DISARMED, ARMED_PACKET, ARMED_RETIRE, ARMED_LOAD, ARMED_VEC, ARMED_ROLLBACK };
   alone_t: enum { FREE, NEXT_ALONE, ALONE };
+  upset_t: enum { NO_UPSET, TAG_UPSET, REG_UPSET, THREAD_UPSET };
+  stop_t: enum { NO_STOP, SECOND_FAILURE, OTHER_THREAD_STOP, RESTORE_STOP, PROTOCOL_STOP };
+  event_t: 0..2;
 
   item_t: record
     kind: kind_t;
@@ -38,11 +46,12 @@ type
   end;
 
   entry_t: record
-    thread: thread_t;
+    thread: thread_t;            -- fields as written
     tag: tag_t;
     reg: reg_t;
     mask: array [slice_t] of boolean;
     data: value_t;
+    upset: upset_t;              -- field flipped since, which makes the control parity bad
   end;
 
 -- CORE
@@ -70,7 +79,13 @@ var
   armed_thread: thread_t;
   failed: ref_t;
   failed_seen: boolean;
-  errors_left: 0..1;
+  any_of_class: boolean;                      -- the cause's thread was rolled back as well
+  extra_armed: boolean;                       -- rollback of the thread of a bad entry
+  extra_failed: ref_t;
+  extra_seen: boolean;
+  events: event_t;                            -- faults and upsets so far
+  stale: array [thread_t] of boolean;         -- a restore left a bad entry of the thread unused
+  stop: stop_t;
 
 -- HELPERS
 function tag_of(index: index_t): tag_t;
@@ -123,6 +138,58 @@ begin
   return value;
 end;
 
+-- ENTRY AS THE UNIT SEES IT
+function bad(e: ub_index_t): boolean;
+begin
+  return ub[e].upset != NO_UPSET;
+end;
+
+function stored_thread(e: ub_index_t): thread_t;
+begin
+  if ub[e].upset = THREAD_UPSET then
+    for u: thread_t do
+      if u != ub[e].thread then return u; end;
+    end;
+  end;
+  return ub[e].thread;
+end;
+
+function stored_tag(e: ub_index_t): tag_t;
+begin
+  if ub[e].upset = TAG_UPSET then return (ub[e].tag + 1) % TAGS; end;
+  return ub[e].tag;
+end;
+
+function stored_reg(e: ub_index_t): reg_t;
+begin
+  if ub[e].upset = REG_UPSET then return 1 - ub[e].reg; end;
+  return ub[e].reg;
+end;
+
+-- A retire takes only entries with good control parity
+function takes_retire(e: ub_index_t; t: thread_t; tag: tag_t): boolean;
+begin
+  if e >= ub_count then return false; end;
+  if bad(e) & !OLD_ENTRY_MATCH then return false; end;
+  return stored_thread(e) = t & stored_tag(e) = tag;
+end;
+
+function retire_matches(t: thread_t; tag: tag_t): ub_count_t;
+var count: ub_count_t;
+begin
+  count := 0;
+  for e: ub_index_t do
+    if takes_retire(e, t, tag) then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function bad_entry_of(t: thread_t): boolean;
+begin
+  return exists e: ub_index_t do e < ub_count & bad(e) & (OLD_ENTRY_MATCH | stored_thread(e) = t) end;
+end;
+
+-- Entries as written
 function overlay(t: thread_t; r: reg_t; s: slice_t): value_t;
 var value: value_t;
 begin
@@ -185,12 +252,28 @@ begin
   return true;
 end;
 
+-- After a rollback of the failed item's own thread the first item of the class is
+-- any item, and it disarms the class when it completes.
 procedure check_first(t: thread_t; i: index_t; class: armed_t);
 begin
   if armed = class & !failed_seen then
     failed_seen := true;
-    assert failed.thread = t & failed.index = i "replay does not start with the failed item";
+    if any_of_class then
+      failed.thread := t;
+      failed.index := i;
+    else
+      assert failed.thread = t & failed.index = i "replay does not start with the failed item";
+    end;
   end;
+end;
+
+procedure disarm();
+begin
+  armed := DISARMED;
+  undefine armed_thread;
+  undefine failed;
+  failed_seen := false;
+  any_of_class := false;
 end;
 
 -- UNIT ACCEPTS A WRITER
@@ -230,6 +313,10 @@ begin
   end;
   if armed = ARMED_ROLLBACK & armed_thread = t then
     check_first(t, i, ARMED_ROLLBACK);
+  end;
+  if extra_armed & extra_failed.thread = t & !extra_seen then
+    extra_seen := true;
+    assert extra_failed.index = i "replay does not start with the oldest item of the rolled-back thread";
   end;
   retiring[retiring_count].thread := t;
   retiring[retiring_count].index := i;
@@ -300,7 +387,13 @@ begin
   undefine armed_thread;
   undefine failed;
   failed_seen := false;
-  errors_left := 1;
+  any_of_class := false;
+  extra_armed := false;
+  undefine extra_failed;
+  extra_seen := false;
+  events := 0;
+  for t: thread_t do stale[t] := false; end;
+  stop := NO_STOP;
 end;
 
 startstate "reset"
@@ -397,6 +490,7 @@ ruleset f: ub_index_t do
       ub[ub_count].mask[s] := writes(kind, s);
     end;
     ub[ub_count].data := i + 1;
+    ub[ub_count].upset := NO_UPSET;
     ub_count := ub_count + 1;
 
     if r = 0 then
@@ -417,62 +511,64 @@ ruleset f: ub_index_t do
     end;
     if (armed = ARMED_PACKET | armed = ARMED_LOAD | armed = ARMED_VEC)
        & failed_seen & failed.thread = t & failed.index = i then
-      armed := DISARMED;
-      undefine armed_thread;
-      undefine failed;
-      failed_seen := false;
+      disarm();
     end;
   end;
 endruleset;
 
--- UNIT COMMITS THE OLDEST RETIRE
-rule "unit commits retire"
-  phase = RUN & retiring_count > 0
-==>
-var t: thread_t; i: index_t; found: boolean;
+-- CHECKER ERROR AND RECOVERY
+procedure roll_back(rolled: thread_t; from: index_t);
 begin
-  t := retiring[0].thread;
-  i := retiring[0].index;
-  assert forall j: index_t do j >= i | program[t][j].progress = DONE end "retire out of program order";
-  assert matches(t, tag_of(i)) = 1 "commit matches no entry or several";
-  found := false;
+  assert forall j: index_t do j >= from | program[rolled][j].progress = DONE end
+    "rolled-back thread has an older unwritten retire";
   for e: ub_index_t do
-    if !found & e < ub_count then
-      if ub[e].thread = t & ub[e].tag = tag_of(i) then
-        found := true;
-        assert ub[e].data = i + 1 "entry holds another item";
-        for s: slice_t do
-          if ub[e].mask[s] then
-            checkpoint[t][ub[e].reg][s] := ub[e].data;
-          end;
-        end;
-        free_entry(e);
+    if ub_count > UB_DEPTH - 1 - e & !ROLLBACK_KEEPS_ENTRIES then
+      if stored_thread(UB_DEPTH - 1 - e) = rolled | (OLD_ENTRY_MATCH & bad(UB_DEPTH - 1 - e)) then
+        free_entry(UB_DEPTH - 1 - e);
       end;
     end;
   end;
-  drop_retiring();
-  program[t][i].progress := DONE;
-
-  if (armed = ARMED_RETIRE | armed = ARMED_ROLLBACK)
-     & failed_seen & failed.thread = t & failed.index = i then
-    armed := DISARMED;
-    undefine armed_thread;
-    undefine failed;
-    failed_seen := false;
+  for i: index_t do
+    if i >= from then
+      program[rolled][i].progress := UNSENT;
+    end;
   end;
+  for g: ub_index_t do
+    if resend_item_count > UB_DEPTH - 1 - g then
+      if resend_items[UB_DEPTH - 1 - g].thread = rolled then
+        for h: ub_index_t do
+          if h >= UB_DEPTH - 1 - g & h + 1 < resend_item_count then
+            resend_items[h] := resend_items[h + 1];
+          end;
+        end;
+        resend_item_count := resend_item_count - 1;
+        undefine resend_items[resend_item_count];
+      end;
+    end;
+  end;
+  for g: retire_index_t do
+    if resend_retire_count > RETIRE_DEPTH - 1 - g then
+      if resend_retires[RETIRE_DEPTH - 1 - g].thread = rolled then
+        if RETIRE_DEPTH - 1 - g = 0 & resend_retire_count = 2 then
+          resend_retires[0] := resend_retires[1];
+        end;
+        resend_retire_count := resend_retire_count - 1;
+        undefine resend_retires[resend_retire_count];
+      end;
+    end;
+  end;
+  next_item[rolled] := from;
+  stale[rolled] := false;
 end;
 
--- CHECKER ERROR AND RECOVERY
--- The flag of a class rises only on the oldest accepted item of that class,
--- because every older one has been written.
 procedure recover(class: armed_t; victim: ref_t);
-var rolled: thread_t;
+var bad_thread: thread_t; from: index_t; used: ub_count_t;
 begin
-  if armed != DISARMED then
+  if armed != DISARMED | extra_armed then
     phase := CHECKSTOP;
+    stop := SECOND_FAILURE;
     return;
   end;
-  errors_left := 0;
   armed := class;
   failed := victim;
   failed_seen := false;
@@ -500,61 +596,122 @@ begin
 
   -- rollback of the failing retire thread
   if class = ARMED_ROLLBACK then
-    rolled := victim.thread;
-    assert forall j: index_t do j >= victim.index | program[rolled][j].progress = DONE end
-      "rolled-back thread has an older unwritten retire";
-    for e: ub_index_t do
-      if ub_count > UB_DEPTH - 1 - e & !ROLLBACK_KEEPS_ENTRIES then
-        if ub[UB_DEPTH - 1 - e].thread = rolled then
-          free_entry(UB_DEPTH - 1 - e);
-        end;
-      end;
-    end;
-    for i: index_t do
-      if i >= victim.index then
-        program[rolled][i].progress := UNSENT;
-      end;
-    end;
-    for g: ub_index_t do
-      if resend_item_count > UB_DEPTH - 1 - g then
-        if resend_items[UB_DEPTH - 1 - g].thread = rolled then
-          for h: ub_index_t do
-            if h >= UB_DEPTH - 1 - g & h + 1 < resend_item_count then
-              resend_items[h] := resend_items[h + 1];
-            end;
-          end;
-          resend_item_count := resend_item_count - 1;
-          undefine resend_items[resend_item_count];
-        end;
-      end;
-    end;
-    for g: retire_index_t do
-      if resend_retire_count > RETIRE_DEPTH - 1 - g then
-        if resend_retires[RETIRE_DEPTH - 1 - g].thread = rolled then
-          if RETIRE_DEPTH - 1 - g = 0 & resend_retire_count = 2 then
-            resend_retires[0] := resend_retires[1];
-          end;
-          resend_retire_count := resend_retire_count - 1;
-          undefine resend_retires[resend_retire_count];
-        end;
-      end;
-    end;
-    next_item[rolled] := victim.index;
+    roll_back(victim.thread, victim.index);
   end;
 
-  -- restore the FPR copy from the checkpoint and the entries
+  -- A recovery for another cause also rolls back the one thread with bad entries,
+  -- from its oldest item not yet committed
+  undefine bad_thread;
+  for e: ub_index_t do
+    if e < ub_count & bad(e) then bad_thread := ub[e].thread; end;
+  end;
+  if class != ARMED_ROLLBACK & !OLD_RESTORE & !isundefined(bad_thread) then
+    from := 0;
+    for j := ITEMS - 1 to 0 by -1 do
+      if program[bad_thread][j].progress != DONE then from := j; end;
+    end;
+    roll_back(bad_thread, from);
+    extra_armed := true;
+    extra_failed.thread := bad_thread;
+    extra_failed.index := from;
+    extra_seen := false;
+    any_of_class := victim.thread = bad_thread;
+  end;
+
+  -- restore the FPR copy from the checkpoint and the entries it finds
   for t: thread_t do
     for s: slice_t do
-      fpr[t][s] := overlay(t, 0, s);
+      fpr[t][s] := checkpoint[t][0][s];
+      undefine used;
+      for e: ub_index_t do
+        if e < ub_count then
+          if stored_thread(e) = t & stored_reg(e) = 0 & ub[e].mask[s] then
+            fpr[t][s] := ub[e].data;
+            used := e;
+          end;
+        end;
+      end;
+      if !isundefined(used) then
+        if bad(used) then
+          phase := CHECKSTOP;
+          if class = ARMED_ROLLBACK & ub[used].thread != victim.thread then
+            stop := OTHER_THREAD_STOP;
+          else
+            stop := RESTORE_STOP;
+          end;
+          return;
+        end;
+      end;
     end;
+  end;
+  for e: ub_index_t do
+    if e < ub_count & bad(e) then stale[ub[e].thread] := true; end;
   end;
   alone := NEXT_ALONE;
   undefine alone_ref;
   phase := RESTORE;
 end;
 
+-- UNIT COMMITS THE OLDEST RETIRE
+-- A retire that matches two entries, or none while an entry of its thread is bad,
+-- is an update-buffer parity error and rolls its thread back.
+rule "unit commits retire"
+  phase = RUN & retiring_count > 0
+==>
+var t: thread_t; i: index_t; found: boolean; count: ub_count_t; hit_bad: boolean;
+begin
+  t := retiring[0].thread;
+  i := retiring[0].index;
+  assert forall j: index_t do j >= i | program[t][j].progress = DONE end "retire out of program order";
+  count := retire_matches(t, tag_of(i));
+  hit_bad := exists e: ub_index_t do takes_retire(e, t, tag_of(i)) & bad(e) end;
+  if count > 1 | hit_bad | (count = 0 & bad_entry_of(t)) then
+    recover(ARMED_ROLLBACK, retiring[0]);
+  elsif count = 0 then
+    phase := CHECKSTOP;
+    stop := PROTOCOL_STOP;
+  else
+    found := false;
+    for e: ub_index_t do
+      if !found & takes_retire(e, t, tag_of(i)) then
+        found := true;
+        assert ub[e].thread = t & ub[e].data = i + 1 "entry holds another item";
+        for s: slice_t do
+          if ub[e].mask[s] then
+            checkpoint[t][stored_reg(e)][s] := ub[e].data;
+          end;
+        end;
+        free_entry(e);
+      end;
+    end;
+    drop_retiring();
+    program[t][i].progress := DONE;
+
+    if (armed = ARMED_RETIRE | armed = ARMED_ROLLBACK)
+       & failed_seen & failed.thread = t & failed.index = i then
+      disarm();
+    end;
+    if extra_armed & extra_seen & extra_failed.thread = t & extra_failed.index = i then
+      extra_armed := false;
+      undefine extra_failed;
+      extra_seen := false;
+    end;
+  end;
+end;
+
+-- FAULTS
+-- One fault or upset, then one more fault while recovery is armed or an entry is bad.
+-- The flag of a class rises only on the oldest accepted item of that class,
+-- because every older one has been written.
+function may_fault(): boolean;
+begin
+  if events = 0 then return true; end;
+  return events = 1 & !SINGLE_FAULT & (armed != DISARMED | extra_armed
+                       | exists e: ub_index_t do e < ub_count & bad(e) end);
+end;
+
 rule "error on the oldest operation"
-  phase = RUN & (errors_left > 0 | armed != DISARMED)
+  phase = RUN & may_fault()
   & exists f: ub_index_t do f < flight_count & !is_west(program[flight[f].thread][flight[f].index].kind) end
 ==>
 var victim: ref_t; found: boolean;
@@ -568,12 +725,13 @@ begin
       end;
     end;
   end;
+  events := events + 1;
   recover(ARMED_PACKET, victim);
 end;
 
 ruleset kind: kind_t do
   rule "error on the oldest west transfer"
-    is_west(kind) & phase = RUN & (errors_left > 0 | armed != DISARMED)
+    is_west(kind) & phase = RUN & may_fault()
     & exists f: ub_index_t do f < flight_count & program[flight[f].thread][flight[f].index].kind = kind end
   ==>
   var victim: ref_t; found: boolean;
@@ -587,6 +745,7 @@ ruleset kind: kind_t do
         end;
       end;
     end;
+    events := events + 1;
     if kind = LOAD then
       recover(ARMED_LOAD, victim);
     else
@@ -596,18 +755,66 @@ ruleset kind: kind_t do
 endruleset;
 
 rule "completion parity error on the oldest retire"
-  phase = RUN & (errors_left > 0 | armed != DISARMED) & retiring_count > 0
+  phase = RUN & may_fault() & retiring_count > 0
 ==>
 begin
+  events := events + 1;
   recover(ARMED_RETIRE, retiring[0]);
 end;
 
 rule "update-buffer parity error on the oldest retire"
-  phase = RUN & (errors_left > 0 | armed != DISARMED) & retiring_count > 0
+  phase = RUN & may_fault() & retiring_count > 0
 ==>
 begin
+  events := events + 1;
   recover(ARMED_ROLLBACK, retiring[0]);
 end;
+
+-- UPSETS
+-- One flipped bit in an entry's tag or register field. The thread is held three times
+-- and voted, so a flipped copy changes nothing and only the old rule has that upset.
+ruleset e: ub_index_t; kind: upset_t do
+  rule "upset of an entry"
+    phase = RUN & events = 0 & e < ub_count & kind != NO_UPSET
+    & (kind != THREAD_UPSET | OLD_ENTRY_MATCH)
+  ==>
+  begin
+    ub[e].upset := kind;
+    events := 1;
+  end;
+endruleset;
+
+-- A flipped bit of the write-order mask, or of a field it is built from, shows a
+-- conflict to the oldest load or vector result to FPR 0 of its port
+ruleset kind: kind_t do
+  rule "upset of the write-order mask"
+    is_west(kind) & phase = RUN & events = 0
+    & exists f: ub_index_t do f < flight_count & program[flight[f].thread][flight[f].index].kind = kind end
+  ==>
+  var victim: ref_t; found: boolean;
+  begin
+    found := false;
+    for f: ub_index_t do
+      if !found & f < flight_count then
+        if program[flight[f].thread][flight[f].index].kind = kind then
+          victim := flight[f];
+          found := true;
+        end;
+      end;
+    end;
+    if program[victim.thread][victim.index].reg = 0 then
+      events := 1;
+      if OLD_ORDER_CHECK then
+        phase := CHECKSTOP;
+        stop := PROTOCOL_STOP;
+      elsif kind = LOAD then
+        recover(ARMED_LOAD, victim);
+      else
+        recover(ARMED_VEC, victim);
+      end;
+    end;
+  end;
+endruleset;
 
 rule "restore ends"
   phase = RESTORE
@@ -636,9 +843,14 @@ invariant "each entry owned by one item"
                         | program[ub[e].thread][ub[e].data - 1].progress = RETIRING))
   end;
 
+-- A bad entry whose upset register or slice keeps it out of the overlay leaves its
+-- thread's FPR stale until the retire of that entry rolls the thread back
 invariant "FPR copy equals the architected state"
   phase != CHECKSTOP ->
-  forall t: thread_t do forall s: slice_t do fpr[t][s] = golden(t, 0, s, false) end end;
+  forall t: thread_t do !stale[t] -> forall s: slice_t do fpr[t][s] = golden(t, 0, s, false) end end;
+
+invariant "a stale FPR copy only after two faults"
+  forall t: thread_t do stale[t] -> events = 2 end;
 
 invariant "checkpoint with entries equals the architected state"
   phase != CHECKSTOP ->
@@ -651,5 +863,8 @@ invariant "checkpoint equals the retired program"
     checkpoint[t][r][s] = golden(t, r, s, true)
   end end end;
 
-invariant "checkstop only on a second failure"
-  phase = CHECKSTOP -> errors_left = 0;
+invariant "no checkstop on a single fault or upset"
+  phase = CHECKSTOP -> events = 2;
+
+invariant "checkstop only on a second failure or a bad entry of the other thread"
+  phase = CHECKSTOP -> (stop = SECOND_FAILURE | stop = OTHER_THREAD_STOP);

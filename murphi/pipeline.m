@@ -12,6 +12,11 @@ const
   FLAGS_IN_HOLD: false;          -- let the CK stage register its flag in E
   FULL_KINDS: false;             -- also binary32 operations, VR16 results and later FPRRDs
   READERS_UNCOUNTED: false;      -- west writes wait for older targets only, not readers
+  OLD_ORDER_CHECK: false;        -- a conflict while the write-order mask is in doubt checkstops
+  OLD_ENTRY_MATCH: false;        -- one thread bit under the entry parity, bad entries take
+                                 -- retires, a rollback drops every bad entry
+  OLD_RESTORE: false;            -- a restore that meets a bad entry checkstops
+  SINGLE_FAULT: false;           -- no second fault or upset
 
 type
   thread_t: 0..THREADS-1;
@@ -36,6 +41,9 @@ type
   alone_t: enum { FREE, NEXT_ALONE, ALONE };
   step_t: enum { STEP_ISSUE, STEP_LOAD, STEP_VEC, STEP_RETIRE, STEP_CLOCK };
   issue_pick_t: enum { PICK_NONE, PICK_OP64, PICK_OP32, PICK_FPRRD, PICK_CKRD };
+  upset_t: enum { NO_UPSET, TAG_UPSET, REG_UPSET, THREAD_UPSET };
+  stop_t: enum { NO_STOP, SECOND_FAILURE, OTHER_THREAD_STOP, RESTORE_STOP, PROTOCOL_STOP };
+  event_t: 0..2;
 
   item_t: record
     kind: kind_t;
@@ -59,6 +67,7 @@ type
     thread: thread_t;
     index: index_t;
     fault: boolean;
+    conflict: boolean;           -- write-order violation found in W1
   end;
 
   retire_t: record
@@ -69,12 +78,13 @@ type
   end;
 
   entry_t: record
-    thread: thread_t;
+    thread: thread_t;            -- fields as written
     tag: tag_t;
     reg: reg_t;
     mask: array [slice_t] of boolean;
     data: value_t;
     age: slot_t;                 -- 0 is the oldest valid entry
+    upset: upset_t;              -- field flipped since, which makes the control parity bad
   end;
 
   flag_t: record
@@ -101,6 +111,9 @@ var
   issue_pick: issue_pick_t;
   issue_thread: thread_t;
   fault_pick: array [class_t] of boolean;       -- faults on this cycle's transfers
+  upset_pick: upset_t;                          -- upset of the entry written in this cycle
+  upset_west: boolean;                          -- of the west write, not the WB write
+  order_pick: boolean;                          -- upset of the write-order mask
 
 -- UNIT
   pipe: array [stage_t] of packet_t;
@@ -124,7 +137,13 @@ var
   failed_seen: boolean;
   fault: fault_t;
   fault_class: class_t;
-  replay_fault: boolean;                        -- a fault hit while recovery was armed
+  extra_armed: boolean;                         -- rollback of the thread of a bad entry
+  extra_failed: ref_t;
+  extra_seen: boolean;
+  any_of_class: boolean;                        -- the cause's thread was rolled back as well
+  events: event_t;                              -- faults and upsets so far
+  stale: array [thread_t] of boolean;           -- a restore left a bad entry of the thread unused
+  stop: stop_t;
 
 -- HELPERS
 function tag_of(index: index_t): tag_t;
@@ -181,6 +200,56 @@ begin
   return count;
 end;
 
+-- ENTRY AS THE UNIT SEES IT
+function bad(e: slot_t): boolean;
+begin
+  return ub[e].upset != NO_UPSET;
+end;
+
+function stored_thread(e: slot_t): thread_t;
+begin
+  if ub[e].upset = THREAD_UPSET then return 1 - ub[e].thread; end;
+  return ub[e].thread;
+end;
+
+function stored_reg(e: slot_t): reg_t;
+begin
+  if ub[e].upset = REG_UPSET then return 1 - ub[e].reg; end;
+  return ub[e].reg;
+end;
+
+-- A retire takes only entries with good control parity. With one tag per thread an
+-- upset tag never equals a live one.
+function takes_retire(e: slot_t; t: thread_t; tag: tag_t): boolean;
+begin
+  if isundefined(ub[e].thread) then return false; end;
+  if bad(e) & !OLD_ENTRY_MATCH then return false; end;
+  return stored_thread(e) = t & ub[e].upset != TAG_UPSET & ub[e].tag = tag;
+end;
+
+function retire_matches(t: thread_t; tag: tag_t): slot_count_t;
+var count: slot_count_t;
+begin
+  count := 0;
+  for e: slot_t do
+    if takes_retire(e, t, tag) then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function bad_entry_of(t: thread_t): boolean;
+begin
+  return exists e: slot_t do
+    !isundefined(ub[e].thread) & bad(e) & (OLD_ENTRY_MATCH | stored_thread(e) = t)
+  end;
+end;
+
+function any_bad_entry(): boolean;
+begin
+  return exists e: slot_t do !isundefined(ub[e].thread) & bad(e) end;
+end;
+
+-- Entries as written
 function overlay(t: thread_t; r: reg_t; s: slice_t): value_t;
 var value: value_t;
 begin
@@ -233,6 +302,16 @@ end;
 function items_of(t: thread_t): count_t;
 begin
   return (t = 0 ? ITEMS : SHORT_ITEMS);
+end;
+
+function oldest_open(t: thread_t): index_t;
+var from: index_t;
+begin
+  from := 0;
+  for j := ITEMS - 1 to 0 by -1 do
+    if j < items_of(t) & program[t][j].progress != DONE then from := j; end;
+  end;
+  return from;
 end;
 
 function all_done(): boolean;
@@ -436,11 +515,18 @@ begin
   return retirable(t, i);
 end;
 
+-- After a rollback of the failed item's own thread the first item of the class is
+-- any item, and it disarms the class when it completes.
 procedure check_first(t: thread_t; i: index_t; class: class_t);
 begin
   if armed = class & !failed_seen then
     failed_seen := true;
-    assert failed.thread = t & failed.index = i "replay does not start with the failed item";
+    if any_of_class then
+      failed.thread := t;
+      failed.index := i;
+    else
+      assert failed.thread = t & failed.index = i "replay does not start with the failed item";
+    end;
   end;
 end;
 
@@ -450,7 +536,13 @@ begin
     armed := NO_CLASS;
     undefine failed;
     failed_seen := false;
+    any_of_class := false;
     if fault = FAULT_REPLAY then fault := FAULT_SPENT; end;
+  end;
+  if class = RETIRE_ENTRY & extra_armed & extra_seen & extra_failed.thread = t & extra_failed.index = i then
+    extra_armed := false;
+    undefine extra_failed;
+    extra_seen := false;
   end;
 end;
 
@@ -465,7 +557,7 @@ begin
   undefine ub[e];
 end;
 
-procedure write_entry(t: thread_t; i: index_t);
+procedure write_entry(t: thread_t; i: index_t; upset: upset_t);
 var placed: boolean; age: slot_count_t;
 begin
   assert matches(t, tag_of(i)) = 0 "tag owned by two entries";
@@ -483,6 +575,7 @@ begin
       end;
       ub[e].data := i + 1;
       ub[e].age := age;
+      ub[e].upset := upset;
     end;
   end;
   if program[t][i].reg = 0 then
@@ -557,12 +650,35 @@ begin
   end;
 end;
 
+procedure roll_back(t: thread_t; from: index_t);
+begin
+  rollback_thread := t;
+  for e: slot_t do
+    if !isundefined(ub[e].thread) then
+      if stored_thread(e) = t | (OLD_ENTRY_MATCH & bad(e)) then free_slot(e); end;
+    end;
+  end;
+  drop_resend_thread(t);
+  for j: index_t do
+    if j >= from then
+      assert program[t][j].progress != DONE | program[t][j].kind = FPRRD "rollback undoes a written retire";
+      program[t][j].progress := UNSENT;
+    else
+      assert program[t][j].progress = DONE "rollback leaves an older retire unwritten";
+    end;
+  end;
+  next_item[t] := from;
+  stale[t] := false;
+end;
+
 procedure start_recovery(issued: boolean; west_accepted: boolean; west_ref: ref_t; retired: boolean);
 var t: thread_t; i: index_t; issued_index: index_t; earlier: array [resend_t] of resend_entry_t; earlier_count: resend_count_t;
+    bad_thread: thread_t;
 begin
   -- second failure
-  if armed != NO_CLASS then
+  if armed != NO_CLASS | extra_armed then
     checkstop := true;
+    stop := SECOND_FAILURE;
     undefine flag;
     return;
   end;
@@ -626,23 +742,24 @@ begin
 
   -- rollback for an entry error
   if flag.class = RETIRE_ENTRY then
-    t := flag.item.thread;
-    rollback_thread := t;
-    for e: slot_t do
-      if !isundefined(ub[e].thread) then
-        if ub[e].thread = t then free_slot(e); end;
-      end;
+    roll_back(flag.item.thread, flag.item.index);
+  end;
+
+  -- A recovery for another cause also rolls back the one thread with bad entries,
+  -- from its oldest item not yet committed
+  undefine bad_thread;
+  for e: slot_t do
+    if !isundefined(ub[e].thread) then
+      if bad(e) then bad_thread := ub[e].thread; end;
     end;
-    drop_resend_thread(t);
-    for j: index_t do
-      if j >= flag.item.index then
-        assert program[t][j].progress != DONE | program[t][j].kind = FPRRD "rollback undoes a written retire";
-        program[t][j].progress := UNSENT;
-      else
-        assert program[t][j].progress = DONE "rollback leaves an older retire unwritten";
-      end;
-    end;
-    next_item[t] := flag.item.index;
+  end;
+  if flag.class != RETIRE_ENTRY & !OLD_RESTORE & !isundefined(bad_thread) then
+    extra_armed := true;
+    extra_failed.thread := bad_thread;
+    extra_failed.index := oldest_open(bad_thread);
+    extra_seen := false;
+    any_of_class := flag.item.thread = bad_thread;
+    roll_back(bad_thread, extra_failed.index);
   end;
 
   armed := flag.class;
@@ -695,6 +812,16 @@ begin
   undefine restore;
   undefine rollback_thread;
   checkstop := false;
+  extra_armed := false;
+  undefine extra_failed;
+  extra_seen := false;
+  any_of_class := false;
+  events := 0;
+  for t: thread_t do stale[t] := false; end;
+  stop := NO_STOP;
+  upset_pick := NO_UPSET;
+  upset_west := false;
+  order_pick := false;
   alone := FREE;
   undefine alone_ref;
   armed := NO_CLASS;
@@ -702,7 +829,6 @@ begin
   failed_seen := false;
   fault := FAULT_UNUSED;
   fault_class := NO_CLASS;
-  replay_fault := false;
 end;
 
 startstate "reset"
@@ -712,21 +838,43 @@ end;
 -- FAULTS
 -- The first fault may hit any one transfer. A fault on packets may go on to
 -- hit later packets until the hold, as a bad FPR does for every reader. While
--- recovery is armed one more fault may hit any transfer.
+-- recovery is armed one more fault may hit any transfer. An upset counts as a
+-- first fault of no class, and one fault may follow it while an entry is bad.
 function may_fault(class: class_t): boolean;
 begin
-  if fault = FAULT_UNUSED | fault = FAULT_REPLAY then return true; end;
-  return fault = FAULT_ACTIVE & FAULT_ON_DISCARDED & class = PACKET & fault_class = PACKET;
+  if fault = FAULT_UNUSED then return true; end;
+  if fault = FAULT_ACTIVE then
+    return (FAULT_ON_DISCARDED & class = PACKET & fault_class = PACKET)
+           | (fault_class = NO_CLASS & !SINGLE_FAULT & any_bad_entry());
+  end;
+  return fault = FAULT_REPLAY & events = 1 & !SINGLE_FAULT;
 end;
 
 procedure take_fault(class: class_t);
 begin
   fault_pick[class] := true;
-  if fault = FAULT_REPLAY then replay_fault := true; end;
+  if fault = FAULT_REPLAY | (fault = FAULT_ACTIVE & fault_class = NO_CLASS) then
+    events := events + 1;
+  end;
   if fault = FAULT_UNUSED then
+    events := 1;
     fault := FAULT_ACTIVE;
+  end;
+  if fault = FAULT_ACTIVE & fault_class = NO_CLASS then
     fault_class := class;
   end;
+end;
+
+function may_upset(): boolean;
+begin
+  return fault = FAULT_UNUSED & isundefined(restore) & isundefined(flag.class);
+end;
+
+procedure start_upset();
+begin
+  events := 1;
+  fault := FAULT_ACTIVE;
+  fault_class := NO_CLASS;
 end;
 
 -- CORE: ISSUE PORT
@@ -840,6 +988,36 @@ ruleset class: class_t do
   end;
 endruleset;
 
+-- UPSETS
+-- One flipped bit in the tag or register field of the entry written in this cycle, the
+-- earliest that it can matter. The thread is held three times and voted, so a flipped
+-- copy changes nothing and only the old rule has that upset.
+ruleset kind: upset_t; west: boolean do
+  rule "upset of the entry written in this cycle"
+    step = STEP_CLOCK & !checkstop & may_upset() & upset_pick = NO_UPSET & kind != NO_UPSET
+    & (kind != THREAD_UPSET | OLD_ENTRY_MATCH)
+    & (west -> !isundefined(west2.thread)) & (!west -> is_writer(pipe[7]))
+  ==>
+  begin
+    upset_pick := kind;
+    upset_west := west;
+    start_upset();
+  end;
+endruleset;
+
+-- A flipped bit of the write-order mask, or of a field it is built from, shows a
+-- conflict to the load or vector result to FPR 0 accepted in this cycle
+rule "upset of the write-order mask"
+  step = STEP_CLOCK & !checkstop & may_upset() & !order_pick
+  & !fault_pick[LOAD_PORT] & !fault_pick[VEC_PORT]
+  & ((!isundefined(load_hold.thread) & !west_ready_vec)
+     | (!isundefined(vec_hold.thread) & west_ready_vec & program[vec_hold.thread][vec_hold.index].reg = 0))
+==>
+begin
+  order_pick := true;
+  start_upset();
+end;
+
 -- CLOCK
 rule "clock"
   step = STEP_CLOCK & !checkstop
@@ -857,6 +1035,8 @@ var
   e: slot_t;
   wb_fpr: boolean;
   faulty_check: boolean;
+  count: slot_count_t;
+  hit_bad: boolean;
 begin
   -- handshakes of this cycle
   issued := issue_pick != PICK_NONE;
@@ -869,11 +1049,38 @@ begin
 
   if !isundefined(restore) then
     -- RESTORE
-    -- Address 0 is read in E and FPR 0 of both threads is written at the end of E+2.
+    -- Address 0 is read in E and FPR 0 of both threads is written at the end of E+2 from
+    -- the youngest entry of each slice, whose parity is checked.
     if restore = 2 then
       for u: thread_t do
         for s: slice_t do
-          fpr[u][s] := overlay(u, 0, s);
+          fpr[u][s] := checkpoint[u][0][s];
+          undefine e;
+          for a: slot_t do
+            for f: slot_t do
+              if !isundefined(ub[f].thread) then
+                if ub[f].age = a & stored_thread(f) = u & stored_reg(f) = 0 & ub[f].mask[s] then
+                  fpr[u][s] := ub[f].data;
+                  e := f;
+                end;
+              end;
+            end;
+          end;
+          if !isundefined(e) & !checkstop then
+            if bad(e) then
+              checkstop := true;
+              if !isundefined(rollback_thread) & ub[e].thread != rollback_thread then
+                stop := OTHER_THREAD_STOP;
+              else
+                stop := RESTORE_STOP;
+              end;
+            end;
+          end;
+        end;
+      end;
+      for f: slot_t do
+        if !isundefined(ub[f].thread) then
+          if bad(f) then stale[ub[f].thread] := true; end;
         end;
       end;
     end;
@@ -964,15 +1171,25 @@ begin
     end;
 
     -- C1: match and parity
+    -- A retire that matches two entries, or none while an entry of its thread is bad,
+    -- is an update-buffer parity error. One that matches none otherwise is a protocol
+    -- error.
     if !isundefined(commit1.thread) then
       t := commit1.thread;
       i := commit1.index;
-      assert matches(t, tag_of(i)) = 1 "retire matches no entry or several";
       for f: slot_t do
-        if !isundefined(ub[f].thread) then
-          if ub[f].thread = t & ub[f].tag = tag_of(i) then
-            commit1.slot := f;
-          end;
+        if takes_retire(f, t, tag_of(i)) then
+          commit1.slot := f;
+        end;
+      end;
+      count := retire_matches(t, tag_of(i));
+      hit_bad := exists f: slot_t do takes_retire(f, t, tag_of(i)) & bad(f) end;
+      if commit1.fault = NO_CLASS then
+        if count > 1 | hit_bad | (count = 0 & bad_entry_of(t)) then
+          commit1.fault := RETIRE_ENTRY;
+        elsif count = 0 then
+          checkstop := true;
+          stop := PROTOCOL_STOP;
         end;
       end;
       if commit1.fault != NO_CLASS then
@@ -996,7 +1213,7 @@ begin
     if is_writer(pipe[7]) then
       t := pipe[7].thread;
       i := pipe[7].index;
-      write_entry(t, i);
+      write_entry(t, i, (upset_west ? NO_UPSET : upset_pick));
       wb_fpr := true;
       disarm(t, i, PACKET);
     end;
@@ -1021,7 +1238,11 @@ begin
       if wb_fpr & program[t][i].reg = 0 then
         assert pipe[7].thread != t "WB and west write meet on one FPR";
       end;
-      write_entry(t, i);
+      write_entry(t, i, (upset_west ? upset_pick : NO_UPSET));
+      if west2.conflict then
+        checkstop := true;
+        stop := PROTOCOL_STOP;
+      end;
       if program[t][i].kind = LOAD then
         disarm(t, i, LOAD_PORT);
       else
@@ -1090,7 +1311,9 @@ begin
     if load_go | vec_go then
       west1.thread := west_ref.thread;
       west1.index := west_ref.index;
-      west1.fault := (load_go & fault_pick[LOAD_PORT]) | (vec_go & fault_pick[VEC_PORT]);
+      west1.fault := (load_go & fault_pick[LOAD_PORT]) | (vec_go & fault_pick[VEC_PORT])
+                     | (order_pick & !OLD_ORDER_CHECK);
+      west1.conflict := order_pick & OLD_ORDER_CHECK;
       if load_go then
         check_first(west_ref.thread, west_ref.index, LOAD_PORT);
       else
@@ -1116,6 +1339,10 @@ begin
           check_first(compl_hold.thread, compl_hold.index, RETIRE_ENTRY);
         end;
       end;
+      if extra_armed & !extra_seen & compl_hold.thread = extra_failed.thread then
+        extra_seen := true;
+        assert compl_hold.index = extra_failed.index "replay does not start with the oldest item of the rolled-back thread";
+      end;
       if resend_count > 0 then
         assert resend[0].retire & resend[0].item = compl_hold "retire out of order";
         pop_resend();
@@ -1139,6 +1366,9 @@ begin
   issue_pick := PICK_NONE;
   undefine issue_thread;
   for c: class_t do fault_pick[c] := false; end;
+  upset_pick := NO_UPSET;
+  upset_west := false;
+  order_pick := false;
   step := STEP_ISSUE;
 end;
 
@@ -1155,9 +1385,14 @@ invariant "each entry owned by one item"
       -> exists e: slot_t do !isundefined(ub[e].thread) & ub[e].thread = t & ub[e].tag = tag_of(i) & ub[e].data = i + 1 end
   end end;
 
+-- A bad entry whose upset register keeps it out of the overlay leaves its thread's FPR
+-- stale until the retire of that entry rolls the thread back
 invariant "FPR copy equals the architected state"
   (!checkstop & (isundefined(restore) | restore > 2)) ->
-  forall t: thread_t do forall s: slice_t do fpr[t][s] = golden(t, 0, s, false) end end;
+  forall t: thread_t do !stale[t] -> forall s: slice_t do fpr[t][s] = golden(t, 0, s, false) end end;
+
+invariant "a stale FPR copy only after two faults"
+  forall t: thread_t do stale[t] -> events = 2 end;
 
 invariant "checkpoint with entries equals the architected state"
   !checkstop ->
@@ -1170,8 +1405,11 @@ invariant "checkpoint equals the retired program"
     checkpoint[t][r][s] = golden(t, r, s, true)
   end end end;
 
-invariant "checkstop only on a second failure"
-  checkstop -> replay_fault;
+invariant "no checkstop on a single fault or upset"
+  checkstop -> events = 2;
+
+invariant "checkstop only on a second failure or a bad entry of the other thread"
+  checkstop -> (stop = SECOND_FAILURE | stop = OTHER_THREAD_STOP);
 
 invariant "armed until the failed item completes"
   (armed != NO_CLASS & isundefined(restore)) -> !isundefined(failed.thread);

@@ -462,7 +462,7 @@ def restart(unit, thread):
     unit.load(thread, 4, 4 + 2 * thread, load_data((FOUR, THREE)[thread]))
 
 
-@pytest.mark.parametrize("field, bit", [("tag", 7), ("tag", 0), ("thread", 0), ("vr", 3), ("mask", 2)])
+@pytest.mark.parametrize("field, bit", [("tag", 7), ("tag", 0), ("vr", 3), ("mask", 2)])
 @pytest.mark.parametrize("victim", [0, 1])
 def test_entry_control_upset_rolls_back(victim, field, bit):
     unit = two_thread_buffer()
@@ -490,12 +490,291 @@ def test_entry_control_upset_rolls_back(victim, field, bit):
     assert unit.fpr == clean.fpr and unit.checkpoint == clean.checkpoint
 
 
-def test_entry_control_upset_used_by_restore_checkstops():
+@pytest.mark.parametrize("copy", [0, 1, 2])
+@pytest.mark.parametrize("victim", [0, 1])
+def test_thread_copy_upset_is_voted_out(victim, copy):
     unit = two_thread_buffer()
-    unit.upset_entry_control(1, 5, "mask", 3)
+    other = 1 - victim
+    unit.upset_entry_control(victim, 2, "thread", copy)
+    assert all(e.control_good for e in unit.ub)
+
+    # the other thread's entry with the same tag is retired first
+    assert unit.retire(other, 2)
+    assert unit.retire(victim, 2)
+    unit.retire_all()
+    clean = two_thread_buffer()
+    clean.retire_all()
+    assert unit.recoveries == [] and not unit.checkstop
+    assert unit.fpr == clean.fpr and unit.checkpoint == clean.checkpoint
+
+
+def test_two_thread_copies_move_the_entry():
+    unit = two_thread_buffer()
+    entry = unit._find_entry(0, 4)
+    unit.upset_entry_control(0, 4, "thread", 0)
+    unit.upset_entry_control(0, 4, "thread", 2)
+    assert entry.thread == 1 and entry.control_good
+
+
+# younger entry whose tag becomes that of an older live entry of its thread, and the
+# retires ahead of it
+SAME_THREAD_TAGS = {0: (3, 0, [2]), 1: (6, 2, [2, 5])}
+
+
+@pytest.mark.parametrize("victim", [0, 1])
+def test_upset_tag_equal_to_live_entry_takes_no_retire(victim):
+    unit = two_thread_buffer()
+    tag, bit, ahead = SAME_THREAD_TAGS[victim]
+    unit.upset_entry_control(victim, tag, "tag", bit)
+    value = unit.fpr[victim][2]
+
+    for older in ahead:
+        assert unit.retire(victim, older)
+    assert unit.recoveries == []
+    assert unit.checkpoint[victim][2] >> 64 == value
+    assert unit.retire(victim, tag) is False
+    assert unit.recoveries == [Recovery(1 << unit_model.UB_PARITY, victim, tag, True)]
+    assert not any(e.thread == victim for e in unit.ub)
+    assert unit.consistent()
+
+    if victim == 0:
+        restart(unit, 0)
+    else:
+        unit.load(1, 4, 6, load_data(THREE))
+    unit.retire_all()
+    clean = two_thread_buffer()
+    clean.retire_all()
+    assert unit.fpr == clean.fpr and unit.checkpoint == clean.checkpoint
+    assert unit.armed is None
+
+
+# two flips that keep the control parity and give the tag of a live entry
+DOUBLE_UPSETS = {0: (4, [("tag", 2), ("tag", 1)]), 1: (6, [("vr", 0), ("tag", 2)])}
+
+
+@pytest.mark.parametrize("victim", [0, 1])
+def test_retire_matching_two_entries_rolls_back(victim):
+    unit = two_thread_buffer()
+    other = 1 - victim
+    kept = [(e.thread, e.tag) for e in unit.ub if e.thread == other]
+    tag, flips = DOUBLE_UPSETS[victim]
+    entry = unit._find_entry(victim, tag)
+    for field, bit in flips:
+        unit.upset_entry_control(victim, entry.tag, field, bit)
+    assert all(e.control_good for e in unit.ub)
+    assert [e.tag for e in unit.ub if e.thread == victim].count(2) == 2
+
+    assert unit.retire(victim, 2) is False
+    assert not unit.checkstop
+    assert unit.recoveries == [Recovery(1 << unit_model.UB_PARITY, victim, 2, True)]
+    assert [(e.thread, e.tag) for e in unit.ub] == kept
+    assert unit.consistent()
+
+
+def test_double_match_under_mask_commits_both():
+    unit = two_thread_buffer()
+    unit.issue(issue_packet(unit_model.OP_CFGW, b=unit_model.CHECK_MASK, value=1 << unit_model.UB_PARITY))
+    unit.upset_entry_control(0, 4, "tag", 2)
+    unit.upset_entry_control(0, 0, "tag", 1)
+    assert unit.retire(0, 2)
+    assert unit.config[unit_model.MASKED] == 1 and unit.recoveries == []
+    assert [e.tag for e in unit.ub if e.thread == 0] == [3]
+    assert unit.checkpoint[0][6] >> 64 == THREE | FOUR
+
+
+@pytest.mark.parametrize("victim", [0, 1])
+def test_unmatched_retire_with_bad_entry_of_other_thread(victim):
+    unit = two_thread_buffer()
+    other = 1 - victim
+    unit.upset_entry_control(other, VICTIM_TAGS[other], "tag", 0)
     with pytest.raises(Checkstop):
-        unit.load(0, 7, 7, load_data(ONE) ^ (1 << 64))
-    assert unit.config[unit_model.FIR] & (1 << unit_model.UNCORRECTABLE)
+        unit.retire(victim, 77)
+    assert unit.recoveries == []
+    assert unit.config[unit_model.FIR] == 1 << unit_model.PROTOCOL
+
+
+@pytest.mark.parametrize("met", [True, False])
+@pytest.mark.parametrize("victim", [0, 1])
+def test_rollback_keeps_bad_entry_of_other_thread(victim, met):
+    unit = two_thread_buffer()
+    other = 1 - victim
+    unit.upset_entry_control(other, VICTIM_TAGS[other], *(("mask", 3) if met else ("vr", 4)))
+    unit.upset_entry(victim, 2)
+    if met:
+        with pytest.raises(Checkstop):
+            unit.retire(victim, 2)
+        assert unit.config[unit_model.FIR] & (1 << unit_model.UNCORRECTABLE)
+        return
+
+    # a bad entry at VR 16 and above is not used by the restore and waits for its retire
+    assert unit.retire(victim, 2) is False
+    assert [e.tag for e in unit.ub if not e.control_good] == [VICTIM_TAGS[other]]
+    restart_thread(unit, victim)
+    for tag in (2, VICTIM_TAGS[victim], 4 + 2 * victim):
+        assert unit.retire(victim, tag)
+    assert unit.armed is None
+    assert unit.retire(other, 2)
+    assert unit.retire(other, VICTIM_TAGS[other]) is False
+    assert unit.recoveries[-1] == Recovery(1 << unit_model.UB_PARITY, other, VICTIM_TAGS[other], True)
+    assert not unit.checkstop
+
+
+# RECOVERY THAT MEETS A BAD ENTRY
+
+def restart_thread(unit, thread):
+    """Send every item of the thread in two_thread_buffer again, from its load of F2."""
+    unit.load(thread, 2, 2, load_data((THREE, FOUR)[thread]))
+    unit.issue(victim_packet(thread))
+    unit.load(thread, 4, 4 + 2 * thread, load_data((FOUR, THREE)[thread]))
+
+
+def cause_load(unit, thread, bad):
+    return unit.load(thread, 7, 40, load_data(ONE) ^ (bad << 64)), 1 << unit_model.LOAD_PARITY, 40
+
+
+def cause_issue(unit, thread, bad):
+    packet = issue_packet(fp.FADD, thread=thread, a=1, b=2, t=7, tag=40)
+    return unit.issue(packet, byte_parity(packet, 6) ^ bad), 1 << unit_model.ISSUE_PARITY, 40
+
+
+def cause_retire(unit, thread, bad):
+    good = (unit_model.odd_parity(thread) << 1) | unit_model.odd_parity(2)
+    return unit.retire(thread, 2, good ^ bad), 1 << unit_model.COMPLETION_PARITY, 2
+
+
+RECOVERY_CAUSES = [cause_load, cause_issue, cause_retire]
+
+
+@pytest.mark.parametrize("cause", RECOVERY_CAUSES, ids=[c.__name__ for c in RECOVERY_CAUSES])
+@pytest.mark.parametrize("cause_thread", [0, 1])
+@pytest.mark.parametrize("bad_thread", [0, 1])
+def test_recovery_rolls_back_thread_of_bad_entry(bad_thread, cause_thread, cause):
+    unit = two_thread_buffer()
+    other = 1 - bad_thread
+    unit.upset_entry_control(bad_thread, VICTIM_TAGS[bad_thread], "mask", 3)
+    kept = [(e.thread, e.tag) for e in unit.ub if e.thread == other]
+    other_fprs = list(unit.fpr[other])
+
+    result, cause_bit, tag = cause(unit, cause_thread, True)
+    assert result in (None, False)
+    assert not unit.checkstop
+    bits = cause_bit | (1 << unit_model.UB_PARITY)
+    assert unit.recoveries == [Recovery(bits, cause_thread, tag, True, bad_thread)]
+    assert unit.config[unit_model.FIR] == bits | (1 << 15) | (cause_thread << 16) | (tag << 24)
+    assert [(e.thread, e.tag) for e in unit.ub] == kept
+    assert unit.fpr[bad_thread] == [v >> 64 for v in unit.checkpoint[bad_thread][:16]]
+    assert unit.fpr[other] == other_fprs
+    assert unit.armed == ((cause_bit, None), (1 << unit_model.UB_PARITY, bad_thread))
+
+    restart_thread(unit, bad_thread)
+    result, _, _ = cause(unit, cause_thread, False)
+    assert result not in (None, False)
+    if cause is cause_retire and cause_thread == bad_thread:
+        assert unit.armed is None
+    else:
+        assert unit.armed == ((1 << unit_model.UB_PARITY, bad_thread),)
+    unit.retire_all()
+    assert unit.armed is None and not unit.checkstop
+
+    clean = two_thread_buffer()
+    cause(clean, cause_thread, False)
+    clean.retire_all()
+    assert unit.fpr == clean.fpr and unit.checkpoint == clean.checkpoint
+
+
+@pytest.mark.parametrize("bad_thread", [0, 1])
+def test_error_before_rolled_back_thread_retires_is_second_failure(bad_thread):
+    unit = two_thread_buffer()
+    unit.upset_entry_control(bad_thread, VICTIM_TAGS[bad_thread], "tag", 5)
+    assert cause_load(unit, 0, True)[0] is False
+    assert cause_load(unit, 0, False)[0] is True
+    assert unit.armed == ((1 << unit_model.UB_PARITY, bad_thread),)
+
+    # the other thread's retire does not complete the rollback
+    unit.retire(1 - bad_thread, 2)
+    with pytest.raises(Checkstop):
+        unit.load(1, 8, 41, load_data(ONE) ^ (1 << 64))
+    assert unit.config[unit_model.FIR] & (1 << unit_model.SECOND_FAILURE)
+
+
+def mask_buffer_checker(unit):
+    unit.issue(issue_packet(unit_model.OP_CFGW, b=unit_model.CHECK_MASK, value=1 << unit_model.UB_PARITY))
+
+
+def upset_both_threads(unit):
+    unit.upset_entry_control(0, 4, "mask", 3)
+    unit.upset_entry_control(1, 6, "mask", 3)
+
+
+@pytest.mark.parametrize("setup", [mask_buffer_checker, upset_both_threads])
+@pytest.mark.parametrize("bad_thread", [0, 1])
+def test_recovery_meeting_bad_entry_checkstops(bad_thread, setup):
+    unit = two_thread_buffer()
+    setup(unit)
+    unit.upset_entry_control(bad_thread, VICTIM_TAGS[bad_thread], "vr", 1)
+    with pytest.raises(Checkstop):
+        cause_load(unit, 1 - bad_thread, True)
+    fir = unit.config[unit_model.FIR]
+    assert fir & (1 << unit_model.UNCORRECTABLE) and not fir & (1 << unit_model.UB_PARITY)
+
+
+# WRITE-ORDER CHECK
+
+def send_west(unit, port, thread, conflict=False, doubt=False, vr=7, tag=40):
+    if port == "load":
+        return unit.load(thread, vr, tag, load_data(ONE), order_conflict=conflict, order_doubt=doubt)
+    return unit.vector(thread, vr, tag, ONE << 64 | TWO, order_conflict=conflict, order_doubt=doubt)
+
+
+PORT_CHECKERS = {"load": unit_model.LOAD_PARITY, "vector": unit_model.VECTOR_PARITY}
+
+
+@pytest.mark.parametrize("port", ["load", "vector"])
+@pytest.mark.parametrize("thread", [0, 1])
+def test_order_conflict_in_doubt_is_port_error(thread, port):
+    unit = two_thread_buffer()
+    before = unit.fpr_view()
+    entries = len(unit.ub)
+    checker = PORT_CHECKERS[port]
+
+    assert send_west(unit, port, thread, conflict=True, doubt=True) is False
+    assert not unit.checkstop
+    assert unit.recoveries == [Recovery(1 << checker, thread, 40, False)]
+    assert unit.config[unit_model.FIR] == (1 << checker) | (1 << 15) | (thread << 16) | (40 << 24)
+    assert unit.fpr_view() == before and len(unit.ub) == entries
+    assert unit.armed == ((1 << checker, None),)
+
+    assert send_west(unit, port, thread) is True
+    assert unit.armed is None and unit.fpr[thread][7] == ONE
+
+
+@pytest.mark.parametrize("port", ["load", "vector"])
+@pytest.mark.parametrize("thread", [0, 1])
+def test_order_conflict_in_doubt_under_mask_is_written(thread, port):
+    unit = two_thread_buffer()
+    unit.issue(issue_packet(unit_model.OP_CFGW, b=unit_model.CHECK_MASK, value=1 << PORT_CHECKERS[port]))
+    assert send_west(unit, port, thread, conflict=True, doubt=True) is True
+    assert not unit.checkstop and unit.recoveries == []
+    assert unit.config[unit_model.MASKED] == 1
+    assert unit.fpr[thread][7] == ONE and unit.ub[-1].tag == 40
+
+
+@pytest.mark.parametrize("port", ["load", "vector"])
+@pytest.mark.parametrize("thread", [0, 1])
+def test_order_conflict_without_doubt_checkstops(thread, port):
+    unit = two_thread_buffer()
+    with pytest.raises(Checkstop):
+        send_west(unit, port, thread, conflict=True)
+    assert unit.config[unit_model.FIR] == 1 << unit_model.PROTOCOL
+    assert unit.fpr[thread][7] == ONE and unit.recoveries == []
+
+
+@pytest.mark.parametrize("thread", [0, 1])
+def test_order_doubt_alone_changes_nothing(thread):
+    unit = two_thread_buffer()
+    assert send_west(unit, "load", thread, doubt=True)
+    assert send_west(unit, "vector", thread, conflict=True, vr=23, tag=41)
+    assert unit.recoveries == [] and not unit.checkstop
 
 
 def test_unmatched_retire_is_protocol_error_without_bad_entry():
@@ -523,7 +802,7 @@ def test_unmatched_retire_under_mask_is_dropped():
     assert not unit.checkstop and unit.config[unit_model.MASKED] == 1
 
     unit.issue(issue_packet(unit_model.OP_CFGW, b=unit_model.CHECK_MASK, value=1 << unit_model.UB_PARITY))
-    unit.upset_entry_control(1, 5, "thread", 0)
+    unit.upset_entry_control(1, 5, "tag", 4)
     assert unit.retire(1, 5) is False
     assert not unit.checkstop and unit.recoveries == [] and unit.config[unit_model.MASKED] == 2
 
@@ -549,8 +828,10 @@ def stop_uncorrectable(unit):
 
 
 def stop_bad_entry(unit):
+    unit.load(1, 6, 3, load_data(TWO))
     unit.upset_entry_control(0, 2, "mask", 2)
-    unit.load(0, 5, 3, load_data(ONE) ^ (1 << 64))
+    unit.upset_entry_control(1, 3, "tag", 6)
+    unit.load(0, 5, 4, load_data(ONE) ^ (1 << 64))
 
 
 def stop_overflow(unit):
