@@ -21,8 +21,10 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQNx2* DFFHQNx3* DFFHQx4* DFFLQ* DFFASRHQ
            ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 
-# Layout repairs may size scan flops and clock gates but bring in no other sequential cell.
-LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL*
+# Layout repairs may size scan flops and clock gates but bring in no other sequential cell. Clock gates stop at
+# x4: each gate's clock pin loads a leaf of the tree, and nine x8 gates on one leaf came to 62 fF, over the
+# 60 fF limit.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICGx5* ICGx6* ICGx8*
 
 # BACK END
 # The macro has no layout of its own, so the GDS keeps it as an empty cell.
