@@ -33,7 +33,7 @@ export SYNTH_RESET = rst_n
 export SYNTH_LIBS = $(SLOW_LIBS)
 export SYNTH_DONT_USE = $(DONT_USE)
 
-.PHONY: all synth floorplan place picture cts route final routed-picture hold-classes handoff signoff ci ci-signoff ci-model model ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
+.PHONY: all synth floorplan place picture cts route final routed-picture pin-map hold-classes handoff signoff ci ci-signoff ci-model model ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
         cell-count versions clean-flow FORCE
 all: place
 
@@ -151,7 +151,7 @@ hold-classes: $(BUILD)/6_1_fill.odb
 	@cat $(HOLD_CLASSES_REPORT)
 
 # FILL AND FINAL VIEWS
-final: $(BUILD)/final.gds routed-picture
+final: $(BUILD)/final.gds routed-picture pin-map
 
 $(BUILD)/6_1_fill.odb: $(call stamp,$(BUILD)/5_3_eco.odb flow/fill.tcl $(BACK_END_FILES))
 	$(call layout,6_1_fill,$(BUILD)/5_3_eco.odb,fill,$(TREE_ENV))
@@ -169,6 +169,13 @@ $(BUILD)/final.gds: $(call stamp,$(BUILD)/6_1_fill.odb flow/gds.py)
 
 # HAND-OFF VIEWS
 include flow/handoff.mk
+
+# The pin map of the integration notes, from the final DEF.
+PIN_MAP = doc/pin_map.rst
+pin-map: $(PIN_MAP)
+
+$(PIN_MAP): $(call stamp,$(BUILD)/6_1_fill.odb flow/pin_map.py flow/settings.tcl)
+	python3 flow/pin_map.py --def $(BUILD)/final.def --settings flow/settings.tcl --output $@
 
 # The routed picture, like the placed one, from the final DEF.
 ROUTED_PICTURE = doc/images/routed.png

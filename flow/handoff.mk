@@ -1,6 +1,7 @@
 # HAND-OFF VIEWS
 # The kit has one set of extraction rules, so one SPEF serves every corner, and the SDC writer, the timing
-# views and the error-to-hold reports all read it. Each mode's SDC is written flat from the final layout,
+# views and the error-to-hold reports all read it. The views that are committed lose the writer's stamp
+# line, which names the tool and its build rather than the view. Each mode's SDC is written flat from the final layout,
 # with the port budgets taken from its tree. Each corner's Liberty comes from a session with that corner
 # alone loaded, and from the functional SDC without its port drivers.
 HANDOFF = $(BUILD)/handoff
@@ -42,6 +43,7 @@ $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_INPUTS) $(call stamp,flow/handoff_lef.tcl)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	$(call step,handoff_lef,env HANDOFF_DB=$(BUILD)/final.odb HANDOFF_LEF=$@ HANDOFF_WORK=$(HANDOFF_WORK) \
 	    $(LAYOUT) flow/handoff_lef.tcl)
+	@sed -i '/generated-by:/d' $@
 	@grep -h "^keep-out" $(LOGS)/handoff_lef.log
 
 $(HANDOFF)/$(DESIGN).%.sdc: $(HANDOFF_SPEF) $(call stamp,constraints/%.sdc flow/handoff_sdc.tcl)
@@ -54,6 +56,7 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).func.sdc $(call stamp,flow/hand
 	@test -n "$(HANDOFF_LIBS_$*)" || { echo "no libraries for the corner $*"; exit 1; }
 	$(call step,handoff_$*_lib,env $(HANDOFF_ENV) HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" HANDOFF_CORNER=$* \
 	    HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/func.views.sdc HANDOFF_LIB=$@ $(LAYOUT) flow/handoff_views.tcl)
+	@sed -i '/generated-by:/d' $@
 
 # The error-to-hold reports of the own checks, timed on the hand-off's SPEF.
 $(HANDOFF)/reports/error_to_hold_%.rpt: $(HANDOFF_SPEF) $(call stamp,scripts/error_to_hold.tcl constraints/func.sdc)

@@ -28,3 +28,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[rebuilt]]
+committed = "views/floralarch_fpu.lef"
+built = "build/floralarch_fpu/handoff/floralarch_fpu.lef"
+
+[[rebuilt]]
+committed = "views/floralarch_fpu_*.lib"
+built = "build/floralarch_fpu/handoff/floralarch_fpu_*.lib"
