@@ -95,9 +95,9 @@ Upsets
 ------
 
 The sign-off testbench sees the unit only at its ports, so upsets of stored state are
-checked by ``tb/upset_tb.sv``. It runs the RTL with the behavioural macro model and flips
-stored bits through hierarchical references, all of which are defined in one block at the
-top of the file:
+checked by ``tb/upset_tb.sv``. It runs the RTL with the behavioural macro model. Most cases
+flip stored bits through hierarchical references, all of which are defined in one block at
+the top of the file:
 
 * the tag, any of the three thread copies, the VR or the mask of an update-buffer entry,
   found by its valid bit, thread and tag,
@@ -116,15 +116,52 @@ interface specification. It checks the cycles of ``status_recovery``, ``status_r
 ``status_thread``, ``checkstop`` and the four readies, every result that a packet owes, and
 the FIR, RECOVERIES, MASKED and CORRECTED read with CFGR. The unit is reset before each case.
 
-Upsets are planted only when ``UPSET_PLANT`` is defined, which ``check-upset`` does. Without
-it the bench reaches nothing inside the design, runs the same traffic and expects the outcome
-without upsets, and prints ``UPSET DONE 50 cases without upsets``. Sign-off runs it in that
-form as an extra bench, for its coverage and mutants. ``UPSET_ONE_THREAD_FLOP`` lets the bench
-compile against RTL that holds an entry's thread in one flop.
+Upsets are planted through these references only when ``UPSET_PLANT`` is defined, which
+``check-upset`` does. Without it the bench reaches nothing inside the design, runs the same
+traffic and expects the outcome without upsets, and prints ``UPSET DONE 50 cases without
+upsets``. ``UPSET_ONE_THREAD_FLOP`` lets the bench compile against RTL that holds an
+entry's thread in one flop.
+
+The plusarg ``+test`` chooses the cases: ``upset`` (the default) runs cases 1 to 12,
+``rollback`` case 15 and ``ecc`` case 13 or 14. Cases 13 to 15 are the same in both forms.
+Case 15 needs no upset. Cases 13 and 14 take theirs from the macro model
+``tb/models/fakeram_32x46.sv``, which flips stored bits when it is given the plusargs
+below and behaves exactly as before without them. The bench reads the same plusargs to
+know when and where each flip lands. A mask of one bit gives case 13 and a mask of two
+codeword bits case 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Plusarg
+     - Meaning
+   * - ``+fakeram_flip_bits=MASK``
+     - Bits to flip, in hex. Without it the model flips nothing.
+   * - ``+fakeram_flip_addr=A``
+     - Word address, the same in all eight macros (default 0)
+   * - ``+fakeram_flip_cycle=N``
+     - Rising clock edge, counted from 1, after whose access the first flip acts (default 1)
+   * - ``+fakeram_flip_every=P``
+     - Edges between flips. Without it there is one flip.
+   * - ``+fakeram_flip_count=K``
+     - Number of flips (default 1). Each flip moves the mask up one bit, rotating within the
+       46-bit word.
+
+Sign-off runs the bench in its port-only form as an extra bench of five runs, for its
+coverage and mutants:
+
+* ``+test=upset``,
+* ``+test=rollback``,
+* ``+test=ecc`` with one bit at address 0, starting at bit 0, 46 flips 160 edges apart from
+  edge 120,
+* the same at address 15, starting at bit 20,
+* ``+test=ecc`` with bits 4 and 35 at address 11, one flip at edge 120.
 
 In the table, ``a`` is the handshake of a load or vector result and ``t`` that of a packet.
 Operations read FPR 1 (1.5) and FPR 2 (2.0), which are loaded and retired in both threads
 first, and a writing operation targets FPR 4. Cases 2 and 5 to 12 run in both threads.
+In cases 13 and 14, A is the address of the model's flips.
 
 .. list-table::
    :header-rows: 1
@@ -217,14 +254,41 @@ first, and a writing operation targets FPR 4. Cases 2 and 5 to 12 run in both th
      - The recovery stays armed for bit 10, so the load's error is a second failure:
        ``checkstop`` rises in ``a+3`` with no new recovery, and the FIR adds bit 13 to the
        first record.
+   * - 13
+     - One bit of the words at address A of all eight macros, flipped by the model. Before
+       each flip FPR A of both threads is loaded with a new value and retired, which also
+       removes the previous flip. After it, a one-shot injection at the load port and a
+       load (to FPR 9, or 8 when A is 9) start a recovery, and the load is sent again and
+       retired.
+     - CKRD returns the four restored words (slices 0 and 1 of both threads) with the flip.
+       After the recovery FPR A of both threads reads its value exactly, CORRECTED rises by
+       four for a codeword bit (0 to 38) and stays for a spare bit (39 to 45), RECOVERIES
+       rises by one, and the FIR keeps the first record.
+   * - 14
+     - Two codeword bits of the words at address A, flipped by the model once, then a
+       recovery as in case 13
+     - ``checkstop`` rises in E+3+A with ``status_recovery`` high up to it and
+       ``status_rollback`` low. The west and completion readies stay low. The FIR holds
+       bits 2 and 11 with the load's thread and tag, RECOVERIES reads 1 and CORRECTED 0.
+   * - 15
+     - No upset. After the operands are loaded, INJECT is armed for checker 10, and an
+       FADD, FMUL, FADD and FMUL of alternating threads (FPRs 4 to 7) take update-buffer
+       entries 0 to 3 in WB. Either thread starts, and either thread's first retire
+       takes the injection, so entry 3 belongs to the rolled-back thread in two variants
+       and to the other thread in the other two.
+     - Rollback of the retire's thread with E = ``h+2`` and the FIR bit 10 record of that
+       retire. The rolled-back thread's two FPRs read zero and the other thread's two read
+       their results, so the other thread's entries stayed for the overlay. The rolled-back
+       thread's two operations are issued again, all four are retired in program order,
+       and CKRD and FPRRD return every result in its own thread only. RECOVERIES reads 1.
 
 The bench prints a PASS or FAIL line for each case and ``UPSET DONE`` with the numbers of
 cases, failed cases and cycles, then ``BENCH PASS`` or ``BENCH FAIL``, and exits with an
 error on any mismatch. A watchdog ends it after 60,000 cycles. When a case meets a
-checkstop it did not expect, the bench reads the FIR with CFGR and prints it. The whole run
-takes 12,156 cycles and about 4 s in the simulator. Every case is listed first and run from
-one call, because Verilator inlines tasks and took more than 5 minutes to read the bench
-when each case had a call of its own.
+checkstop it did not expect, the bench reads the FIR with CFGR and prints it. The run of
+cases 1 to 12 takes 12,156 cycles and about 4 s in the simulator. Every case is listed
+first and run from one call, because Verilator inlines tasks and took more than 5 minutes
+to read the bench when each case had a call of its own.
 
 The selftest runs the check on five copies of the RTL, each with one change, and fails if
 a change matches nothing or if a copy passes. Each copy must be refused with the cases
@@ -245,7 +309,7 @@ single thread flop, found the unknown-retire checkstop before the update-buffer 
 for retires that match no entry, and a count of CORRECTED in checkstop. Both were mended,
 and all twelve runs passed.
 
-We ran the present bench on the RTL of commit 1aafd0a, before the write-order doubt, the
+We ran cases 1 to 12 on the RTL of commit 1aafd0a, before the write-order doubt, the
 voted entry thread and the rollback of a bad entry's thread in a restore, with
 ``UPSET_ONE_THREAD_FLOP`` defined. Cases 1, 3, 4 and 11 passed, and 38 of the 50 runs
 failed as follows.
@@ -285,6 +349,39 @@ On the RTL with the new rules all 50 runs pass (``UPSET DONE 50 cases, 0 failed,
 cycles``), the bench without ``UPSET_PLANT`` passes all 50 on both RTLs in the simulator and
 on the new RTL in Verilator (0.15 s), and the selftest refused its five copies with every
 expected message.
+
+Cases 13 to 15 were added for two mutants that survived sign-off's mutant runs with cases
+1 to 12 in port-only form, where nothing upsets a checkpoint word and no thread is rolled
+back. The first inverts syndrome bit 1 in the compare of one data bit in the restore
+decoder of thread 1, slice 1. The second inverts bit 3 of the thread match of the
+rollback, so entry 3 is dropped when it belongs to the other thread and kept when it
+belongs to the rolled-back one. We built a copy of the RTL with both changes behind
+plusargs, the decoder change at each of the 32 data bits in turn. With the decoder change
+the first ``ecc`` run failed at every bit, with a checkstop (FIR bit 11 added to the first
+record) at the flip of that bit. With the rollback change all four variants of case 15
+failed.
+
+With the RTL unchanged, cases 13 to 15 pass in both forms in the simulator and in
+Verilator. The two single-bit ``ecc`` runs take 7,435 cycles each, the two-bit run 214
+and the ``rollback`` run 1,264. All five sign-off runs of the upset bench together take
+about 0.4 s in Verilator. A plan whose flips come 120 edges apart or closer is refused,
+because FPR A cannot be committed between them (``flip 1 is planned in cycle 400``).
+``check-upset`` still runs 50 cases (12,156 cycles) and its selftest still refuses its
+five copies.
+
+We then ran sign-off's design, bench, coverage and mutants checks with the five runs as an
+extra bench. Every check passed. The mutants check caught 28 of the 30 mutants of the
+whole draw (93.3%, one more proved equivalent) and 20 of the 20 of the control draw, where
+the top-level testbench alone catches 26 and 20. The decoder mutant was caught by the first
+``ecc`` run, which checkstopped with FIR 0x40008804 at the flip of bit 23, and the
+rollback mutant by the ``rollback`` run, which failed all four cases. The two survivors
+left are the datapath mutants that change no output (Top-level testbench, What is not
+checked). Coverage stayed at 854 of 856 lines and 311 of 312 branches.
+
+The hook leaves the model as it was when its plusargs are absent. Sign-off's bench check of
+the top-level testbench passed with the changed model (15 of 15 items), and the 96 netlist
+simulations of a full sign-off run with it (48 runs each on the synthesized and the final
+netlist) all ended with ``BENCH PASS``.
 
 One weakness was found beside the bench, with a copy of it that is not kept. Target bit 2
 of an FMUL to FPR 4 was flipped in WB. FPRRD then read the result in FPR 0, FPR 4 read zero,

@@ -191,10 +191,8 @@ What is not checked
 * CORRECTED is only seen at zero, and checkstop cause 11 only through an entry with bad
   parity, because the ports cannot upset a checkpoint word. Every word that the unit
   writes is a codeword, so this bench never exercises the decoder's correction (which data
-  bit a nonzero syndrome flips), and a mutant in its syndrome compare survives every run.
-  The upset check (``check-upset``, own checks) corrects each of the 39 codeword bits and
-  reaches cause 11 through a two-bit upset, but it is not part of the sign-off's mutant
-  runs.
+  bit a nonzero syndrome flips). The upset bench's ``ecc`` runs do, with flips made by the
+  macro model, and sign-off runs them as an extra bench (own checks, Upsets).
 * The update-buffer parity error of a retire that matches no entry while an entry has
   bad control parity, because the ports cannot write such an entry. The upset check
   covers it.
@@ -217,6 +215,20 @@ at a shift of exactly 0, where the product-relative and addend-relative window e
 that the flag selects between are equal. We proved both with a SAT miter of the original
 against the mutated logic, with the selected exponent as an output. The same miter finds a
 difference when the bit is forced low.
+
+Two more mutants of the draw survive this bench alone and are caught by the upset bench,
+which sign-off runs in its port-only form as an extra bench (own checks, Upsets). One
+inverts syndrome bit 1 in the compare of data bit 23 in the restore decoder of thread 1,
+slice 1. Only a single-bit error in that bit of a restored word shows it, and the ports
+cannot make one. The upset bench's first ``ecc`` run, in which the macro model flips each
+bit of the words at address 0 in turn, checkstopped at bit 23. The other inverts the
+thread match of update-buffer entry 3 in a rollback, so that the entry is dropped when it
+belongs to the other thread and kept when it belongs to the rolled-back one. No run of
+this bench showed it, and the upset bench's ``rollback`` run, which fills entries 0 to 3
+with both threads before the rollback, failed in all four of its cases. In a sign-off run of the design, bench, coverage and
+mutants checks with the upset bench, 28 of the 30 mutants of the whole draw were caught
+(93.3%, against 26 by this bench alone) and 20 of the 20 of the control draw. The two left
+are the datapath mutants above.
 
 One mutant of the control draw also changes no output. It sticks the thread compare of the
 rollback term in the commit register's load enable
