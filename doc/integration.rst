@@ -16,7 +16,12 @@ Block and pins
   on M1 to M7 only. M8 and M9 carry the block's power mesh and its supply pins, so the
   core's grid connects from above at M9 or higher.
 * A 10 x 10 um keep-out for the core's thermal sensor and critical-path monitor lies 40% of
-  the width in from the west edge and halfway up. It holds no cells and no metal below M5.
+  the width in from the west edge and halfway up. It holds no cells and no metal below M5,
+  and the LEF abstract leaves M1 to M4 open over it.
+* The die of run 005 is 148.284 x 98.82 um. The tables below give every signal pin group
+  with its edge, layer and place, the keep-out box and the supply pins, as laid out.
+
+.. include:: pin_map.rst
 
 Timing
 ------
@@ -27,7 +32,15 @@ Timing
 * Every input is registered at the edge and every output comes from a register. The block
   was closed against these external delays, counted from the mean clock arrival at its
   registers: issue and completion inputs 530 ps, load inputs 470 ps, vector inputs 590 ps,
-  result, status and ready outputs 530 ps, ``checkstop`` 470 ps.
+  result, status and ready outputs 530 ps, ``checkstop`` 470 ps. Each input was driven by
+  a BUFx2_ASAP7_75t_R and each output loaded with 10 fF; a stronger driver or a smaller load
+  leaves more of the budget, a weaker one or a larger load less.
+* The SDC of each mode carries the electrical limits: 120 ps data and 70 ps clock
+  transition, 60 fF and a fanout of 32. In shift the scan enable is timed with its 4 ns
+  budget like any other input.
+* Clock latency at the registers is 266 ps at SS, 188 ps at TT and 144 ps at FF (mean
+  arrival, run 005), and the Liberty views give it through their clock arcs. Hold inside the
+  block is +9.1 ps at FF.
 * ``rst_n`` is synchronous and must be held low for at least one cycle. The readies rise 33
   cycles after the first cycle with ``rst_n`` high.
 
@@ -53,6 +66,19 @@ Power
 
 Static IR drop is budgeted at 3% per rail for the block alone, with each checkpoint macro
 counted at 1.2 mW. The core's grid adds its own drop, so the core must budget the sum.
+
+* Run 005 measured 46.4 mW on the bench's workload at 850 MHz (internal 28.0, switching 7.8,
+  leakage 1.0 mW, and 29.0 mW of it in the macros at their stated 1.2 mW and Liberty), and a
+  static drop of 1.39% (9.7 mV) fed at the M9 supply pins. The macro figures are estimates,
+  since the macros have a typical-only view.
+* VDD and VSS come out on M9 as vertical straps 1.6 um wide at a pitch of 17.28 um for each
+  net, over the block's full height (supply pin table above). M9 is the kit's top routing
+  layer, so the core's grid meets them on M9 itself: its M9 straps must run on the same
+  positions, or its grid must come down to them through a layer that it places above the
+  block's pins in its own stack. Under M9 the block's mesh continues on M8 at the same pitch,
+  M7 at 8.64 um, M6 at 4.32 um and M5 at 2.16 um, with M1 and M2 rails on every row.
+* The fill holds 29,264 decap cells (4,207 um2, 30% of the core), which sign-off counts as
+  fill, not as placed cells.
 
 Hand-off views
 --------------

@@ -283,9 +283,10 @@ The flag registers and the OR that makes ``error_hold`` sit in a fence just nort
 keep-out, at about (59.6, 55.6) um. The farthest corner of the die (south-east) is then
 about 89 + 56 = 145 um away, and the farthest macro enable (thread 1, slice 3) about 76 um.
 On the routed layout of run 005 at SS the worst error-to-hold path runs from a flag's
-clock-to-QN (111 ps) through the OR of the flags and the enable logic of an FPR clock gate,
-about 660 ps in all, and meets the gate's check with 164 ps to spare; the macro enables
-have 174 ps. The cell count by unit is kept in the runs record.
+clock-to-QN (109 ps) through the OR of the flags (about 170 ps) and the buffered enable of
+the FPR register clock gates (about 570 ps), 855 ps from the flag's clock pin, and meets the
+gate's check with 142 ps to spare. The macro enables have 225 ps, the valid bits 529 ps and
+the readies 511 ps. The cell count by unit is kept in the runs record.
 
 Electrical limits are set in the SDC for layout and carried to integration. The data
 transition is held to 120 ps, about a tenth of the period, which a BUFx2 reaches at SS with
@@ -296,16 +297,17 @@ does not see these limits, so that the outline is sized from the logic, and the 
 buffers to them with the cells in place. The scan enable is timed against them in the shift
 mode, where it has no case analysis.
 
-The fill puts decap cells wherever the rows have room for one. At the 45.4 mW of run 004 the
-block switches P / (V^2 f) = 45.4 mW / (0.7 V^2 x 850 MHz), about 109 pF, in every cycle,
-and draws about 76 pC. The kit's INVx1 has 0.62 fF of input capacitance on one 3-fin n and
+The fill puts decap cells wherever the rows have room for one. At the 46.4 mW of run 005 the
+block switches P / (V^2 f) = 46.4 mW / (0.7 V^2 x 850 MHz), about 111 pF, in every cycle,
+and draws about 78 pC. The kit's INVx1 has 0.62 fF of input capacitance on one 3-fin n and
 p gate pair, or about 0.31 fF a gate, so a DECAPx10 (20 gates) holds about 6.2 fF. The
-free row area after routing takes about 28,000 decap cells in run 005, some 3,950 um2 or 28%
-of the core, with about 215,000 gates or 67 pF. That is about 0.6 of the capacitance
-switched in a cycle, on top of the capacitance of the cells that do not switch, and far
-below what would hold the supply within a few percent over a whole cycle on its own, so
-the decap serves the fast edges and the grid and package carry the rest. Decap cells go
-in gaps of at least 0.216 um; fillers take the rest.
+free row area after routing takes 29,264 decap cells in run 005, 4,207 um2 or 30% of the
+core, with 230,006 gates or about 71 pF. That is about 0.65 of the capacitance switched in
+a cycle, on top of the capacitance of the cells that do not switch, and far below what
+would hold the supply within a few percent over a whole cycle on its own, so the decap
+serves the fast edges and the grid and package carry the rest. Decap cells go in gaps of
+at least 0.216 um; fillers take the rest. Sign-off counts them as fill, not as placed
+cells.
 
 Static IR drop is limited to 3% per rail with each macro counted at 1.2 mW. The grid is fed
 where the core's grid will feed it, at the M9 straps over the block.

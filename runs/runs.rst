@@ -61,3 +61,16 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 0
      - 48,483
      - 7,562
+   * - `005 <005_closure.rst>`_
+     - be347f8
+     - GDS, whole sign-off with record (mutants did not start, see the run)
+     - +78.1
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 55,664
+     - 8,160
+
+Run 006 (error injection, error to hold at three corners and the hand-off views) is on the
+layout of run 005 and has no row of its own: `006 <006_error_injection.rst>`_.
