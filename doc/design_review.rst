@@ -224,9 +224,12 @@ design as it stood before it was fixed.
      - The ECC decoder mutant survives sign-off's mutant runs, because the bench that upsets
        checkpoint words is not among them.
      - moderate
-     - The upset bench is named to sign-off as an extra bench of the same top. The design is
-       unchanged.
-     - Sign-off's mutants check with the extra bench.
+     - The upset bench is named to sign-off as an extra bench of the same top, in a port-only
+       form: checkpoint words are upset through the macro model's own hook, and a rollback
+       runs over entries of both threads. The design is unchanged.
+     - Sign-off's mutants check with the extra bench: the decoder's compare mutant is caught by
+       the ``ecc`` run and the rollback mask mutant of entry 3 by the ``rollback`` run, 28 of
+       30 and 20 of 20.
    * - 27
      - The update buffer's unit testbench stops in the simulator with a loop between
        processes and is in no make target.
