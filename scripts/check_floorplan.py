@@ -196,6 +196,26 @@ def check_macros(design, sizes):
               "macros: both columns in the south-west")
 
 
+def next_through_buffers(net, nets, pins_of, masters, flops, chain, depth=4):
+    """The first net below the buffers on a net that holds a scan input or the chain's scan_out."""
+    pending = [net]
+    for _ in range(depth):
+        following = []
+        for current in pending:
+            for component, pin in nets.get(current, []):
+                if pin != "A" or not masters.get(component, "").startswith("BUF"):
+                    continue
+                below = pins_of.get((component, "Y"))
+                if below is None:
+                    continue
+                terms = nets.get(below, [])
+                if ("PIN", f"scan_out[{chain}]") in terms or any(p == "SI" and c in flops for c, p in terms):
+                    return below
+                following.append(below)
+        pending = following
+    return None
+
+
 def trace_chains(design, family):
     """Flop count of each chain from scan_in[i] to scan_out[i], through buffers; faults on the way."""
     pins_of = {}
@@ -232,8 +252,9 @@ def trace_chains(design, family):
                 count += 1
                 net = pins_of.get((flop, "QN"))
                 continue
-            buffers = [c for c, p in terms if p == "A" and masters.get(c, "").startswith("BUF")]
-            net = pins_of.get((buffers[0], "Y")) if len(buffers) == 1 else None
+            # A QN that also feeds logic can reach the next SI or the port through one of several
+            # buffers: follow the buffer trees on the net to the one that leads on.
+            net = next_through_buffers(net, design.nets, pins_of, masters, flops, chain)
         if end is None:
             problems.append(f"chain {chain} does not reach scan_out[{chain}]")
         lengths[chain] = count
