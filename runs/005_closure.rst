@@ -203,7 +203,21 @@ mutants with 28 of 30 and 20 of 20. Excerpts::
              wire_length_um=3.4129e+05 power_mw=46.411 period_ns=1.176 setup_slack_ns=0.078127
              hold_slack_ns=0.009149 timed_endpoints=40429 exceptions=1 excepted_endpoints=0
 
-CLEAN_CHECKOUT_SECTION
+``make signoff`` from a clean checkout of commit 83c3220 (35 minutes) rebuilt every stage
+and ran the whole sign-off and the own checks. Lock was not compared there, since that
+checkout stood outside the project's own folder (N/A), and the rest gave::
+
+    PASS  mutants      2 of 2 items passed
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 11 (all): rtl/fma_residue_predict.sv:52 ... shift[0] stuck at 0
+            note: survivor 16 (all): rtl/fma_align.sv:38 ... shift_raw[10] stuck at 1
+            note: control: 100.0% by the design's own bench alone, which is what binds at a release
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS floralarch_fpu: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    own checks passed
+
+With the upset bench as an extra bench, the mutants were 28 of 30 and 20 of 20. The two
+survivors change no output (Top-level testbench, What is not checked).
 
 The own checks passed on the same layout (``make own-checks``): scan shift through the 8
 chains (998 or 999 flops each, 0 wrong), four-state reset (0 unknown control outputs), 50

@@ -17,7 +17,14 @@ south edges.
 
 ## Status
 
-**Signed off on the layout of commit be347f8.** The figures below come from the whole sign-off run of that layout (run 005) and the error-injection and hand-off runs on it (run 006).
+**Signed off on the layout of commit be347f8.** `make signoff` from a clean checkout of
+commit 83c3220 rebuilt every stage and gave SIGNOFF PASS (29 passed, record 18 of 18 equal
+to runs/signoff.csv) with the own checks passed. The figures below come from that layout's
+sign-off (run 005) and from the error-injection and hand-off runs on it (run 006).
+
+**Release 1.0** is this layout (commit be347f8, RTL, constraints and flow unchanged through
+commit ebd092c): `signoff run --release` passed with the locked limits compared (30 passed,
+record 18 of 18), and `.ci/run` passed in a clean clone with an empty HOME (run 007).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,7 +51,8 @@ south edges.
 Paths through the checkpoint macros, their power and the IR drop rest on the macros' typical-
 only timing view and the stated 1.2 mW, so those figures are estimates. Run 005 is recorded in
 [run 005, closure](runs/005_closure.rst) and run 006 in
-[run 006, error injection](runs/006_error_injection.rst).
+[run 006, error injection](runs/006_error_injection.rst), and the release in
+[run 007, release 1.0](runs/007_release_1_0.rst).
 
 ## What is closed and what is open
 
@@ -75,6 +83,8 @@ Open:
   view and are estimates. The DRC deck ran on 36 of the die's 150 windows.
 - Global routing ends with no overflow, but its first routes overflow 5,479 tracks and take
   five extra rounds; the tightest area is at thread 1's macro pin edge (94%).
+- The block has 55,664 placed cells against the planned 50,000 or so, since layout now buffers
+  to the electrical limits; synthesis gives 42,531.
 
 ## Running it
 
