@@ -74,3 +74,6 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
 
 Run 006 (error injection, error to hold at three corners and the hand-off views) is on the
 layout of run 005 and has no row of its own: `006 <006_error_injection.rst>`_.
+
+Release 1.0 (`007 <007_release_1_0.rst>`_) is the layout of run 005, passed by a release
+sign-off run with the locked limits compared.
