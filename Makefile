@@ -34,7 +34,7 @@ export SYNTH_LIBS = $(SLOW_LIBS)
 export SYNTH_DONT_USE = $(DONT_USE)
 
 .PHONY: all synth floorplan place picture cts route final routed-picture pin-map hold-classes handoff signoff ci ci-signoff ci-model model ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
-        cell-count versions clean-flow FORCE
+        cell-count cell-breakdown unit-picture versions clean-flow FORCE
 all: place
 
 # CONTENT STAMPS
@@ -196,6 +196,20 @@ $(PICTURE): $(call stamp,$(BUILD)/3_4_detail_place.odb flow/picture.tcl)
 	$(call step,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_4_detail_place.def \
 	    PICTURE_PNG=$@ PICTURE_WIDTH=600 openroad -no_splash -exit flow/picture.tcl)
 
+# UNIT PICTURE
+# The final layout with the cells of each unit in a colour of their own. PICTURE_INSTANCES may name a file of
+# instance names, one a line, which are then drawn alone over the grey layout, for example
+# make unit-picture PICTURE_INSTANCES=eco_cells.txt UNIT_PICTURE=doc/images/eco_cells.png
+UNIT_PICTURE = doc/images/placed_units.png
+PICTURE_INSTANCES ?=
+unit-picture: $(UNIT_PICTURE)
+
+$(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICTURE_INSTANCES))
+	@mkdir -p $(@D)
+	$(call step,unit_picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def \
+	    PICTURE_INSTANCES=$(PICTURE_INSTANCES) PICTURE_PNG=$@ PICTURE_WIDTH=900 \
+	    openroad -gui -no_splash -exit flow/unit_picture.tcl)
+
 # SIGN-OFF
 # Every stage up to the GDS and the hand-off views, then the sign-off command and the project's own checks.
 # Both run even when the first fails; a missing check target is a failure too.
@@ -279,6 +293,17 @@ cell-count: $(BUILD)/1_synth.v
 	$(call step,1_units,env SYNTH_COUNT_UNITS=1 $(SYNTHESIS) $(BUILD)/1_units)
 	python3 flow/unit_count.py --netlist $(BUILD)/1_units/synth.v --flat-netlist $(BUILD)/1_synth.v \
 	    --top $(DESIGN) --rtl-top rtl/$(DESIGN).sv --lef $(LEF_FILES) --output runs/cell_count.rst
+
+# CELL BREAKDOWN
+# The placed cells of the final layout by origin, from the synthesized netlist and the DEF of every stage. The
+# hold buffers by class come from make hold-classes on the same layout.
+BREAKDOWN_STAGES = 2_3_scan_swap 3_1_global_place 3_2_scan_stitch 3_3_hold_tree 3_4_detail_place 4_1_cts 5_1_grt \
+                   5_2_route 5_3_eco
+
+cell-breakdown: $(BUILD)/final.def
+	python3 flow/cell_breakdown.py --netlist $(BUILD)/1_synth.v --top $(DESIGN) --lef $(LEF_FILES) \
+	    --stages $(foreach stage,$(BREAKDOWN_STAGES),$(BUILD)/$(stage).def) $(BUILD)/final.def \
+	    --hold-classes $(HOLD_CLASSES_REPORT) --output runs/cell_breakdown.rst
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(EQUIVALENCE_VERSION); $(SIMULATOR_VERSION)

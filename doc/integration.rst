@@ -13,8 +13,8 @@ Block and pins
   Load pins are on the upper part of the west edge and vector pins on its lower part. Scan
   pins are on the south edge.
 * Signal pins are on M4 (east and west edges) and M5 (north and south edges). Signals route
-  on M1 to M7 only. M8 and M9 carry the block's power mesh and its supply pins, so the
-  core's grid connects from above at M9 or higher.
+  on M1 to M7 only. M8 and M9 carry the block's power mesh and its supply pins. M9 is the
+  kit's top layer, so the core's grid connects to the block on M9 itself (see Power).
 * A 10 x 10 um keep-out for the core's thermal sensor and critical-path monitor lies 40% of
   the width in from the west edge and halfway up. It holds no cells and no metal below M5,
   and the LEF abstract leaves M1 to M4 open over it.
@@ -73,9 +73,8 @@ counted at 1.2 mW. The core's grid adds its own drop, so the core must budget th
   since the macros have a typical-only view.
 * VDD and VSS come out on M9 as vertical straps 1.6 um wide at a pitch of 17.28 um for each
   net, over the block's full height (supply pin table above). M9 is the kit's top routing
-  layer, so the core's grid meets them on M9 itself: its M9 straps must run on the same
-  positions, or its grid must come down to them through a layer that it places above the
-  block's pins in its own stack. Under M9 the block's mesh continues on M8 at the same pitch,
+  layer, so the core's grid meets them on M9 itself, and its M9 straps over the block must
+  run on the same positions. Under M9 the block's mesh continues on M8 at the same pitch,
   M7 at 8.64 um, M6 at 4.32 um and M5 at 2.16 um, with M1 and M2 rails on every row.
 * The fill holds 29,264 decap cells (4,207 um2, 30% of the core), which sign-off counts as
   fill, not as placed cells.
@@ -116,7 +115,7 @@ the rebuilt ones. Each file names its generator in its first lines.
    * - ``floralarch_fpu.v``
      - none
      - none
-     - Netlist of the final layout, with its 2,328 tap cells
+     - Netlist of the final layout, with its 2,332 tap cells (800 well taps and 1,532 end caps)
    * - ``floralarch_fpu.spef``
      - all
      - none

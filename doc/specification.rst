@@ -10,8 +10,8 @@ operation replayed alone. The scheme follows the R-unit of "G4: A Fault-Tolerant
 Mainframe" (the section on the microprocessor) and "IBM S/390 G5 Microprocessor" (the
 R-unit slides): checked results wait in an update buffer, are written to an ECC-protected
 checkpoint array at completion, and the shadow copies are reloaded from it after an
-error. It is
-hardened flat on ASAP7 at 850 MHz with about 50,000 placed cells.
+error. It is hardened flat on ASAP7 at 850 MHz. The requirements ask for about 50,000
+placed cells, and the layout of release 1.0 has 55,664 (Budgets, Size).
 
 What is seen at the ports and through the configuration registers is specified in the
 interface specification. This note gives the design behind it: pipeline, storage,
@@ -98,10 +98,11 @@ is freed at the same edge, unless the hold blocks it.
 The entry is freed at the end of C2 and not in C1, so that a retire caught by the hold still
 finds its entry when the core sends it again. An entry is therefore busy from the edge that
 writes it until the edge that ends C2: the trail plus three cycles. One operation per cycle
-at a trail of eight cycles needs 11 entries. The first synthesis at 11 entries came to about
-44,000 placed cells, so ``UB_DEPTH`` is set to 12, the size within the 6 to 12 that the
-requirements accept that comes nearest the planned 50,000 cells, with one cycle of trail in
-hand.
+at a trail of eight cycles therefore needs 11 entries, and with fewer the unit loses one
+operation per cycle at that trail. ``UB_DEPTH`` is 12, within the 6 to 12 that the
+requirements accept, so that one cycle of trail is in hand. The twelfth entry was added when
+the first placement came to about 44,000 cells (runs record, run 001). It stays for that
+margin and not for the count, which layout now sets (Budgets, Size).
 
 Checkpoint array
 ~~~~~~~~~~~~~~~~
@@ -273,11 +274,14 @@ Every input is registered at the edge and every output comes from a register, so
 budgets hold only wiring and a few gates. The macro's clock-to-output is about 240 ps after
 its 10% typical-view derate, and its setup and hold are 55 ps.
 
-The die is sized from the synthesized netlist mapped to scan flops. In run 005 that is
-6,890 um2 of cells (42,531 cells, 7,988 of them flops) with 582 um2 more for the scan flops,
-545 um2 of macros (eight of 6.08 x 11.2 um) and the taps. At 54% this gives a core of
-145.04 x 96.66 um and a die of 148.28 x 98.82 um, or 14,653 um2 against the goal of
-14,800 um2. The area of any later RTL change is paid in the outline in the same way.
+The die is sized from the synthesized netlist mapped to scan flops, with the cells' LEF
+sizes. For release 1.0 that is 6,396 um2 of standard cells (42,523 cells, 7,988 of them
+flops) with 582 um2 more for the scan flops, 545 um2 of macros (eight of 6.08 x 11.2 um) and
+about 51 um2 of taps. At 54% this gives a core of 145.04 x 96.66 um and a die of
+148.28 x 98.82 um, or 14,653 um2 against the goal of 14,800 um2. The synthesis log reports
+42,531 cells and 6,890 um2 for the same netlist, because it counts the eight macros as well,
+at their Liberty area. The area of any later RTL change is paid in the outline in the same
+way.
 
 The flag registers and the OR that makes ``error_hold`` sit in a fence just north of the
 keep-out, at about (59.6, 55.6) um. The farthest corner of the die (south-east) is then
@@ -286,7 +290,8 @@ On the routed layout of run 005 at SS the worst error-to-hold path runs from a f
 clock-to-QN (109 ps) through the OR of the flags (about 170 ps) and the buffered enable of
 the FPR register clock gates (about 570 ps), 855 ps from the flag's clock pin, and meets the
 gate's check with 142 ps to spare. The macro enables have 225 ps, the valid bits 529 ps and
-the readies 511 ps. The cell count by unit is kept in the runs record.
+the readies 511 ps. These figures come from the error-to-hold report of the hand-off views.
+The cell count by unit is kept in the runs record.
 
 Electrical limits are set in the SDC for layout and carried to integration. The data
 transition is held to 120 ps, about a tenth of the period, which a BUFx2 reaches at SS with
@@ -301,16 +306,87 @@ The fill puts decap cells wherever the rows have room for one. At the 46.4 mW of
 block switches P / (V^2 f) = 46.4 mW / (0.7 V^2 x 850 MHz), about 111 pF, in every cycle,
 and draws about 78 pC. The kit's INVx1 has 0.62 fF of input capacitance on one 3-fin n and
 p gate pair, or about 0.31 fF a gate, so a DECAPx10 (20 gates) holds about 6.2 fF. The
-free row area after routing takes 29,264 decap cells in run 005, 4,207 um2 or 30% of the
-core, with 230,006 gates or about 71 pF. That is about 0.65 of the capacitance switched in
-a cycle, on top of the capacitance of the cells that do not switch, and far below what
-would hold the supply within a few percent over a whole cycle on its own, so the decap
-serves the fast edges and the grid and package carry the rest. Decap cells go in gaps of
+free row area after routing takes 29,264 decap cells in the final DEF of run 005, 4,207 um2
+or 30% of the core, with 230,006 gates or about 71 pF. That is about 0.65 of the capacitance
+switched in a cycle, on top of the capacitance of the cells that do not switch, and far
+below what would hold the supply within a few percent over a whole cycle on its own, so the
+decap serves the fast edges and the grid and package carry the rest. Decap cells go in gaps of
 at least 0.216 um; fillers take the rest. Sign-off counts them as fill, not as placed
 cells.
 
 Static IR drop is limited to 3% per rail with each macro counted at 1.2 mW. The grid is fed
 where the core's grid will feed it, at the M9 straps over the block.
+
+Size
+~~~~
+
+The requirements ask for about 50,000 placed cells. Release 1.0 has 55,664 as sign-off counts
+them, which leaves out the macros, the tap and end-cap cells, the decap cells and the fillers.
+We take this as meeting the requirement, because every cell that layout adds to the
+synthesized netlist is a buffer, inverter or tie cell for the electrical limits, hold, the
+clock tree or the ports, and none adds function. No function is added or removed to reach a
+count. Synthesis does not see the electrical limits, so its netlist of 42,523 cells leaves
+out the largest part of what layout adds.
+
+The table gives the 1.0 layout by origin. It was counted by instance name and LEF class from
+the synthesized netlist and the DEF of every layout stage, and a cell that layout adds is
+given to the first stage that holds it (cell breakdown in the runs record,
+``make cell-breakdown``). The totals equal sign-off's ``synth_cells`` and ``placed_cells``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - Part
+     - Cells
+     - Added at
+   * - Synthesized netlist (sign-off's ``synth_cells``)
+     - 42,523
+     - synthesis
+   * - Buffers and inverters of synthesis (280) and one tie cell removed by repair
+     - -281
+     - global placement, detailed placement, clock tree
+   * - Scan: 7,988 flops swapped to scan flops in place, and a port buffer on each
+       ``scan_in``
+     - +8
+     - scan swap, scan stitching
+   * - Port buffers (306 input, 91 output)
+     - +397
+     - global placement
+   * - Repair buffers and inverters for the electrical limits
+     - +9,357
+     - global placement
+   * - Repair at detailed placement: tie cells split so that each drives few pins (424)
+       and buffers (58)
+     - +482
+     - detailed placement
+   * - ``error_hold`` tree buffers
+     - +5
+     - error_hold tree
+   * - Clock tree buffers (547 in the tree, 8 at the macro clocks). The tree adds no
+       clock gate
+     - +555
+     - clock tree
+   * - Repair after the tree: setup (745) and electrical limits (15)
+     - +760
+     - clock tree
+   * - Hold buffers (scan links 946, functional 802, macros 103, ports 7)
+     - +1,858
+     - clock tree (934), global route (924)
+   * - Placed cells (sign-off's ``placed_cells``)
+     - 55,664
+     -
+
+Of the 42,242 synthesized cells that remain, 7,988 flops are scan flops (2,016 of them also
+sized or moved to LVT), the 93 clock gates were sized up, and 5,005 gates were sized or moved
+to another threshold. Resizing does not change the count. The final DEF also holds the eight
+macros, 800 well taps, 1,532 end caps (the same tap cell at each row end), 29,264 decap cells
+(4,207 um2) and 31,491 fillers, none of which sign-off counts as placed cells.
+
+Most of the growth came with the electrical limits and the hold repair: 9,854 repair buffers
+and split tie cells for the limits, and 1,858 hold buffers. The limits were first set in
+run 005, which went from 48,483 to 55,664 placed cells while its hold buffers fell from about
+3,000 to 1,858.
 
 RTL freeze
 ----------

@@ -44,8 +44,9 @@ tag, VR and mask, a retire that matches only good entries, a double match as bit
 recovery for another cause rolls back the thread of a bad entry; a checkpoint read needs good
 opcode parity. All 50 upset cases pass on the new RTL, the reference model (114 cases) and
 both Murphi models hold, and each model's variant with the old rule gives its
-counterexample. Synthesis went from 42,015 to 42,531 cells (7,988 registers) and from
-6,827 to 6,890 um2.
+counterexample. Sign-off's synthesis count (``synth_cells``) went from 42,015 to 42,523
+cells, 7,988 of them registers. The synthesis log, which counts the eight macros as well,
+gives 42,531 cells and 6,890 um2 of Liberty area, against 6,827 um2 for run 004.
 
 Constraints
 -----------
@@ -64,7 +65,7 @@ Scan links were the largest class. The chains were stitched by location alone, s
 links joined flops of different clock gates and saw the tree's skew of about 25 ps with no
 logic to cover it. The stitch now keeps the flops of one clock net together in bands
 4.32 um high, which cut the links between clock nets from 5,552 to 2,507 for 1% more chain
-wire.
+wire (the chain plan's report).
 
 .. list-table:: Hold buffers by class (before: commit 1aafd0a rebuilt with this flow's tools)
    :header-rows: 1
@@ -131,9 +132,11 @@ the 60 fF limit (electrical); clock gates now stop at x4. Smaller leaf clusters 
 leaf settings were tried first and broke the macro clock hookup or the clock slew limit.
 
 The fill puts decap cells into every gap of at least 0.216 um: 29,264 cells, 4,207 um2 or
-30% of the core, sized in the specification (Budgets) against the block's switching power.
-Sign-off counts them as fill: its 55,664 placed cells leave them out, as they leave out
-fillers and taps. DRC found nothing in them, and the static drop is unchanged at 1.39%.
+30% of the core in the final DEF, sized in the specification (Budgets) against the block's
+switching power. Sign-off counts them as fill: its 55,664 placed cells leave them out, as
+they leave out fillers, taps and the macros. DRC found nothing in them, and the static drop
+is unchanged at 1.39%. The placed cells by origin are counted in the cell breakdown of the
+runs record (``make cell-breakdown``) and summed up in the specification (Budgets, Size).
 
 Setup
 -----
@@ -141,12 +144,37 @@ Setup
 Run 004 named the product-residue reduction and the flag fan-out to the macro column as
 the worst paths. Repair had stopped at the 10 ps margin it was asked for, so we asked for
 40 ps: the flow's extracted SS setup went from +38.2 to +65.9 ps with 48 fewer hold buffers
-and an LVT share of 8.2% instead of 6.0%, and it was kept. The worst path of this layout is
-now the normalize shift to the rounding parity prediction in NR, and the flag fan-out's
-worst endpoint is an FPR clock gate's enable (+141.7 ps at SS), not a macro (+225.1 ps).
+and an LVT share of 8.2% instead of 6.0%, and it was kept.
+
+Sign-off's worst setup path on this layout (func, SS) is the addend's residue prediction in
+M2: from the alignment shift amount ``u_fma.m2_shift[5]`` through the prediction to
+``u_fma.ad_addend_window[1]``, +78.1 ps. The normalize shift to the rounding parity
+prediction (``u_fma.nr_shift[0]`` to ``u_fma.ck_round_parity[0]``) comes third at +82.6 ps,
+behind a format bit into the partial products (``u_ctl.m1_fmt`` to ``u_fma.m2_rows[280]``,
++81.7 ps). In the router's own timing after global routing, on estimated wires, the worst
+endpoint is ``u_fma.ck_round_parity[0]`` (+59.3 ps). The lines below are from sign-off's
+timing report (func, SS) of the release run on this layout (run 007), whose slack equals the
++78.1 ps recorded here::
+
+    Startpoint: u_fma.m2_shift[5]$_DFF_P_
+    Endpoint: u_fma.ad_addend_window[1]$_DFF_P_
+                                            0.0781   slack (MET)
+    Startpoint: u_ctl.m1_fmt$_DFF_P_
+    Endpoint: u_fma.m2_rows[280]$_DFF_P_
+                                            0.0817   slack (MET)
+    Startpoint: u_fma.nr_shift[0]$_DFF_P_
+    Endpoint: u_fma.ck_round_parity[0]$_DFF_P_
+                                            0.0826   slack (MET)
+
+The flag fan-out's worst endpoint in the error-to-hold report is an FPR clock gate's enable
+(+141.7 ps at SS), not a macro (+225.1 ps).
 
 Against run 004
 ---------------
+
+Setup, hold, IR drop, die area, cells and power are sign-off's figures. The hold buffers come
+from ``make hold-classes``, the overflow from the router's log and error to hold from the own
+check.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +202,7 @@ Against run 004
      - 14,653 (goal at most 14,800)
    * - Cells (synthesis / placed)
      - 42,015 / 48,483
-     - 42,531 / 55,664
+     - 42,523 / 55,664
    * - Error to hold, SS / FF (ps)
      - +178.8 / +657.3
      - +141.7 / +646.5 (TT +466.0), 2,661 endpoints

@@ -14,7 +14,9 @@ the project's own checks and the run records.
        mutants, bench figures (issue to result, throughput, error to replay)
      - 005: the recorded whole sign-off of this layout (runs/signoff.csv), ``make signoff``
        from a clean checkout of 83c3220, and the release run below
-   * - Hold buffers and hold slack by class, global-route overflow, decap count
+   * - Hold buffers and hold slack by class (``make hold-classes``), global-route overflow
+       (the router's log), decap count and placed cells by origin (the final DEF,
+       ``make cell-breakdown``)
      - 005
    * - Error injection at every checker, upsets and escapes, the injections on the routed
        netlist, error to hold at SS, TT and FF, the read-back of the hand-off views

@@ -15,6 +15,14 @@ The picture is the routed block of run 005: the eight checkpoint macros in two c
 south-west, the keep-out left of centre (its M1 to M4 are empty), pins on the north, west and
 south edges.
 
+![Placed cells by unit](doc/images/placed_units.png)
+
+The second picture colours the same layout by unit (`make unit-picture` on the final DEF of run
+005, each gate of synthesis in the unit of the registers it feeds, layout's buffers grey). The
+units lie west to east in the order of the data flow: checkpoint macros and their ECC, update
+buffer, FPR copy, and the FMA pipeline over the east half. The FPR copy sits around the
+keep-out in the centre, not in the north-west that the specification's floorplan table plans.
+
 ## Status
 
 **Signed off on the layout of commit be347f8.** `make signoff` from a clean checkout of
@@ -37,12 +45,12 @@ record 18 of 18), and `.ci/run` passed in a clean clone with an empty HOME (run 
 | Error-to-hold path | one cycle, no exception | +141.7 ps at SS, +466.0 ps at TT, +646.5 ps at FF, 2,661 endpoints in 25 groups, no exception (own check) | 006 |
 | Issue to result | at most 8 cycles | 8 (bench, every run) | 005 |
 | Throughput | 1 operation per cycle at an 8-cycle trail | 1.0 (bench, `+test=workload`) | 005 |
-| Error to replay | at most 24 cycles | 23 (bench, `+test=inject`); worst 23 over 330 injections at every checker | 005, 006 |
-| SLVT share | at most 32% of cells | 0% (89.8% RVT, 10.2% LVT) (own check) | 005 |
+| Error to replay | at most 24 cycles | 23 (bench, `+test=inject`); worst 23 over 330 injections at every checker (error-injection campaign) | 005, 006 |
+| SLVT share | at most 32% of cells | 0% (89.9% RVT, 10.1% LVT of the 55,664 placed cells) (own check) | 005 |
 | Static IR drop | at most 3% per rail, macros at 1.2 mW | 1.39%, fed at the M9 supply pins (estimate: typical-only macro views) | 005 |
 | Power | | 46.4 mW on the bench's workload (estimate, as IR) | 005 |
-| Outline | 3:2 at 54% starting utilization, at most 14,800 um2 | 148.28 x 98.82 um, 14,653 um2, 54.0% at the floorplan with taps | 005 |
-| Size | about 50,000 placed cells | 55,664 placed cells (sign-off, without fill, decap and taps), 42,531 after synthesis | 005 |
+| Outline | 3:2 at 54% starting utilization, at most 14,800 um2 | 148.28 x 98.82 um, 14,653 um2 (sign-off), 54.0% with taps at the floorplan (floorplan script) | 005 |
+| Size | about 50,000 placed cells | 55,664 placed cells and 42,523 after synthesis (sign-off's placed_cells and synth_cells); met, as layout adds only buffers and tie cells (electrical limits, hold, clock tree, ports) to the synthesized netlist (specification, Budgets, Size) | 005 |
 | Update-buffer depth | 6 to 12 | 12 | 005 |
 | DRC | no class of error beyond a stock block's | 0 violations; the deck ran on 36 of the die's 150 windows as sign-off draws them, and 39,550 markers in 14 rules that stock blocks break too are not judged | 005 |
 | LVS | clean | clean (metal and vias traced to the cells' pins; the kit has no LVS deck) | 005 |
@@ -81,10 +89,11 @@ Open:
 - Mutant survivors: two datapath mutants, one in the residue prediction and one in the aligner, change no output (shown by a SAT miter), so no test can catch them.
 - Paths through the macros, their power and the IR drop rest on the typical-only fakeram
   view and are estimates. The DRC deck ran on 36 of the die's 150 windows.
-- Global routing ends with no overflow, but its first routes overflow 5,479 tracks and take
-  five extra rounds; the tightest area is at thread 1's macro pin edge (94%).
-- The block has 55,664 placed cells against the planned 50,000 or so, since layout now buffers
-  to the electrical limits; synthesis gives 42,531.
+- Global routing ends with no overflow, but in the router's log its first routes overflow
+  5,479 tracks and take five extra rounds; the tightest area is at thread 1's macro pin edge
+  (94%).
+- The block has 55,664 placed cells against the requirements' 50,000 or so, because layout
+  buffers to the electrical limits and for hold; no function was added or cut to reach a count.
 
 ## Running it
 
@@ -108,6 +117,8 @@ says which tool runs each step.
 | `make campaign`, `make campaign-gates` | The error-injection campaign on the RTL, and its injections on the routed netlist |
 | `make hold-classes` | Hold buffers and the worst hold slack by path class |
 | `make cell-count` | Cell count by unit into runs/cell_count.rst |
+| `make cell-breakdown` | Placed cells of the final layout by origin into runs/cell_breakdown.rst (needs `make hold-classes`) |
+| `make unit-picture` | The final layout with each unit in its own colour, or with a list of instances (`PICTURE_INSTANCES`) over grey |
 | `make model` | The Murphi protocol models (outside CI, about 18 minutes on two threads) |
 
 `build/` holds every generated file and is not committed. The runs and their figures are
