@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--budget", type=int, required=True)
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--golden-netlist", help="prove against this netlist register by register instead of "
+                                                 "against the RTL reference")
     args = parser.parse_args()
 
     folder = Path(args.folder).resolve()
@@ -30,6 +32,27 @@ def main():
     (folder / "net" / "net.v").write_text(without_outputs(text, "scan_out"))
 
     libs = ", ".join(f"'{lib}'" for lib in args.libs)
+    if args.golden_netlist:
+        # The ECO netlist against the synthesis of the patched RTL. Glitches on clocks and resets are not
+        # looked for, since the routed netlist buffers them.
+        (folder / "golden").mkdir(parents=True, exist_ok=True)
+        golden = Path(args.golden_netlist).read_text()
+        (folder / "golden" / "golden.v").write_text(without_outputs(golden, "scan_out"))
+        job = f"""input_paths: ['golden/golden.v', 'net/net.v']
+verilog_design1_top: '{args.top}'
+verilog_design2_top: '{args.top}'
+liberty_files: [{libs}]
+registers: paired
+control_rule: off
+clock: ['clk']
+constants: {{scan_en: 0}}
+threads: {args.threads}
+budget_wall_s: {args.budget}
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+"""
+        (folder / "job.yaml").write_text(job)
+        return
     job = f"""input_paths:
   - ['ref/ref.v', 'ref/ref.v.boxes']
   - ['net/net.v', 'ref/ref.v.boxes']

@@ -26,3 +26,6 @@ SIMULATOR = poppy sim --threads 1 --build-threads 2
 simulate = $(SIMULATOR) -f $(1) --top $(2) --seed $(3)
 simulate_netlist = $(call simulate,$(1),$(2),$(3)) -nospecify
 SIMULATOR_VERSION = poppy --version
+
+# The commands and messages that the ECO layout stage needs
+export LAYOUT_HOOKS = tools/layout_eco.tcl
