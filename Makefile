@@ -170,6 +170,9 @@ $(BUILD)/final.gds: $(call stamp,$(BUILD)/6_1_fill.odb flow/gds.py)
 # HAND-OFF VIEWS
 include flow/handoff.mk
 
+# RELEASE 1.1: THE ECO ON THE 1.0 DATABASE
+include eco/eco.mk
+
 # The pin map of the integration notes, from the final DEF.
 PIN_MAP = doc/pin_map.rst
 pin-map: $(PIN_MAP)
@@ -230,7 +233,8 @@ signoff: final handoff
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback check-unit-update-buffer \
-    check-unit-update-buffer-selftest campaign-short campaign-selftest ci-flow check-floorplan-selftest own-checks-selftest ci-equivalence ci-early
+    check-unit-update-buffer-selftest campaign-short campaign-selftest ci-flow check-floorplan-selftest own-checks-selftest ci-equivalence ci-early \
+    ci-eco
 
 ci-signoff:
 	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)

@@ -103,12 +103,21 @@ def table(header, rows):
     return lines
 
 
-def injection_table(records, failures, minimum, coverage):
+def checker_list(text):
+    """Checker numbers from a list such as 0-10,14."""
+    numbers = []
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        numbers += range(int(first), int(last or first) + 1)
+    return numbers
+
+
+def injection_table(records, failures, minimum, coverage, checkers):
     by_checker = defaultdict(list)
     for record in records:
         by_checker[int(record["checker"])].append(record)
     rows = []
-    for checker in range(11):
+    for checker in sorted(set(checkers) | set(by_checker)):
         cases = by_checker.get(checker, [])
         fired = sum(record["fired"] == "1" for record in cases)
         recovered = sum(record["recovered"] == "1" for record in cases)
@@ -224,6 +233,31 @@ def upset_table(upsets, sites, allowed, failures, minimum, assertions):
     return table(["Site", "Location", "Cases", "Outcomes", "Escapes", "Unexpected"], rows), escapes
 
 
+UPSET_FAILURE = re.compile(r"^upset (\S+): (.*)")
+
+
+def closed_check(failures, upsets, closed, absent):
+    """The run is on RTL without the change that closes the given sites: every one of them must fail, and
+    nothing else may, apart from sites of state that this RTL lacks, which have no cases."""
+    failing = Counter()
+    unexpected = []
+    for failure in failures:
+        match = UPSET_FAILURE.match(failure)
+        if match and match.group(1) in closed:
+            failing[match.group(1)] += 1
+        elif match and match.group(1) in absent and match.group(2).startswith("0 cases"):
+            continue
+        elif "the bench counted" in failure:
+            continue
+        else:
+            unexpected.append(failure)
+    cases = Counter(record["site"] for record in upsets)
+    rows = [[site, cases[site], failing[site]] for site in closed]
+    verdicts = [f"closed site {site} passes all of its {cases[site]} cases" for site in closed if not failing[site]]
+    verdicts += [f"not a closed site: {failure}" for failure in unexpected]
+    return table(["Closed site", "Cases", "Failing"], rows), verdicts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("logs", nargs="+")
@@ -233,6 +267,10 @@ def main():
     parser.add_argument("--upsets", type=int, default=0, help="cases wanted at each upset site")
     parser.add_argument("--coverage", action="store_true", help="every meeting case, thread and second failure")
     parser.add_argument("--gates", action="store_true", help="the netlist run, injections only")
+    parser.add_argument("--checkers", type=checker_list, default=list(range(11)),
+                        help="checkers that must have injections, such as 0-10,14")
+    parser.add_argument("--closed", help="sites that must fail, on RTL without the change that closes them")
+    parser.add_argument("--absent", default="", help="sites of state that this RTL lacks")
     options = parser.parse_args()
 
     records, done, assertions, errors = read_logs(options.logs)
@@ -251,7 +289,7 @@ def main():
     lines = ["Error-injection campaign", "========================", "",
              "Logs: " + ", ".join(options.logs), "",
              "Injections", "----------", ""]
-    lines += injection_table(records["INJECTION"], failures, options.injections, options.coverage)
+    lines += injection_table(records["INJECTION"], failures, options.injections, options.coverage, options.checkers)
     if not options.gates:
         lines += ["", "Checkstops", "----------", ""]
         lines += checkstop_table(records["CHECKSTOP"], records["INJECTION"], failures, options.coverage)
@@ -268,6 +306,12 @@ def main():
             lines.append("None.")
     lines += ["", "Failures", "--------", ""]
     lines += [f"* {failure}" for failure in failures] or ["None."]
+    if options.closed is not None:
+        closed_rows, verdicts = closed_check(failures, records["UPSET"], options.closed.replace(",", " ").split(),
+                                             set(options.absent.replace(",", " ").split()))
+        lines += ["", "Closed sites", "------------", ""] + closed_rows
+        lines += ["", "Verdict", "-------", ""]
+        lines += [f"* {verdict}" for verdict in verdicts] or ["Every closed site fails, and nothing else does."]
 
     with open(options.output, "w", encoding="utf-8") as summary:
         summary.write("\n".join(lines) + "\n")
@@ -275,6 +319,11 @@ def main():
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"campaign summary: {len(failures)} failures, written to {options.output}")
+    if options.closed is not None:
+        for verdict in verdicts:
+            print(f"FAIL {verdict}")
+        print(f"closed sites: {len(verdicts)} faults")
+        return 1 if verdicts else 0
     return 1 if failures else 0
 
 

@@ -72,6 +72,16 @@ if {[llength $flag_cells]} {
 } else {
     lappend faults "no register matches $::env(ERROR_HOLD_START)"
 }
+# A gate output that drives nothing ends the fan-out but is no endpoint. The ECO of release 1.1 leaves
+# the old drivers of the nets that it moves in place, without loads.
+set dead_ends 0
+set cone [lmap pin $cone {
+    if {[get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
+        incr dead_ends
+        continue
+    }
+    set pin
+}]
 set cone_names [lsort -unique [lmap pin $cone { get_full_name $pin }]]
 set data_pin_objects {}
 foreach pin [all_registers -data_pins] {
@@ -148,6 +158,7 @@ lappend lines "parasitics    $parasitics"
 lappend lines "clock         [expr {[info exists ::clock_tree_built] ? "propagated through the tree" : "ideal, no tree in the database"}]"
 lappend lines "period        [format %.1f $period] ps"
 lappend lines "flags         [llength $flag_cells] registers matching $::env(ERROR_HOLD_START), [llength $cone_names] endpoints in their fan-out"
+lappend lines "dead ends     $dead_ends gate outputs in the fan-out that drive nothing"
 foreach line $exception_lines {
     lappend lines "  $line"
 }

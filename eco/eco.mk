@@ -1,0 +1,94 @@
+# RELEASE 1.1 ECO
+# The patched RTL and testbench are a copy of rtl/ and tb/ with the patches of eco/ applied. The 1.0
+# sources stay as they are, so that the 1.0 database still rebuilds bit for bit.
+ECO_DESIGN = $(DESIGN)_eco
+ECO_BUILD = build/$(ECO_DESIGN)
+ECO_SRC = $(ECO_BUILD)/src
+ECO_LOGS = $(ECO_BUILD)/logs
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+TB_FILES := $(shell find tb -type f | sort)
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) design.json eco/design.py)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 eco/design.py --design design.json --source $(ECO_SRC) --output $@
+
+# SYNTHESIS OF THE PATCHED RTL
+eco-synth: $(ECO_BUILD)/1_synth.v
+
+$(ECO_BUILD)/1_synth.v: $(ECO_SRC)/design.json $(call stamp,$(SDC_FILES) tools/synth.tcl tools/tools.mk flow/kit.mk)
+	@rm -rf $(ECO_BUILD)/1_synth
+	@mkdir -p $(ECO_LOGS)
+	@echo "[eco_synth]"
+	@/usr/bin/time -f "eco_synth %e s %M KB" -o $(ECO_LOGS)/1_synth.time env SYNTH_FILES="$(ECO_RTL_FILES)" \
+	    $(SYNTHESIS) $(ECO_BUILD)/1_synth > $(ECO_LOGS)/1_synth.log 2>&1 \
+	    || { tail -25 $(ECO_LOGS)/1_synth.log; exit 1; }
+	@cat $(ECO_LOGS)/1_synth.time
+	@cp $(ECO_BUILD)/1_synth/synth.v $@
+	@grep -h "$(SYNTHESIS_SUMMARY)" $(ECO_LOGS)/1_synth.log || true
+
+# EDIT FILE
+# The logic that the patched synthesis adds to the 1.0 routed netlist, as edits for the layout. The script
+# checks the edited netlist against the patched synthesis on a second set of random values, and fails if
+# they differ.
+ECO_EDIT_FILE = $(ECO_BUILD)/eco_edit.tcl
+
+.PHONY: eco-edit ci-eco
+
+eco-edit: $(ECO_EDIT_FILE)
+
+ECO_PROOF_FORCE = tests/cases/eco/proof_force.txt
+
+$(ECO_EDIT_FILE): $(ECO_BUILD)/1_synth.v $(call stamp,$(BUILD)/final.v flow/eco_delta.py flow/kit.mk $(ECO_PROOF_FORCE))
+	@mkdir -p $(ECO_LOGS)
+	@echo "[eco_delta]"
+	@python3 flow/eco_delta.py --routed $(BUILD)/final.v --patched $(ECO_BUILD)/1_synth.v --liberty $(SLOW_LIBS) \
+	    --cut error_hold --scan-flop SDFHx1_ASAP7_75t_R --inverter INVx2_ASAP7_75t_R \
+	    --tie-low TIELOx1_ASAP7_75t_R --tie-high TIEHIx1_ASAP7_75t_R --exact --force $(ECO_PROOF_FORCE) \
+	    --output $@.new --summary $(ECO_BUILD)/eco_delta.txt --netlist-out $(ECO_BUILD)/eco_netlist.v \
+	    > $(ECO_LOGS)/eco_delta.log 2>&1 \
+	    || { tail -25 $(ECO_LOGS)/eco_delta.log; exit 1; }
+	@grep "^eco delta" $(ECO_LOGS)/eco_delta.log
+	@mv $@.new $@
+
+# The edited netlist is proved equal to the patched synthesis, register by register. The checker refuses
+# paths through links and inputs in its own folder, so it runs in the real build folder.
+ECO_PROOF = $(ECO_BUILD)/proof
+
+.PHONY: eco-proof
+
+eco-proof: $(ECO_EDIT_FILE)
+	@rm -rf $(ECO_PROOF)
+	@mkdir -p $(ECO_PROOF) $(ECO_LOGS)
+	$(EQUIVALENCE_JOB) --netlist $(ECO_BUILD)/eco_netlist.v --golden-netlist $(ECO_BUILD)/1_synth.v --folder $(ECO_PROOF) \
+	    --top $(DESIGN) --libs $(SLOW_LIBS) --budget $(EQUIVALENCE_BUDGET_S) --threads $(THREADS)
+	@sh -c 'cd "$$(realpath $(ECO_PROOF))" && $(EQUIVALENCE) job.yaml' > $(ECO_LOGS)/eco_proof.log 2>&1 \
+	    || { tail -5 $(ECO_LOGS)/eco_proof.log; echo "FAIL the ECO netlist is not proved equal"; exit 1; }
+	@tail -1 $(ECO_LOGS)/eco_proof.log
+
+include eco/checks.mk
+include eco/layout.mk
+
+# CI
+# Sign-off of the patched design's sources, bench, mutants and coverage, and its own short checks.
+ECO_SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
+
+ci-eco: eco-source
+	signoff run signoff/$(ECO_DESIGN).toml --only $(ECO_SIGNOFF_CI_CHECKS)
+	$(MAKE) --no-print-directory campaign-eco-short check-unit-update-buffer-eco check-unit-update-buffer-eco-selftest \
+	    check-retire-in-rollback-eco
+
+# The retire-in-rollback proof on the patched RTL
+.PHONY: check-retire-in-rollback-eco
+
+check-retire-in-rollback-eco: eco-source
+	@mkdir -p $(ECO_BUILD)/checks
+	@sed -e "s#^rtl/#$(ECO_SRC)/rtl/#" $(ROLLBACK_PROOF) > $(ECO_BUILD)/checks/retire_in_rollback.sby
+	$(call prove_rollback,$(ECO_BUILD)/checks/retire_in_rollback.sby,$(ECO_BUILD)/checks/retire_in_rollback)
