@@ -92,3 +92,21 @@ check-retire-in-rollback-eco: eco-source
 	@mkdir -p $(ECO_BUILD)/checks
 	@sed -e "s#^rtl/#$(ECO_SRC)/rtl/#" $(ROLLBACK_PROOF) > $(ECO_BUILD)/checks/retire_in_rollback.sby
 	$(call prove_rollback,$(ECO_BUILD)/checks/retire_in_rollback.sby,$(ECO_BUILD)/checks/retire_in_rollback)
+
+# The gate-level part of the campaign on the ECO netlist, with the patched bench
+.PHONY: campaign-gates-eco
+
+campaign-gates-eco: eco-source
+	@$(MAKE) --no-print-directory OWN_CELLS=$(CAMPAIGN_CELLS) $(CAMPAIGN_CELLS)/stamp
+	@rm -rf $(ECO_BUILD)/checks/campaign/gates
+	@mkdir -p $(ECO_BUILD)/checks/campaign/gates
+	@test -f $(ECO_BUILD)/final.v || { echo "FAIL no netlist $(ECO_BUILD)/final.v"; exit 1; }
+	@{ ls $(CELL_MODELS)/asap7sc7p5t_*.v $(CELL_MODELS)/empty.v $(CAMPAIGN_CELLS)/*.v; echo $(ECO_SRC)/tb/models/fakeram_32x46.sv; \
+	   echo $(ECO_BUILD)/final.v; for file in $(patsubst tb/%,$(ECO_SRC)/tb/%,$(CAMPAIGN_BENCH) tb/campaign/probe_gates.sv); do \
+	   echo $$file; done; } > $(ECO_BUILD)/checks/campaign/gates/files.f
+	@timeout 1800 $(call simulate_netlist,$(ECO_BUILD)/checks/campaign/gates/files.f,campaign_tb,1) +seed=1 +part=gates \
+	    > $(ECO_BUILD)/checks/campaign/gates/seed_1.log 2>&1; echo $$? > $(ECO_BUILD)/checks/campaign/gates/seed_1.status
+	@grep "^CAMPAIGN DONE seed=1 " $(ECO_BUILD)/checks/campaign/gates/seed_1.log \
+	    || { echo "FAIL the gate-level campaign did not finish"; exit 1; }
+	$(CAMPAIGN_REPORT) --output $(ECO_BUILD)/checks/campaign/gates/summary.rst --injections 1 --gates \
+	    --checkers 0-10,14 $(ECO_BUILD)/checks/campaign/gates/seed_1.log

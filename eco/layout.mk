@@ -75,3 +75,15 @@ eco-commit-views: eco-handoff
 	@mkdir -p views/release_1_1
 	cp $(ECO_BUILD)/handoff/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/handoff/$(DESIGN)_$(corner).lib) \
 	    views/release_1_1/
+
+# PICTURE OF THE ECO
+# The cells that the ECO added, in a colour of their own over the grey 1.0 layout.
+ECO_PICTURE = doc/images/eco_cells.png
+
+.PHONY: eco-picture
+
+eco-picture: $(ECO_BUILD)/final.gds
+	python3 flow/new_cells.py --before $(BUILD)/final.def --after $(ECO_BUILD)/final.def > $(ECO_BUILD)/eco_cells.txt
+	@cmp -s $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_1_fill.odb || cp $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_1_fill.odb
+	$(MAKE) --no-print-directory unit-picture BUILD=$(ECO_BUILD) PICTURE_INSTANCES=$(ECO_BUILD)/eco_cells.txt \
+	    UNIT_PICTURE=$(ECO_PICTURE) -o $(ECO_BUILD)/6_1_fill.odb

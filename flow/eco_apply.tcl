@@ -4,6 +4,7 @@ source $::env(LAYOUT_HOOKS)
 # SETTINGS
 set eco_leaf_margin 2.16             ;# um beyond the registers of its clock leaf that a new flop may stand
 set eco_repair_rounds 3              ;# of repair and routing on the extracted wires
+set eco_setup_margin 20              ;# ps; the new paths end at NR's parity registers with little slack
 
 # QUERIES
 proc center {box} {
@@ -24,6 +25,17 @@ proc signal_nets {} {
     set nets {}
     foreach net [[ord::get_db_block] getNets] {
         if {![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Nets with two or more pins and no wires, such as those whose wires a repair took away
+proc unwired_nets {} {
+    set nets {}
+    foreach net [signal_nets] {
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
             lappend nets $net
         }
     }
@@ -656,7 +668,7 @@ for {set round 1} {1} {incr round} {
         }
     }
     puts "eco: repair round $round added $buffers cells and sized or moved [llength $changed_cells] new cells"
-    if {![route_changed $pins_edited] && ![llength $changed_cells]} {
+    if {![route_changed $pins_edited] && ![llength $changed_cells] && ![llength [unwired_nets]]} {
         global_route -end_incremental
         break
     }

@@ -611,9 +611,11 @@ def build(arguments, library, routed, patched, veto, forced):
             routed_pins_of[base_name(name)] = pins
 
     def leaf_source(net):
-        """In exact mode, a port, register or macro output of the routed layout by its name."""
+        """In exact mode, a port, register or macro output of the routed layout by its name. An input port
+        is taken after its port buffer."""
         if net in patched.ports:
-            return net
+            buffered = by_value.get(patched_values.values.get(net))
+            return buffered if buffered is not None and alike(buffered, net) else net
         driver = patched.drivers.get(net)
         if driver is None:
             return None
