@@ -73,6 +73,18 @@ eco-proof: $(ECO_EDIT_FILE)
 	    || { tail -5 $(ECO_LOGS)/eco_proof.log; echo "FAIL the ECO netlist is not proved equal"; exit 1; }
 	@tail -1 $(ECO_LOGS)/eco_proof.log
 
+# The routed ECO netlist, with its buffers, clock tree and scan chains, proved against the patched synthesis
+.PHONY: eco-proof-layout
+
+eco-proof-layout: $(ECO_BUILD)/final.gds
+	@rm -rf $(ECO_PROOF)_layout
+	@mkdir -p $(ECO_PROOF)_layout $(ECO_LOGS)
+	$(EQUIVALENCE_JOB) --netlist $(ECO_BUILD)/final.v --golden-netlist $(ECO_BUILD)/1_synth.v --folder $(ECO_PROOF)_layout \
+	    --top $(DESIGN) --libs $(SLOW_LIBS) --budget $(EQUIVALENCE_BUDGET_S) --threads $(THREADS)
+	@sh -c 'cd "$$(realpath $(ECO_PROOF)_layout)" && $(EQUIVALENCE) job.yaml' > $(ECO_LOGS)/eco_proof_layout.log 2>&1 \
+	    || { tail -5 $(ECO_LOGS)/eco_proof_layout.log; echo "FAIL the routed ECO netlist is not proved equal"; exit 1; }
+	@tail -1 $(ECO_LOGS)/eco_proof_layout.log
+
 include eco/checks.mk
 include eco/layout.mk
 

@@ -5,6 +5,7 @@ source $::env(LAYOUT_HOOKS)
 set eco_leaf_margin 2.16             ;# um beyond the registers of its clock leaf that a new flop may stand
 set eco_repair_rounds 3              ;# of repair and routing on the extracted wires
 set eco_setup_margin 20              ;# ps; the new paths end at NR's parity registers with little slack
+set eco_slew_margin 5                ;# percent of the transition and load limits, for sign-off's extraction
 
 # QUERIES
 proc center {box} {
@@ -645,7 +646,7 @@ for {set round 1} {1} {incr round} {
     foreach name [dict keys $frozen] {
         [$block findInst $name] setDoNotTouch 1
     }
-    repair_design
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin
     eco_repair_hold $eco_hold_margin
     detailed_placement
