@@ -373,3 +373,97 @@ What is not checked
 * The campaign runs in the simulator only, not in Verilator.
 * The simulator's own build threads are not limited by the make function; a run uses about three
   cores while it compiles.
+
+
+Release 1.1
+-----------
+
+Upsets
+~~~~~~
+
+* A load whose retire waits eight cycles, accepted two cycles behind an FMADD with an injected
+  error, with its data upset in the write stage. In release 1.0 the FMADD's restore meets the load's
+  entry and stops the unit with FIR bit 11. In release 1.1 the write stage raises checker 10 in a+3,
+  before the FMADD's flag, and the recovery discards the FMADD after the injection has acted, so the
+  only outcome is ``10r``.
+* A load with bad data parity taken under a masked load port, whose write-stage error record is
+  upset in E: the tag (``u_ports.west_record_tag``) or one of the three copies of the thread
+  (``u_ports.west_record_copies``).
+
+A flag that the model did not predict names the transfer in its write stage when the unit's
+``west_flag`` is set, and that transfer's thread is rolled back. In the E of such a flag the FPR
+copy may hold the transfer's data in the wrong register or thread, and the restore rewrites every
+FPR before anything reads it, so only the checkpoint is compared in that cycle (as in the E of a
+write-back error).
+
+Release 1.1 sites and outcome table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched RTL is run with ``tests/cases/campaign/upset_outcomes_eco.txt``, which lists 136 sites.
+Against release 1.0 it adds the parity and copy registers of the change (CK result and status
+parity, the WB carried parity and record, the C2 check bits and control copies, the west kind copy,
+the write stage's thread copies and control parity), the west write stage's error record with its
+three thread copies, and the read mask of a packet in NR with its parity. The CK parity sites upset the registered pair parity
+(``u_fma.ck_pair_parity``, 32 bits, and ``ck_status_pairs``, 3 bits), from which the byte and status
+parity are made. The load or vector bit of the west port register is held three times and voted, so
+an upset of the first copy fires the checker of the voted port alone (``2`` or ``3``) and an upset of
+another copy changes nothing (``none``). Every write-stage site gives ``10r``, except the second
+and third thread copies, which the vote hides (``none``). The record thread that the rollback uses
+is voted from three copies too, so an upset of one copy in E still rolls back the transfer's own
+thread, and the site gives ``10r``. The WB sites give ``14``. Escapes are accepted only at the normalize
+shift and the rounding increment, for the reasons that the 1.0 table gives.
+
+The matched-entry register of C2 (``u_ub.c2_entry_q``), which names the entry that a commit frees,
+is still a single register as in release 1.0. It is listed as a known weakness, and the campaign
+has no site for it.
+
+Running
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Target
+     - Runs
+     - Output
+   * - ``campaign-eco``
+     - As ``campaign`` on the patched RTL, with checkers 0 to 10 and 14
+     - ``build/floralarch_fpu_eco/checks/campaign/full``
+   * - ``campaign-eco-short``
+     - As ``campaign-short`` on the patched RTL
+     - ``.../campaign/short``
+   * - ``campaign-eco-on-1.0``
+     - The upset part of the patched bench on the 1.0 RTL, with the release 1.1 table. It must
+       fail at every closed site and at no other, and the sites of state that 1.0 lacks must
+       have no cases
+     - ``.../campaign/on_1.0``
+   * - ``campaign-eco-selftest``
+     - ``campaign-eco-short`` on a copy of the patched RTL without the normalize flag, with the
+       wrong restore of F5 and without the WB data compare. It must fail and name all three
+     - ``.../campaign/selftest``
+
+The failing-cases-first target shows that each upset the change closes was a real failure before
+it.
+
+Results, release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+From ``make campaign-eco`` with the patched RTL: 360 injections, 30 at each of checkers 0 to 10 and
+14, all fired, recovered and read back equal, with six second failures each and every meeting case
+met. The worst error to replay is 24 cycles at checker 14, 23 at checkers 0 and 4 to 9 and 18 at
+checkers 1, 2, 3 and 10. E to replay is 17 throughout. Every checkstop case passed (bit 11 6 of 6,
+bit 12 24 of 24, bit 13 72 of 72).
+
+The upset part ran 1,632 cases at 136 sites. 1,439 were detected, 183 had no effect, and 10 were
+escapes, all at the accepted sites (normalize shift 2, rounding increment 8). Every other site met
+its table entry in all twelve cases.
+
+The record-thread site was seen to fail on a copy of the patched RTL that takes the record thread
+from its first copy alone. ``make campaign-eco-short`` on that copy found ``10r>stop11`` at
+port.write_record_thread in both of its cases and failed, and no other site differed.
+
+``make campaign-eco-on-1.0`` ran 1,428 cases at 119 sites on the 1.0 RTL. All 23 closed sites failed,
+in 257 cases (port.west_kind 7, port.write_kind 8, port.write_tag 9, commit.mask 5, the other 19
+sites 12 each), and no other site did. The write-stage data upset met by a restore
+(port.write_restore) stops the 1.0 unit with FIR bit 11 in all twelve cases.

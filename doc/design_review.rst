@@ -290,3 +290,139 @@ The remedy for the first group is parity carried from the check into the write, 
 FPR copy, the entry and the commit are written with the parity that was checked rather than
 with parity made from the register that follows it.
 
+
+Release 1.1
+-----------
+
+The change of release 1.1 (specification, Release 1.1) was reviewed by a reviewer who had no
+part in it, with the requirements and the changed specification, and with a directed bench
+that plants one upset in one flop for one cycle. Findings 31 and 43 came from the campaign
+and the upset bench on earlier states of the patch, and finding 32 from working the replay
+bound through by hand before the review, which then ran it. Each was run on the patched RTL
+as it stood before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 31
+     - The first patch only wrote a failing west transfer with bad parity (entry control
+       parity inverted, FPR parity bit 64 flipped). An upset of the write stage's thread or
+       VR number wrote another FPR and left the transfer's own FPR stale with good parity, and
+       a data upset in byte 8 was cancelled by the flipped parity bit. A reader before the
+       retire took the stale value with no flag (campaign: ``port.write_thread`` 11 of 12,
+       ``port.write_register`` 8 of 12, ``port.write_data`` 1, ``port.write_restore`` 3).
+     - serious
+     - The write-stage check raises checker 10 in ``a+3`` and rolls the transfer's thread
+       back. Every reader of that FPR is still in flight in E and is discarded, and the
+       restore rewrites every FPR. The FPR copy is written as received.
+     - Campaign ``port.write_*``: ``10r`` in 12 of 12 at every site; upset bench
+       ``+test=write``.
+   * - 32
+     - With the write-back check a packet is replayed from E = ``t+8``. A load to F3 accepted
+       in ``t+5`` (legal in 1.0: after the reader's AD) is written in ``t+7``, survives the
+       recovery, and the replayed FADD F4 = F1 + F3 reads it: 6.0 returned for 3.0, no flag.
+     - serious
+     - The write-order mask takes readers in RF to NR, and the core's duty for readers is six
+       cycles (interface specification, Release 1.1). A transfer five cycles behind its reader
+       is a write-order violation.
+     - ``+test=checkstop`` expects bit 12 for a load five cycles behind its reader;
+       ``+test=inject`` replays a reader whose operand is loaded in ``t+6``. A copy whose mask
+       stops at AD fails the checkstop run.
+   * - 33
+     - The C2 record of the matched entry (``u_ub.c2_entry_q``) has no check. A 0-to-1 upset
+       frees a live entry (its retire then checkstops with bit 12); a 1-to-0 upset leaks a
+       committed entry, which a later restore overlays on a newer checkpoint value with no
+       flag.
+     - serious
+     - Not fixed in 1.1, listed under Known weaknesses. Voting the vector changes the free
+       vector, the pick and so the data multiplexer of every entry, which the ECO cannot
+       carry within its bound (specification, Release 1.1, Size of the change).
+     - None; the campaign has no site for it.
+   * - 34
+     - After a write-stage rollback the thread may hold an older item whose result has
+       appeared and whose retire has not been sent. "Restart at the oldest retire accepted and
+       not written" then names nothing, and retiring that item later is an unknown retire.
+     - serious
+     - The interface states one restart point for every rollback: the oldest item of the
+       thread that is not committed, that is every item whose retire has not passed C2,
+       retires discarded in E-2 to E included.
+     - The bench's core model restarts from that item (``+test=config``, ``+test=write``).
+   * - 35
+     - When the two copies of the load-or-vector bit differed, both port checkers fired and
+       both stayed armed. With no vector traffic bit 3 stayed armed, and a later independent
+       error stopped the unit with bit 13.
+     - moderate
+     - The bit is held three times and voted. The checkers follow the vote, and a first copy
+       that differs from it is a control error of the transfer.
+     - Campaign ``port.west_kind`` (``2`` or ``3``) and ``port.west_kind_copy`` (``none``).
+   * - 36
+     - Configuration, checkpoint-read and FPRRD answers have no check from M2 to CK. An upset
+       of the CK answer register in a CFGW to CHECK_MASK masked the issue parity checker with
+       no flag.
+     - moderate
+     - Not fixed in 1.1, listed under Known weaknesses (a parity carried with the answer field
+       from the issue parity or the FPRRD operand parity is the remedy).
+     - None; the campaign has no answer site.
+   * - 37
+     - The byte parity of the packed result at the end of NR adds three XNOR levels (90 to
+       130 ps at SS) to a stage with about 90 ps of setup slack.
+     - moderate
+     - NR registers the parity of each bit pair (one gate level), and CK folds them into byte
+       parity.
+     - Sign-off's setup at SS on the ECO layout (``u_fma.ck_pair_parity``); campaign
+       ``dp.result_parity``.
+   * - 38
+     - The datapath's rounding mode, exponent, signs and special flags in M2 to NR have no check
+       and no campaign site. An upset of ``nr_rm`` returned ``3FF0000000000001`` with no flag.
+       This dates from 1.0.
+     - moderate
+     - Not fixed in 1.1, listed under Known weaknesses.
+     - None.
+   * - 39
+     - A C2 data upset is written as a correctable word that nothing reports until a restore
+       reads it, and a second upset of that word before it is written again is uncorrectable.
+     - minor
+     - Stated in the specification (Release 1.1, Commit register) and listed.
+     - Campaign ``commit.data`` (``none`` or ``corrected``).
+   * - 40
+     - CHECK_MASK bit 14 applies from the first packet after the CFGW, since the write-back
+       check reads the mask in WB.
+     - minor
+     - The interface says so (Release 1.1).
+     - ``+test=config``.
+   * - 41
+     - A packet that fails its write-back check in S-1 gives no result in S, against the
+       Checkstop rule that a packet whose WB was S-1 gives its result.
+     - minor
+     - The interface states the exception, and FIR bit 14 is recorded with the cause.
+     - The reviewer's directed bench (FIR ``0x0400d000``).
+   * - 42
+     - The description of the change gave about 86 new flops and an FPR parity flip that the
+       RTL no longer has.
+     - minor
+     - The specification gives the flops of the final patch.
+     - Not applicable.
+   * - 43
+     - The write stage's error record held the transfer's thread in one flop, and the
+       rollback took its thread from it. An upset of that flop in E rolled back the other
+       thread, and the restore met the bad entry and stopped with bit 11 (12 of 12).
+     - moderate
+     - The record thread is held three times and voted.
+     - Campaign ``port.write_record_thread``.
+
+Known weaknesses of release 1.1:
+
+* A normalize shift amount that loses no ones, and a rounding increment, change the result
+  without a flag (as in 1.0).
+* The C2 matched-entry record (finding 33), the non-arithmetic answer path (finding 36) and
+  the datapath's side fields (finding 38) have no check.
+* A C2 data upset leaves a correctable error in the checkpoint word that is reported only
+  when a restore reads it (finding 39).
+* Valid bits, the age matrix, the counters, the configuration, flag and recovery registers,
+  the ready flops and the clock gates were not upset in the campaign, as in 1.0.

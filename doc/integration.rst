@@ -169,3 +169,31 @@ figures below come from the layout before the final one.
        45.4 ps and 26.0 ps in func, 5,472.4 ps and 26.0 ps in shift. 10,040 pins (func) and
        10,111 (shift) exceed the slew and fanout limits, since that layout was built before
        the present limits
+
+Release 1.1
+-----------
+
+Release 1.1 is the same block with the change of the specification's Release 1.1 section,
+built as an ECO on the routed database of release 1.0. Pins, outline, pin order and supply
+straps are those of 1.0. The core sees these differences:
+
+* The write-order duty for readers is six cycles: a load or vector result to an FPR is
+  accepted at the earliest six cycles after an older packet that reads that FPR (five in
+  1.0). A transfer five cycles behind its reader stops the unit with FIR bit 12.
+* After a rollback the core restarts the thread at its oldest item that is not committed,
+  which after a write-stage rollback can be an item whose retire was never sent.
+* A new recoverable checker, the write-back check, is FIR bit 14. CHECK_MASK bit 14 masks it
+  and INJECT checker number 14 injects it. Its recovery discards the failing packet, which
+  gives no result, and error to replay is 24 cycles.
+* Checker 10 also covers the west write stage and then rolls back the transfer's thread.
+  ``status_thread`` and the FIR's thread and tag name the transfer.
+* ``result_parity`` is the parity carried with the result from its check. A mismatch with
+  ``result_data`` means that the result was upset after its check.
+
+The core reads the new FIR bit with CFGR from address 0x02 like the others, in the usual
+place after a recovery or a checkstop. CHECK_MASK reads back bit 14 with bits 10 to 0.
+
+The views of release 1.1 come from the ECO database by the same hand-off rules
+(``make eco-handoff``): GDS, netlist, SPEF, the SDC of each mode and the error-to-hold reports in
+the ECO's build folder, and the LEF abstract and the Liberty at SS, TT and FF in
+``views/release_1_1/``, which sign-off's configuration of the ECO holds to the rebuilt ones.

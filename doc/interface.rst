@@ -788,3 +788,79 @@ In shift mode (``scan_en`` high, 10 ns clock) every flop is in one of eight chai
 ``scan_in[i]`` to ``scan_out[i]``. The chains use QN-only scan flops, so data inverts along
 a chain. The macros are not in chains. The clock gates pass the clock while ``scan_en`` is
 high.
+
+Release 1.1
+-----------
+
+Release 1.1 (the patched RTL, see the specification, Release 1.1) adds a checker and changes
+three others. Everything above holds for it except as stated here.
+
+.. list-table:: Checkers added or changed
+   :header-rows: 1
+   :widths: 6 24 34 18 18
+
+   * - Bit
+     - Checker
+     - Items and injection point
+     - Found in
+     - Flag high in (E)
+   * - 2, 3
+     - Load and vector parity, as in 1.0, and the two copies of the load-or-vector bit in
+       the port register. When the copies differ, both bits fire.
+     - Every load and vector result, in its port register
+     - ``a+1``
+     - ``a+2``
+   * - 10
+     - Update-buffer parity, as in 1.0, and the west write-stage check (data parity,
+       control parity, kind copies, thread copies)
+     - Every retire, in C1; every load and vector result, in its write stage
+     - ``h+1``; ``a+2``
+     - ``h+2``; ``a+3``
+   * - 14
+     - Write-back check (the WB register's data, control fields, flags and code against
+       the parity carried from CK)
+     - Every packet, in WB
+     - ``t+7``
+     - ``t+8``
+
+Configuration registers. CHECK_MASK bit 14 masks checker 14. INJECT takes checker number 14,
+which injects into the next packet in WB. Checker numbers 11 to 13 and 15 inject nothing. FIR
+bit 14 records checker 14 like bits 0 to 10. CHECK_MASK reads ``0x47FF`` with every checker
+masked.
+
+Results. ``result_parity`` is the parity carried from NR (arithmetic) or CK (other packets).
+It equals the parity of ``result_data`` unless an upset has changed the result since its
+check. A packet that fails the write-back check gives no result, and the result outputs keep
+their last value.
+
+Recovery. A packet that fails the write-back check writes no entry and no configuration
+register, and it counts as discarded: its result has not appeared by E = ``t+8``. Its FPR
+copy write still happens, and the restore overwrites it. Checker 14 stays armed as bits 0 and
+4 to 9 do, and a packet that fails its write-back check has not passed its WB. Error to replay
+for checker 14 is 24 cycles. When flags of several items rise in one cycle, the record names
+the retire first, then the packet that failed the write-back check, then the packet of bits 0
+and 4 to 9, then the load or vector result.
+
+A load or vector result that fails its write-stage check raises bit 10 in ``a+3``, and the
+recovery rolls back its thread, named by ``status_thread`` and the FIR record. Its entry is
+never committed. With checker 10 masked the entry is still never committed, and its retire is
+dropped.
+
+After any rollback the core restarts the rolled-back thread at its oldest item that is not
+committed: every item of the thread whose retire has not passed C2, retires discarded in E-2
+to E included. For a rollback by a retire this is the item of the failing retire, as in 1.0.
+After a write-stage rollback it can be an older item whose result has appeared and whose
+retire has not been sent, and the failing transfer is sent again as part of the thread.
+
+A CFGW to CHECK_MASK applies to checker 14 from the first packet issued after it, because the
+write-back check reads the mask in WB. A packet that fails its write-back check in S-1 gives
+no result in S, unlike other packets whose WB was S-1, and FIR bit 14 is recorded with the
+checkstop cause.
+
+The core's duties. A load or vector result to FPR n is accepted only after the NR cycle of
+every older packet that reads n, at least six cycles after its handshake (five in 1.0),
+because a packet is now replayed for an error found in its ``t+7``. The write-order
+violation accordingly reads "reads n and has not finished its NR cycle by ``a-1``", and in
+Requests that meet the row for readers reads "while an older packet that reads n is in RF to
+NR". A core built to the 1.0 rule must wait one cycle more, or a transfer five cycles behind
+its reader stops the unit with bit 12.

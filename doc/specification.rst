@@ -400,3 +400,153 @@ The second review of the plan (design review, findings 18 to 22) reopened the RT
 faults: write order against older readers, an upset entry tag or thread taken for a
 protocol error, and a fault record that could not be read after a checkstop. The changed
 RTL is frozen again as signed off in run 004 of the runs table.
+
+Release 1.1: check bits carried to the writes
+---------------------------------------------
+
+Release 1.0 signs off, but its error-injection campaign (run 006) left 180 of 1,368 single
+upsets committed with no flag. Every one sat in state past the last check of its data, which
+was then written with check bits made afresh from the upset register. Two more single upsets
+ended in checkstop. Release 1.1 closes them as an ECO on the routed database of 1.0. The 1.0
+RTL in ``rtl/`` stays as it is, and the change stands as a patch (``eco/rtl.patch``) that
+the build applies to a copy. This section and the matching section of the interface
+specification describe the patched RTL.
+
+Each site now carries check bits from its last check to the write that consumes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 24 22
+
+   * - Site
+     - Check bits carried
+     - Checked
+     - Outcome of an upset
+   * - CK result register (result, flags, code)
+     - The parity of each bit pair of the packed result and of flags and code, made in NR
+       and registered in CK, where it is folded into byte parity
+     - In WB, with the WB register
+     - Write-back check, FIR bit 14, replay
+   * - WB register (opcode, format, thread, target, tag, data, flags, code, and so the
+       write-order target and thread)
+     - The write parity (the result's parity from NR, or the answer's made in CK), the status
+       parity and the packet's control parity from CK
+     - In WB
+     - FIR bit 14, replay
+   * - Commit register C2 (data)
+     - The (39,32) check bits of each slice, made in C1 from the data just checked against
+       its parity
+     - When the word is read
+     - Written as a correctable word, no flag
+   * - Commit register C2 (thread, VR number, mask)
+     - Two more copies, voted at the write
+     - At the write
+     - Masked, no flag
+   * - West port register, load-or-vector bit
+     - Two more copies, voted
+     - In the port register (``a+1``)
+     - FIR bit 2 or 3 by the vote, transfer sent again
+   * - West write stage (thread, VR number, kind, tag, data)
+     - The port's control parity, the voted kind bit, two more thread copies (voted), the
+       data parity as received
+     - In the write stage (``a+2``)
+     - FIR bit 10 in ``a+3``, rollback of the transfer's thread
+
+Write-back check
+~~~~~~~~~~~~~~~~
+
+The WB register is checked against the bits carried from CK: each data byte against its
+parity, opcode, format, thread and target against the first control-parity bit, the tag
+against the second, and flags and code against the status parity. A packet that fails writes
+no update-buffer entry and no configuration register, and gives no result. Its flag is
+registered at the end of WB, so E is ``t+8``, and the recovery discards it with every other
+packet whose result had not appeared by E. It is replayed like a packet with any other
+error. Its error to replay is E+17 minus ``t+1``, or 24 cycles, which meets the limit of 24
+exactly. The check does not reach ``error_hold`` directly, so the error-to-hold path stays
+one cycle from a flag register.
+
+Two things are left as they were, to keep the change small on the routed database. The FPR
+copy is still written by the failing packet, because its write enable feeds all 64 FPR clock
+gates. This is safe because E follows in the next cycle and the restore writes every FPR
+of both threads before any packet reads one. The packet also still takes its update-buffer
+entry, but the entry is left invalid. Holding it back from the pick would change the data
+multiplexer of every entry. The FPR copy, the entry and ``result_parity`` take the carried
+write parity in place of a parity made from the WB register, so an upset reaches every
+consumer with bad parity even while the check is masked.
+
+A packet can now be replayed for an error found in its ``t+7``. A load or vector result
+written before ``t+8`` would then survive the recovery and be read by the replayed older
+packet. The write-order rule for readers therefore moves by one stage. The write-order
+mask takes the read operands of the packets in RF to NR (in 1.0, RF to AD), with their
+parity carried through NR, and the core may accept a transfer to an FPR only after the NR
+cycle of every older packet that reads it, at least six cycles after that packet's handshake.
+
+Commit register
+~~~~~~~~~~~~~~~
+
+C1 encodes the four slices of the matched entry while it checks their parity. The C2
+register holds the 28 check bits beside the data, and the macros are written with them.
+An upset of the C2 data is therefore written as a word with one error against its check
+bits. The restore corrects it and counts it in CORRECTED, and a checkpoint read returns the
+raw word, whose ECC the core corrects. The word keeps that error until it is written again,
+so a second upset in the same word before then is uncorrectable (checkstop, FIR bit 11).
+Thread, VR number and mask go into C2 three times and are voted in front of the macro
+enables and address.
+
+West write stage
+~~~~~~~~~~~~~~~~
+
+The port register holds the load-or-vector bit three times, and its checkers follow the vote.
+It checks the transfer in ``a+1`` as in 1.0, and a first kind copy that differs from the vote
+is a control error of the transfer. The write stage in ``a+2`` carries the port's control
+parity, the voted kind bit beside the first copy and two more copies of the thread, and checks the data bytes against their parity, tag and VR number against the
+control parity, the two kind bits against each other and the first thread copy against the
+vote. A transfer that fails still writes (the FPR copy is written from the first thread copy,
+the entry from the vote). Its flag raises checker 10 at the end of ``a+2``, so E is ``a+3``,
+and the recovery rolls back the transfer's thread. The thread is taken from the vote and
+registered three times, voted again, with the tag for the error record, because it picks the
+thread that the recovery rolls back. Because the core reads a transferred FPR at
+the earliest two cycles after the handshake, every packet that could read a wrong or stale FPR
+is still in flight in E and is discarded. The restore rewrites both threads' FPRs from the
+checkpoint and the remaining entries. The failing entry is written with inverted control
+parity, so it is never committed, also while checker 10 is masked (its retire is then
+dropped, as for any entry with bad control parity). This replaces two 1.0 checkstops. An
+upset tag no longer ends as an unknown retire (bit 12), and an upset data byte met by a
+restore no longer ends as an uncorrectable overlay (bit 11).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+A normalize shift amount that loses no ones leaves the predicted and the actual parity
+equal, and a rounding increment enters both alike. These upsets (10 of 24 in run 006) change
+the result without a flag. Closing them would take a residue check of the rounded result,
+whose mod-15 residue cannot be predicted cheaply through the rounding. They stay listed in
+the review table.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The patch adds 142 flops to the 7,988 of 1.0: 35 in CK (32 pair parities and 3 for flags and
+code), 20 in WB and its error record, 17 for the readers' mask in NR, 48 in C2, 2 in the west
+port register, 5 in the write stage, 11 in its error record, and the new flag, mask, FIR and
+west-cause bits. Its synthesis has 43,190 cells against 42,523, or 667 more.
+
+On the routed database the ECO adds the new flops and copies, from the patched synthesis, the
+logic of every register, clock-gate enable and macro input whose logic changed. A target keeps
+its 1.0 logic only if it depends on the same registers, ports and macro outputs as before and
+gives the same values on random inputs. A copied gate reuses a net of 1.0 where that net gives the
+same values and depends on exactly the same registers, ports and macro outputs. The net
+``error_hold`` keeps its name and its buffer tree, and only its driver is replaced. A
+register-by-register proof of the edited netlist against the patched synthesis then decides.
+
+We first matched nets by their values alone and moved the loads of nets that only had to carry
+a new value. That took 2,648 cells, but the proof found about 1,500 points where such a match
+differed on a rare combination of inputs (an FPR clock gate's enable while only the new flag is
+raised, for example). Copying every changed cone whole down to registers and ports passed the
+proof but took 11,248 cells, which did not route. With matches held to equal dependences the edit
+takes 4,632 cells for 2,894 changed targets and passes the proof. One target whose values had
+agreed on every random input and whose inputs were those of 1.0 (FIR bit 12 through the
+configuration write) was found by the proof and is rebuilt as well. With repair and hold buffers
+for the new paths we bound the ECO at 7,000 added cells. The copied cells have about two nets
+each, and every net whose pins change is routed again, so we bound the rerouted nets at 12,000.
+These are the goals of the ECO's sign-off configuration.

@@ -243,3 +243,99 @@ shell around the RTL that corrupts one output at a time (a result parity, data o
 bit, a control parity bit, a ready during recovery, ``status_thread``, the west readies,
 ``checkstop``, the CKRD hold of ``compl_ready``, ``status_recovery`` and a result output
 while ``result_valid`` is low). Every corruption made the run fail.
+
+
+Release 1.1
+-----------
+
+The testbench of release 1.1 is the 1.0 testbench with the patch ``eco/tb.patch``. Its changes
+against the sections above are these.
+
+Design, core model
+~~~~~~~~~~~~~~~~~~
+
+Write order on each FPR: a load or vector result is accepted eight cycles after an older operation
+that targets the register and six after an older packet that reads it. The second duty was five
+cycles in release 1.0. It grew by one because a packet that fails the write-back check is replayed
+from E = t+8, so a transfer accepted in t+5 would be written in t+7 and survive the recovery, and
+the replayed packet would read the new value.
+
+Design, unit model
+~~~~~~~~~~~~~~~~~~
+
+The write-order check covers older writers up to WB and older readers up to NR, and leaves out a
+packet sent with bad issue parity, masked or not. A load or vector result that passed its port
+register under a masked port checker fails its write-stage check in a+2. The model raises checker 10
+for it in a+3 unless checker 10 is masked, records the transfer's thread and tag, and rolls back that
+transfer's thread. Its entry is written with bad control parity in both cases. With checker 10 masked
+the retire of such an entry is dropped, and the entry stays until a rollback of its thread. The
+record priority is retire, then the write-back check, then the packet checkers, then the west write
+stage, then the west port register.
+
+Runs table, rows that change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``+test=west``: "Two more segments accept a load in ``t+6`` after an operation that reads its
+  register, and a vector result to a register below 16 in ``t+6`` after an FPRRD of that register."
+* ``+test=config``: "A masked load parity error is then found again by the west write stage, which
+  raises checker 10 in a+3 and rolls the load's thread back. In a second case the load port and the
+  update buffer are both masked while a load with bad parity is written, so its entry has bad
+  control parity and no flag is raised, and the retire of that entry is dropped. Checker 10 is then
+  unmasked, and an injected multiplier error of the other thread's operation rolls the load's thread
+  back with its restore (a restore rollback, which the run requires exactly once)." The run sees five recoveries and one packet
+  blocked at the write-back check.
+* ``+test=inject``: the reader case becomes "a write-back error injected into a packet whose first
+  operand is loaded again in ``t+6``, the earliest that the write order allows (the load is written
+  in E and discarded, and the replayed packet must read the older value)". The run sees 26
+  recoveries, then 1,030 more from the loads with bad port parity.
+* ``+test=checkstop``: "a load two cycles after an operation on its register and one five cycles after
+  an operation that reads it (write-order violations)". In the second case the reading operation
+  passes WB in S-1, so its result must appear in S. The rollback case becomes: "a thread-1 load
+  taken with bad parity under a masked load port fails its write-stage check, which rolls thread 1
+  back. The retire of a thread-0 load two cycles ahead of it falls in E-1 and is sent again, so it
+  commits first, and the thread-1 load, sent again with bad parity, fails in its write stage while
+  thread 1 is still armed." The case with entries of both threads met by a restore now masks the
+  update buffer as well as the load port, because with checker 10 on each write stage would roll its
+  own thread back at once.
+
+Upset bench
+~~~~~~~~~~~
+
+The upset bench's write run holds sixteen cases. Twelve are the write-back cases of release 1.1
+(six variants in each thread). The other four take a vector result to VR 3 with bad parity in its
+low byte under a masked vector port. In two of them the write stage raises checker 10 in a+3, and
+the recovery rolls the vector's thread back (FIR names the vector, MASKED reads 1). In the other two
+the update buffer is masked as well, the retire of the bad entry is dropped (MASKED reads 3), and
+an injected multiplier error of the other thread rolls the vector's thread back with its restore
+once checker 10 is on again. In every case the vector is then sent again and commits.
+
+Checks of the bench itself
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The six-cycle rule was seen to fail on a copy of the patched RTL whose write-order mask ends its
+readers at AD: the checkstop run finds no checkstop for the load five cycles after its reader. A copy
+that rolls back the other thread after a write-stage failure, and a copy whose write stage never
+raises its flag, both fail the config and checkstop runs. A copy whose buffer matches the retire of
+an entry with bad control parity fails the config run.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+In a sign-off run of the design, bench, coverage and mutants checks on the patched sources, with
+the upset bench as an extra bench, the runs reached 905 of the 907 RTL lines (99.8%) and 323 of the
+324 branches (99.7%), and the top-level bench alone reached the same. The lines left are the
+saturation of CORRECTED. The mutants check caught 28 of the 30 mutants of the whole draw (93.3%,
+against 26 by this bench alone) and 20 of the 20 of the control draw. The upset bench caught the
+decoder mutant in its first ``ecc`` run and the rollback mask mutant of entry 3 in its ``rollback``
+run, as in release 1.0.
+
+The two survivors are the datapath mutants of release 1.0 (the residue prediction's compare
+``shift > 157`` with bit 0 of the shift stuck at 0, and bit 10 of the shift forced high in
+``shift_raw <= 0`` in the alignment). Neither module changed in release 1.1. We ran the SAT miters
+again on the patched sources, and neither mutant changes an output of its module, with the
+selected exponent standing for the alignment's flag. The miters find a difference for the
+neighbouring mutants (the even bound 158, and the bit forced low).
+
+Sign-off's own analysis now proves that the mutant of the rollback term in the commit register's
+load enable changes no output, and replaces it in the draw. The assertion ``a_no_retire_rollback``
+and ``check-retire-in-rollback`` still state the same property.

@@ -72,6 +72,17 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 55,664
      - 8,160
 
+   * - `008 <008_release_1_1_eco.rst>`_
+     - a652108
+     - ECO of release 1.1 on the 1.0 database, GDS, whole sign-off with record (see the run)
+     - +30.6
+     - 0
+     - +5.1 (FF)
+     - 0 (incremental routes)
+     - 0
+     - 5,882 added to 1.0
+     - 14,653 (die, unchanged)
+
 Run 006 (error injection, error to hold at three corners and the hand-off views) is on the
 layout of run 005 and has no row of its own: `006 <006_error_injection.rst>`_.
 

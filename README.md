@@ -62,6 +62,44 @@ only timing view and the stated 1.2 mW, so those figures are estimates. Run 005 
 [run 006, error injection](runs/006_error_injection.rst), and the release in
 [run 007, release 1.0](runs/007_release_1_0.rst).
 
+## Release 1.1
+
+![Cells added by the ECO](doc/images/eco_cells.png)
+
+**Release 1.1 is built but not yet signed off.** In the whole sign-off run of its ECO layout every check that ended passed, and the equivalence check had not ended when this was written (on the layout before, it left two parity registers undecided, the 'tool:' row in signoff/pending). It carries check bits from each field's last check
+into its write, so that the single upsets that release 1.0 committed with no flag are found
+(specification, Release 1.1): a write-back check (FIR bit 14) of the WB register against parity
+carried from NR and CK, SEC-DED check bits of the commit register made in C1, voted commit
+control, a voted west load-or-vector bit, and a write-stage check that rolls the transfer's
+thread back. The core's write-order duty for readers becomes six cycles. The RTL and testbench
+changes are the patches in eco/, applied to a copy in build/ by `make eco-source`; rtl/, tb/ and
+design.json stay those of release 1.0. The layout is an ECO on the routed database of release
+1.0 (`make eco-final`): every 1.0 cell keeps its place and size, and the picture shows the cells
+that it added. The figures are from run 008 (runs/008_release_1_1_eco.rst) on the layout of commit a652108.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off of the ECO layout | SIGNOFF PASS | 24 checks passed; equivalence not ended at the time of writing; no verdict recorded | 008 |
+| Clock | 850 MHz (1176 ps), setup at SS | setup slack +30.6 ps (func, SS) | 008 |
+| Hold | at SS and FF | hold slack +5.1 ps (FF) | 008 |
+| Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | no pin over a limit | 008 |
+| Error-to-hold path | one cycle, no exception | +137.6 ps at SS, 2,669 endpoints in 25 groups, no exception (own check, hand-off SPEF) | 008 |
+| Issue to result, throughput | at most 8 cycles, 1 per cycle | 8, 1.0 (bench) | 008 |
+| Error to replay | at most 24 cycles | 24 (checker 14, E = t+8); 23 for the 1.0 checkers (bench and campaign) | 008 |
+| Die, pins, placement | unchanged from 1.0 | 14,653 um2; sign-off's frozen check keeps ports, pins, pin order, outline and placement | 008 |
+| ECO size | at most 7,000 cells added, 12,000 nets rerouted (specification, Release 1.1) | 5,882 cells added, 10,691 nets routed again (router's count); no 1.0 cell moved or resized | 008 |
+| Static IR drop, power | at most 3% per rail | 1.39% (9.7 mV), 47.6 mW (estimates, typical-only macro views) | 008 |
+| DRC, LVS | as for 1.0 | 0 violations on 36 of 150 windows, 43,171 stock-rule markers not judged; LVS clean | 008 |
+| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.7% branches; 86.7% and 100% by the top-level bench (two datapath survivors change no output) | 008 |
+| Equivalence | the ECO netlist against the patched RTL's synthesis | register-by-register proof of the routed ECO netlist passed (`make eco-proof-layout`); sign-off's check leaves 2 registers undecided (pending row) | 008 |
+| SLVT share, scan | at most 32% | 0%; scan shift through 8 chains of 8,131 flops, 0 wrong (own checks) | 008 |
+
+Failing cases first: on the 1.0 RTL the campaign of release 1.1 fails at all 23 sites that the
+change closes (257 of their 276 cases) and at no other (`make campaign-eco-on-1.0`). On the
+patched RTL the campaign recovers 360 injections at checkers 0 to 10 and 14 and leaves 10
+escapes in 1,632 upsets, all at the normalize-shift and rounding-increment sites that stay
+listed; the gate-level injections on the ECO netlist all recover (`make campaign-gates-eco`).
+
 ## What is closed and what is open
 
 Closed:
@@ -78,14 +116,34 @@ Closed:
 - The own checks beside sign-off, the error-injection campaign at every checker, and the
   error-to-hold report at SS, TT and FF.
 
+Closed in release 1.1 (run 008):
+
+- The escapes of release 1.0 at the WB register, the CK result register, the commit
+  register, the west write stage and the west port register's load-or-vector bit, and the
+  two checkstops of the west write stage (tag upset, data upset met by a restore). The review
+  of the change (findings 31 to 43) is in the review table.
+- The planned size is derived from the layout with its breakdown (specification, Budgets,
+  Size), the integration notes name M9 as the joining layer, and the records quote
+  sign-off's paths and figures.
+
 Open:
 
-- Escapes found by the error-injection campaign, each a known weakness in the review table:
-  180 of 1,368 planted upsets committed a wrong value with no flag, all in state past the
-  last check of its data (the WB register, the CK result register, the commit register, the
-  west write stage, the west port register's load-or-vector bit, a normalize shift or
-  rounding increment that leaves both parities equal). A tag upset in the west write stage
-  and a write-stage data upset met by a restore end in checkstop.
+- Release 1.0 escapes that release 1.1 keeps: a normalize shift amount that loses no ones, or
+  a rounding increment, leaves both parities equal (10 of 24 cases in run 006). Found in the
+  review of 1.1 and not fixed: the commit register's matched-entry record, the answer path of
+  non-arithmetic packets and the datapath's side fields have no check (findings 33, 36, 38).
+- The ECO keeps every 1.0 cell, so 2,585 gate outputs of 1.0 in the fan-out of the flags now
+  drive nothing.
+- The Python reference model (model/) and the Murphi protocol models (murphi/) describe release
+  1.0. The testbench's own model follows 1.1 (checker 14, the write-stage rollback, the six-cycle
+  rule for readers), but the write-stage rollback and the replay from ``t+8`` were not modelled
+  in Murphi.
+- Release 1.0 stays the signed-off release. For release 1.1, sign-off's equivalence leaves two
+  parity registers of the datapath undecided (the 1.0 layout's structure against the patched
+  synthesis); they are in signoff/pending as a 'tool:' row, and the register-by-register proof
+  of the routed ECO netlist (`make eco-proof-layout`) stands in for them. `signoff run
+  --release` of the ECO configuration and `make signoff` from a clean checkout that rebuilds 1.0
+  and the ECO were not run.
 - Mutant survivors: two datapath mutants, one in the residue prediction and one in the aligner, change no output (shown by a SAT miter), so no test can catch them.
 - Paths through the macros, their power and the IR drop rest on the typical-only fakeram
   view and are estimates. The DRC deck ran on 36 of the die's 150 windows.
@@ -120,6 +178,12 @@ says which tool runs each step.
 | `make cell-breakdown` | Placed cells of the final layout by origin into runs/cell_breakdown.rst (needs `make hold-classes`) |
 | `make unit-picture` | The final layout with each unit in its own colour, or with a list of instances (`PICTURE_INSTANCES`) over grey |
 | `make model` | The Murphi protocol models (outside CI, about 18 minutes on two threads) |
+| `make eco-source` | Release 1.1: the patched RTL and testbench, a copy of rtl/ and tb/ with eco/'s patches |
+| `make eco-edit`, `make eco-proof` | The edit that brings the 1.0 routed netlist to the patched synthesis, and its register-by-register proof |
+| `make eco-final` | The ECO on the 1.0 routed database: placed, on the tree and the chains, repaired, routed, filled, GDS |
+| `make eco-handoff`, `make eco-commit-views` | The hand-off views of the ECO, and its LEF and Liberty into views/release_1_1/ |
+| `make ci-eco` | Sign-off of the patched sources, bench, mutants and coverage, and the short checks of release 1.1 (part of `make ci`) |
+| `make campaign-eco`, `make campaign-eco-on-1.0`, `make campaign-gates-eco` | The campaign of release 1.1, its failing cases on the 1.0 RTL, and its injections on the ECO netlist |
 
 `build/` holds every generated file and is not committed. The runs and their figures are
 kept in [the runs table](runs/runs.rst).
