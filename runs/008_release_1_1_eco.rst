@@ -111,11 +111,13 @@ Sign-off
 A whole ``signoff run --record`` of the ECO configuration on the layout of this run (commit
 a652108): lock, rebuilt (the LEF and Liberty in views/release_1_1), size, placement, grid,
 structure, macros, design, bench, crossings, parasitics, electrical, slack, corners, frozen, lvs,
-rtl, coverage, gatesim, routing, drc, power, mutants and ir passed. The equivalence check had not ended after
-about 30 minutes when this record was written, so the run's verdict and its record of figures
-are not part of it. On the layout before this one (the same edit, without the transition margin)
-it ended in ERROR with ``u_fma.ck_norm_parity[0]`` and ``ck_round_parity[0]`` undecided, the item
-of the 'tool:' row in signoff/pending. The release run (``signoff run --release``) of the ECO
+rtl, coverage, gatesim, routing, drc, power, mutants and ir passed. The run ended in SIGNOFF FAIL, 28 checks passed. The equivalence check
+left ``u_fma.ck_norm_parity[0]`` and ``ck_round_parity[0]`` undecided, the item of the 'tool:' row
+in signoff/pending, so it stands open; the project's register-by-register proof passes them. The
+goals check failed: sign-off counts 12,489 rerouted nets, against the bound of 12,000 that the
+specification derived from the router's count (10,691), which leaves out nets whose wires the
+router moved without a change of pins. The record of the run's figures is in runs/signoff.csv
+under ``floralarch_fpu_eco``. The release run (``signoff run --release``) of the ECO
 configuration and ``make signoff`` from a clean checkout were not run.
 
 .. list-table::

@@ -66,7 +66,7 @@ only timing view and the stated 1.2 mW, so those figures are estimates. Run 005 
 
 ![Cells added by the ECO](doc/images/eco_cells.png)
 
-**Release 1.1 is built but not yet signed off.** In the whole sign-off run of its ECO layout every check that ended passed, and the equivalence check had not ended when this was written (on the layout before, it left two parity registers undecided, the 'tool:' row in signoff/pending). It carries check bits from each field's last check
+**Release 1.1 is built but not signed off.** The whole sign-off run of its ECO layout ended in SIGNOFF FAIL: 28 checks passed, equivalence is open on its 'tool:' row (two parity registers undecided, proved by the project's own register-by-register proof), and the goals check failed because sign-off counts 12,489 rerouted nets against the bound of 12,000 that the specification derived from the router's count of 10,691. It carries check bits from each field's last check
 into its write, so that the single upsets that release 1.0 committed with no flag are found
 (specification, Release 1.1): a write-back check (FIR bit 14) of the WB register against parity
 carried from NR and CK, SEC-DED check bits of the commit register made in C1, voted commit
@@ -79,7 +79,7 @@ that it added. The figures are from run 008 (runs/008_release_1_1_eco.rst) on th
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of the ECO layout | SIGNOFF PASS | 24 checks passed; equivalence not ended at the time of writing; no verdict recorded | 008 |
+| Sign-off of the ECO layout | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, goals failed (12,489 nets rerouted, bound 12,000), equiv open ('tool:' row) | 008 |
 | Clock | 850 MHz (1176 ps), setup at SS | setup slack +30.6 ps (func, SS) | 008 |
 | Hold | at SS and FF | hold slack +5.1 ps (FF) | 008 |
 | Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | no pin over a limit | 008 |
