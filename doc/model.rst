@@ -131,6 +131,90 @@ write-order mask holds the transfer's FPR in the cycle after its handshake, and
    * - With the mask not in doubt
      - The transfer is written and the unit checkstops with bit 12
 
+Release 1.1
+-----------
+
+``Unit(release="1.1")`` models the patched RTL of release 1.1 (specification, Release 1.1:
+check bits carried to the writes). The default, ``Unit()`` or ``release="1.0"``, behaves
+exactly as described above. The release is fixed when the object is made.
+
+In 1.1 the model adds the following.
+
+* The write-back check, checker 14. A packet carries the parity of its result, flags and
+  condition code from NR (of its answer from CK for other packets) and of its control fields
+  from RF, and WB checks its register against them. A packet that fails gives no result,
+  writes no entry and no configuration register, and starts a recovery with FIR bit 14 and
+  the thread and tag that its WB register holds. It is armed like the packet checkers and
+  has not completed. If the update buffer is full, the failing packet still overflows it,
+  and the unit checkstops with bits 12 and 14.
+* CHECK_MASK keeps bit 14 (``0x47FF`` with every checker masked), and INJECT with checker
+  14 acts on the next packet that passes its CK checks. With bit 14 masked the packet writes
+  the carried parity, so its FPR, its entry and its result (``PortResult.parity_good``)
+  hold bad parity. A packet that reads that FPR then raises operand parity, and the retire
+  of the entry raises bit 10.
+* The load-or-vector bit of the west port register in three copies. The port's checker
+  follows the vote, and a first copy that differs from the vote is an error of that checker.
+* The west write-stage check. The data is checked against its parity as received, tag, VR
+  and voted thread against the control parity, and the two kind bits and the first thread
+  copy against the vote. A transfer that fails is written, its entry with inverted control
+  parity and its FPR to the first thread copy, and then raises bit 10 with a rollback of the
+  voted thread, so ``load`` and ``vector`` return False. With checker 10 masked the entry
+  stays valid, is never committed, and its retire is dropped. A transfer accepted with bad
+  parity under a masked checker 2 or 3 is caught here as well.
+* Check bits in the commit register. C2 writes the check bits made in C1, so an upset of
+  its data or check bits leaves a correctable word: ``checkpoint`` holds the corrected data
+  and ``flipped`` the bit in error, the restore counts it in CORRECTED, and CKRD returns the
+  raw word. Thread, VR and mask are voted from three copies.
+* The reader duty of six cycles. ``transfer_in_order(cycles, writes)`` says whether a
+  transfer accepted that many cycles after the handshake of an older packet of its thread
+  keeps the write order: eight cycles behind a packet that targets its FPR, five (1.0) or
+  six (1.1) behind one that reads it. The testbench can take ``order_conflict`` from it.
+
+The model also tracks FPR words written with bad byte parity (``fpr_bad``). They come from
+the upset calls below and, in 1.1, from a transfer with bad parity that masks let through
+both its port checker and checker 10. A restore clears them. In 1.0 a transfer accepted under
+a masked port checker is written with good parity, as before.
+
+Three calls plant an upset of one bit in a register past the last check of its data. Each
+acts on the next item that reaches the register and is then used up. The same calls work in
+1.0, where the register has one copy and no check bits, and show the outcome of 1.0: a wrong
+value written with good parity, or a protocol checkstop when the item's retire finds no
+entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Call
+     - Register
+     - Fields
+   * - ``upset_packet(register, field, bit)``
+     - ``"ck"``, next packet that passes its CK checks
+     - ``result``, ``flags``, ``cc`` of an arithmetic packet, ``answer`` of another
+   * -
+     - ``"wb"``, the same packet
+     - ``opcode``, ``fmt``, ``thread``, ``target``, ``tag``, ``data``, ``flags``, ``cc``
+   * - ``upset_transfer(register, field, bit)``
+     - ``"port"``, next load or vector result
+     - ``kind``, with ``bit`` the copy (0 only in 1.0)
+   * -
+     - ``"write"``, next transfer that passes the port
+     - ``kind`` (copy 0, or copy 1 that holds the port's vote), ``thread`` (copy 0 to 2),
+       ``vr``, ``tag``, ``data``
+   * - ``upset_commit(field, bit, copy=0)``
+     - C2, next retire that commits
+     - ``data``, ``check`` (1.1, slice 0 in bits 27:21), ``thread``, ``vr``, ``mask``
+
+The WB stage decodes the opcode as it stands in the WB register, so an upset opcode in 1.0
+can turn a result into a configuration write or drop its entry, as the RTL does. The answer
+of CKRD, FPRRD and the configuration packets takes its parity in CK from the CK register
+itself, so an ``answer`` upset is not seen in either release.
+
+The cycles stay with the testbench, as for 1.0: E is ``t+8`` for checker 14 and ``a+3``
+for the write stage, error to replay for checker 14 is 24 cycles, and so the testbench
+decides which items the later E discards, which record wins when flags of several items
+meet in one cycle, and when MASKED counts.
+
 Test inputs
 -----------
 
@@ -218,9 +302,11 @@ The records of a program are in program order. Tags come from one 8-bit counter 
 thread that counts every item of that thread, compares included. Where an item of a thread
 writes a register (FPR n and VR n are one register for n below 16), every later item of
 that thread that reads or writes it is at least eight records later. Every source and
-target field counts, also the unused ones and the target of a compare. A testbench that
-presents the records in order, one per cycle, therefore meets every duty of the core.
-Programs hold no configuration packets.
+target field counts, also the unused ones and the target of a compare. The spacing does not
+cover a load or vector result behind an older packet that only reads its register, and in
+``prog_west.hex`` such a transfer can follow its reader by a single record. A testbench that
+presents one record per cycle therefore holds these transfers back to meet the reader duty
+(five cycles in release 1.0, six in 1.1). Programs hold no configuration packets.
 
 Cross-checks
 ------------
@@ -267,15 +353,51 @@ copies of ``model/fp.py`` (tininess before rounding, no sticky, a window of p + 
 exact zero in round toward -inf, underflow without inexact, no invalid for infinity times
 zero with a quiet NaN addend, infinity on overflow in round toward zero). Each was caught.
 
+``tests/test_model_unit_1_1.py`` tests release 1.1. It runs the three programs through the
+1.1 model and compares every result and the final checkpoint and FPRs with the committed
+files. It then plants each upset of the specification's table for release 1.1 in both
+releases and checks the outcome.
+
+* CK and WB registers, 11 fields: in 1.0 a wrong value with good parity, or a protocol
+  checkstop at the retire for an upset opcode, thread or tag. In 1.1 a recovery with FIR bit
+  14, the state as before the packet, and a replay that gives the result of a clean run.
+* Port register kind bit: in 1.0 a vector result to VR 20 written as a load into F4 and two
+  slices. In 1.1 an error of the port that the vote names, and copies 1 and 2 outvoted.
+* Write stage, 11 cases over both ports: in 1.0 a wrong value, a protocol checkstop at the
+  retire (thread, tag), a bit-11 checkstop when a restore meets the entry (data in slices 0
+  and 1), or a bit-10 rollback at the retire. In 1.1 a bit-10 rollback of the thread, a
+  restart from its oldest item that is not committed, and the state of a clean run.
+* Commit register: in 1.0 wrong data in the checkpoint, or a word at the wrong VR, thread or
+  slice. In 1.1 a corrected word (CORRECTED, and the raw word from CKRD) for a data or
+  check-bit upset, bit 11 for a second upset before the word is written again, and each
+  copy of thread, VR and mask outvoted.
+
+Further tests cover CHECK_MASK bit 14, injection at checker 14 into every kind of packet,
+masked and sticky, an injection that waits behind a discarded packet, a failing packet that
+overflows the buffer, a failure while armed, a masked write-back check whose bad parity
+reaches a reader and a retire, a masked write-stage failure, parity as received checked in
+the write stage, a write-stage failure together with a write-order violation, the reader and
+writer distances, and a replayed reader that shows why the reader duty is six cycles.
+
+Each new check was seen to fail. The suite switches off in turn the write-back check, the
+write-stage check, the vote of the port register, the check bits from C1, the vote of C2
+and the reader duty of six cycles, and asserts that the tests then fail. Outside the suite,
+we ran the two unit test files against 22 altered copies of the new model code (among them
+an entry not poisoned, CHECK_MASK without bit 14, a failing packet that takes no place in
+the buffer, the answer's parity made before its upset, the FPR written to the voted thread
+and C2 control not voted). Each was caught. In a first round one of them, a flag not
+recorded when the same transfer also checkstops, was not caught, and a test was added for
+it.
+
 Result of the last run (Python 3.11.7, pytest 9.2.0, NumPy 2.4.6, ``math.fma`` from Python
 3.13.5)::
 
-    $ python3 -m pytest -q tests/test_model_fp.py tests/test_model_unit.py
-    114 passed in 55.11s
+    $ python3 -m pytest -q tests
+    227 passed in 65.40s (0:01:05)
 
 Not run: the datapath and top-level testbenches against these files, which is the job of
 the simulator runs, and any comparison of the update-buffer and write-order rules of the
-model with the RTL in simulation. ``math.fma`` does not cover flags, the directed modes or binary32, which
+model, or of its release 1.1 checks, with the RTL in simulation. ``math.fma`` does not cover flags, the directed modes or binary32, which
 rest on the exact reference alone.
 
 Regenerating
