@@ -45,13 +45,14 @@ ECO_EDIT_FILE = $(ECO_BUILD)/eco_edit.tcl
 eco-edit: $(ECO_EDIT_FILE)
 
 ECO_PROOF_FORCE = tests/cases/eco/proof_force.txt
+ECO_WHOLE_TREES = tests/cases/eco/whole_trees.txt
 
-$(ECO_EDIT_FILE): $(ECO_BUILD)/1_synth.v $(call stamp,$(BUILD)/final.v flow/eco_delta.py flow/kit.mk $(ECO_PROOF_FORCE))
+$(ECO_EDIT_FILE): $(ECO_BUILD)/1_synth.v $(call stamp,$(BUILD)/final.v flow/eco_delta.py flow/kit.mk $(ECO_PROOF_FORCE) $(ECO_WHOLE_TREES))
 	@mkdir -p $(ECO_LOGS)
 	@echo "[eco_delta]"
 	@python3 flow/eco_delta.py --routed $(BUILD)/final.v --patched $(ECO_BUILD)/1_synth.v --liberty $(SLOW_LIBS) \
 	    --cut error_hold --scan-flop SDFHx1_ASAP7_75t_R --inverter INVx2_ASAP7_75t_R \
-	    --tie-low TIELOx1_ASAP7_75t_R --tie-high TIEHIx1_ASAP7_75t_R --exact --force $(ECO_PROOF_FORCE) \
+	    --tie-low TIELOx1_ASAP7_75t_R --tie-high TIEHIx1_ASAP7_75t_R --exact --force $(ECO_PROOF_FORCE) --whole-trees $(ECO_WHOLE_TREES) \
 	    --output $@.new --summary $(ECO_BUILD)/eco_delta.txt --netlist-out $(ECO_BUILD)/eco_netlist.v \
 	    > $(ECO_LOGS)/eco_delta.log 2>&1 \
 	    || { tail -25 $(ECO_LOGS)/eco_delta.log; exit 1; }

@@ -650,11 +650,12 @@ def build(arguments, library, routed, patched, veto, forced):
                 mapped[net] = source
                 return source
         second = patched_second.values.get(net)
-        if (value is not None and value in by_value and routed_second.values.get(by_value[value]) == second
-                and alike(by_value[value], net)):
+        reusable = net not in arguments.copy_whole
+        if (reusable and value is not None and value in by_value and by_value[value] not in veto
+                and routed_second.values.get(by_value[value]) == second and alike(by_value[value], net)):
             mapped[net] = by_value[value]
             return mapped[net]
-        if (value is not None and (value ^ MASK) in by_value
+        if (reusable and value is not None and (value ^ MASK) in by_value and by_value[value ^ MASK] not in veto
                 and routed_second.values.get(by_value[value ^ MASK]) == second ^ MASK
                 and alike(by_value[value ^ MASK], net)):
             inverter = place_cell(f"inv_{net}", arguments.inverter)
@@ -779,7 +780,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--netlist-out", help="the edited netlist, for the equivalence proof")
     parser.add_argument("--check-rounds", type=int, default=4, help="sets of random values for the final check")
-    parser.add_argument("--veto", help="file of routed nets not to substitute, one a line")
+    parser.add_argument("--veto", help="file of routed nets not to substitute or reuse, one a line")
+    parser.add_argument("--whole-trees", help="file of registers whose parity trees are copied whole, one a line")
     parser.add_argument("--exact", action="store_true",
                         help="copy every changed target's cone down to ports, registers and macros, matching no other net")
     parser.add_argument("--force", help="file of targets that a proof found different: registers, REGISTER:data, "
@@ -787,6 +789,7 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
+    arguments.copy_whole = set()
     random.seed(arguments.seed)
 
     library = read_liberty(arguments.liberty)
@@ -799,6 +802,16 @@ def main():
     if arguments.veto:
         with open(arguments.veto) as handle:
             veto.update(handle.read().split())
+    whole = []
+    if arguments.whole_trees:
+        with open(arguments.whole_trees) as handle:
+            whole = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+        registers = whole
+        tree = parity_tree(routed, library, registers)
+        arguments.copy_whole = parity_tree(patched, library, registers)
+        print(f"eco delta: the parity trees of {len(registers)} registers are copied whole "
+              f"({len(arguments.copy_whole)} nets), and the {len(tree)} nets of their 1.0 trees are not reused")
+        veto.update(tree)
     if arguments.force:
         with open(arguments.force) as handle:
             for line in handle:
@@ -809,11 +822,21 @@ def main():
         edited = copy.deepcopy(routed)
         apply_edits(edited, library, first["edits"], arguments.scan_enable)
         veto.update(substituted_above(edited, library, sorted(forced), first["sources"]))
+    levels = {base_name(register): 0 for register in whole}
     for attempt in range(1, 9):
         result = build(arguments, library, routed, patched, veto, forced)
         failures, edited = verify(routed, patched, library, result["edits"], arguments)
         if not failures:
             break
+        # A copied tree whose leaves matched 1.0 nets only on the first random values is copied a level deeper
+        if all(key[0] == "register" and key[1] in levels for key in failures):
+            for key in failures:
+                levels[key[1]] += 1
+            arguments.copy_whole = set().union(*(parity_tree(patched, library, [register], depth)
+                                                 for register, depth in levels.items()))
+            print(f"eco delta: attempt {attempt}: the copied trees of {', '.join(key[1] for key in failures)} differ "
+                  f"on other random values, and are copied deeper ({len(arguments.copy_whole)} nets)")
+            continue
         upstream = substituted_above(edited, library, failures, result["sources"])
         print(f"eco delta: attempt {attempt}: {len(failures)} targets differ on other random values; "
               f"{len(upstream)} substitutions above them are left out, and the targets are rebuilt")
@@ -1042,6 +1065,71 @@ def target_key(name):
         instance, pin = name.rsplit("/", 1)
         return ("macro", instance, pin)
     return ("register", base_name(name))
+
+
+# PARITY TREES
+# A parity tree that synthesis has grouped otherwise is hard for a SAT-based equivalence check, which
+# cannot match its inner nets to the other netlist's. Such a tree is copied whole from the patched
+# synthesis, so that both netlists share its structure, and no net of the 1.0 tree is reused. A tree is
+# taken from the register's data pin down through XOR, XNOR, full-adder, buffer and inverter cells, and
+# through any cell in the two levels that select the tree.
+TREE_CELLS = re.compile(r"^(XOR|XNOR|FA|BUF|HB|INV)")
+PARITY_CELLS = re.compile(r"^(XOR|XNOR|FA)")
+BUFFERS = re.compile(r"^(BUF|HB|INV)")
+
+
+def parity_tree(netlist, library, registers, levels=0):
+    """The tree's nets, and the given number of levels of any logic below its leaves."""
+    nets = {}
+    for register in registers:
+        pins = next((pins for name, (master, pins) in netlist.instances.items()
+                     if base_name(name) == base_name(register)), None)
+        if pins is None or pins.get("D") is None:
+            sys.exit(f"eco delta: no register {register} with a data pin in the netlist")
+        stack = [(pins["D"], 0, levels)]
+        while stack:
+            net, depth, left = stack.pop()
+            if nets.get(net, -1) >= left:
+                continue
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                continue
+            master, cell_pins = netlist.instances[driver[0]]
+            cell = library.get(master)
+            if cell is None or not is_combinational(cell):
+                continue
+            if not (TREE_CELLS.match(master) or depth < 2):
+                if not left:
+                    continue
+                left -= 1
+            nets[net] = left
+            stack.extend((cell_pins[pin], depth + 1, left) for pin in cell["inputs"] if cell_pins.get(pin))
+    if levels:
+        return set(nets)
+
+    # The tree's lowest XORs, such as the sum bits of an incrementer, combine no other tree net and stay
+    # reusable
+    def combines(net):
+        driver = netlist.drivers.get(net)
+        while driver is not None and BUFFERS.match(netlist.instances[driver[0]][0]):
+            master, cell_pins = netlist.instances[driver[0]]
+            driver = netlist.drivers.get(cell_pins.get(library[master]["inputs"][0]))
+        return driver is not None and PARITY_CELLS.match(netlist.instances[driver[0]][0])
+
+    inner = set()
+    while True:
+        found = set()
+        for net in set(nets) - inner:
+            master, cell_pins = netlist.instances[netlist.drivers[net][0]]
+            inputs = [cell_pins.get(pin) for pin in library[master]["inputs"]]
+            if BUFFERS.match(master):
+                if inputs[0] in inner:
+                    found.add(net)
+            elif any(source in inner or source in nets and combines(source) for source in inputs):
+                found.add(net)
+        if not found:
+            return inner
+        inner |= found
 
 
 def find_output(netlist, library, register):
