@@ -456,8 +456,8 @@ Write-back check
 ~~~~~~~~~~~~~~~~
 
 The WB register is checked against the bits carried from CK: each data byte against its
-parity, opcode, format, thread and target against the first control-parity bit, the tag
-against the second, and flags and code against the status parity. A packet that fails writes
+parity, opcode, format, thread and target against control-parity bit 1, the tag against bit
+0, and flags and code against the status parity. A packet that fails writes
 no update-buffer entry and no configuration register, and gives no result. Its flag is
 registered at the end of WB, so E is ``t+8``, and the recovery discards it with every other
 packet whose result had not appeared by E. It is replayed like a packet with any other
@@ -469,7 +469,8 @@ Two things are left as they were, to keep the change small on the routed databas
 copy is still written by the failing packet, because its write enable feeds all 64 FPR clock
 gates. This is safe because E follows in the next cycle and the restore writes every FPR
 of both threads before any packet reads one. The packet also still takes its update-buffer
-entry, but the entry is left invalid. Holding it back from the pick would change the data
+entry, but the entry is left invalid. It still counts towards overflow, so a failing packet
+that fills the buffer stops the unit with bits 12 and 14. Holding it back from the pick would change the data
 multiplexer of every entry. The FPR copy, the entry and ``result_parity`` take the carried
 write parity in place of a parity made from the WB register, so an upset reaches every
 consumer with bad parity even while the check is masked.
@@ -499,8 +500,8 @@ West write stage
 The port register holds the load-or-vector bit three times, and its checkers follow the vote.
 It checks the transfer in ``a+1`` as in 1.0, and a first kind copy that differs from the vote
 is a control error of the transfer. The write stage in ``a+2`` carries the port's control
-parity, the voted kind bit beside the first copy and two more copies of the thread, and checks the data bytes against their parity, tag and VR number against the
-control parity, the two kind bits against each other and the first thread copy against the
+parity, the voted kind bit beside the first copy and two more copies of the thread, and checks the data bytes against their parity, tag, VR number and voted thread
+against the control parity, the two kind bits against each other and the first thread copy against the
 vote. A transfer that fails still writes (the FPR copy is written from the first thread copy,
 the entry from the vote). Its flag raises checker 10 at the end of ``a+2``, so E is ``a+3``,
 and the recovery rolls back the transfer's thread. The thread is taken from the vote and
@@ -522,6 +523,19 @@ equal, and a rounding increment enters both alike. These upsets (10 of 24 in run
 the result without a flag. Closing them would take a residue check of the rounded result,
 whose mod-15 residue cannot be predicted cheaply through the rounding. They stay listed in
 the review table.
+
+Three more weaknesses stay, found on the model of release 1.1 and by reading the patch. They
+were not part of run 006's sites and no campaign case covers them.
+
+* The CK answer register of the non-arithmetic packets (CKRD word, FPRRD data, configuration
+  address and value) takes its parity in CK from the register itself, so an upset there is
+  written or returned with good parity and no flag. The model's tests show it.
+* With checker 10 masked, the entry of a transfer that failed its write-stage check is never
+  freed. The core counts it as free, so the unit can later stop with bit 12 (overflow) or,
+  when a restore meets the entry, bit 11. This is how 1.0 treats an entry with a control
+  upset under a masked checker.
+* The C2 record of the matched entry, which picks the entry to free, has no check (review
+  finding 33).
 
 Size of the change
 ~~~~~~~~~~~~~~~~~~
@@ -546,7 +560,23 @@ raised, for example). Copying every changed cone whole down to registers and por
 proof but took 11,248 cells, which did not route. With matches held to equal dependences the edit
 takes 4,632 cells for 2,894 changed targets and passes the proof. One target whose values had
 agreed on every random input and whose inputs were those of 1.0 (FIR bit 12 through the
-configuration write) was found by the proof and is rebuilt as well. With repair and hold buffers
-for the new paths we bound the ECO at 7,000 added cells. The copied cells have about two nets
-each, and every net whose pins change is routed again, so we bound the rerouted nets at 12,000.
-These are the goals of the ECO's sign-off configuration.
+configuration write) was found by the proof and is rebuilt as well.
+
+Two parity trees are copied whole. The patched synthesis groups the trees of the normalize and
+rounding parities (``ck_norm_parity[0]``, ``ck_round_parity[0]``) otherwise than the 1.0
+layout, and sign-off's equivalence check cannot match two groupings of a wide parity: it left
+both registers undecided in run 008. The edit therefore reuses no inner net of the 1.0 trees,
+and copies the patched trees down to their lowest XORs (the incrementer's sum bits, for
+example), which both netlists share. That takes 220 more cells, and the edit has 4,852 cells
+for 2,896 changed targets.
+
+With repair and hold buffers for the new paths, about a quarter of the edit, we bound the ECO
+at 7,000 added cells. Sign-off counts a net as rerouted when its wires differ from those of
+1.0. These are the nets of the added cells, about one for each; the 1.0 nets that gain or
+lose a pin, about 5,100 for this edit (a load moved to a new driver, or a new cell's input);
+and 1.0 nets that the detailed router moves aside to reach the new cells' pins. Our first
+bound of 12,000 left the last group out. Run 008 counted it at 1,800 nets for 5,882 added
+cells, or 0.31 for each, and neither routing the untouched nets first nor stopping the global
+router's passes around congestion took it below 1,700. At the cell bound that gives
+7,000 + 5,100 + 2,200, so we bound the rerouted nets at 14,500. These are the goals of the ECO's
+sign-off configuration.

@@ -54,7 +54,7 @@ max = 7000
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12000
+max = 14500
 
 [[extra_bench]]
 top = "upset_tb"
