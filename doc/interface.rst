@@ -805,8 +805,9 @@ three others. Everything above holds for it except as stated here.
      - Found in
      - Flag high in (E)
    * - 2, 3
-     - Load and vector parity, as in 1.0, and the two copies of the load-or-vector bit in
-       the port register. When the copies differ, both bits fire.
+     - Load and vector parity, as in 1.0, and the three copies of the load-or-vector bit in
+       the port register. The checker that the vote names fires, also when the first copy
+       alone differs from the vote.
      - Every load and vector result, in its port register
      - ``a+1``
      - ``a+2``
@@ -823,7 +824,8 @@ three others. Everything above holds for it except as stated here.
      - ``t+7``
      - ``t+8``
 
-Configuration registers. CHECK_MASK bit 14 masks checker 14. INJECT takes checker number 14,
+Configuration registers. CHECK_MASK bit 14 masks checker 14. MASKED counts a masked fire one
+cycle later than in 1.0, for every checker, because its strobe is now registered. INJECT takes checker number 14,
 which injects into the next packet in WB. Checker numbers 11 to 13 and 15 inject nothing. FIR
 bit 14 records checker 14 like bits 0 to 10. CHECK_MASK reads ``0x47FF`` with every checker
 masked.
@@ -839,7 +841,11 @@ copy write still happens, and the restore overwrites it. Checker 14 stays armed 
 4 to 9 do, and a packet that fails its write-back check has not passed its WB. Error to replay
 for checker 14 is 24 cycles. When flags of several items rise in one cycle, the record names
 the retire first, then the packet that failed the write-back check, then the packet of bits 0
-and 4 to 9, then the load or vector result.
+and 4 to 9, then the load or vector result. The exception is a retire that raises bit 10 in the
+cycle in which a transfer fails its write-stage check: both the record and the rollback then
+name the transfer's thread. The thread and tag of a write-back failure are read from the WB
+register, and those of a write-stage failure from the write stage, so an upset thread or tag
+is recorded as it was upset.
 
 A load or vector result that fails its write-stage check raises bit 10 in ``a+3``, and the
 recovery rolls back its thread, named by ``status_thread`` and the FIR record. Its entry is
@@ -854,8 +860,8 @@ retire has not been sent, and the failing transfer is sent again as part of the 
 
 A CFGW to CHECK_MASK applies to checker 14 from the first packet issued after it, because the
 write-back check reads the mask in WB. A packet that fails its write-back check in S-1 gives
-no result in S, unlike other packets whose WB was S-1, and FIR bit 14 is recorded with the
-checkstop cause.
+no result in S, unlike other packets whose WB was S-1. FIR bit 14 is set with the checkstop
+cause, and its thread and tag are recorded only when no record is held, as for bits 0 to 10.
 
 The core's duties. A load or vector result to FPR n is accepted only after the NR cycle of
 every older packet that reads n, at least six cycles after its handshake (five in 1.0),
