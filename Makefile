@@ -214,8 +214,9 @@ $(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICT
 	    openroad -gui -no_splash -exit flow/unit_picture.tcl)
 
 # SIGN-OFF
-# Every stage up to the GDS and the hand-off views, then the sign-off command and the project's own checks.
-# Both run even when the first fails; a missing check target is a failure too.
+# Every stage up to the GDS and the hand-off views, then the sign-off command and the project's own checks,
+# for release 1.0 and then for the ECO of release 1.1 on its layout. All run even when one fails; a missing
+# check target is a failure too.
 signoff: final handoff
 	@status=0; signoff run signoff/$(DESIGN).toml || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
@@ -223,6 +224,7 @@ signoff: final handoff
 	else \
 	    echo "own-checks: the Makefile has no such target"; status=1; \
 	fi; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status
 
 # CI

@@ -87,3 +87,24 @@ eco-picture: $(ECO_BUILD)/final.gds
 	@cmp -s $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_1_fill.odb || cp $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_1_fill.odb
 	$(MAKE) --no-print-directory unit-picture BUILD=$(ECO_BUILD) PICTURE_INSTANCES=$(ECO_BUILD)/eco_cells.txt \
 	    UNIT_PICTURE=$(ECO_PICTURE) -o $(ECO_BUILD)/6_1_fill.odb
+
+# SIGN-OFF OF THE ECO
+# The ECO layout and its views, the sign-off command on the ECO configuration, and the own checks on the
+# ECO layout and the patched RTL. All of them run even when one fails.
+ECO_LAYOUT_CHECKS = check-scan-shift check-slvt check-error-to-hold
+ECO_SOURCE_CHECKS = check-four-state-eco check-upset-eco check-retire-in-rollback-eco eco-proof-layout
+
+.PHONY: signoff-eco own-checks-eco
+
+signoff-eco: eco-handoff
+	@status=0; signoff run signoff/$(ECO_DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	exit $$status
+
+own-checks-eco: eco-final
+	@failed=""; for check in $(ECO_LAYOUT_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) || failed="$$failed $$check"; done; \
+	for check in $(ECO_SOURCE_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi
+	@echo "own checks of the ECO passed"
