@@ -108,3 +108,11 @@ own-checks-eco: eco-final
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi
 	@echo "own checks of the ECO passed"
+
+# NETS REROUTED
+# The nets whose wires differ from 1.0, by cause: new nets, nets whose pins changed, and nets that the
+# router moved aside.
+.PHONY: eco-rerouted
+
+eco-rerouted: $(ECO_BUILD)/final.gds
+	python3 flow/rerouted_nets.py --before $(BUILD)/final.def --after $(ECO_BUILD)/final.def
