@@ -19,15 +19,15 @@ floralarch_fpu_eco,bench_cycles,3400
 floralarch_fpu_eco,bench_error_to_replay_cycles,24
 floralarch_fpu_eco,bench_issue_to_result_cycles,8
 floralarch_fpu_eco,bench_ops_per_cycle,1
-floralarch_fpu_eco,cell_area_um2,8833.88
+floralarch_fpu_eco,cell_area_um2,8876.95
 floralarch_fpu_eco,core_area_um2,14020
 floralarch_fpu_eco,die_area_um2,14653.4
 floralarch_fpu_eco,excepted_endpoints,0
 floralarch_fpu_eco,exceptions,1
-floralarch_fpu_eco,hold_slack_ns,0.005073
+floralarch_fpu_eco,hold_slack_ns,0.004735
 floralarch_fpu_eco,period_ns,1.176
-floralarch_fpu_eco,power_mw,47.5925
-floralarch_fpu_eco,setup_slack_ns,0.030608
+floralarch_fpu_eco,power_mw,47.7019
+floralarch_fpu_eco,setup_slack_ns,0.020077
 floralarch_fpu_eco,synth_cells,42934
 floralarch_fpu_eco,timed_endpoints,41144
-floralarch_fpu_eco,wire_length_um,396103
+floralarch_fpu_eco,wire_length_um,396762
