@@ -482,3 +482,178 @@ belong in it.
   class to be sent again. The cause stays armed until the first item of its class
   completes, as the arming rules say, and the model does not require that item to be the
   failed one.
+
+Release 1.1
+-----------
+
+Release 1.1 (specification, Release 1.1) carries check bits from the last check of each
+datum to its write, which changes the commit and recovery protocol. Both models hold a
+constant ``RELEASE_1_1``. It is false in the files as they stand, which then give the
+release 1.0 models described above with the same state and rule counts.
+``make -C murphi model-1.1`` copies both models to ``BUILD_1_1`` (default
+``../build/murphi_1_1``) with the constant set and runs them. ``make -C murphi variants-1.1``
+builds there the eleven variants above and nine of release 1.1, all with the constant set, and
+fails unless every copy gives a counterexample.
+
+Changes
+~~~~~~~
+
+With the constant set the models change as follows.
+
+* Write-back check (``pipeline.m``). The packet in WB may fail its check, which stands for
+  an upset of the CK result register or of the WB register. It still writes its FPR copy,
+  with a wrong value, and takes a slot at that edge, but it writes no entry, gives no result
+  and does not complete. Its flag is registered at the end of WB, so E is ``t+8``. The packet
+  is the oldest of the discarded work, and recovery stays armed until it has passed WB.
+* Readers (``pipeline.m``). The core accepts a load or vector result to FPR 0 only after every
+  older FPRRD of its thread has left NR, and the write-order check flags an FPRRD of that
+  thread in RF to NR.
+* West write stage (both). A west write may fail its check with a flipped data bit, which
+  puts a wrong value into its own thread's FPR copy, or with a flipped first thread copy,
+  which puts it into the other thread's. The entry is written with bad control parity.
+  Checker 10 rises in ``a+3``, and the recovery rolls back the transfer's thread from its
+  oldest item that is not committed. This drops the failing entry. Recovery stays armed until
+  the first retire of that thread has passed C2. In ``messages.m`` the write and its recovery
+  are one step.
+* Checker 10 masked (both). As the only event of a run, a west write may fail with a flipped
+  data bit and raise no flag. When its retire reaches the match it must find no entry to take.
+  The retire is dropped there and the run ends.
+* Commit register (both). As the only event of a run, the retire in C2 may take an upset.
+  Its check bits make the word correctable at the restore, and thread, register and mask are
+  voted, so the word is written as it should be.
+
+The FPR property is held off from a write that failed its check until the restore has
+rewritten FPR 0 of both threads, and for good in the thread of a masked failure. A packet in
+RF in E is discarded, so no operand read is checked there. A new assertion requires that an
+entry which failed its write-stage check is never committed.
+
+In ``messages.m`` the work discarded by a recovery during the replay of an earlier one now
+goes ahead of what is left of that replay, as in ``pipeline.m``. A west transfer sent again
+after a port error disarms its port's checker when it is written, and it can then fail its
+write stage, which starts a new recovery in the middle of the replay. The release 1.0 run
+gives the same counts with this change.
+
+Variants
+~~~~~~~~
+
+The eleven variants of release 1.0 still give their counterexamples with the constant set.
+These variants break the rules of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Broken rule
+     - Failure
+   * - ``NO_WRITE_BACK_CHECK`` (pipeline)
+     - An upset of the WB register is written with parity made from it, as in release 1.0
+     - Data, the FPR copy holds the wrong value after the WB write
+   * - ``READERS_AT_AD`` (pipeline)
+     - The readers' duty and their write-order check end at AD, as in release 1.0
+     - Data, an FPRRD fails its write-back check in ``t+7`` and, sent again, reads a
+       younger west transfer of its thread that was accepted in ``t+5`` and written in
+       ``t+7``
+   * - ``WRITE_STAGE_NO_ROLLBACK`` (both)
+     - A write-stage failure starts a recovery that rolls back no thread
+     - Checkstop, the restore meets the failing entry
+   * - ``WRITE_STAGE_FROM_TRANSFER`` (messages)
+     - The write-stage rollback restarts the thread at the failing transfer
+     - An older operation of the thread, discarded by the same recovery, is never sent
+       again (the rolled-back thread keeps an older item that is not committed)
+   * - ``WRITE_STAGE_GOOD_PARITY`` (both)
+     - The failing entry is written with good control parity
+     - With checker 10 masked the retire commits the failing entry
+   * - ``OLD_COMMIT_REGISTER`` (both)
+     - The commit register has no check bits, so an upset word is written as it is
+     - Data, the checkpoint holds the upset word
+
+With four threads the first counterexample that rumur reports can differ from run to run,
+so the table gives the kind of failure. ``HOLD_THROUGH_RECOVERY``, for example, stops in
+either release on the entry count out of range or on a retire out of order, whichever a
+thread meets first, and with one thread on the entry count after 713,412 states.
+
+The testbench of release 1.1 drives both sides of the ``READERS_AT_AD`` case. Its checkstop
+run expects a write-order violation for a load five cycles behind its reader, and its inject
+run replays a reader whose operand is loaded six cycles after it (top-level testbench,
+Release 1.1).
+
+``WRITE_STAGE_FROM_TRANSFER`` has no counterpart in ``pipeline.m``. With one tag per thread
+an older item of the thread has always committed before the transfer can take the tag, so
+the rollback restarts at the transfer either way. A copy of the 1.1 ``pipeline.m`` whose
+write-stage rollback starts at the transfer explored the same 20,820,178 states without an
+error.
+
+Results
+~~~~~~~
+
+We ran ``make -C murphi model``, ``model-1.1``, ``variants`` and ``variants-1.1`` one after
+the other with ``THREADS=4`` (rumur 2025.02.02), on a machine shared with layout and
+simulation jobs. The release 1.0 counts are those of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Release
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``messages.m``
+     - 1.0
+     - 5,406,484
+     - 11,404,778
+     - 126 s
+     - no error
+   * - ``pipeline.m``
+     - 1.0
+     - 17,925,580
+     - 21,189,589
+     - 482 s, liveness included
+     - no error
+   * - ``messages.m``
+     - 1.1
+     - 5,777,355
+     - 12,504,680
+     - 137 s
+     - no error
+   * - ``pipeline.m``
+     - 1.1
+     - 20,820,178
+     - 24,768,611
+     - 533 s, liveness included
+     - no error
+
+With generation and compilation the four commands took 650 s, 710 s, 213 s and 374 s.
+Every variant gave a counterexample.
+
+What is left out
+~~~~~~~~~~~~~~~~
+
+Beyond the points listed for release 1.0, the 1.1 models leave out:
+
+* the write-back check of checkpoint reads and configuration packets, and a flipped thread
+  field of the WB register, which writes the other thread's FPR copy,
+* a flipped VR number or tag in the west write stage, for which the data case stands,
+* under a masked checker 10, a failure with a flipped thread copy or after another event, and
+  everything after the dropped retire (the core counts the item as committed while its entry
+  stays valid, until a later recovery with checker 10 on rolls the thread back),
+* a second upset of a C2 word before it is written again, which is uncorrectable, the
+  CORRECTED count, and the raw word that a checkpoint read returns,
+* the copies of the load-or-vector bit in the west port register, because a first copy that
+  differs from the vote is a port error of the transfer, which the port faults give already,
+* flags of two items in one cycle arming two causes. The models arm one, and the
+  write-stage failure takes the rollback.
+
+Decisions
+~~~~~~~~~
+
+The 1.1 models follow these readings, which the interface specification does not state.
+
+* A west transfer that fails its write-stage check has been written, so it completes the
+  armed class of its port (bit 2 or 3). Its checker 10 in ``a+3`` then starts a new recovery.
+* A write-stage failure raises checker 10 itself, so the rollback of the one thread with bad
+  entries for another cause does not apply to it. A bad entry of the other thread that the
+  restore uses stops the unit, as in a rollback by a retire.
+* The packet that fails its write-back check still takes a slot at its WB edge, so a west
+  write at the same edge needs a second free entry. The core's count already includes it.

@@ -11,12 +11,18 @@ const
                                  -- retires, a rollback drops every bad entry
   OLD_RESTORE: false;            -- a restore that meets a bad entry checkstops
   SINGLE_FAULT: false;           -- no second fault or upset
+  RELEASE_1_1: false;            -- write-stage check and rollback, C2 check bits
+  WRITE_STAGE_NO_ROLLBACK: false; -- 1.1: a write-stage failure rolls no thread back
+  WRITE_STAGE_FROM_TRANSFER: false; -- 1.1: that rollback restarts at the failing transfer
+  WRITE_STAGE_GOOD_PARITY: false; -- 1.1: a failing west write keeps good control parity
+  OLD_COMMIT_REGISTER: false;    -- 1.1: C2 takes no check bits, so an upset word is written as it is
+  CORRUPT: ITEMS + 1;            -- data changed by an upset
 
 type
   thread_t: scalarset(THREADS);
   index_t: 0..ITEMS-1;
   count_t: 0..ITEMS;
-  value_t: 0..ITEMS;             -- 0 after reset, i+1 once item i wrote
+  value_t: 0..ITEMS+1;           -- 0 after reset, i+1 once item i wrote, or CORRUPT
   tag_t: 0..TAGS-1;
   reg_t: 0..1;                   -- 0 is FPR 0 (VR0), 1 is VR16
   slice_t: 0..1;                 -- 0 is the high word, 1 stands for the others
@@ -27,10 +33,11 @@ type
 
   kind_t: enum { OP64, OP32, LOAD, VEC };
   progress_t: enum { UNSENT, INFLIGHT, WRITTEN, RETIRING, DONE };
-  phase_t: enum { RUN, RESTORE, CHECKSTOP };
+  phase_t: enum { RUN, RESTORE, CHECKSTOP, DROPPED };
   armed_t: enum { DISARMED, ARMED_PACKET, ARMED_RETIRE, ARMED_LOAD, ARMED_VEC, ARMED_ROLLBACK };
   alone_t: enum { FREE, NEXT_ALONE, ALONE };
-  upset_t: enum { NO_UPSET, TAG_UPSET, REG_UPSET, THREAD_UPSET };
+  upset_t: enum { NO_UPSET, TAG_UPSET, REG_UPSET, THREAD_UPSET, WRITE_FAILED };
+  write_fail_t: enum { NO_FAIL, FAIL_DATA, FAIL_THREAD, FAIL_MASKED };
   stop_t: enum { NO_STOP, SECOND_FAILURE, OTHER_THREAD_STOP, RESTORE_STOP, PROTOCOL_STOP };
   event_t: 0..2;
 
@@ -86,6 +93,7 @@ var
   events: event_t;                            -- faults and upsets so far
   stale: array [thread_t] of boolean;         -- a restore left a bad entry of the thread unused
   stop: stop_t;
+  lost: array [thread_t] of boolean;          -- a masked write-stage failure spoilt the thread's FPR
 
 -- HELPERS
 function tag_of(index: index_t): tag_t;
@@ -141,6 +149,7 @@ end;
 -- ENTRY AS THE UNIT SEES IT
 function bad(e: ub_index_t): boolean;
 begin
+  if ub[e].upset = WRITE_FAILED then return !WRITE_STAGE_GOOD_PARITY; end;
   return ub[e].upset != NO_UPSET;
 end;
 
@@ -394,6 +403,7 @@ begin
   events := 0;
   for t: thread_t do stale[t] := false; end;
   stop := NO_STOP;
+  for t: thread_t do lost[t] := false; end;
 end;
 
 startstate "reset"
@@ -463,58 +473,16 @@ begin
   undefine resend_retires[resend_retire_count];
 end;
 
--- UNIT WRITES A RESULT OR WEST TRANSFER
--- Operations finish in issue order, west transfers in acceptance order, and
--- an operation never finishes before a west transfer accepted ahead of it.
-ruleset f: ub_index_t do
-  rule "unit writes entry"
-    phase = RUN & f < flight_count
-    & forall g: ub_index_t do
-        g >= f | (!is_west(program[flight[g].thread][flight[g].index].kind)
-                  & is_west(program[flight[f].thread][flight[f].index].kind))
-      end
-  ==>
-  var t: thread_t; i: index_t; kind: kind_t; r: reg_t;
-  begin
-    t := flight[f].thread;
-    i := flight[f].index;
-    kind := program[t][i].kind;
-    r := program[t][i].reg;
-
-    assert ub_count < UB_DEPTH "update-buffer overflow";
-    assert matches(t, tag_of(i)) = 0 "tag owned by two entries";
-    ub[ub_count].thread := t;
-    ub[ub_count].tag := tag_of(i);
-    ub[ub_count].reg := r;
-    for s: slice_t do
-      ub[ub_count].mask[s] := writes(kind, s);
-    end;
-    ub[ub_count].data := i + 1;
-    ub[ub_count].upset := NO_UPSET;
-    ub_count := ub_count + 1;
-
-    if r = 0 then
-      for s: slice_t do
-        if writes(kind, s) then
-          assert fpr[t][s] <= i "FPR written out of program order";
-          fpr[t][s] := i + 1;
-        end;
-      end;
-    end;
-
-    drop_flight(f);
-    program[t][i].progress := WRITTEN;
-
-    if alone = ALONE & alone_ref.thread = t & alone_ref.index = i then
-      alone := FREE;
-      undefine alone_ref;
-    end;
-    if (armed = ARMED_PACKET | armed = ARMED_LOAD | armed = ARMED_VEC)
-       & failed_seen & failed.thread = t & failed.index = i then
-      disarm();
-    end;
-  end;
-endruleset;
+-- FAULT BUDGET
+-- One fault or upset, then one more fault while recovery is armed or an entry is bad.
+-- A masked write-stage failure is the only event of its run.
+function may_fault(): boolean;
+begin
+  if exists t: thread_t do lost[t] end then return false; end;
+  if events = 0 then return true; end;
+  return events = 1 & !SINGLE_FAULT & (armed != DISARMED | extra_armed
+                       | exists e: ub_index_t do e < ub_count & bad(e) end);
+end;
 
 -- CHECKER ERROR AND RECOVERY
 procedure roll_back(rolled: thread_t; from: index_t);
@@ -561,7 +529,7 @@ begin
   stale[rolled] := false;
 end;
 
-procedure recover(class: armed_t; victim: ref_t);
+procedure recover(class: armed_t; victim: ref_t; roll: boolean);
 var bad_thread: thread_t; from: index_t; used: ub_count_t;
 begin
   if armed != DISARMED | extra_armed then
@@ -574,10 +542,18 @@ begin
   failed_seen := false;
   armed_thread := victim.thread;
 
-  -- discard everything accepted and not yet written
+  -- Discard everything accepted and not yet written, ahead of what is left of the
+  -- replay of an earlier recovery
   for f: ub_index_t do
     if f < flight_count then
       program[flight[f].thread][flight[f].index].progress := UNSENT;
+    end;
+  end;
+  for g: ub_index_t do
+    if g < resend_item_count then
+      assert flight_count < UB_DEPTH "resend list too short";
+      flight[flight_count] := resend_items[g];
+      flight_count := flight_count + 1;
     end;
   end;
   resend_items := flight;
@@ -589,13 +565,20 @@ begin
       program[retiring[f].thread][retiring[f].index].progress := WRITTEN;
     end;
   end;
+  for g: retire_index_t do
+    if g < resend_retire_count then
+      assert retiring_count < RETIRE_DEPTH "resend list too short";
+      retiring[retiring_count] := resend_retires[g];
+      retiring_count := retiring_count + 1;
+    end;
+  end;
   resend_retires := retiring;
   resend_retire_count := retiring_count;
   undefine retiring;
   retiring_count := 0;
 
   -- rollback of the failing retire thread
-  if class = ARMED_ROLLBACK then
+  if class = ARMED_ROLLBACK & roll then
     roll_back(victim.thread, victim.index);
   end;
 
@@ -652,64 +635,147 @@ begin
   phase := RESTORE;
 end;
 
--- UNIT COMMITS THE OLDEST RETIRE
--- A retire that matches two entries, or none while an entry of its thread is bad,
--- is an update-buffer parity error and rolls its thread back.
-rule "unit commits retire"
-  phase = RUN & retiring_count > 0
-==>
-var t: thread_t; i: index_t; found: boolean; count: ub_count_t; hit_bad: boolean;
-begin
-  t := retiring[0].thread;
-  i := retiring[0].index;
-  assert forall j: index_t do j >= i | program[t][j].progress = DONE end "retire out of program order";
-  count := retire_matches(t, tag_of(i));
-  hit_bad := exists e: ub_index_t do takes_retire(e, t, tag_of(i)) & bad(e) end;
-  if count > 1 | hit_bad | (count = 0 & bad_entry_of(t)) then
-    recover(ARMED_ROLLBACK, retiring[0]);
-  elsif count = 0 then
-    phase := CHECKSTOP;
-    stop := PROTOCOL_STOP;
-  else
-    found := false;
-    for e: ub_index_t do
-      if !found & takes_retire(e, t, tag_of(i)) then
-        found := true;
-        assert ub[e].thread = t & ub[e].data = i + 1 "entry holds another item";
-        for s: slice_t do
-          if ub[e].mask[s] then
-            checkpoint[t][stored_reg(e)][s] := ub[e].data;
+-- UNIT WRITES A RESULT OR WEST TRANSFER
+-- Operations finish in issue order, west transfers in acceptance order, and
+-- an operation never finishes before a west transfer accepted ahead of it.
+-- A west write may fail its write-stage check. A flipped data bit spoils the FPR copy of
+-- the transfer's thread, and a flipped first thread copy that of the other thread. With
+-- checker 10 masked there is no flag, and the run takes that case only as the first event
+-- and with a data bit.
+ruleset f: ub_index_t; fail: write_fail_t do
+  rule "unit writes entry"
+    phase = RUN & f < flight_count
+    & forall g: ub_index_t do
+        g >= f | (!is_west(program[flight[g].thread][flight[g].index].kind)
+                  & is_west(program[flight[f].thread][flight[f].index].kind))
+      end
+    & (fail != NO_FAIL -> (RELEASE_1_1 & is_west(program[flight[f].thread][flight[f].index].kind)
+                           & may_fault() & (fail = FAIL_MASKED -> events = 0)))
+  ==>
+  var t: thread_t; i: index_t; kind: kind_t; r: reg_t; victim: ref_t;
+  begin
+    t := flight[f].thread;
+    i := flight[f].index;
+    kind := program[t][i].kind;
+    r := program[t][i].reg;
+
+    assert ub_count < UB_DEPTH "update-buffer overflow";
+    assert matches(t, tag_of(i)) = 0 "tag owned by two entries";
+    ub[ub_count].thread := t;
+    ub[ub_count].tag := tag_of(i);
+    ub[ub_count].reg := r;
+    for s: slice_t do
+      ub[ub_count].mask[s] := writes(kind, s);
+    end;
+    ub[ub_count].data := i + 1;
+    ub[ub_count].upset := (fail = NO_FAIL ? NO_UPSET : WRITE_FAILED);
+    ub_count := ub_count + 1;
+
+    if r = 0 then
+      for s: slice_t do
+        if writes(kind, s) then
+          if fail = FAIL_THREAD then
+            for u: thread_t do
+              if u != t then fpr[u][s] := CORRUPT; end;
+            end;
+          else
+            assert fpr[t][s] <= i | fpr[t][s] = CORRUPT "FPR written out of program order";
+            fpr[t][s] := (fail = NO_FAIL ? i + 1 : CORRUPT);
           end;
         end;
-        free_entry(e);
       end;
     end;
-    drop_retiring();
-    program[t][i].progress := DONE;
 
-    if (armed = ARMED_RETIRE | armed = ARMED_ROLLBACK)
+    drop_flight(f);
+    program[t][i].progress := WRITTEN;
+
+    if alone = ALONE & alone_ref.thread = t & alone_ref.index = i then
+      alone := FREE;
+      undefine alone_ref;
+    end;
+    if (armed = ARMED_PACKET | armed = ARMED_LOAD | armed = ARMED_VEC)
        & failed_seen & failed.thread = t & failed.index = i then
       disarm();
     end;
-    if extra_armed & extra_seen & extra_failed.thread = t & extra_failed.index = i then
-      extra_armed := false;
-      undefine extra_failed;
-      extra_seen := false;
+
+    -- Checker 10 in a+3 rolls the thread back from its oldest item not committed
+    if fail != NO_FAIL then
+      events := events + 1;
+      if fail = FAIL_MASKED then
+        lost[t] := true;
+      else
+        victim.thread := t;
+        victim.index := i;
+        for j := ITEMS - 1 to 0 by -1 do
+          if program[t][j].progress != DONE & !WRITE_STAGE_FROM_TRANSFER then victim.index := j; end;
+        end;
+        recover(ARMED_ROLLBACK, victim, !WRITE_STAGE_NO_ROLLBACK);
+      end;
     end;
   end;
-end;
+endruleset;
+
+-- UNIT COMMITS THE OLDEST RETIRE
+-- A retire that matches two entries, or none while an entry of its thread is bad,
+-- is an update-buffer parity error and rolls its thread back.
+-- The commit register may take an upset. Its check bits make the word correctable at
+-- the restore, and thread, register and mask are voted, so only the old register writes
+-- it wrongly. With checker 10 masked a retire that meets the bad entry of a masked
+-- write-stage failure is dropped, and the run ends there.
+ruleset upset: boolean do
+  rule "unit commits retire"
+    phase = RUN & retiring_count > 0
+    & (upset -> (RELEASE_1_1 & events = 0))
+  ==>
+  var t: thread_t; i: index_t; found: boolean; count: ub_count_t; hit_bad: boolean;
+  begin
+    t := retiring[0].thread;
+    i := retiring[0].index;
+    assert forall j: index_t do j >= i | program[t][j].progress = DONE end "retire out of program order";
+    count := retire_matches(t, tag_of(i));
+    hit_bad := exists e: ub_index_t do takes_retire(e, t, tag_of(i)) & bad(e) end;
+    if lost[t] & count = 0 & bad_entry_of(t) then
+      phase := DROPPED;
+    elsif count > 1 | hit_bad | (count = 0 & bad_entry_of(t)) then
+      recover(ARMED_ROLLBACK, retiring[0], true);
+    elsif count = 0 then
+      phase := CHECKSTOP;
+      stop := PROTOCOL_STOP;
+    else
+      found := false;
+      for e: ub_index_t do
+        if !found & takes_retire(e, t, tag_of(i)) then
+          found := true;
+          assert ub[e].thread = t & ub[e].data = i + 1 "entry holds another item";
+          assert ub[e].upset != WRITE_FAILED "commit of an entry that failed its write-stage check";
+          for s: slice_t do
+            if ub[e].mask[s] then
+              checkpoint[t][stored_reg(e)][s] := (upset & OLD_COMMIT_REGISTER ? CORRUPT : ub[e].data);
+            end;
+          end;
+          free_entry(e);
+        end;
+      end;
+      drop_retiring();
+      program[t][i].progress := DONE;
+      if upset then events := 1; end;
+
+      if (armed = ARMED_RETIRE | armed = ARMED_ROLLBACK)
+         & failed_seen & failed.thread = t & failed.index = i then
+        disarm();
+      end;
+      if extra_armed & extra_seen & extra_failed.thread = t & extra_failed.index = i then
+        extra_armed := false;
+        undefine extra_failed;
+        extra_seen := false;
+      end;
+    end;
+  end;
+endruleset;
 
 -- FAULTS
--- One fault or upset, then one more fault while recovery is armed or an entry is bad.
 -- The flag of a class rises only on the oldest accepted item of that class,
 -- because every older one has been written.
-function may_fault(): boolean;
-begin
-  if events = 0 then return true; end;
-  return events = 1 & !SINGLE_FAULT & (armed != DISARMED | extra_armed
-                       | exists e: ub_index_t do e < ub_count & bad(e) end);
-end;
-
 rule "error on the oldest operation"
   phase = RUN & may_fault()
   & exists f: ub_index_t do f < flight_count & !is_west(program[flight[f].thread][flight[f].index].kind) end
@@ -726,7 +792,7 @@ begin
     end;
   end;
   events := events + 1;
-  recover(ARMED_PACKET, victim);
+  recover(ARMED_PACKET, victim, true);
 end;
 
 ruleset kind: kind_t do
@@ -747,9 +813,9 @@ ruleset kind: kind_t do
     end;
     events := events + 1;
     if kind = LOAD then
-      recover(ARMED_LOAD, victim);
+      recover(ARMED_LOAD, victim, true);
     else
-      recover(ARMED_VEC, victim);
+      recover(ARMED_VEC, victim, true);
     end;
   end;
 endruleset;
@@ -759,7 +825,7 @@ rule "completion parity error on the oldest retire"
 ==>
 begin
   events := events + 1;
-  recover(ARMED_RETIRE, retiring[0]);
+  recover(ARMED_RETIRE, retiring[0], true);
 end;
 
 rule "update-buffer parity error on the oldest retire"
@@ -767,7 +833,7 @@ rule "update-buffer parity error on the oldest retire"
 ==>
 begin
   events := events + 1;
-  recover(ARMED_ROLLBACK, retiring[0]);
+  recover(ARMED_ROLLBACK, retiring[0], true);
 end;
 
 -- UPSETS
@@ -775,7 +841,7 @@ end;
 -- and voted, so a flipped copy changes nothing and only the old rule has that upset.
 ruleset e: ub_index_t; kind: upset_t do
   rule "upset of an entry"
-    phase = RUN & events = 0 & e < ub_count & kind != NO_UPSET
+    phase = RUN & events = 0 & e < ub_count & kind != NO_UPSET & kind != WRITE_FAILED
     & (kind != THREAD_UPSET | OLD_ENTRY_MATCH)
   ==>
   begin
@@ -808,9 +874,9 @@ ruleset kind: kind_t do
         phase := CHECKSTOP;
         stop := PROTOCOL_STOP;
       elsif kind = LOAD then
-        recover(ARMED_LOAD, victim);
+        recover(ARMED_LOAD, victim, true);
       else
-        recover(ARMED_VEC, victim);
+        recover(ARMED_VEC, victim, true);
       end;
     end;
   end;
@@ -825,7 +891,7 @@ end;
 
 -- END OF PROGRAM
 rule "idle"
-  phase = CHECKSTOP
+  phase = CHECKSTOP | phase = DROPPED
   | forall t: thread_t do next_item[t] = ITEMS & forall i: index_t do program[t][i].progress = DONE end end
 ==>
 begin
@@ -844,10 +910,11 @@ invariant "each entry owned by one item"
   end;
 
 -- A bad entry whose upset register or slice keeps it out of the overlay leaves its
--- thread's FPR stale until the retire of that entry rolls the thread back
+-- thread's FPR stale until the retire of that entry rolls the thread back. A masked
+-- write-stage failure leaves it spoilt.
 invariant "FPR copy equals the architected state"
   phase != CHECKSTOP ->
-  forall t: thread_t do !stale[t] -> forall s: slice_t do fpr[t][s] = golden(t, 0, s, false) end end;
+  forall t: thread_t do (!stale[t] & !lost[t]) -> forall s: slice_t do fpr[t][s] = golden(t, 0, s, false) end end;
 
 invariant "a stale FPR copy only after two faults"
   forall t: thread_t do stale[t] -> events = 2 end;

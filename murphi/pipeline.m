@@ -17,12 +17,19 @@ const
                                  -- retires, a rollback drops every bad entry
   OLD_RESTORE: false;            -- a restore that meets a bad entry checkstops
   SINGLE_FAULT: false;           -- no second fault or upset
+  RELEASE_1_1: false;            -- write-back and write-stage checks, readers to NR, C2 check bits
+  NO_WRITE_BACK_CHECK: false;    -- 1.1: an upset WB register is written with fresh parity
+  READERS_AT_AD: false;          -- 1.1: west writes wait for older readers to leave AD only
+  WRITE_STAGE_NO_ROLLBACK: false; -- 1.1: a write-stage failure rolls no thread back
+  WRITE_STAGE_GOOD_PARITY: false; -- 1.1: a failing west write keeps good control parity
+  OLD_COMMIT_REGISTER: false;    -- 1.1: C2 takes no check bits, so an upset word is written as it is
+  CORRUPT: ITEMS + 1;            -- data changed by an upset
 
 type
   thread_t: 0..THREADS-1;
   index_t: 0..ITEMS-1;
   count_t: 0..ITEMS;
-  value_t: 0..ITEMS;             -- 0 after reset, i+1 once item i wrote
+  value_t: 0..ITEMS+1;           -- 0 after reset, i+1 once item i wrote, or CORRUPT
   tag_t: 0..TAGS-1;
   reg_t: 0..1;                   -- 0 is FPR 0 (VR0), 1 is VR16
   slice_t: 0..1;                 -- 0 is the high word, 1 stands for the others
@@ -36,12 +43,13 @@ type
 
   kind_t: enum { OP64, OP32, FPRRD, LOAD, VEC };
   progress_t: enum { UNSENT, SENT, WRITTEN, RETIRING, DONE };
-  class_t: enum { NO_CLASS, PACKET, RETIRE_PORT, RETIRE_ENTRY, LOAD_PORT, VEC_PORT };
+  class_t: enum { NO_CLASS, PACKET, RETIRE_PORT, RETIRE_ENTRY, LOAD_PORT, VEC_PORT, WRITE_BACK, WRITE_STAGE };
   fault_t: enum { FAULT_UNUSED, FAULT_ACTIVE, FAULT_REPLAY, FAULT_SPENT };
   alone_t: enum { FREE, NEXT_ALONE, ALONE };
   step_t: enum { STEP_ISSUE, STEP_LOAD, STEP_VEC, STEP_RETIRE, STEP_CLOCK };
   issue_pick_t: enum { PICK_NONE, PICK_OP64, PICK_OP32, PICK_FPRRD, PICK_CKRD };
-  upset_t: enum { NO_UPSET, TAG_UPSET, REG_UPSET, THREAD_UPSET };
+  upset_t: enum { NO_UPSET, TAG_UPSET, REG_UPSET, THREAD_UPSET, WRITE_FAILED };
+  write_fail_t: enum { NO_FAIL, FAIL_DATA, FAIL_THREAD, FAIL_MASKED };
   stop_t: enum { NO_STOP, SECOND_FAILURE, OTHER_THREAD_STOP, RESTORE_STOP, PROTOCOL_STOP };
   event_t: 0..2;
 
@@ -114,6 +122,8 @@ var
   upset_pick: upset_t;                          -- upset of the entry written in this cycle
   upset_west: boolean;                          -- of the west write, not the WB write
   order_pick: boolean;                          -- upset of the write-order mask
+  write_fail: write_fail_t;                     -- west write that fails its write-stage check
+  commit_pick: boolean;                         -- upset of the commit register C2
 
 -- UNIT
   pipe: array [stage_t] of packet_t;
@@ -144,6 +154,9 @@ var
   events: event_t;                              -- faults and upsets so far
   stale: array [thread_t] of boolean;           -- a restore left a bad entry of the thread unused
   stop: stop_t;
+  wb_failed: ref_t;                             -- packet that failed its write-back check, until E
+  lost: array [thread_t] of boolean;            -- a masked write-stage failure spoilt the thread's FPR
+  dropped: boolean;                             -- the retire of that entry was dropped
 
 -- HELPERS
 function tag_of(index: index_t): tag_t;
@@ -203,6 +216,7 @@ end;
 -- ENTRY AS THE UNIT SEES IT
 function bad(e: slot_t): boolean;
 begin
+  if ub[e].upset = WRITE_FAILED then return !WRITE_STAGE_GOOD_PARITY; end;
   return ub[e].upset != NO_UPSET;
 end;
 
@@ -330,7 +344,7 @@ end;
 -- The core cannot see a registered flag, so it goes on driving the ports in E.
 function running(): boolean;
 begin
-  return !checkstop & isundefined(restore);
+  return !checkstop & !dropped & isundefined(restore);
 end;
 
 -- CORE COUNTING OF ENTRIES
@@ -406,6 +420,15 @@ begin
   return in_stage(t, j, 7);
 end;
 
+-- Last stage in which an older reader holds off a west write to its operand. A packet
+-- that fails its write-back check is replayed from t+8, so in 1.1 a write in t+7 would
+-- survive the recovery.
+function reader_end(): stage_t;
+begin
+  if RELEASE_1_1 & !READERS_AT_AD then return 5; end;
+  return 4;
+end;
+
 -- Duties for a packet or west transfer, apart from space and tag
 function order_ok(t: thread_t; i: index_t; kind: kind_t; r: reg_t): boolean;
 begin
@@ -419,10 +442,10 @@ begin
         return false;
       end;
 
-      -- older readers until their AD cycle
+      -- older readers until their AD cycle (NR in 1.1)
       if is_west(kind) & program[t][j].kind = FPRRD & !READERS_UNCOUNTED then
         for s: stage_t do
-          if s <= 4 & in_stage(t, j, s) then return false; end;
+          if s <= reader_end() & in_stage(t, j, s) then return false; end;
         end;
       end;
 
@@ -578,15 +601,31 @@ begin
       ub[e].upset := upset;
     end;
   end;
+  program[t][i].progress := WRITTEN;
+end;
+
+procedure write_fpr(t: thread_t; i: index_t);
+begin
   if program[t][i].reg = 0 then
     for s: slice_t do
       if writes(program[t][i].kind, s) then
-        assert fpr[t][s] <= i "FPR written out of program order";
+        assert fpr[t][s] <= i | fpr[t][s] = CORRUPT "FPR written out of program order";
         fpr[t][s] := i + 1;
       end;
     end;
   end;
-  program[t][i].progress := WRITTEN;
+end;
+
+-- FPR copy of thread u written with a wrong value by a write that failed its check
+procedure spoil_fpr(u: thread_t; t: thread_t; i: index_t);
+begin
+  if program[t][i].reg = 0 then
+    for s: slice_t do
+      if writes(program[t][i].kind, s) then
+        fpr[u][s] := CORRUPT;
+      end;
+    end;
+  end;
 end;
 
 -- RECOVERY
@@ -673,13 +712,14 @@ end;
 
 procedure start_recovery(issued: boolean; west_accepted: boolean; west_ref: ref_t; retired: boolean);
 var t: thread_t; i: index_t; issued_index: index_t; earlier: array [resend_t] of resend_entry_t; earlier_count: resend_count_t;
-    bad_thread: thread_t;
+    bad_thread: thread_t; from: index_t;
 begin
   -- second failure
   if armed != NO_CLASS | extra_armed then
     checkstop := true;
     stop := SECOND_FAILURE;
     undefine flag;
+    undefine wb_failed;
     return;
   end;
 
@@ -694,6 +734,10 @@ begin
   earlier_count := resend_count;
   undefine resend;
   resend_count := 0;
+  if !isundefined(wb_failed.thread) then
+    push_resend(wb_failed.thread, wb_failed.index, false);
+    undefine wb_failed;
+  end;
   for back := 7 to 0 by -1 do
     if back = 2 & !isundefined(commit2.thread) then
       push_resend(commit2.thread, commit2.index, true);
@@ -745,6 +789,15 @@ begin
     roll_back(flag.item.thread, flag.item.index);
   end;
 
+  -- A write-stage failure rolls back the transfer's thread from its oldest item not
+  -- committed, which drops the failing entry
+  if flag.class = WRITE_STAGE then
+    from := oldest_open(flag.item.thread);
+    if !WRITE_STAGE_NO_ROLLBACK then
+      roll_back(flag.item.thread, from);
+    end;
+  end;
+
   -- A recovery for another cause also rolls back the one thread with bad entries,
   -- from its oldest item not yet committed
   undefine bad_thread;
@@ -753,7 +806,7 @@ begin
       if bad(e) then bad_thread := ub[e].thread; end;
     end;
   end;
-  if flag.class != RETIRE_ENTRY & !OLD_RESTORE & !isundefined(bad_thread) then
+  if flag.class != RETIRE_ENTRY & flag.class != WRITE_STAGE & !OLD_RESTORE & !isundefined(bad_thread) then
     extra_armed := true;
     extra_failed.thread := bad_thread;
     extra_failed.index := oldest_open(bad_thread);
@@ -764,6 +817,10 @@ begin
 
   armed := flag.class;
   failed := flag.item;
+  if flag.class = WRITE_STAGE then
+    armed := RETIRE_ENTRY;
+    failed.index := from;
+  end;
   failed_seen := false;
   if fault = FAULT_ACTIVE then
     fault := FAULT_REPLAY;
@@ -829,6 +886,11 @@ begin
   failed_seen := false;
   fault := FAULT_UNUSED;
   fault_class := NO_CLASS;
+  write_fail := NO_FAIL;
+  commit_pick := false;
+  undefine wb_failed;
+  for t: thread_t do lost[t] := false; end;
+  dropped := false;
 end;
 
 startstate "reset"
@@ -840,6 +902,7 @@ end;
 -- hit later packets until the hold, as a bad FPR does for every reader. While
 -- recovery is armed one more fault may hit any transfer. An upset counts as a
 -- first fault of no class, and one fault may follow it while an entry is bad.
+-- In 1.1 an upset that the write-back or write-stage check finds is a fault too.
 function may_fault(class: class_t): boolean;
 begin
   if fault = FAULT_UNUSED then return true; end;
@@ -972,6 +1035,11 @@ begin
   step := STEP_CLOCK;
 end;
 
+function fault_this_cycle(): boolean;
+begin
+  return exists c: class_t do fault_pick[c] end;
+end;
+
 -- Faults on the west and completion transfers of this cycle
 ruleset class: class_t do
   rule "fault on a transfer"
@@ -980,11 +1048,35 @@ ruleset class: class_t do
        | (class = VEC_PORT & !isundefined(vec_hold.thread) & west_ready_vec)
        | ((class = RETIRE_PORT | class = RETIRE_ENTRY)
           & !isundefined(compl_hold.thread) & compl_ready()))
-    & !(fault_pick[RETIRE_PORT] | fault_pick[RETIRE_ENTRY] | fault_pick[LOAD_PORT]
-        | fault_pick[VEC_PORT] | fault_pick[PACKET])
+    & !fault_this_cycle()
   ==>
   begin
     take_fault(class);
+  end;
+endruleset;
+
+-- Upsets of the CK result or WB register, found by the write-back check of the packet in WB
+rule "write-back check fails"
+  RELEASE_1_1 & step = STEP_CLOCK & running() & isundefined(flag.class)
+  & is_op(pipe[7]) & !fault_this_cycle() & may_fault(WRITE_BACK)
+==>
+begin
+  take_fault(WRITE_BACK);
+end;
+
+-- Upsets of the west write stage, found by its check. A flipped data bit spoils the FPR
+-- copy of the transfer's thread, and a flipped first thread copy that of the other thread.
+-- With checker 10 masked there is no flag, and the run takes that case only as the first
+-- event and with a data bit.
+ruleset fail: write_fail_t do
+  rule "write-stage check fails"
+    RELEASE_1_1 & step = STEP_CLOCK & running() & isundefined(flag.class) & fail != NO_FAIL
+    & !isundefined(west2.thread) & !fault_this_cycle() & may_fault(WRITE_STAGE)
+    & (fail = FAIL_MASKED -> fault = FAULT_UNUSED)
+  ==>
+  begin
+    take_fault(WRITE_STAGE);
+    write_fail := fail;
   end;
 endruleset;
 
@@ -994,7 +1086,8 @@ endruleset;
 -- copy changes nothing and only the old rule has that upset.
 ruleset kind: upset_t; west: boolean do
   rule "upset of the entry written in this cycle"
-    step = STEP_CLOCK & !checkstop & may_upset() & upset_pick = NO_UPSET & kind != NO_UPSET
+    step = STEP_CLOCK & !checkstop & may_upset() & upset_pick = NO_UPSET
+    & kind != NO_UPSET & kind != WRITE_FAILED
     & (kind != THREAD_UPSET | OLD_ENTRY_MATCH)
     & (west -> !isundefined(west2.thread)) & (!west -> is_writer(pipe[7]))
   ==>
@@ -1018,9 +1111,20 @@ begin
   start_upset();
 end;
 
+-- A flipped bit of the commit register. Its check bits make it a correctable word, and
+-- thread, register and mask are voted, so only the old register writes it wrongly.
+rule "upset of the commit register"
+  RELEASE_1_1 & step = STEP_CLOCK & !checkstop & may_upset() & !commit_pick
+  & !isundefined(commit2.thread)
+==>
+begin
+  commit_pick := true;
+  start_upset();
+end;
+
 -- CLOCK
 rule "clock"
-  step = STEP_CLOCK & !checkstop
+  step = STEP_CLOCK & !checkstop & !dropped
 ==>
 var
   issued: boolean;
@@ -1037,6 +1141,7 @@ var
   faulty_check: boolean;
   count: slot_count_t;
   hit_bad: boolean;
+  wb_slot: boolean;
 begin
   -- handshakes of this cycle
   issued := issue_pick != PICK_NONE;
@@ -1122,7 +1227,7 @@ begin
           if is_writer(pipe[s]) then
             assert !(pipe[s].thread = t & program[t][pipe[s].index].reg = 0) "write-order violation";
           end;
-          if is_reader(pipe[s]) & s <= 4 & !READERS_UNCOUNTED then
+          if is_reader(pipe[s]) & s <= reader_end() & !READERS_UNCOUNTED then
             assert pipe[s].thread != t "write-order violation";
           end;
         end;
@@ -1158,9 +1263,10 @@ begin
         e := commit2.slot;
         assert !isundefined(ub[e].thread) "commit of a free entry";
         assert ub[e].thread = t & ub[e].data = i + 1 "commit of another item";
+        assert ub[e].upset != WRITE_FAILED "commit of an entry that failed its write-stage check";
         for s: slice_t do
           if ub[e].mask[s] then
-            checkpoint[t][ub[e].reg][s] := ub[e].data;
+            checkpoint[t][ub[e].reg][s] := (commit_pick & OLD_COMMIT_REGISTER ? CORRUPT : ub[e].data);
           end;
         end;
         freed := e;
@@ -1185,7 +1291,10 @@ begin
       count := retire_matches(t, tag_of(i));
       hit_bad := exists f: slot_t do takes_retire(f, t, tag_of(i)) & bad(f) end;
       if commit1.fault = NO_CLASS then
-        if count > 1 | hit_bad | (count = 0 & bad_entry_of(t)) then
+        if lost[t] & count = 0 & bad_entry_of(t) then
+          -- With checker 10 masked the retire is dropped, and the run ends there
+          dropped := true;
+        elsif count > 1 | hit_bad | (count = 0 & bad_entry_of(t)) then
           commit1.fault := RETIRE_ENTRY;
         elsif count = 0 then
           checkstop := true;
@@ -1209,19 +1318,35 @@ begin
     end;
 
     -- WB
+    -- A packet that fails the write-back check still writes its FPR copy and takes a
+    -- slot at this edge, but its entry stays invalid.
     wb_fpr := false;
+    wb_slot := false;
     if is_writer(pipe[7]) then
       t := pipe[7].thread;
       i := pipe[7].index;
-      write_entry(t, i, (upset_west ? NO_UPSET : upset_pick));
+      if fault_pick[WRITE_BACK] & !NO_WRITE_BACK_CHECK then
+        assert valid_entries() < UB_DEPTH "update-buffer overflow";
+        write_fpr(t, i);
+        spoil_fpr(t, t, i);
+        wb_slot := true;
+      else
+        write_entry(t, i, (upset_west ? NO_UPSET : upset_pick));
+        write_fpr(t, i);
+        if fault_pick[WRITE_BACK] then spoil_fpr(t, t, i); end;
+        disarm(t, i, PACKET);
+      end;
       wb_fpr := true;
-      disarm(t, i, PACKET);
     end;
-    if is_reader(pipe[7]) then
+    if is_reader(pipe[7]) & !fault_pick[WRITE_BACK] then
       t := pipe[7].thread;
       i := pipe[7].index;
       program[t][i].progress := DONE;
       disarm(t, i, PACKET);
+    end;
+    if fault_pick[WRITE_BACK] & !NO_WRITE_BACK_CHECK then
+      wb_failed.thread := pipe[7].thread;
+      wb_failed.index := pipe[7].index;
     end;
     if !isundefined(pipe[7].thread) & alone = ALONE then
       if pipe[7].thread = alone_ref.thread & pipe[7].ckrd = alone_ref.ckrd
@@ -1238,7 +1363,23 @@ begin
       if wb_fpr & program[t][i].reg = 0 then
         assert pipe[7].thread != t "WB and west write meet on one FPR";
       end;
-      write_entry(t, i, (upset_west ? upset_pick : NO_UPSET));
+      if wb_slot then
+        assert valid_entries() + 1 < UB_DEPTH "update-buffer overflow";
+      end;
+      if write_fail = NO_FAIL then
+        write_entry(t, i, (upset_west ? upset_pick : NO_UPSET));
+        write_fpr(t, i);
+      else
+        -- the failing write is made, with inverted control parity in the entry
+        write_entry(t, i, WRITE_FAILED);
+        if write_fail = FAIL_THREAD then
+          spoil_fpr(1 - t, t, i);
+        else
+          write_fpr(t, i);
+          spoil_fpr(t, t, i);
+        end;
+        if write_fail = FAIL_MASKED then lost[t] := true; end;
+      end;
       if west2.conflict then
         checkstop := true;
         stop := PROTOCOL_STOP;
@@ -1268,6 +1409,20 @@ begin
         new_flag.item.thread := west1.thread;
         new_flag.item.index := west1.index;
       end;
+    end;
+
+    -- The write-back check is named ahead of packets and west ports, but not of a
+    -- retire. A write-stage failure takes the rollback.
+    if !isundefined(wb_failed.thread) then
+      if isundefined(new_flag.class) | (new_flag.class != RETIRE_PORT & new_flag.class != RETIRE_ENTRY) then
+        new_flag.class := PACKET;
+        new_flag.item := wb_failed;
+      end;
+    end;
+    if write_fail = FAIL_DATA | write_fail = FAIL_THREAD then
+      new_flag.class := WRITE_STAGE;
+      new_flag.item.thread := west2.thread;
+      new_flag.item.index := west2.index;
     end;
     flag := new_flag;
 
@@ -1369,11 +1524,13 @@ begin
   upset_pick := NO_UPSET;
   upset_west := false;
   order_pick := false;
+  write_fail := NO_FAIL;
+  commit_pick := false;
   step := STEP_ISSUE;
 end;
 
 rule "checkstopped"
-  checkstop & step = STEP_CLOCK
+  (checkstop | dropped) & step = STEP_CLOCK
 ==>
 begin
 end;
@@ -1386,10 +1543,18 @@ invariant "each entry owned by one item"
   end end;
 
 -- A bad entry whose upset register keeps it out of the overlay leaves its thread's FPR
--- stale until the retire of that entry rolls the thread back
+-- stale until the retire of that entry rolls the thread back. A write that fails its
+-- write-back or write-stage check spoils an FPR copy until the restore, and one under a
+-- masked checker 10 for good.
+function spoiled(): boolean;
+begin
+  if isundefined(flag.class) then return false; end;
+  return flag.class = WRITE_STAGE | !isundefined(wb_failed.thread);
+end;
+
 invariant "FPR copy equals the architected state"
-  (!checkstop & (isundefined(restore) | restore > 2)) ->
-  forall t: thread_t do !stale[t] -> forall s: slice_t do fpr[t][s] = golden(t, 0, s, false) end end;
+  (!checkstop & (isundefined(restore) | restore > 2) & !spoiled()) ->
+  forall t: thread_t do (!stale[t] & !lost[t]) -> forall s: slice_t do fpr[t][s] = golden(t, 0, s, false) end end;
 
 invariant "a stale FPR copy only after two faults"
   forall t: thread_t do stale[t] -> events = 2 end;
@@ -1415,4 +1580,4 @@ invariant "armed until the failed item completes"
   (armed != NO_CLASS & isundefined(restore)) -> !isundefined(failed.thread);
 
 liveness "every item retires or the unit checkstops"
-  checkstop | all_done();
+  checkstop | dropped | all_done();
