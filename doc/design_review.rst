@@ -424,5 +424,9 @@ Known weaknesses of release 1.1:
   the datapath's side fields (finding 38) have no check.
 * A C2 data upset leaves a correctable error in the checkpoint word that is reported only
   when a restore reads it (finding 39).
+* With checker 10 masked, the entry of a transfer that failed its write-stage check is never
+  freed while the core counts it as free, so the unit can later stop with bit 12 or 11, as 1.0
+  does for an entry with a control upset under a masked checker. Found on the reference model
+  of 1.1; no campaign case covers it.
 * Valid bits, the age matrix, the counters, the configuration, flag and recovery registers,
   the ready flops and the clock gates were not upset in the campaign, as in 1.0.

@@ -850,7 +850,16 @@ is recorded as it was upset.
 A load or vector result that fails its write-stage check raises bit 10 in ``a+3``, and the
 recovery rolls back its thread, named by ``status_thread`` and the FIR record. Its entry is
 never committed. With checker 10 masked the entry is still never committed, and its retire is
-dropped.
+dropped. The entry then keeps its slot while the core counts the item as committed, so the
+core's count of free entries is one too high until a recovery. A transfer that fails its write
+stage counts as written for the arming of bits 2 and 3, so its bit-10 flag starts a new
+recovery and is not a second failure. The rollback of a thread whose entry has bad control
+parity applies to causes other than bit 10: after a write-stage rollback, a bad entry of the
+other thread is met by the restore and stops the unit with bit 11.
+
+A packet that fails the write-back check still takes an entry slot at the WB edge, so a west
+transfer written at the same edge needs a second free entry, and the overflow check counts
+both.
 
 After any rollback the core restarts the rolled-back thread at its oldest item that is not
 committed: every item of the thread whose retire has not passed C2, retires discarded in E-2

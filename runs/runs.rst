@@ -71,7 +71,6 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 0
      - 55,664
      - 8,160
-
    * - `008 <008_release_1_1_eco.rst>`_
      - a652108
      - ECO of release 1.1 on the 1.0 database, GDS, whole sign-off with record (see the run)
@@ -82,9 +81,23 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 0
      - 5,882 added to 1.0
      - 14,653 (die, unchanged)
+   * - `009 <009_release_1_1_signoff.rst>`_
+     - 15f31ff
+     - ECO of release 1.1 with the parity trees copied whole, GDS, whole sign-off with record
+       (SIGNOFF PASS) and release run
+     - +20.1
+     - 0
+     - +4.7 (FF)
+     - 0 (incremental routes)
+     - 0
+     - 6,229 added to 1.0
+     - 14,653 (die, unchanged)
 
 Run 006 (error injection, error to hold at three corners and the hand-off views) is on the
 layout of run 005 and has no row of its own: `006 <006_error_injection.rst>`_.
 
 Release 1.0 (`007 <007_release_1_0.rst>`_) is the layout of run 005, passed by a release
 sign-off run with the locked limits compared.
+
+Release 1.1 (`009 <009_release_1_1_signoff.rst>`_) is the ECO layout of run 009, passed by a
+release sign-off run of the ECO configuration with the locked limits compared.

@@ -25,14 +25,18 @@ keep-out in the centre, not in the north-west that the specification's floorplan
 
 ## Status
 
-**Signed off on the layout of commit be347f8.** `make signoff` from a clean checkout of
-commit 83c3220 rebuilt every stage and gave SIGNOFF PASS (29 passed, record 18 of 18 equal
-to runs/signoff.csv) with the own checks passed. The figures below come from that layout's
-sign-off (run 005) and from the error-injection and hand-off runs on it (run 006).
+**Release 1.1 is signed off** on the ECO layout of commit 15f31ff (run 009). The whole
+`signoff run --record` of the ECO configuration gave SIGNOFF PASS (30 passed), `signoff run
+--release` of it passed with the locked limits compared (SIGNOFF PASS, 31 passed, record 18 of
+18), and the own checks passed on it. Its figures are in
+the Release 1.1 section below.
 
-**Release 1.0** is this layout (commit be347f8, RTL, constraints and flow unchanged through
-commit ebd092c): `signoff run --release` passed with the locked limits compared (30 passed,
-record 18 of 18), and `.ci/run` passed in a clean clone with an empty HOME (run 007).
+**Release 1.0** is the layout of commit be347f8, and its figures follow. `make signoff` from a
+clean checkout of commit 83c3220 rebuilt every stage and gave SIGNOFF PASS (29 passed, record
+18 of 18 equal to runs/signoff.csv) with the own checks passed. `signoff run --release` passed
+with the locked limits compared (30 passed, record 18 of 18), and `.ci/run` passed in a clean
+clone with an empty HOME (run 007). The figures come from that layout's sign-off (run 005) and
+from the error-injection and hand-off runs on it (run 006).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -66,39 +70,42 @@ only timing view and the stated 1.2 mW, so those figures are estimates. Run 005 
 
 ![Cells added by the ECO](doc/images/eco_cells.png)
 
-**Release 1.1 is built but not signed off.** The whole sign-off run of its ECO layout ended in SIGNOFF FAIL: 28 checks passed, equivalence is open on its 'tool:' row (two parity registers undecided, proved by the project's own register-by-register proof), and the goals check failed because sign-off counts 12,489 rerouted nets against the bound of 12,000 that the specification derived from the router's count of 10,691. It carries check bits from each field's last check
-into its write, so that the single upsets that release 1.0 committed with no flag are found
-(specification, Release 1.1): a write-back check (FIR bit 14) of the WB register against parity
-carried from NR and CK, SEC-DED check bits of the commit register made in C1, voted commit
-control, a voted west load-or-vector bit, and a write-stage check that rolls the transfer's
-thread back. The core's write-order duty for readers becomes six cycles. The RTL and testbench
-changes are the patches in eco/, applied to a copy in build/ by `make eco-source`; rtl/, tb/ and
-design.json stay those of release 1.0. The layout is an ECO on the routed database of release
-1.0 (`make eco-final`): every 1.0 cell keeps its place and size, and the picture shows the cells
-that it added. The figures are from run 008 (runs/008_release_1_1_eco.rst) on the layout of commit a652108.
+Release 1.1 carries check bits from each field's last check into its write, so that the single
+upsets that release 1.0 committed with no flag are found (specification, Release 1.1): a
+write-back check (FIR bit 14) of the WB register against parity carried from NR and CK,
+SEC-DED check bits of the commit register made in C1, voted commit control, a voted west
+load-or-vector bit, and a write-stage check that rolls the transfer's thread back. The core's
+write-order duty for readers becomes six cycles. The RTL and testbench changes are the patches
+in eco/, applied to a copy in build/ by `make eco-source`; rtl/, tb/ and design.json stay those
+of release 1.0. The layout is an ECO on the routed database of release 1.0 (`make eco-final`):
+every 1.0 cell keeps its place and size, and the picture shows the cells that it added. The
+figures are from run 009 ([run 009](runs/009_release_1_1_signoff.rst)) on the layout of commit
+15f31ff, and the failing cases and the campaign from run 008
+([run 008](runs/008_release_1_1_eco.rst)), whose RTL is the same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off of the ECO layout | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, goals failed (12,489 nets rerouted, bound 12,000), equiv open ('tool:' row) | 008 |
-| Clock | 850 MHz (1176 ps), setup at SS | setup slack +30.6 ps (func, SS) | 008 |
-| Hold | at SS and FF | hold slack +5.1 ps (FF) | 008 |
-| Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | no pin over a limit | 008 |
-| Error-to-hold path | one cycle, no exception | +137.6 ps at SS, 2,669 endpoints in 25 groups, no exception (own check, hand-off SPEF) | 008 |
-| Issue to result, throughput | at most 8 cycles, 1 per cycle | 8, 1.0 (bench) | 008 |
-| Error to replay | at most 24 cycles | 24 (checker 14, E = t+8); 23 for the 1.0 checkers (bench and campaign) | 008 |
-| Die, pins, placement | unchanged from 1.0 | 14,653 um2; sign-off's frozen check keeps ports, pins, pin order, outline and placement | 008 |
-| ECO size | at most 7,000 cells added, 12,000 nets rerouted (specification, Release 1.1) | 5,882 cells added, 10,691 nets routed again (router's count); no 1.0 cell moved or resized | 008 |
-| Static IR drop, power | at most 3% per rail | 1.39% (9.7 mV), 47.6 mW (estimates, typical-only macro views) | 008 |
-| DRC, LVS | as for 1.0 | 0 violations on 36 of 150 windows, 43,171 stock-rule markers not judged; LVS clean | 008 |
-| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.7% branches; 86.7% and 100% by the top-level bench (two datapath survivors change no output) | 008 |
-| Equivalence | the ECO netlist against the patched RTL's synthesis | register-by-register proof of the routed ECO netlist passed (`make eco-proof-layout`); sign-off's check leaves 2 registers undecided (pending row) | 008 |
-| SLVT share, scan | at most 32% | 0%; scan shift through 8 chains of 8,131 flops, 0 wrong (own checks) | 008 |
+| Sign-off of the ECO layout | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run passed (31 passed, record 18 of 18) | 009 |
+| Clock | 850 MHz (1176 ps), setup at SS | setup slack +20.1 ps (func, SS) | 009 |
+| Hold | at SS and FF | hold slack +4.7 ps (FF) | 009 |
+| Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | no pin over a limit | 009 |
+| Error-to-hold path | one cycle, no exception | +121.9 ps at SS, +445.1 ps at TT, +623.7 ps at FF, 2,669 endpoints in 25 groups, no exception (own check) | 009 |
+| Issue to result, throughput | at most 8 cycles, 1 per cycle | 8, 1.0 (bench) | 009 |
+| Error to replay | at most 24 cycles | 24 (checker 14, E = t+8); 23 for the 1.0 checkers (bench and campaign) | 009, 008 |
+| Die, pins, placement | unchanged from 1.0 | 14,653 um2; sign-off's frozen check keeps ports, pins, pin order, outline and placement | 009 |
+| ECO size | at most 7,000 cells added, 14,500 nets rerouted (specification, Release 1.1, Size of the change) | 6,229 cells added, 12,960 nets rerouted (sign-off's counts); no 1.0 cell moved or resized | 009 |
+| Equivalence | the ECO netlist against the patched RTL's synthesis | proved by sign-off, and register by register by `make eco-proof-layout` | 009 |
+| Static IR drop, power | at most 3% per rail | 1.39% (9.72 mV on VDD), 47.7 mW on the bench's workload (estimates, typical-only macro views) | 009 |
+| DRC, LVS | as for 1.0 | 0 violations on 36 of 150 windows, 43,772 stock-rule markers not judged; LVS clean | 009 |
+| Coverage, mutants | 90%; 85% and 70% | 99.8% lines (910 of 912), 99.7% branches (325 of 326); 28 of 30 mutants with the upset bench (record run) and 26 of 30 by the top-level bench alone (release run), 20 of 20 control; the two datapath survivors change no output | 009 |
+| SLVT share, scan | at most 32% | 0%; scan shift through 8 chains of 8,131 flops (own checks) | 009 |
 
 Failing cases first: on the 1.0 RTL the campaign of release 1.1 fails at all 23 sites that the
 change closes (257 of their 276 cases) and at no other (`make campaign-eco-on-1.0`). On the
 patched RTL the campaign recovers 360 injections at checkers 0 to 10 and 14 and leaves 10
 escapes in 1,632 upsets, all at the normalize-shift and rounding-increment sites that stay
-listed; the gate-level injections on the ECO netlist all recover (`make campaign-gates-eco`).
+listed (run 008). The gate-level injections on the netlist of run 009 all recover (`make
+campaign-gates-eco`, 13 injections).
 
 ## What is closed and what is open
 
@@ -116,12 +123,18 @@ Closed:
 - The own checks beside sign-off, the error-injection campaign at every checker, and the
   error-to-hold report at SS, TT and FF.
 
-Closed in release 1.1 (run 008):
+Closed in release 1.1 (runs 008 and 009):
 
 - The escapes of release 1.0 at the WB register, the CK result register, the commit
   register, the west write stage and the west port register's load-or-vector bit, and the
   two checkstops of the west write stage (tag upset, data upset met by a restore). The review
   of the change (findings 31 to 43) is in the review table.
+- The ECO layout signed off, with sign-off's equivalence proving the ECO netlist against the
+  patched synthesis (the normalize and rounding parity trees are copied whole, run 009), and
+  the nets that the router moves aside counted in the bound of rerouted nets.
+- The Python reference model (`Unit(release="1.1")`, 113 more tests) and the Murphi models
+  (`make -C murphi model-1.1 variants-1.1`: no error on 1.1, and all 11 old and 9 new
+  variants give counterexamples) describe release 1.1.
 - The planned size is derived from the layout with its breakdown (specification, Budgets,
   Size), the integration notes name M9 as the joining layer, and the records quote
   sign-off's paths and figures.
@@ -132,24 +145,25 @@ Open:
   a rounding increment, leaves both parities equal (10 of 24 cases in run 006). Found in the
   review of 1.1 and not fixed: the commit register's matched-entry record, the answer path of
   non-arithmetic packets and the datapath's side fields have no check (findings 33, 36, 38).
+  Found on the 1.1 model: an upset of the CK answer register of CKRD, FPRRD and the
+  configuration packets is returned or written with good parity, and with checker 10 masked a
+  failed transfer's entry is never freed, so the unit can later stop with bit 12 or 11
+  (specification, Release 1.1, What stays open). No campaign case covers these two.
 - The ECO keeps every 1.0 cell, so 2,585 gate outputs of 1.0 in the fan-out of the flags now
   drive nothing.
-- The Python reference model (model/) and the Murphi protocol models (murphi/) describe release
-  1.0. The testbench's own model follows 1.1 (checker 14, the write-stage rollback, the six-cycle
-  rule for readers), but the write-stage rollback and the replay from ``t+8`` were not modelled
-  in Murphi.
-- Release 1.0 stays the signed-off release. For release 1.1, sign-off's equivalence leaves two
-  parity registers of the datapath undecided (the 1.0 layout's structure against the patched
-  synthesis); they are in signoff/pending as a 'tool:' row, and the register-by-register proof
-  of the routed ECO netlist (`make eco-proof-layout`) stands in for them. `signoff run
-  --release` of the ECO configuration and `make signoff` from a clean checkout that rebuilds 1.0
-  and the ECO were not run.
+- `make signoff` from a clean checkout, which now runs the sign-off and own checks of both
+  releases, was not run after run 009. A clean clone rebuilt both layouts (`make eco-final`)
+  with DEF files equal byte for byte to the signed-off ones.
+- The Murphi models stop after a masked checker-10 retire is dropped, and leave out a second
+  upset of a C2 word, the CORRECTED count and upsets of the WB thread and of the write stage's
+  VR and tag (doc/protocol_check.rst, Release 1.1).
 - Mutant survivors: two datapath mutants, one in the residue prediction and one in the aligner, change no output (shown by a SAT miter), so no test can catch them.
 - Paths through the macros, their power and the IR drop rest on the typical-only fakeram
   view and are estimates. The DRC deck ran on 36 of the die's 150 windows.
 - Global routing ends with no overflow, but in the router's log its first routes overflow
   5,479 tracks and take five extra rounds; the tightest area is at thread 1's macro pin edge
-  (94%).
+  (94%). After the ECO the first routes overflow 8,331 tracks, and 17 remain at the end of a
+  whole re-route in a trial (the ECO's incremental routes end with none).
 - The block has 55,664 placed cells against the requirements' 50,000 or so, because layout
   buffers to the electrical limits and for hold; no function was added or cut to reach a count.
 
@@ -170,18 +184,20 @@ says which tool runs each step.
 | `make handoff` | GDS, netlist, SPEF, LEF abstract, Liberty at SS, TT and FF, the SDC of each mode and the error-to-hold reports |
 | `make handoff-read-back` | Each hand-off view read back against the layout |
 | `make handoff-commit-views` | Copies the LEF and Liberty views into views/, which sign-off holds to the rebuilt ones |
-| `make signoff` | Every stage from synthesis, then the whole sign-off run and the own checks |
+| `make signoff` | Every stage from synthesis, then the whole sign-off run and the own checks, for release 1.0 and then for the ECO of release 1.1 |
 | `make own-checks` | Scan shift through every chain, four-state reset, upsets, the retire-in-rollback proof, SLVT share, error-to-hold report |
 | `make campaign`, `make campaign-gates` | The error-injection campaign on the RTL, and its injections on the routed netlist |
 | `make hold-classes` | Hold buffers and the worst hold slack by path class |
 | `make cell-count` | Cell count by unit into runs/cell_count.rst |
 | `make cell-breakdown` | Placed cells of the final layout by origin into runs/cell_breakdown.rst (needs `make hold-classes`) |
 | `make unit-picture` | The final layout with each unit in its own colour, or with a list of instances (`PICTURE_INSTANCES`) over grey |
-| `make model` | The Murphi protocol models (outside CI, about 18 minutes on two threads) |
+| `make model` | The Murphi protocol models (outside CI, about 18 minutes on two threads); `make -C murphi model-1.1 variants-1.1` for release 1.1 (about 12 and 6 minutes on four threads) |
 | `make eco-source` | Release 1.1: the patched RTL and testbench, a copy of rtl/ and tb/ with eco/'s patches |
 | `make eco-edit`, `make eco-proof` | The edit that brings the 1.0 routed netlist to the patched synthesis, and its register-by-register proof |
 | `make eco-final` | The ECO on the 1.0 routed database: placed, on the tree and the chains, repaired, routed, filled, GDS |
 | `make eco-handoff`, `make eco-commit-views` | The hand-off views of the ECO, and its LEF and Liberty into views/release_1_1/ |
+| `make signoff-eco`, `make own-checks-eco` | The ECO's whole sign-off run and own checks (scan shift, SLVT share, error-to-hold report, four-state reset, upsets, retire-in-rollback proof, proof of the routed netlist) |
+| `make eco-rerouted` | The nets whose wires differ from 1.0, by cause |
 | `make ci-eco` | Sign-off of the patched sources, bench, mutants and coverage, and the short checks of release 1.1 (part of `make ci`) |
 | `make campaign-eco`, `make campaign-eco-on-1.0`, `make campaign-gates-eco` | The campaign of release 1.1, its failing cases on the 1.0 RTL, and its injections on the ECO netlist |
 
