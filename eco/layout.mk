@@ -64,12 +64,19 @@ eco-layout-selftest:
 
 # HAND-OFF VIEWS OF THE ECO
 # The hand-off rules of release 1.0 run on the ECO folder. They take the filled database under the 1.0 stage
-# name, and neither it nor the GDS is rebuilt by the 1.0 rules there.
-.PHONY: eco-handoff eco-commit-views
+# name, and neither it nor the GDS is rebuilt by the 1.0 rules there. Those rules copy the netlist and the GDS
+# by date, which the held files hide, so both are copied here by content.
+.PHONY: eco-handoff eco-handoff-read-back eco-commit-views
 
 eco-handoff: $(ECO_BUILD)/final.gds
 	@cmp -s $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_1_fill.odb || cp $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_1_fill.odb
+	@mkdir -p $(ECO_BUILD)/handoff
+	@cmp -s $(ECO_BUILD)/final.v $(ECO_BUILD)/handoff/$(DESIGN).v || cp $(ECO_BUILD)/final.v $(ECO_BUILD)/handoff/$(DESIGN).v
+	@cmp -s $(ECO_BUILD)/final.gds $(ECO_BUILD)/handoff/$(DESIGN).gds || cp $(ECO_BUILD)/final.gds $(ECO_BUILD)/handoff/$(DESIGN).gds
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_1_fill.odb -o $(ECO_BUILD)/final.gds
+
+eco-handoff-read-back: eco-handoff
+	$(MAKE) --no-print-directory handoff-read-back BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_1_fill.odb -o $(ECO_BUILD)/final.gds
 
 eco-commit-views: eco-handoff
 	@mkdir -p views/release_1_1
@@ -90,9 +97,10 @@ eco-picture: $(ECO_BUILD)/final.gds
 
 # SIGN-OFF OF THE ECO
 # The ECO layout and its views, the sign-off command on the ECO configuration, and the own checks on the
-# ECO layout and the patched RTL. All of them run even when one fails.
+# ECO layout, its views and the patched RTL. All of them run even when one fails.
 ECO_LAYOUT_CHECKS = check-scan-shift check-slvt check-error-to-hold
-ECO_SOURCE_CHECKS = check-four-state-eco check-upset-eco check-retire-in-rollback-eco eco-proof-layout
+ECO_OTHER_CHECKS = check-four-state-eco check-upset-eco check-retire-in-rollback-eco eco-proof-layout \
+                   eco-handoff-read-back
 
 .PHONY: signoff-eco own-checks-eco
 
@@ -104,7 +112,7 @@ signoff-eco: eco-handoff
 own-checks-eco: eco-final
 	@failed=""; for check in $(ECO_LAYOUT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) || failed="$$failed $$check"; done; \
-	for check in $(ECO_SOURCE_CHECKS); do \
+	for check in $(ECO_OTHER_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi
 	@echo "own checks of the ECO passed"

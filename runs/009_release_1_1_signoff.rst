@@ -199,6 +199,17 @@ RTL (50 cases, then 16 with and 16 without upsets, 0 failed), the retire-in-roll
 and the register-by-register proof of the routed netlist. The campaign's injections on this
 layout's netlist (``make campaign-gates-eco``) all recovered (13 injections, 0 failures).
 
+The read-back of the hand-off views (``make eco-handoff-read-back``) first failed: the SDC
+check found 14,604 loads of 2,188 nets not joined to their drivers in the SPEF, because the
+hand-off folder still held the netlist and GDS of run 008. The 1.0 hand-off rules copy those
+two by date, and the ECO's hand-off holds its database under an old date, so they were not
+copied again. ``eco-handoff`` now copies them by content, and the read-back passed: 435 of
+435 LEF pins in place, the Liberty at SS, TT and FF within 0.70, 0.36 and 0.45 ps of the
+routed block, and both modes' netlist, SPEF and SDC clean with 0 pins over a limit (setup
++10.1 ps at SS on the hand-off SPEF). The committed LEF and Liberty were written from the new
+database in the first place, as sign-off's rebuilt check shows. The read-back is now part of
+``make own-checks-eco``.
+
 What failed or went unchecked
 -----------------------------
 
