@@ -189,6 +189,16 @@ prediction and aligner), which change no output. The two more that survive the t
 bench alone (a rolled-back thread's match, and a syndrome bit of one slice's decoder) are
 caught by the upset bench.
 
+Clean checkout
+--------------
+
+``make signoff`` in a clean clone of commit f87e55c, beside the locked files, rebuilt every
+stage of both releases in 65 minutes: the 1.0 layout and the ECO, their DEF files equal to the
+ones of this run. Sign-off of release 1.0 gave SIGNOFF PASS (30 passed, lock and record 18 of 18
+compared) and its own checks passed; sign-off of the ECO gave SIGNOFF PASS (31 passed, lock and
+record 18 of 18 compared) and ``make own-checks-eco`` passed, the hand-off read-back included.
+``.ci/run`` passed in another clean clone of f87e55c with an empty HOME, in 1,374 s.
+
 Own checks
 ----------
 
@@ -213,8 +223,6 @@ database in the first place, as sign-off's rebuilt check shows. The read-back is
 What failed or went unchecked
 -----------------------------
 
-* ``make signoff`` from a clean checkout, which runs both configurations' whole sign-off and
-  own checks, was not run. Its layout steps were (above), with equal DEF files.
 * The copied trees leave 1.0 gates behind them that drive nothing, as the rest of the ECO
   does. The error-to-hold report still counts 2,585 such gate outputs in the fan-out of the
   flags.

@@ -28,7 +28,10 @@ keep-out in the centre, not in the north-west that the specification's floorplan
 **Release 1.1 is signed off** on the ECO layout of commit 15f31ff (run 009). The whole
 `signoff run --record` of the ECO configuration gave SIGNOFF PASS (30 passed), `signoff run
 --release` of it passed with the locked limits compared (SIGNOFF PASS, 31 passed, record 18 of
-18), and the own checks passed on it. Its figures are in
+18), and the own checks passed on it. `make signoff` from a clean checkout of commit f87e55c
+rebuilt both layouts (their DEF files equal to the signed-off ones) and gave SIGNOFF PASS for
+release 1.0 (30 passed) and for the ECO (31 passed, record 18 of 18 for each) with both sets of
+own checks passed, and `.ci/run` passed in a clean clone with an empty HOME. Its figures are in
 the Release 1.1 section below.
 
 **Release 1.0** is the layout of commit be347f8, and its figures follow. `make signoff` from a
@@ -151,9 +154,6 @@ Open:
   (specification, Release 1.1, What stays open). No campaign case covers these two.
 - The ECO keeps every 1.0 cell, so 2,585 gate outputs of 1.0 in the fan-out of the flags now
   drive nothing.
-- `make signoff` from a clean checkout, which now runs the sign-off and own checks of both
-  releases, was not run after run 009. A clean clone rebuilt both layouts (`make eco-final`)
-  with DEF files equal byte for byte to the signed-off ones.
 - The Murphi models stop after a masked checker-10 retire is dropped, and leave out a second
   upset of a C2 word, the CORRECTED count and upsets of the WB thread and of the write stage's
   VR and tag (doc/protocol_check.rst, Release 1.1).
