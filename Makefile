@@ -2,6 +2,7 @@ DESIGN = floralarch_fpu
 .DEFAULT_GOAL := all
 THREADS = 8
 BUILD = build/$(DESIGN)
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 LOGS = $(BUILD)/logs
 EQUIVALENCE_DIR = $(BUILD)/equivalence
 STAMPS = $(BUILD)/stamps
@@ -18,17 +19,23 @@ include tb/unit/unit.mk
 
 # SOURCES
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc
-FLOW_FILES = flow/open.tcl flow/save.tcl flow/settings.tcl flow/kit.mk $(SDC_FILES) tools/tools.mk
+# A grade of the design (grade/grade.mk) names a constraint folder and a settings file of its own.
+SDC_DIR = constraints
+SDC_FILES = $(sort $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc constraints/shift.sdc constraints/electrical.sdc)
+FLOW_SETTINGS = flow/settings.tcl
+FLOW_FILES = flow/open.tcl flow/save.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/kit.mk $(SDC_FILES) tools/tools.mk
+# FLOORPLAN_OPTIONS may hold the die of a given outline (floorplan.py --die)
+FLOORPLAN_OPTIONS =
 
 export PLATFORM_DIR LEF_FILES LAYOUT_DONT_USE
 export LIB_FILES = $(SLOW_LIBS)
 export DESIGN_TOP = $(DESIGN)
-export FLOW_SDC = constraints/func.sdc
+export FLOW_SETTINGS
+export FLOW_SDC = $(SDC_DIR)/func.sdc
 export SYNTH_THREADS = $(THREADS)
 export SYNTH_TOP = $(DESIGN)
 export SYNTH_FILES = $(RTL_FILES)
-export SYNTH_SDC = constraints/func.sdc
+export SYNTH_SDC = $(SDC_DIR)/func.sdc
 export SYNTH_RESET = rst_n
 export SYNTH_LIBS = $(SLOW_LIBS)
 export SYNTH_DONT_USE = $(DONT_USE)
@@ -76,7 +83,7 @@ floorplan: $(BUILD)/2_3_scan_swap.odb
 
 $(BUILD)/2_1_floorplan.odb: $(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl flow/floorplan.py flow/layout_files.py $(FLOW_FILES))
 	$(call step,2_1_plan,python3 flow/floorplan.py --netlist $(BUILD)/1_synth.v --top $(DESIGN) \
-	    --settings flow/settings.tcl --lef $(LEF_FILES) --output $(BUILD)/2_1_floorplan.plan.tcl)
+	    --settings $(FLOW_SETTINGS) --lef $(LEF_FILES) --output $(BUILD)/2_1_floorplan.plan.tcl $(FLOORPLAN_OPTIONS))
 	@cat $(LOGS)/2_1_plan.log
 	$(call layout,2_1_floorplan,$(BUILD)/1_synth.v,floorplan,FLOORPLAN_PLAN=$(BUILD)/2_1_floorplan.plan.tcl)
 
@@ -93,7 +100,7 @@ $(BUILD)/3_1_global_place.odb: $(call stamp,$(BUILD)/2_3_scan_swap.odb flow/glob
 $(BUILD)/3_2_scan_stitch.odb: $(call stamp,$(BUILD)/3_1_global_place.odb flow/scan_chains.py flow/layout_files.py \
                                            flow/scan_stitch.tcl $(FLOW_FILES))
 	$(call step,3_2_chains,python3 flow/scan_chains.py --def $(BUILD)/3_1_global_place.def \
-	    --settings flow/settings.tcl --output $(BUILD)/3_2_scan_chains.tcl)
+	    --settings $(FLOW_SETTINGS) --output $(BUILD)/3_2_scan_chains.tcl)
 	@cat $(LOGS)/3_2_chains.log
 	$(call layout,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,scan_stitch,SCAN_CHAIN_PLAN=$(BUILD)/3_2_scan_chains.tcl)
 
@@ -171,7 +178,14 @@ $(BUILD)/final.gds: $(call stamp,$(BUILD)/6_1_fill.odb flow/gds.py)
 include flow/handoff.mk
 
 # RELEASE 1.1: THE ECO ON THE 1.0 DATABASE
+# The ECO's hand-off, checks and pictures run the rules above in a make of their own on the ECO folder, which
+# then takes none of the ECO's rules, so that no rule is defined twice.
+ifneq ($(BUILD),build/$(DESIGN)_eco)
 include eco/eco.mk
+endif
+
+# RELEASE 1.2: THE 1 GHZ GRADE
+include grade/grade.mk
 
 # The pin map of the integration notes, from the final DEF.
 PIN_MAP = doc/pin_map.rst
@@ -218,7 +232,7 @@ $(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICT
 # for release 1.0 and then for the ECO of release 1.1 on its layout. All run even when one fails; a missing
 # check target is a failure too.
 signoff: final handoff
-	@status=0; signoff run signoff/$(DESIGN).toml || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
 	    $(MAKE) --no-print-directory own-checks || status=1; \
 	else \
@@ -239,7 +253,7 @@ ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback ch
     ci-eco
 
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
 
 ci-model:
 	python3 -m pytest -q tests
@@ -250,10 +264,10 @@ model:
 # The flow through global placement and scan stitching, held to its constraints, macro rules, supply pins
 # and floorplan targets.
 ci-flow: $(BUILD)/3_2_scan_stitch.odb
-	$(call step,ci_func,env CHECK_DB=$(BUILD)/3_2_scan_stitch.odb CHECK_SDC=constraints/func.sdc CHECK_DIR=$(LOGS) \
+	$(call step,ci_func,env CHECK_DB=$(BUILD)/3_2_scan_stitch.odb CHECK_SDC=$(SDC_DIR)/func.sdc CHECK_DIR=$(LOGS) \
 	    $(LAYOUT) flow/check_design.tcl)
 	@grep "^clean" $(LOGS)/ci_func.log
-	$(call step,ci_shift,env CHECK_DB=$(BUILD)/3_2_scan_stitch.odb CHECK_SDC=constraints/shift.sdc CHECK_DIR=$(LOGS) \
+	$(call step,ci_shift,env CHECK_DB=$(BUILD)/3_2_scan_stitch.odb CHECK_SDC=$(SDC_DIR)/shift.sdc CHECK_DIR=$(LOGS) \
 	    $(LAYOUT) flow/check_design.tcl)
 	@grep "^clean" $(LOGS)/ci_shift.log
 	$(call step,ci_grid,env CHECK_DB=$(BUILD)/2_2_pdn.odb $(LAYOUT) flow/check_grid.tcl)
@@ -261,7 +275,7 @@ ci-flow: $(BUILD)/3_2_scan_stitch.odb
 	$(MAKE) --no-print-directory check-floorplan
 
 check-floorplan:
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(LEF_FILES) \
+	python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --lef $(LEF_FILES) \
 	    --floorplan $(BUILD)/2_3_scan_swap.def --placed $(BUILD)/3_2_scan_stitch.def
 
 # A hand-made placement with planted faults must fail, and each fault must be named.
@@ -291,7 +305,7 @@ ci-equivalence: $(BUILD)/3_2_scan_stitch.odb
 	@tail -3 $(LOGS)/eq_proof.log
 
 ci-early: $(BUILD)/3_2_scan_stitch.odb
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_2_scan_stitch.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_scan_stitch.def
 
 # CELL COUNT BY UNIT
 # A second synthesis names each cell by its unit; the flat netlist gives the totals and the threshold mix.

@@ -1,4 +1,8 @@
-source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source [file join [file dirname [info script]] settings.tcl]
+}
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }

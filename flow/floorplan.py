@@ -117,6 +117,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="keep this die in um, for a layout in a given outline, instead of sizing it")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -124,6 +126,9 @@ def main():
     ports, instances = read_netlist(args.netlist, args.top)
     cells, macros, flops = cell_area(instances, sizes, settings)
     core_width, core_height, taps = size_core(cells + macros, settings, sizes)
+    if args.die:
+        core_width = round(args.die[0] - 2 * settings["core_margin_x"], 4)
+        core_height = round(args.die[1] - 2 * settings["core_margin_y"], 4)
     die_width = round(core_width + 2 * settings["core_margin_x"], 4)
     die_height = round(core_height + 2 * settings["core_margin_y"], 4)
     plan = pin_plan(port_bits(ports), die_width, die_height, settings)

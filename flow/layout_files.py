@@ -1,5 +1,6 @@
 import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
 
 def tcl_list(text):
@@ -29,7 +30,9 @@ def tcl_list(text):
 
 
 def read_settings(path):
-    """The 'set name value' lines of a Tcl settings file, as numbers, strings or lists."""
+    """The 'set name value' lines of a Tcl settings file, as numbers, strings or lists. A line that sources
+    another settings file from the same folder, as [file join [file dirname [info script]] NAME.tcl], reads
+    that file's settings in its place."""
     settings = {}
     pending = ""
     for number, line in enumerate(open(path), 1):
@@ -39,6 +42,10 @@ def read_settings(path):
         line, pending = pending + line, ""
         line = line.split(";#")[0].strip()
         if not line or line.startswith("#"):
+            continue
+        included = re.fullmatch(r"source \[file join \[file dirname \[info script\]\] (\w+\.tcl)\]", line)
+        if included:
+            settings.update(read_settings(Path(path).parent / included.group(1)))
             continue
         match = re.fullmatch(r"set\s+(\w+)\s+(\{.*\}|\S+)", line)
         if not match:

@@ -1,4 +1,9 @@
-source [file join [file dirname [info script]] settings.tcl]
+# FLOW_SETTINGS may name another settings file, which sources this folder's settings.tcl and changes some.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+} else {
+    source [file join [file dirname [info script]] settings.tcl]
+}
 
 # LIBRARIES
 # From the clock tree on, the stages time hold at the fast corner too.

@@ -1,0 +1,39 @@
+# RELEASE 1.2: THE 1 GHZ GRADE OF RELEASE 1.1
+# A new layout from synthesis of release 1.1's sources, in release 1.0's outline, pins and pin order, at a
+# clock of 1.0 ns, with SLVT cells beside the RVT and LVT ones. The grade's sources are a copy of rtl/ and
+# tb/ with eco/'s patches and then the grade's own (grade/*.patch, if any) applied; rtl/, tb/ and eco/ stay
+# as they are, so that releases 1.0 and 1.1 still rebuild bit for bit.
+#
+# Each grade-TARGET runs the Makefile's TARGET in a make of its own, on the grade's build folder, sources,
+# constraints (constraints/1ghz), settings (flow/settings_1ghz.tcl) and cells. The build folder thus has
+# rules of its own, and no rule of another release is redefined.
+GRADE = 1ghz
+GRADE_DESIGN = $(DESIGN)_$(GRADE)
+GRADE_BUILD = build/$(GRADE_DESIGN)
+GRADE_SRC = $(GRADE_BUILD)/src
+GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+GRADE_RTL_FILES = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
+# Release 1.0's die in um, which the grade keeps
+GRADE_DIE = 148.284 98.82
+
+GRADE_VARIABLES = BUILD=$(GRADE_BUILD) SIGNOFF_CONFIG=signoff/$(GRADE_DESIGN).toml RTL_FILES="$(GRADE_RTL_FILES)" SDC_DIR=constraints/$(GRADE) \
+                  FLOW_SETTINGS=flow/settings_$(GRADE).tcl THRESHOLDS="R L SL" FLOORPLAN_OPTIONS="--die $(GRADE_DIE)" \
+                  PICTURE=doc/images/$(GRADE)_placed.png ROUTED_PICTURE=doc/images/$(GRADE)_routed.png \
+                  UNIT_PICTURE=doc/images/$(GRADE)_placed_units.png PIN_MAP=$(GRADE_BUILD)/pin_map.rst \
+                  HOLD_CLASSES_REPORT=$(GRADE_BUILD)/reports/hold_classes.rst
+grade_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_VARIABLES)
+
+.PHONY: grade-source
+
+grade-source: $(GRADE_SRC)/design.json
+
+$(GRADE_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) $(GRADE_PATCHES) design.json eco/design.py)
+	@rm -rf $(GRADE_SRC)
+	@mkdir -p $(GRADE_SRC)
+	@cp -r rtl tb $(GRADE_SRC)/
+	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	python3 eco/design.py --design design.json --source $(GRADE_SRC) --output $@
+
+# grade-synth, grade-floorplan, grade-place, grade-cts, grade-route, grade-final, grade-handoff and the rest
+grade-%: grade-source
+	+$(grade_make) $*
