@@ -18,8 +18,10 @@ proc sdc_files {file} {
     set files [list $file]
     set input [open $file]
     foreach line [split [read $input] \n] {
-        if {[regexp {^\s*source\s.*?([\w.-]+\.sdc)} $line -> name]} {
-            lappend files {*}[sdc_files [file join [file dirname $file] $name]]
+        if {[regexp {^\s*source\s+\[file join \[file dirname \[info script\]\]\s+([^\]]+\.sdc)\]} $line -> parts]} {
+            lappend files {*}[sdc_files [file join [file dirname $file] {*}$parts]]
+        } elseif {[regexp {^\s*source\s.*\.sdc} $line]} {
+            error "$file: a source line that the check cannot follow: $line"
         }
     }
     close $input

@@ -13,11 +13,12 @@ GRADE_BUILD = build/$(GRADE_DESIGN)
 GRADE_SRC = $(GRADE_BUILD)/src
 GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
 GRADE_RTL_FILES = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
+GRADE_SETTINGS = flow/settings_$(GRADE).tcl
 # Release 1.0's die in um, which the grade keeps
 GRADE_DIE = 148.284 98.82
 
 GRADE_VARIABLES = BUILD=$(GRADE_BUILD) SIGNOFF_CONFIG=signoff/$(GRADE_DESIGN).toml RTL_FILES="$(GRADE_RTL_FILES)" SDC_DIR=constraints/$(GRADE) \
-                  FLOW_SETTINGS=flow/settings_$(GRADE).tcl THRESHOLDS="R L SL" FLOORPLAN_OPTIONS="--die $(GRADE_DIE)" \
+                  FLOW_SETTINGS=$(GRADE_SETTINGS) THRESHOLDS="R L SL" FLOORPLAN_OPTIONS="--die $(GRADE_DIE)" \
                   PICTURE=doc/images/$(GRADE)_placed.png ROUTED_PICTURE=doc/images/$(GRADE)_routed.png \
                   UNIT_PICTURE=doc/images/$(GRADE)_placed_units.png PIN_MAP=$(GRADE_BUILD)/pin_map.rst \
                   HOLD_CLASSES_REPORT=$(GRADE_BUILD)/reports/hold_classes.rst
@@ -37,3 +38,14 @@ $(GRADE_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) $
 # grade-synth, grade-floorplan, grade-place, grade-cts, grade-route, grade-final, grade-handoff and the rest
 grade-%: grade-source
 	+$(grade_make) $*
+
+# STARTING POINT
+include grade/start.mk
+
+# HAND-OFF VIEWS
+.PHONY: grade-commit-views
+
+grade-commit-views: grade-handoff
+	@mkdir -p views/release_1_2
+	cp $(GRADE_BUILD)/handoff/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(GRADE_BUILD)/handoff/$(DESIGN)_$(corner).lib) \
+	    views/release_1_2/

@@ -50,3 +50,11 @@ plusargs = ["+test=upset",
             "+test=ecc +fakeram_flip_bits=1 +fakeram_flip_addr=0 +fakeram_flip_cycle=120 +fakeram_flip_every=160 +fakeram_flip_count=46",
             "+test=ecc +fakeram_flip_bits=100000 +fakeram_flip_addr=15 +fakeram_flip_cycle=120 +fakeram_flip_every=160 +fakeram_flip_count=46",
             "+test=ecc +fakeram_flip_bits=800000010 +fakeram_flip_addr=11 +fakeram_flip_cycle=120"]
+
+[[rebuilt]]
+committed = "views/release_1_2/floralarch_fpu.lef"
+built = "build/floralarch_fpu_1ghz/handoff/floralarch_fpu.lef"
+
+[[rebuilt]]
+committed = "views/release_1_2/floralarch_fpu_*.lib"
+built = "build/floralarch_fpu_1ghz/handoff/floralarch_fpu_*.lib"
