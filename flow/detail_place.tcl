@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] open.tcl]
 estimate_parasitics -placement
 repair_design
 
+# DEAD CELLS
+if {[info exists sweep_dead_cells] && $sweep_dead_cells} {
+    source [file join [file dirname [info script]] sweep.tcl]
+    sweep_dead_cells $block
+}
+
 # LEGALIZATION
 detailed_placement
 check_placement -verbose

@@ -25,6 +25,8 @@ if {![llength $failing]} {
     puts "eco: nothing fails, the routed database is kept"
     foreach extension {odb def} {
         file copy -force [file rootname $::env(STAGE_INPUT)].$extension $::env(STAGE_OUTPUT).$extension
+        # A copy keeps the input's time, which is older than the stage's stamps, so make would redo the stage.
+        file mtime $::env(STAGE_OUTPUT).$extension [clock seconds]
     }
     source [file join [file dirname [info script]] report.tcl]
     exit

@@ -16,6 +16,10 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists sweep_dead_cells] && $sweep_dead_cells} {
+    source [file join [file dirname [info script]] sweep.tcl]
+    sweep_dead_cells $block
+}
 detailed_placement
 global_route -end_incremental
 

@@ -10,3 +10,7 @@ set decap_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DE
                  DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_SL}
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# DEAD CELLS
+# Cells that drive nothing after repair are removed before legalization, at placement and at global route.
+set sweep_dead_cells 1
