@@ -10,6 +10,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 source [file join [file dirname [info script]] .. electrical.sdc]
+source [file join [file dirname [info script]] macro.sdc]
 
 # SCAN ENABLE
 if {!([info exists ::scan_enable_free] && $::scan_enable_free)} {
