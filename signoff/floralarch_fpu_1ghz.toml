@@ -39,17 +39,17 @@ start = "build/floralarch_fpu/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a faster grade for the same slot in the core: the core's wiring to the block does not change"
 
-# The upset bench's port-only form, with the write-back case of release 1.1
+# The upset bench's port-only form, with the write-back case of release 1.1, at the grade's period
 [[extra_bench]]
 top = "upset_tb"
 files = ["build/floralarch_fpu_1ghz/src/tb/upset_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=upset",
-            "+test=rollback",
-            "+test=write",
-            "+test=ecc +fakeram_flip_bits=1 +fakeram_flip_addr=0 +fakeram_flip_cycle=120 +fakeram_flip_every=160 +fakeram_flip_count=46",
-            "+test=ecc +fakeram_flip_bits=100000 +fakeram_flip_addr=15 +fakeram_flip_cycle=120 +fakeram_flip_every=160 +fakeram_flip_count=46",
-            "+test=ecc +fakeram_flip_bits=800000010 +fakeram_flip_addr=11 +fakeram_flip_cycle=120"]
+plusargs = ["+test=upset +period_ns=1",
+            "+test=rollback +period_ns=1",
+            "+test=write +period_ns=1",
+            "+test=ecc +period_ns=1 +fakeram_flip_bits=1 +fakeram_flip_addr=0 +fakeram_flip_cycle=120 +fakeram_flip_every=160 +fakeram_flip_count=46",
+            "+test=ecc +period_ns=1 +fakeram_flip_bits=100000 +fakeram_flip_addr=15 +fakeram_flip_cycle=120 +fakeram_flip_every=160 +fakeram_flip_count=46",
+            "+test=ecc +period_ns=1 +fakeram_flip_bits=800000010 +fakeram_flip_addr=11 +fakeram_flip_cycle=120"]
 
 [[rebuilt]]
 committed = "views/release_1_2/floralarch_fpu.lef"
