@@ -21,9 +21,9 @@ include tb/unit/unit.mk
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 # A grade of the design (grade/grade.mk) names a constraint folder and a settings file of its own.
 SDC_DIR = constraints
-SDC_FILES = $(sort $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc constraints/shift.sdc constraints/electrical.sdc)
+SDC_FILES = $(sort $(wildcard $(SDC_DIR)/*.sdc) constraints/shift.sdc constraints/electrical.sdc)
 FLOW_SETTINGS = flow/settings.tcl
-FLOW_FILES = flow/open.tcl flow/save.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/kit.mk $(SDC_FILES) tools/tools.mk
+FLOW_FILES = flow/open.tcl flow/save.tcl flow/sweep.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/kit.mk $(SDC_FILES) tools/tools.mk
 # FLOORPLAN_OPTIONS may hold the die of a given outline (floorplan.py --die)
 FLOORPLAN_OPTIONS =
 
@@ -229,8 +229,8 @@ $(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICT
 
 # SIGN-OFF
 # Every stage up to the GDS and the hand-off views, then the sign-off command and the project's own checks,
-# for release 1.0 and then for the ECO of release 1.1 on its layout. All run even when one fails; a missing
-# check target is a failure too.
+# for release 1.0, for the ECO of release 1.1 on its layout, and for the 1 GHz grade. All run even when one
+# fails; a missing check target is a failure too.
 signoff: final handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
@@ -239,18 +239,24 @@ signoff: final handoff
 	    echo "own-checks: the Makefile has no such target"; status=1; \
 	fi; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-1ghz || status=1; \
 	exit $$status
 
 # CI
 # The whole CI: sign-off of the sources, bench, mutants and coverage, the model's own tests, the
 # four-state reset, upset and retire-in-rollback checks of the RTL, the flow through global placement
 # with its checks, the own checks' selftests, the equivalence proof and the early sign-off of the
-# placed design.
+# placed design, then the same for release 1.1 and the 1 GHz grade.
+#
+# Under make -j the parts run side by side, and .WAIT splits them in two halves. Two sign-off runs that
+# build mutants once failed side by side with "Text file busy", and ci-early shares its configuration's
+# name with ci-signoff, so ci-eco and ci-early wait for ci-signoff.
 SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback check-unit-update-buffer \
-    check-unit-update-buffer-selftest campaign-short campaign-selftest ci-flow check-floorplan-selftest own-checks-selftest ci-equivalence ci-early \
-    ci-eco
+    check-unit-update-buffer-selftest campaign-short campaign-selftest ci-flow check-floorplan-selftest own-checks-selftest \
+    check-dead-outputs-selftest ci-equivalence ci-grade \
+    .WAIT ci-eco ci-early
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)

@@ -14,6 +14,7 @@ GRADE_SRC = $(GRADE_BUILD)/src
 GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
 GRADE_RTL_FILES = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_SETTINGS = flow/settings_$(GRADE).tcl
+GRADE_PERIOD_NS = 1.0
 # Release 1.0's die in um, which the grade keeps
 GRADE_DIE = 148.284 98.82
 
@@ -28,12 +29,15 @@ grade_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRA
 
 grade-source: $(GRADE_SRC)/design.json
 
-$(GRADE_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) $(GRADE_PATCHES) design.json eco/design.py)
+$(GRADE_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) $(GRADE_PATCHES) design.json eco/design.py \
+                                       grade/design.py)
 	@rm -rf $(GRADE_SRC)
 	@mkdir -p $(GRADE_SRC)
 	@cp -r rtl tb $(GRADE_SRC)/
 	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
-	python3 eco/design.py --design design.json --source $(GRADE_SRC) --output $@
+	python3 eco/design.py --design design.json --source $(GRADE_SRC) --output $(GRADE_SRC)/design_1_1.json
+	python3 grade/design.py --design $(GRADE_SRC)/design_1_1.json --period-ns $(GRADE_PERIOD_NS) \
+	    --sdc constraints/$(GRADE)/func.sdc --output $@
 
 # grade-synth, grade-floorplan, grade-place, grade-cts, grade-route, grade-final, grade-handoff and the rest
 grade-%: grade-source
@@ -42,6 +46,9 @@ grade-%: grade-source
 # STARTING POINT
 include grade/start.mk
 
+# OWN CHECKS AND CI
+include grade/checks.mk
+
 # HAND-OFF VIEWS
 .PHONY: grade-commit-views
 
@@ -49,3 +56,13 @@ grade-commit-views: grade-handoff
 	@mkdir -p views/release_1_2
 	cp $(GRADE_BUILD)/handoff/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(GRADE_BUILD)/handoff/$(DESIGN)_$(corner).lib) \
 	    views/release_1_2/
+
+# SIGN-OFF OF THE GRADE
+# The layout, its hand-off views, the sign-off command on the grade's configuration, and the own checks on the
+# grade's layout, views and sources. All of them run even when one fails.
+.PHONY: signoff-1ghz
+
+signoff-1ghz: grade-final grade-handoff
+	@status=0; signoff run signoff/$(GRADE_DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory own-checks-1ghz || status=1; \
+	exit $$status
