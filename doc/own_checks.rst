@@ -401,19 +401,76 @@ Error to hold
 -------------
 
 ``scripts/error_to_hold.tcl`` times the layout in the place-and-route tool, one session for
-each corner, with the functional constraints and the SS or FF libraries. Parasitics are
+each corner, with the functional constraints and the SS, TT or FF libraries. Parasitics are
 read from ``OWN_SPEF`` if given, else extracted from a routed DEF, else estimated from
 placement, and clocks are propagated when the clock port drives a tree. The check takes
 every endpoint in the fan-out of ``error_hold`` and requires one timed path to each, for
 setup and for hold. It fails on negative slack, on an endpoint with no timed path (a false
 path or disabled arc), and on a path that is a path delay or not captured exactly one
 period after launch for setup and at the launch edge for hold (a multicycle path). The
-ten worst paths of each check go to ``build/floralarch_fpu/reports/error_to_hold_ss.rpt``
-and ``error_to_hold_ff.rpt``, with the worst path of each in full. These reports go with
-the hand-off.
+ten worst paths of each check go to ``build/floralarch_fpu/reports/error_to_hold_ss.rpt``,
+``error_to_hold_tt.rpt`` and ``error_to_hold_ff.rpt``, with the worst path of each in full.
+These reports go with the hand-off.
 
-The selftest is a netlist of two flag flops, the hold gate and three gated valid flops, with a
-40 ps clock, a multicycle path to one valid and a false path to another.
+The endpoints that the hold must stop in cycle E are also sorted into 30 groups, which follow
+the specification (Checking and recovery) and the interface specification (Recovery). A group
+names its pins by regular expressions over the full pin names. The check fails when an
+expression matches no pin, or when a pin that it matches lies outside the fan-out of the flags,
+so a state element that lost the hold is named even though the rest of the fan-out is complete.
+Each group then gets its own worst setup and hold paths. The enables of integrated clock gates
+are not data pins of a register, so the script adds the inputs of every other cell on the clock
+network that the clock does not reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Groups
+     - Pins
+     - Count
+   * - ``ub_commit``
+     - Valid bit of the commit register (C2), which carries the retire
+     - 1
+   * - ``ub_free``
+     - Valid bits of the UB entries, which the frees clear
+     - 12
+   * - ``ub_write``
+     - Enables of the UB entry clock gates (``u_ub.g_entry[*].u_gate``)
+     - 12
+   * - ``ub_age``
+     - Age-order flops of the UB, written with the entries
+     - 66
+   * - ``fpr_gates``
+     - Enables of the FPR register clock gates, high and low half of each register
+     - 64
+   * - ``ram_t0_s0`` to ``ram_t1_s3``
+     - ``ce_in`` and ``we_in`` of each checkpoint macro
+     - 2 each
+   * - ``rf_valid`` to ``wb_valid``, ``result_valid``
+     - Pipeline valid bits
+     - 1 each
+   * - ``result_gate``
+     - Enable of the result register's clock gate
+     - 1
+   * - ``cfg_write``
+     - CHECK_MASK and INJECT registers, which a CFGW in E must not change
+     - 17 (18 in release 1.1)
+   * - ``c1_valid``, ``port_valid``, ``write_valid``
+     - Valid bits of the completion stage and the two west port stages
+     - 1 each
+   * - ``issue_ready`` to ``vec_ready``
+     - The four ready flops
+     - 1 each
+
+The FIR, the RECOVERIES counter and the restore state are started by the hold rather than
+stopped by it, and are not grouped.
+
+The selftest has two netlists. The first has two flag flops, the hold gate and three gated
+valid flops, with a 40 ps clock, a multicycle path to one valid and a false path to another. The
+second has pins of every group at the block's period, with four of them fed around the flags:
+the vector ready, one entry valid bit, one entry clock gate and one FPR clock gate. The check
+must name each of them and report no other fault, which gives six FAIL lines because the empty
+vector ready group also fails its setup and hold sections.
 
 Skew at the port registers is not among these checks, because sign-off's clocks check
 measures it at every corner.
@@ -448,3 +505,162 @@ Before the final layout existed, the same checks passed on the stitched netlist 
 detail-placed DEF (SLVT 0% of 45,255 cells, error-to-hold setup slack 136.0 ps at SS with
 placement parasitics and an ideal clock). Every selftest refused its case and named each
 planted fault, and the five cases took 4 s together.
+
+The 1 GHz grade
+---------------
+
+The grade of release 1.2 is a new layout of the release 1.1 sources, clocked at 1.0 ns with
+SLVT cells beside the RVT and LVT ones. ``make own-checks-1ghz`` runs its own checks on
+``build/floralarch_fpu_1ghz`` and the grade's copy of the sources in its ``src`` folder.
+Every check runs even when one fails, and the target then names the ones that failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 42 26
+
+   * - Make target
+     - What it checks
+     - Limit
+   * - ``grade-check-scan-shift``
+     - Scan chains of the grade's routed netlist, with cell models for all three thresholds
+     - As for release 1.0
+   * - ``grade-check-slvt``
+     - Threshold shares of the placed logic cells
+     - SLVT at most 32%
+   * - ``grade-check-error-to-hold``
+     - Paths from the flags at SS, TT and FF, with the grade's functional constraints
+       (1,000 ps)
+     - One cycle, no exception
+   * - ``grade-check-dead-outputs``
+     - Gate outputs of the routed netlist that drive nothing
+     - None
+   * - ``check-four-state-eco``, ``check-upset-eco``
+     - The release 1.1 four-state reset and upset bench, on the grade's sources
+       (``ECO_WORK``)
+     - As for release 1.1
+   * - ``check-retire-in-rollback-1ghz``
+     - The retire-in-rollback proof on the grade's RTL
+     - Proved by induction
+   * - ``campaign-gates-1ghz``
+     - The campaign's 13 injections on the grade's routed netlist, with the grade's bench
+     - Every injection recovered
+   * - ``grade-handoff-read-back``
+     - Each hand-off view read back against the layout
+     - As for release 1.0
+
+The read-back reads the hand-off as it was built by ``make grade-handoff`` and fails when
+there is none. It never rebuilds the routed database or the GDS for it. The other checks
+use the scripts of releases 1.0 and 1.1, whose selftests stay as they are. The dead-output
+check is new, and ``make ci`` runs its selftest.
+
+Dead gate outputs
+~~~~~~~~~~~~~~~~~
+
+``scripts/dead_outputs.py`` reads a flat netlist and the LEF files of its cells. An output
+pin of a standard cell is dead when it is left unconnected, or when its net has no other
+pin and is no port. Nets joined by ``assign`` count as one. The dead pins are counted by
+cell type, the first 20 are listed in the log and all of them in
+``own_checks/dead_outputs.txt``, and the check fails when the count is above ``--max``
+(``DEAD_OUTPUTS_MAX``, 0 by default). A cell that no LEF file defines, or a line that the
+reader cannot parse, fails the check.
+
+Two kinds of pin are listed apart and not counted: macro outputs that drive nothing, and
+scan flops whose output reaches nothing but the scan chain (scan inputs, through buffers
+and inverters, or ``scan_out``). No class of output is left out. The kit's scan flops have
+the single output QN, which the chain always loads.
+
+The selftest netlist ``tests/cases/dead_outputs/dead_gates.v`` has an OR gate whose net has
+no load, a full adder whose carry is left unconnected and a buffer with no load, beside
+gates that drive a port directly or through ``assign``, and two scan flops that only feed
+the chain. The check must fail with all three named and the two flops listed apart. A
+second netlist has a cell that no LEF file defines.
+
+Results on the grade
+~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-1ghz`` ran on the grade's first routed layout (commit 143e686) with four
+threads in 81 s, after ``make grade-handoff``. It failed on the dead gate outputs alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Result
+   * - Scan shift
+     - 8,131 flops in chains of three times 1,017 and five times 1,016, 257 or 258 bits
+       checked at each output, none wrong
+   * - SLVT share
+     - 58,984 logic cells: RVT 79.3%, LVT 16.1%, SLVT 4.6%
+   * - Error to hold
+     - All 2,669 endpoints in 25 groups timed at a period of 1,000 ps, none under an
+       exception, and no dead end in the fan-out. Worst setup slack +145.0 ps at SS,
+       +397.7 ps at TT and +540.0 ps at FF (``u_ckpt.u_ram_t1_s2.u_macro/ce_in``). Worst
+       hold slack +68.0 ps at SS, +41.2 ps at TT and +22.2 ps at FF
+   * - Dead gate outputs
+     - Failed: 998 (997 full-adder carries ``CON``, of which 787 RVT, 177 LVT and 33 SLVT,
+       and the buffer ``rebuffer479``). No macro output and no chain-only flop
+   * - Four-state reset, upsets
+     - No unknown control output in cycles 2 to 93. 50 planted upsets, then 16 write-back
+       cases with and 16 without upsets, none failed
+   * - Retire in rollback
+     - Proved
+   * - Gate-level campaign
+     - 13 injections at checkers 0 to 10 and 14, all recovered, error to replay at most 24
+       cycles
+   * - Hand-off read-back
+     - Passed: 435 pins of the abstract, the three Liberty views within 0.72 ps, both SDC
+       modes clean (worst setup +54.6 ps and hold +23.0 ps at SS in the functional mode)
+
+The same count on the other releases' final netlists gives 993 dead outputs for release 1.0,
+all of them full-adder carries, and 3,942 for the ECO of release 1.1: those 993, 170
+carries left unconnected on the ECO's own adders, and 2,779 outputs of 1.0 cells that the
+ECO cut off. The error-to-hold report counts 2,585 of the last in the fan-out of the flags.
+
+Error to hold with 30 groups
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The results above were made with 25 groups. With the five groups added (``ub_write``,
+``ub_age``, ``fpr_gates``, ``result_gate`` and ``cfg_write``), the check was run again on the
+final layouts of release 1.0 (run 006) and release 1.1 (run 009) through ``make
+check-error-to-hold``, and on the grade's final layout that followed run 011 through the
+script with the grade's settings, as ``grade-check-error-to-hold`` calls it. Every corner
+passed, with every pin of the 30 groups in the fan-out of the flags and no exception. The
+endpoint counts are those of the 25 groups, because the new pins were already in the fan-out.
+
+.. list-table:: Worst slack of the five new groups, setup at SS and hold at FF (ps)
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Layout, endpoints
+     - Worst setup at SS, TT, FF
+     - ``fpr_gates``
+     - ``ub_write``
+     - ``ub_age``
+     - ``result_gate``
+     - ``cfg_write``
+   * - 1.0, 2,661 from 11 flags
+     - 141.7, 466.0, 646.5
+     - 141.7 / 175.6
+     - 303.8 / 201.8
+     - 338.8 / 132.5
+     - 482.6 / 181.2
+     - 452.6 / 139.7
+   * - 1.1, 2,669 from 14 flags
+     - 121.9, 445.1, 623.7
+     - 159.0 / 224.6
+     - 300.1 / 240.3
+     - 273.3 / 171.4
+     - 345.7 / 225.3
+     - 334.6 / 185.8
+   * - Grade at 1,000 ps, 2,669 from 14 flags
+     - 114.5, 373.5, 513.6
+     - 119.7 / 177.8
+     - 235.5 / 197.6
+     - 242.6 / 126.9
+     - 336.1 / 202.0
+     - 363.6 / 138.2
+
+In release 1.0 the worst setup path of the whole fan-out at every corner ends at an FPR gate
+(``u_fpr.g_bank[1].g_register[9].u_low_gate``). The selftest refused both of its netlists and
+named every planted fault.

@@ -32,8 +32,8 @@ check-error-to-hold:
 	@echo "error-to-hold reports in $(OWN_REPORTS)"
 
 # A tiny netlist with a period that the hold gates cannot meet, a multicycle path and a false path, and a
-# second one with every group in place but the vector ready and one entry valid bit outside the flags'
-# fan-out.
+# second one with every group in place but the vector ready, one entry valid bit, one entry clock gate and
+# one FPR clock gate outside the flags' fan-out.
 HOLD_CASE = tests/cases/error_to_hold
 
 check-error-to-hold-selftest:
@@ -49,6 +49,8 @@ check-error-to-hold-selftest:
 	    echo "error_to_hold.tcl passed $(HOLD_CASE)/groups.v"; exit 1; fi
 	$(call refused,$(OWN_DIR)/selftest/error_to_hold_groups.log,groups.v,"FAIL group vec_ready: not in the fan-out of u_flags.\*" \
 	    "FAIL group vec_ready setup: empty section" \
-	    "FAIL group ub_free: 1 of 2 pins not in the fan-out of u_flags.\* .u_ub.valid_q\[1\]")
-	@test "$$(grep -c '^FAIL' $(OWN_DIR)/selftest/error_to_hold_groups.log)" -eq 4 \
+	    "FAIL group ub_free: 1 of 2 pins not in the fan-out of u_flags.\* .u_ub.valid_q\[1\]" \
+	    "FAIL group ub_write: 1 of 2 pins not in the fan-out of u_flags.\* .u_ub.g_entry\[1\].u_gate.u_icg/ENA" \
+	    "FAIL group fpr_gates: 1 of 2 pins not in the fan-out of u_flags.\* .u_fpr.g_bank\[1\].g_register\[3\].u_high_gate.u_icg/ENA")
+	@test "$$(grep -c '^FAIL' $(OWN_DIR)/selftest/error_to_hold_groups.log)" -eq 6 \
 	    || { grep "^FAIL" $(OWN_DIR)/selftest/error_to_hold_groups.log; echo "groups.v: faults beyond the planted ones"; exit 1; }

@@ -87,14 +87,34 @@ set data_pin_objects {}
 foreach pin [all_registers -data_pins] {
     dict set data_pin_objects [get_full_name $pin] $pin
 }
+
+# CLOCK GATE ENABLES
+# all_registers leaves out the integrated clock gates, so the inputs that the clock does not reach are
+# taken from every other cell on the clock network.
+set register_names {}
+foreach cell [all_registers -cells] {
+    dict set register_names [get_full_name $cell] 1
+}
+foreach cell [get_cells -of_objects [get_pins -hierarchical -filter "is_clock == 1 && direction == input" *]] {
+    if {[dict exists $register_names [get_full_name $cell]]} {
+        continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"] {
+        dict set data_pin_objects [get_full_name $pin] $pin
+    }
+}
 set data_pins [lsort [dict keys $data_pin_objects]]
 
 # ENDPOINT GROUPS
 # Each group names its pins by regular expressions over full pin names. Every expression must match at
-# least one data pin, and every pin matched must lie in the fan-out of the flag registers.
+# least one data or clock gate enable pin, and every pin matched must lie in the fan-out of the flag
+# registers.
 set groups {
     ub_commit    "update buffer, commit (C2 valid)"     {{^u_ub\.c2_valid_q(\$\S*)?/D$}}
     ub_free      "update buffer, entry valid (free)"    {{^u_ub\.valid_q\[\d+\](\$\S*)?/D$}}
+    ub_write     "update buffer, entry clock gates"     {{^u_ub\.g_entry\[\d+\]\.u_gate\.u_icg/ENA$}}
+    ub_age       "update buffer, age order"             {{^u_ub\.g_age_row\[\d+\]\.g_age_pair\[\d+\]\.first_older_q(\$\S*)?/D$}}
+    fpr_gates    "FPR copy, register clock gates"       {{^u_fpr\.g_bank\[\d\]\.g_register\[\d+\]\.u_(high|low)_gate\.u_icg/ENA$}}
     ram_t0_s0    "checkpoint macro t0 s0, ce and we"    {{^u_ckpt\.u_ram_t0_s0\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s0\.u_macro/we_in$}}
     ram_t0_s1    "checkpoint macro t0 s1, ce and we"    {{^u_ckpt\.u_ram_t0_s1\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s1\.u_macro/we_in$}}
     ram_t0_s2    "checkpoint macro t0 s2, ce and we"    {{^u_ckpt\.u_ram_t0_s2\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s2\.u_macro/we_in$}}
@@ -111,6 +131,8 @@ set groups {
     ck_valid     "pipeline valid, CK"                   {{^u_ctl\.ck_valid(\$\S*)?/D$}}
     wb_valid     "pipeline valid, WB"                   {{^u_ctl\.wb_valid(\$\S*)?/D$}}
     result_valid "pipeline valid, result"               {{^u_ctl\.result_valid(\$\S*)?/D$}}
+    result_gate  "result register clock gate"           {{^u_ctl\.u_result_gate\.u_icg/ENA$}}
+    cfg_write    "configuration write, mask and inject" {{^u_cfg\.(check_mask\[\d+\]|write_mask|inject\[\d+\])(\$\S*)?/D$}}
     c1_valid     "completion valid, C1"                 {{^u_ports\.c1_valid(\$\S*)?/D$}}
     port_valid   "west port valid"                      {{^u_ports\.port_valid(\$\S*)?/D$}}
     write_valid  "west port write valid"                {{^u_ports\.write_valid(\$\S*)?/D$}}
