@@ -88,10 +88,19 @@ foreach pin $macro_clock_pins {
     [$buffer findITerm A] connect $parent_net
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation {*}[[$leaf_input getInst] getLocation]
+    # A leaf beyond the reach leaves the whole wire to the buffer's output, which then misses the clock
+    # transition limit at the macro's large clock pin, so the buffer goes halfway to the macro.
+    set location [[$leaf_input getInst] getLocation]
+    set where "beside the leaf"
+    if {[info exists macro_clock_reach] && $distance > $macro_clock_reach * $dbu} {
+        lassign [center [$leaf_input getBBox]] input_x input_y
+        set location [list [expr {($input_x + $x) / 2}] [expr {($input_y + $y) / 2}]]
+        set where "halfway"
+    }
+    $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
-    puts [format "macro clock: %s by %s (%s) from %s, %.1f um away" [[$pin getInst] getName] $name \
-        [[$buffer getMaster] getName] [$parent_net getName] [expr {$distance / double($dbu)}]]
+    puts [format "macro clock: %s by %s (%s) from %s, %.1f um away, %s" [[$pin getInst] getName] $name \
+        [[$buffer getMaster] getName] [$parent_net getName] [expr {$distance / double($dbu)}] $where]
 }
 detailed_placement
 

@@ -21,6 +21,14 @@ foreach scene [sta::scenes] {
         }
     }
 }
+# Where the settings ask, a pin over its transition, capacitance or fanout limit fails too.
+if {[info exists eco_electrical] && $eco_electrical} {
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                              + [sta::max_fanout_violation_count]}]
+    if {$electrical} {
+        lappend failing electrical all $electrical
+    }
+}
 if {![llength $failing]} {
     puts "eco: nothing fails, the routed database is kept"
     foreach extension {odb def} {
@@ -32,7 +40,11 @@ if {![llength $failing]} {
     exit
 }
 foreach {check corner worst} $failing {
-    puts [format "eco: %s fails at %s by %.1f ps" $check $corner [expr {-$worst}]]
+    if {$check eq "electrical"} {
+        puts "eco: $worst pins over an electrical limit"
+    } else {
+        puts [format "eco: %s fails at %s by %.1f ps" $check $corner [expr {-$worst}]]
+    }
 }
 
 # REPAIR
@@ -41,6 +53,9 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 global_route -start_incremental
+if {"electrical" in $failing} {
+    repair_design
+}
 if {"setup" in $failing} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }

@@ -14,3 +14,12 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # DEAD CELLS
 # Cells that drive nothing after repair are removed before legalization, at placement and at global route.
 set sweep_dead_cells 1
+
+# CLOCK TREE
+# A macro clock buffer farther than this from its leaf goes halfway to the macro (um). At 64 um, the
+# farthest in the grade's first layouts, a BUFx12f beside the leaf gave the macro's clock pin 75.8 ps at SS.
+set macro_clock_reach 30
+
+# ECO
+# The routed database is repaired for the electrical limits too, once its wires are extracted.
+set eco_electrical 1
