@@ -19,18 +19,18 @@ floralarch_fpu_1ghz,bench_cycles,3400
 floralarch_fpu_1ghz,bench_error_to_replay_cycles,24
 floralarch_fpu_1ghz,bench_issue_to_result_cycles,8
 floralarch_fpu_1ghz,bench_ops_per_cycle,1
-floralarch_fpu_1ghz,cell_area_um2,8363.15
+floralarch_fpu_1ghz,cell_area_um2,8340.77
 floralarch_fpu_1ghz,core_area_um2,14020
 floralarch_fpu_1ghz,die_area_um2,14653.4
 floralarch_fpu_1ghz,excepted_endpoints,0
 floralarch_fpu_1ghz,exceptions,1
-floralarch_fpu_1ghz,hold_slack_ns,0.008844
+floralarch_fpu_1ghz,hold_slack_ns,0.0101
 floralarch_fpu_1ghz,period_ns,1
-floralarch_fpu_1ghz,power_mw,54.8412
-floralarch_fpu_1ghz,setup_slack_ns,0.058218
+floralarch_fpu_1ghz,power_mw,54.8075
+floralarch_fpu_1ghz,setup_slack_ns,0.061832
 floralarch_fpu_1ghz,synth_cells,43293
 floralarch_fpu_1ghz,timed_endpoints,41144
-floralarch_fpu_1ghz,wire_length_um,349195
+floralarch_fpu_1ghz,wire_length_um,345410
 floralarch_fpu_eco,bench_cycles,3400
 floralarch_fpu_eco,bench_error_to_replay_cycles,24
 floralarch_fpu_eco,bench_issue_to_result_cycles,8
