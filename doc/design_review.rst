@@ -430,3 +430,153 @@ Known weaknesses of release 1.1:
   of 1.1; no campaign case covers it.
 * Valid bits, the age matrix, the counters, the configuration, flag and recovery registers,
   the ready flops and the clock gates were not upset in the campaign, as in 1.0.
+
+Release 1.2
+-----------
+
+The plan of release 1.2 (specification, Release 1.2: the 1 GHz grade) was reviewed by a
+reviewer who had no part in it, against the grade's requirements, the kit's SS and FF Liberty,
+the grade's constraints, the error-to-hold reports and the final DEF of run 011. Stage and port
+budgets, the error-to-hold path, the floorplan places, the threshold counts, the hold buffers and
+the power and IR arithmetic were worked through again. The port budgets, the error-to-hold table,
+the threshold counts, the floorplan places and the power and IR arithmetic follow from their
+sources and give no finding. Macro paths and clock pin slews were timed with the hand-off netlist
+and SPEF of run 011 in a session outside the runs record. Findings 44 to 52 came from the review.
+Findings 53 and 54 were found afterwards by the hand-off read-back, on layouts made after the
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 44
+     - The macro's typical view with its 10% derate gives 240 ps from clock to data at SS, but
+       the kit's gates are 1.40 times slower at SS than at TT (``NAND2x1`` 34.5 against 24.6 ps).
+       A macro that slowed like them would give 305 ps. The worst path from a macro output
+       (``u_ram_t0_s0`` to ``u_ckpt.uncorrectable_q``) has +63.7 ps at SS and would fail by about
+       2 ps. It is part of the restore, which may not take another cycle (finding 47).
+     - moderate
+     - The grade's macro constraints (``constraints/1ghz/macro.sdc``) scale the typical view as
+       the kit's gates scale, in both modes: late delays 1.40 x 1.05, setup checks 1.40, early
+       delays 0.76 x 0.95. The read counts 320.5 ps at SS. The specification gives this as the
+       plan (Release 1.2, Checkpoint macros). The view stays an estimate until the memory has
+       a view at each corner.
+     - Sign-off's slack check. Run 012: worst path at SS from ``u_ckpt.u_ram_t0_s1.u_macro``
+       to ``u_ckpt.uncorrectable_q``, +58.2 ps. Run 013: from ``u_ckpt.u_ram_t0_s0.u_macro``
+       to ``u_ckpt.corrected_q[0]``, +61.8 ps.
+   * - 45
+     - ``set_timing_derate -cell_delay`` in the SDC reaches the macro's delay arcs but not its
+       setup and hold checks, which are timed at 50 ps (error-to-hold report: library setup
+       time -50.0). The Budgets section counts 55 ps. At 55 ps a path into the macro has 758 ps
+       and not 763 ps, the worst macro enable keeps 140.0 ps of its 145.0 ps, and hold into the
+       macros at FF keeps 15.4 ps of its 20.4 ps.
+     - moderate
+     - The same file derates the macro's setup checks by 1.40 (``-cell_check``), so that they
+       are timed at 70 ps. The hold checks keep the view's 50 ps. The specification counts
+       70 ps for the grade (744 ps into a macro).
+     - Sign-off's slack check in runs 012 and 013. Error to hold with the derated checks:
+       macro enables at least +129.9 ps at SS on the layout of run 012 (own checks) and
+       +135.8 ps on that of run 013 (hand-off reports).
+   * - 46
+     - The error-to-hold report has 25 groups and none names the 64 FPR clock gates or the UB
+       entry write enables. If a gate's enable lost the hold, the report would still say "every
+       group reached". The plan quotes 153.2 ps for the FPR gates from the ranked list, which
+       is only the worst of those that are reached.
+     - moderate
+     - ``scripts/error_to_hold.tcl`` has 30 groups, with the FPR clock gates, the UB entry
+       clock gates, the UB age flops, the result clock gate and the configuration writes
+       added, and clock-gate enables taken as endpoints. This holds for releases 1.0, 1.1 and
+       the grade (Own checks, Error to hold).
+     - The selftest plants an FPR gate and an entry gate outside the flags' fan-out and sees
+       both named. Own checks of run 012: every group met at SS, TT and FF, FPR gates
+       +119.7 ps and entry gates +235.5 ps at SS. Run 013 (hand-off reports): every group met,
+       +164.5 ps and +253.9 ps.
+   * - 47
+     - The 24-cycle bound is in cycles and the clock does not change it. But the write-back case
+       of 1.1 meets it exactly (E+17 minus ``t+1``), and the plan did not say that a register
+       added to meet 1,000 ps in the restore, its correction or the error-to-hold path gives 25.
+     - moderate
+     - The specification now states that the recovery has no cycle to spare and that no
+       register may be added to it.
+     - Sign-off's goal ``bench_max_error_to_replay_cycles``, 24 in runs 012 and 013.
+       ``campaign-gates-1ghz`` in the own checks of run 012 (13 injections, all recovered).
+   * - 48
+     - The stage budget says that 0.85 x 936 = 796 ps fits only between SLVT flops, but the
+       table gives 805 ps between LVT flops. The budget also leaves out the derate on
+       clock-to-QN and the leaf-to-leaf difference (14.6 ps on the worst error-to-hold path,
+       22 to 49 ps in run 010). With 15 ps for the leaves the RVT stage is 748 ps at 1,000 ps.
+       RVT logic moved to LVT then fits with about 6 ps and not 10 ps.
+     - minor
+     - Conclusion corrected and the clock reserve added to the specification.
+     - Sign-off's setup at SS on the first layout (run 011, +64.5 ps).
+   * - 49
+     - The SLVT leakage was estimated with ``NAND2x1`` (23 uW at TT, 123 uW at SS). The 2,715
+       SLVT cells of run 011 are mostly larger buffers and inverters, and the same Liberty
+       values summed over them give 44.9 uW at TT and 272.9 uW at SS. The power estimate
+       quoted 0.02 mW.
+     - minor
+     - Figures added and the power estimate corrected to about 0.05 mW. It is still under 0.1%
+       of the block's power.
+     - Sign-off's power check. Run 012: 54.84 mW, leakage 1.084 mW at TT against 1.047 mW in
+       release 1.1 (run 009). Run 013: 54.81 mW, leakage 1.094 mW. In their power reports the
+       SLVT cells leak 35.5 uW (run 012) and 46.5 uW (run 013) at TT.
+   * - 50
+     - The grade keeps the macro straps that were sized for 1.2 mW a macro. At 1 GHz a macro
+       draws 1.42 mW stated and 2.83 mW from its Liberty, 1.17 times its draw at 850 MHz, and
+       the plan did not mention the straps.
+     - minor
+     - The specification says the straps are kept and that the estimated drop (1.63% against
+       3%) includes the higher current.
+     - Sign-off's IR check. Run 012: 1.63% (11.4 mV) at ``u_ckpt.u_ram_t0_s1``. Run 013:
+       1.63% (11.4 mV) at the same macro.
+   * - 51
+     - The requirements ask for hold at SS and FF in both modes and a 70 ps clock limit. The
+       plan gave hold at FF in the functional mode only. Sign-off's electrical check holds every
+       pin to 120 ps, so the 70 ps stands only in the SDC. The macro clock of ``u_ram_t1_s3``
+       reaches 67.5 ps at SS.
+     - minor
+     - The specification gives hold at SS and FF in both modes, and states that the hand-off
+       read-back reads the clock limit. The read-back found the clock pin of ``u_ram_t1_s3``
+       over it in run 012, which is fixed (finding 53).
+     - Sign-off's slack check in both modes: hold +16.7 ps at SS and +8.8 ps at FF in run 012,
+       +25.9 ps and +10.1 ps in run 013. ``grade-handoff-read-back`` on the layout of run 013:
+       0 pins over a limit.
+   * - 52
+     - Run 011 has no record in the runs record, although the specification and the integration
+       notes take most of the grade's figures from it. The only report is a sign-off of the
+       slack and electrical checks alone (verdict PARTIAL).
+     - minor
+     - Run records written for run 011 (first layout, whole sign-off failed on the workload's
+       period) and run 012 (sign-off of the grade).
+     - Not applicable.
+   * - 53
+     - In run 012 the clock pin of ``u_ckpt.u_ram_t1_s3`` reached 75.8 ps at SS against the
+       70 ps clock limit. Its ``BUFx12f`` stood beside the nearest free leaf, 64 um away, so the
+       whole wire hung on the buffer's output. The hand-off read-back found it.
+     - moderate
+     - A macro clock buffer whose leaf is farther than ``macro_clock_reach`` (30 um) is placed
+       halfway to the macro. In run 013 that applies to ``u_ram_t0_s3``, ``u_ram_t1_s2`` and
+       ``u_ram_t1_s3`` (38.4, 43.0 and 64.4 um).
+     - Run 013: macro clock pins at most 48.5 ps at SS in sign-off's timing, and the read-back
+       counts 0 pins over a limit.
+   * - 54
+     - After the fix of finding 53 the read-back found four full-adder outputs at 125 to 127 ps
+       against the 120 ps data limit. Layout repair had met the limits on estimated wires, and
+       the ECO stage looked only at setup and hold on the extracted ones.
+     - moderate
+     - The grade's ECO stage (``eco_electrical``) extracts the routed wires and repairs every
+       pin over a transition, capacitance or fanout limit, then repairs hold and routes the
+       changed nets again.
+     - Run 013: the ECO stage found 4 pins over a limit and inserted 2 buffers, and its hold
+       repair added 558 hold buffers. The read-back then counts 0 pins over a limit.
+       Sign-off's electrical check of run 013: worst data pin 101.6 ps at SS.
+
+Sign-off's electrical check passed the layout of run 012, in which the clock pin of finding 53
+was at 75.8 ps at SS, since it holds every pin to 120 ps. The read-back lists the pins over the
+SDC's limits without failing on them, so the 70 ps clock limit rests on reading that count
+before release.

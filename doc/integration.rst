@@ -197,3 +197,42 @@ The views of release 1.1 come from the ECO database by the same hand-off rules
 (``make eco-handoff``): GDS, netlist, SPEF, the SDC of each mode and the error-to-hold reports in
 the ECO's build folder, and the LEF abstract and the Liberty at SS, TT and FF in
 ``views/release_1_1/``, which sign-off's configuration of the ECO holds to the rebuilt ones.
+
+Release 1.2 (1 GHz grade)
+-------------------------
+
+Release 1.2 is release 1.1 at 1.0 GHz, a new layout in the same slot. Function, cycle counts,
+outline, pins and pin order are those of 1.0 and 1.1, and so are the corners, the uncertainties,
+the 5% derates and the electrical limits. The core sees these differences:
+
+* ``clk`` runs at 1,000 ps in functional mode. Scan shift stays at 10 ns.
+* The external delays are the same shares of the period as at 850 MHz, counted in the same way:
+  issue and completion inputs 450 ps (45%), load inputs 400 ps (40%), vector inputs 500 ps
+  (50%), result, status and ready outputs 450 ps (45%), ``checkstop`` 400 ps (40%), reset and
+  scan ports 450 ps (45%).
+* SLVT cells are allowed beside RVT and LVT, up to 32% of the placed logic cells. The layout of
+  the hand-off views (run 013) has 6.1% (3,573 of 58,924), with 77.5% RVT and 16.4% LVT.
+* Power and IR drop are counted with each checkpoint macro at 1.42 mW, the 1.2 mW of 850 MHz
+  scaled to the new clock. Run 013 measured 54.81 mW on the bench's workload at 1 GHz
+  (internal 33.01, switching 9.34, leakage 1.09 mW, and 34.0 mW of it in the macros at their
+  stated 1.42 mW and Liberty), and a static drop of 1.63% (11.4 mV) at ``u_ckpt.u_ram_t0_s1``,
+  fed at the M9 supply pins. The macro figures are estimates, since the macros have a
+  typical-only view.
+* Setup inside the block is +61.8 ps at SS. Hold is +25.9 ps at SS and +10.1 ps at FF in both
+  modes. Clock latency at the registers is 256 ps at SS, 182 ps at TT and 140 ps at FF (mean
+  arrival). These figures are from run 013.
+
+The checkpoint macros still have a typical view only. The grade times it scaled to each corner
+as the kit's gates scale: late delays by 1.40 x 1.05, setup checks by 1.40, early delays by
+0.76 x 0.95, and hold checks at the view's 50 ps. The read data then leave a macro 320.5 ps
+after its clock at SS. The SDC of each mode in the hand-off carries these derates on
+``fakeram_32x46``. A core that times the block from its netlist and SPEF should keep them, and
+should time any other instance of the same memory in the same way until the memory has a view
+at each corner. The block's timing views are not changed by them, since every port is
+registered and no macro lies on a port path.
+
+The abstract and the Liberty views at SS, TT and FF are kept in ``views/release_1_2/`` and are
+written from the grade's layout by the same hand-off rules as those of 1.0. Sign-off of run 013
+holds the kept views equal to those rebuilt from its layout. The read-back of that layout finds
+the 435 pins of the abstract in place, the three Liberty views within 0.80 ps of the routed
+block, and no pin over a limit of either mode's SDC.

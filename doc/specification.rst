@@ -217,8 +217,8 @@ block's supply pins.
      - Contents
    * - North edge, west half
      - Issue and completion pins and port registers, decode
-   * - North-west
-     - FPR copy, operand read multiplexers
+   * - Middle column, just east of the keep-out, full height
+     - FPR copy, with the M1 operand registers on its east side
    * - West edge
      - Load pins (upper part), vector pins (lower part), west port registers and arbiter
    * - South-west
@@ -233,6 +233,23 @@ block's supply pins.
      - Check stage, result and status registers and pins
    * - Beside the keep-out, north side
      - Checker flag registers and the hold OR
+
+The FPR copy was first planned in the north-west, beside the issue port. The placer puts it in
+the middle instead, in every layout so far. In release 1.0 its 2,368 registers and clock gates
+span x 51.8 to 91.5 um over the full height, centred at (72.4, 48.1) um, and the ECO of release
+1.1 leaves them there. In release 1.2 they span x 52.4 to 92.7 um, centred at (72.8, 49.6) um,
+against the die's centre at (74.1, 49.4) um. The reason lies in what the copy connects to. Its
+three read ports end at the M1 operand registers of the pipeline control (``m1_a``, ``m1_b``,
+``m1_c``, 216 register inputs) at about x 80 to 85 um and y 43 to 45 um, which feed the
+multiplier tree further east. Its writes come from the west and north: the WB register
+(``u_ctl.wb_data``, about (62, 69) um), the west write stage (``u_ports.write_data``, about
+(11, 44) um) and the restore, whose corrected words (``u_ckpt.restore_t0_q`` and
+``restore_t1_q``, about (23, 43) and (34, 42) um) and UB overlay (the entries' data, centred at
+about (26, 51) um) lie in the south-west beside the macros. These places are from release 1.0,
+and release 1.2 has each within 5 um. Traced back from the data and enable pins of the copy in
+release 1.2, 1,062 of its start points are UB registers, 129 restore registers, 83 WB registers
+and 80 west write-stage registers, so the placer sets the copy between these writers and its
+readers.
 
 The flag registers sit together near the middle, so ``error_hold`` starts there and reaches
 every corner in about half the outline. Its buffer tree is built by script with branches to
@@ -580,3 +597,303 @@ cells, or 0.31 for each, and neither routing the untouched nets first nor stoppi
 router's passes around congestion took it below 1,700. At the cell bound that gives
 7,000 + 5,100 + 2,200, so we bound the rerouted nets at 14,500. These are the goals of the ECO's
 sign-off configuration.
+
+Release 1.2: the 1 GHz grade
+----------------------------
+
+Release 1.2 is release 1.1 at 1.0 GHz. Function, cycle counts and the core's slot are those of
+1.1: one operation per cycle, eight cycles from issue to result, at most 24 from error to replay,
+and the same outline, pins, pin order and corners. It is a new layout from synthesis of the
+patched sources, not an ECO, kept in the die of release 1.0. The table sets the grade's limits
+beside those of 1.0 and 1.1.
+
+================================================  ====================  =====================
+Limit                                             Releases 1.0 and 1.1  Release 1.2
+================================================  ====================  =====================
+Functional period                                 1176 ps               1,000 ps
+Setup and hold uncertainty, scan shift period     35 ps, 8 ps, 10 ns    The same
+Port budgets                                      530, 470 and 590 ps   The same shares
+Timing of the checkpoint macros                   Typical view, +10%    Scaled to each corner
+Power of each checkpoint macro, for power and IR  1.2 mW                1.42 mW
+Static IR drop, SLVT share                        3%, 32% of cells      The same
+Top signal and supply layers, die area            M7, M9, 14,800 um2    The same
+================================================  ====================  =====================
+
+The macro figure is the 1.2 mW of 850 MHz scaled by 1176 / 1000 (1.41 mW) and rounded up. The
+SLVT share is measured by the own check on the final DEF, over every placed logic cell.
+
+The cycle counts are those of the patched RTL, to which sign-off's equivalence check holds the
+grade's netlist register by register, so the faster clock changes none of them. The bound of 24
+cycles from error to replay is counted in cycles, and the write-back check of release 1.1 meets it
+exactly (E+17 minus ``t+1``). The grade therefore has no cycle to spare in the recovery. The
+error-to-hold path, the restore reads and their correction (E to E+17) must each stay within one
+cycle at 1,000 ps, and no register may be added to them to meet timing.
+
+Stage budget
+~~~~~~~~~~~~
+
+We derive the logic that fits in a stage as in the Budgets section, from the scan flop's
+clock-to-QN and setup at SS (0.63 V, 100 C) in each threshold flavour. The figures are read from
+the kit's SS Liberty at a clock transition of 10 ps, a QN load of 5.76 fF and a data transition
+of 40 ps, taking the larger of rise and fall and the setup arc that carries no state condition.
+The logic left is the period less clock-to-QN, setup and 35 ps of uncertainty, divided by 1.05
+for the 5% late derate.
+
+=======  ===========  =======  ==========================================  =================
+Flavour  Clock to QN  Setup    Logic at 1176 ps                            Logic at 1,000 ps
+=======  ===========  =======  ==========================================  =================
+RVT      114.2 ps     44.3 ps  (1176 - 114.2 - 44.3 - 35) / 1.05 = 936 ps  768 ps
+LVT      86.9 ps      32.9 ps  973 ps                                      805 ps
+SLVT     71.1 ps      24.8 ps  995 ps                                      828 ps
+=======  ===========  =======  ==========================================  =================
+
+A stage between RVT flops thus holds 168 ps less logic than at 850 MHz, 18% of the 936 ps that
+the Budgets section counts on. SLVT flops give back 60 ps of it and the gates make up the rest.
+At SS, with a 20 ps input transition and 2.88 fF of load, a ``NAND2x1`` takes 34.5 ps in RVT,
+27.9 ps in LVT and 23.7 ps in SLVT, 0.81 and 0.69 of the RVT delay (``INVx1`` 29.3, 23.7 and
+20.0 ps). RVT logic that filled the 850 MHz stage therefore fits again in LVT (0.81 x 936 =
+758 ps, against 768 ps). Logic that was LVT already gains 0.69 / 0.81 = 0.85 from SLVT gates, and
+0.85 x 936 = 796 ps fits the 805 ps between LVT flops as well as the 828 ps between SLVT flops.
+
+The table leaves out the clock. The late derate applies to clock-to-QN too (about 6 ps for RVT),
+and after the pessimism is removed the launch leaf can still be later than the capture leaf, by
+up to the tree's bound of 30 ps. With 15 ps for the leaves and the derated clock-to-QN, a stage
+between RVT flops holds 748 ps at 1,000 ps and 916 ps at 1176 ps. The same reserve comes off
+both, so RVT logic moved to LVT still fits (0.81 x 916 = 742 ps against 748 ps), with about 6 ps
+in hand.
+
+Checkpoint macros
+~~~~~~~~~~~~~~~~~
+
+The macros have a typical view only, and at 850 MHz their arcs took a 10% derate. The kit's gates
+are about 1.40 times slower at SS than at TT and 0.76 times as fast at FF (``NAND2x1``,
+``INVx1`` and ``BUFx2`` at 20 ps and 2.88 fF give 34.5, 29.3 and 37.6 ps at SS, 24.6, 21.2 and
+26.8 ps at TT, and 18.8, 16.1 and 20.4 ps at FF). A macro that slowed like them would give its
+read data 218 x 1.40 = 305 ps after the clock at SS. The paths from the macro outputs belong to
+the restore, which may not take another cycle, so we do not leave them to a margin held by hand.
+The grade's constraints scale the view as the gates scale, in both modes and at every corner.
+Late delays take 1.40 x 1.05, setup checks 1.40 and early delays 0.76 x 0.95, and the hold checks
+keep the view's 50 ps.
+
+==================================  ============  ============================
+Macro arc                           Typical view  Timed in the grade
+==================================  ============  ============================
+Clock to read data, late            218 ps        218 x 1.40 x 1.05 = 320.5 ps
+Clock to read data, early           218 ps        218 x 0.76 x 0.95 = 157.4 ps
+Setup of address, data and enables  50 ps         50 x 1.40 = 70 ps
+Hold of address, data and enables   50 ps         50 ps
+==================================  ============  ============================
+
+The ECC decode from a macro output to an RVT register then has (1000 - 320.5 - 44 - 35) /
+1.05 = 572 ps, and a path from an RVT register into a macro (1000 - 114 - 70 - 35) / 1.05 =
+744 ps.
+For the grade these replace the 240 ps and 55 ps of the Budgets section. The scaled view is
+still an estimate, and it stands until the core's memory has a view at each corner. The
+hand-off SDC carries the same scaling.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each external delay is the same share of the period as at 850 MHz. The table counts the logic
+left inside after it as in the Budgets section, from the RVT flop figures above, before OCV.
+
+===================================  =====  ======  ================================================
+Ports                                Share  Delay   Left inside
+===================================  =====  ======  ================================================
+``issue_*``, ``compl_*`` inputs      45%    450 ps  1000 - 450 - 44 - 35 = 471 ps to the register
+``load_*`` inputs                    40%    400 ps  521 ps
+``vec_*`` inputs                     50%    500 ps  421 ps
+``result_*``, ``status_*``, readies  45%    450 ps  1000 - 450 - 114 - 35 = 401 ps from the register
+``checkstop``                        40%    400 ps  451 ps
+===================================  =====  ======  ================================================
+
+Reset and the scan ports take 45% like the issue port. Every input is still registered at the
+edge and every output comes from a register, so these budgets hold only wiring and a few gates.
+
+Failing path classes
+~~~~~~~~~~~~~~~~~~~~
+
+Run 010 timed the routed layouts of releases 1.0 and 1.1 at 1,000 ps with the grade's
+constraints and no repair, and classed the failing endpoints. The table gives its counts and
+worst slack, and what the new synthesis at 1,000 ps, with SLVT cells beside the RVT and LVT
+ones, is expected to do for each class.
+
+========================  ==========================  ==============================================
+Class                     Run 010, ps (1.0; 1.1)      Expected of the new synthesis
+========================  ==========================  ==============================================
+Multiplier tree           285, -105.9; 294, -108.4    Copies of the format select ``u_ctl.m1_fmt``,
+                                                      whose fan-out takes 271 ps, and LVT gates
+Aligner and addend        178, -107.3; 178, -106.7    SLVT and a shallower window logic, since 15 of
+                                                      the worst path's 25 gates are LVT already
+Normalize and round       124, -101.3; 158, -165.7    Parity trees grouped afresh, with SLVT gates
+                                                      and flops. Likely to stay among the worst
+Checkers, ``error_hold``  5, -102.4; 84, -125.0       One-cycle paths seen at the period, and the
+                                                      tree built again from the flag fence
+Ports                     none, +118.3; none, +112.1  Nothing. The scaled budgets hold
+Macros                    5, -95.4; 5, -100.9         The ECC decode in the 572 ps left after the
+                                                      scaled read (Checkpoint macros)
+Other                     53, -91.7; 322, -131.8      ECO logic of 1.1, which a new placement sets
+                                                      where its connections are
+========================  ==========================  ==============================================
+
+Every class also lost 22 to 49 ps between the launch and capture leaves of the old clock tree.
+The grade's tree is built for its own placement with the skew bound of 30 ps.
+
+Threshold-voltage plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis is given the SLVT libraries beside the RVT and LVT ones and picks each cell's flavour
+by timing, and layout repair may size into any flavour. No cell is bound to a flavour by hand,
+so SLVT cells go only where a path needs them. Run 010 found 6.3% of the timed endpoints failing
+at 1,000 ps (1,041 of 16,460 in 1.1), so we expect an SLVT share of a few percent, far below the
+32% bar. The cost of SLVT is leakage. The table gives the leakage of a few cells in nW from the
+kit's Liberty (the value without a state condition) at TT (0.7 V, 25 C) and SS (0.63 V, 100 C).
+
+===========  ======  ======  =======  ======  ======  =======
+Cell         TT RVT  TT LVT  TT SLVT  SS RVT  SS LVT  SS SLVT
+===========  ======  ======  =======  ======  ======  =======
+``INVx1``    0.05    0.50    5.10     0.71    4.83    30.7
+``NAND2x1``  0.09    0.85    8.54     1.02    7.24    46.3
+``BUFx2``    0.14    1.34    13.6     1.89    12.9    82.1
+``SDFHx1``   0.27    2.61    26.4     3.71    25.3    161.6
+===========  ======  ======  =======  ======  ======  =======
+
+An SLVT cell leaks about 100 times its RVT form at TT and about 44 times at SS. One point of
+SLVT share is about 590 cells. Taking ``NAND2x1`` as the typical gate, moving them from RVT to
+SLVT costs 590 x (8.54 - 0.09) nW = 5.0 uW at TT and 590 x (46.3 - 1.02) nW = 26.7 uW at SS, or
+160 uW and 854 uW at the 32% bar. ``NAND2x1`` is a low estimate, since most SLVT cells are
+larger buffers and inverters. Summed over the 2,715 SLVT cells of the first layout (run 011) with
+the same Liberty values, the leakage is 44.9 uW at TT and 272.9 uW at SS, about twice the
+estimate. The logic cells of release 1.1 leak 15.7 uW at TT (run 009), beside the macros'
+1.03 mW, so SLVT at a few percent more than doubles the logic's leakage and stays below 0.1% of
+the block's power.
+
+Error to hold at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path is that of 1.0: a flag register's clock-to-QN, the OR of the flags that makes
+``error_hold``, and the buffered hold to the FPR clock gates, the macro enables, the valid bits
+and the readies. It must reach every endpoint within one cycle of 1,000 ps at SS, TT and FF, for
+setup and hold, with no multicycle or false path. The grade's constraints hold no exception.
+
+The flag registers sit in the fence north of the keep-out (``flag_fence_gap`` of 0.54 um above
+its north edge), centred at about (60.2, 55.6) um as in 1.0, and ``flow/hold_tree.tcl`` builds
+the tree with the settings of 1.0. Synthesis merges ``error_hold`` into the gates that read it,
+so the script follows the hold through ``hold_cone_depth`` (3) levels of gates and removes the
+buffers that placement put there. Each net of that cone with more than ``hold_leaf_fanout``
+(12) loads gets a tree, with its loads split into the three ``hold_branches`` (macros and UB,
+FPR copy and ports, pipeline), a ``BUFx4`` leaf over each cluster of at most 12 loads and a
+``BUFx8`` for each branch. Later repair may size and buffer these nets again.
+
+In the first layout (run 011) the worst setup path at SS ran from ``u_flags.flags[5]`` to
+``ce_in`` of ``u_ckpt.u_ram_t1_s2``. It took 111.1 ps from clock to QN, 177.7 ps through the four
+gates of the OR and 466.6 ps along the buffered hold, 755.4 ps from the flag's clock pin, and had
+145.0 ps to spare against the view's 50 ps of setup. With the macro setup timed at 70 ps such a
+path keeps about 125 ps.
+
+The own check (Own checks, Error to hold) sorts the endpoints into 30 groups. Besides the valid
+bits, readies and macro enables, they name the enables of the 64 FPR clock gates and of the 12
+UB entry clock gates, the UB age flops, the result clock gate and the configuration writes. The
+check fails when a pin of a group lies outside the fan-out of the flags, so a gate that lost the
+hold is named even when every endpoint that the hold reaches is met. Its selftest plants an FPR
+gate and an entry gate outside that fan-out, and the check must name both.
+
+Hold at FF
+~~~~~~~~~~
+
+LVT and SLVT cells are faster at FF too, so a path that synthesis made fast for setup arrives
+earlier at the fast corner. From the kit's FF Liberty (0.77 V, 0 C), at the table point of the
+stage budget, an ``SDFHx1`` takes 54.1 ps from clock to QN in RVT, 45.0 ps in LVT and 39.2 ps in
+SLVT, and its scan input needs 1.1, 4.4 and 6.5 ps of hold. A scan link between two flops of one
+flavour has 53.0, 40.6 or 32.7 ps before the 8 ps of hold uncertainty and the skew between the
+two leaves, so a link between SLVT flops on different clock gates can need a hold buffer where an
+RVT link did not. The macros' read data can arrive 157.4 ps after their clock, and their inputs
+keep the view's 50 ps of hold while the cells ahead of them are timed at FF, so paths out of and
+into the macros take more hold buffers than at 850 MHz.
+
+Hold is timed at SS and FF in both modes, and the shift mode, which times the same scan links,
+gives the same worst hold. Repair keeps its hold margin of 10 ps (``hold_margin``).
+
+Clock and electrical limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SDC holds data pins to 120 ps and clock pins to 70 ps (Budgets). Sign-off's electrical check
+holds every pin to 120 ps, so the clock limit is read by the hand-off read-back, which times the
+hand-off netlist, SPEF and SDC at SS and counts the pins over any limit of the SDC. The
+read-back prints that count without failing on it, so the count is read before release and must
+be 0.
+
+Each macro's clock pin is the largest load of the tree and gets a ``BUFx12f`` of its own from
+the nearest free leaf. Where that leaf lies far from the macro, the whole wire hangs on the
+buffer's output. In run 012 the farthest, 64 um away, gave the clock pin of
+``u_ckpt.u_ram_t1_s3`` 75.8 ps at SS. The read-back found it, while sign-off's electrical check
+passed the pin, which was within its 120 ps. A macro clock buffer whose leaf is farther than
+``macro_clock_reach`` (30 um) is therefore placed halfway between the leaf and the macro.
+
+Layout repair works on estimated wires. After that change the read-back found four full-adder
+outputs at 125 to 127 ps on the extracted wires, against 120 ps. The grade's ECO stage
+(``eco_electrical``) therefore extracts the routed wires and repairs every pin over a transition,
+capacitance or fanout limit. It then repairs hold to its margin and routes the changed nets
+again, as it does after a timing failure.
+
+Floorplan
+~~~~~~~~~
+
+The grade keeps the outline, pins, macros, keep-out, pin plan and scan chains of release 1.0.
+The floorplan step takes release 1.0's die of 148.284 x 98.82 um with its ``--die`` option in
+place of sizing it, so the core is 145.044 x 96.66 um and the die 14,653 um2, against the goal of
+14,800 um2. The grade's netlist fills that core to 55.1% with taps, against the 54% at which 1.0
+was sized. The regions are those of the Floorplan section, with the FPR copy in the middle
+column as given there. The macro straps of the power grid were sized for 1.2 mW a macro and are
+kept. At 1 GHz a macro draws 4.25 mW with its Liberty power, 1.17 times as much as at 850 MHz,
+which the drop estimate below includes.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Sign-off's power figure is the power analysis of the bench's workload at TT plus the stated power
+of each macro, and sign-off requires the workload to run at the period of the mode that it signs
+off. The workload of run 011 still ran at 850 MHz and failed that check. The grade's design.json
+now states the 1.0 ns clock, and every run of the bench and of the upset bench takes
+``+period_ns=1``. The same cycles then take less time, so the internal and switching power scale by
+1176 / 1000 and the leakage stays. Release 1.1 (run 009) has 47.70 mW, with internal 28.64 mW,
+switching 8.42 mW, leakage 1.05 mW and 8 x 1.2 = 9.6 mW stated. At 1 GHz, with the macros at
+1.42 mW, that gives (28.64 + 8.42) x 1.176 + 1.05 + 8 x 1.42 = 56.0 mW. The SLVT cells add about
+0.05 mW at TT. We therefore expect about 56 mW for the grade, less to the extent that its layout
+has fewer cells and shorter wires than the ECO.
+
+The static drop was 1.39% (9.72 mV) at 47.7 mW in run 009, worst at the macro
+``u_ckpt.u_ram_t0_s1``. The drop scales with the current at a fixed supply, so 56.0 mW gives
+1.39% x 56.0 / 47.7 = 1.63%, about 11.4 mV, against the limit of 3%. The worst point stays at a
+macro. Each macro draws 1.2 mW stated and 2.43 mW from its Liberty at 850 MHz, and 1.42 mW plus
+(2.43 - 0.13) x 1.176 + 0.13 = 4.25 mW at 1 GHz, 1.17 times as much, about the block's own ratio.
+
+Layout and results
+~~~~~~~~~~~~~~~~~~
+
+``make grade-final`` builds the grade. Its settings (``flow/settings_1ghz.tcl``) read those of
+release 1.0 and add four things. The SLVT decap and filler cells join the fill, because the
+placer keeps implant layers apart by flavour. Cells that drive nothing after repair are removed
+at placement and at global routing, before legalization (``sweep_dead_cells``). The first layout
+(run 011) kept one such repair buffer, and the dead-cell own check has counted none since. The
+other two are the macro clock reach and the ECO's electrical repair.
+
+The table sets the figures of the signed-off layouts against the plan. Run 012 has the scaled
+macro view, the workload at 1 GHz and the sweep. Run 013 adds the macro clock reach and the
+ECO's electrical repair, and is the layout of the hand-off views. Its error-to-hold figure is
+from the hand-off reports, which the own check's script writes.
+
+=============================  ====================  =====================  =====================
+Figure                         Plan                  Run 012                Run 013
+=============================  ====================  =====================  =====================
+Sign-off                       SIGNOFF PASS          PASS, 30 checks        PASS, 30 checks
+Setup at SS                    At least 0            +58.2 ps (macro read)  +61.8 ps (macro read)
+Hold at SS and FF, both modes  At least 0            +16.7 ps, +8.8 ps      +25.9 ps, +10.1 ps
+Error to replay                24 cycles             24                     24
+Error to hold, worst at SS     One cycle, 30 groups  +114.5 ps              +135.8 ps
+SLVT share (own check)         A few percent         4.6% of 58,753         6.1% of 58,924
+Power at TT                    About 56 mW           54.84 mW               54.81 mW
+Static IR drop                 About 1.63%           1.63% (11.4 mV)        1.63% (11.4 mV)
+Worst clock pin at SS          At most 70 ps         75.8 ps (macro)        51.7 ps (flop)
+Dead cells (own check)         None                  0                      0
+=============================  ====================  =====================  =====================

@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run that decided something, with its figures. Timing is at SS (0.63 V, 100 C) with the
-1176 ps clock, 35 ps setup uncertainty and 5% derates, from parasitics estimated at placement
+1176 ps clock (1,000 ps from run 010 on, for the 1 GHz grade), 35 ps setup uncertainty and 5% derates, from parasitics estimated at placement
 and an ideal clock until the tree is built. For placed runs the cells are the logic cells
 and the area is the placer's movable area (cells and taps, no macros). For a sign-off run
 both are sign-off's figures (placed_cells and cell_area_um2, without fill and taps), and the
@@ -92,6 +92,47 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 0
      - 6,229 added to 1.0
      - 14,653 (die, unchanged)
+   * - `010 <010_1ghz_starting_point.rst>`_
+     - 1c67fff
+     - the routed layouts of 1.0 and 1.1 timed at 1,000 ps, no repair
+     - -107.3 (1.0), -165.7 (1.1)
+     - -32,061 (1.0), -44,427 (1.1)
+     - not timed
+     - not run
+     - not run
+     - 650 and 1,041 failing endpoints
+     - not recorded
+   * - `011 <011_1ghz_first_layout.rst>`_
+     - 143e686
+     - 1 GHz grade, GDS, whole sign-off with record (failed on the workload's period)
+     - +64.5
+     - 0
+     - +9.4 (FF)
+     - 0 (2 tracks over the adjusted capacity, with free tracks)
+     - 0
+     - 58,984
+     - 8,325
+   * - `012 <012_1ghz_signoff.rst>`_
+     - ffa79e5
+     - 1 GHz grade with the scaled macro view, GDS, whole sign-off with record (SIGNOFF PASS;
+       the read-back then found a macro clock pin at 74.9 ps)
+     - +58.2
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 58,753
+     - 8,363
+   * - `013 <013_1ghz_final.rst>`_
+     - 054f88d
+     - 1 GHz grade, final layout, GDS, whole sign-off with record (SIGNOFF PASS) and release run
+     - +61.8
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 58,924
+     - 8,341
 
 Run 006 (error injection, error to hold at three corners and the hand-off views) is on the
 layout of run 005 and has no row of its own: `006 <006_error_injection.rst>`_.
@@ -101,3 +142,6 @@ sign-off run with the locked limits compared.
 
 Release 1.1 (`009 <009_release_1_1_signoff.rst>`_) is the ECO layout of run 009, passed by a
 release sign-off run of the ECO configuration with the locked limits compared.
+
+Release 1.2 (`013 <013_1ghz_final.rst>`_) is the 1 GHz grade's layout of run 013. Runs 010 to 013
+are timed at 1,000 ps with the grade's constraints.

@@ -20,10 +20,16 @@ south edges.
 The second picture colours the same layout by unit (`make unit-picture` on the final DEF of run
 005, each gate of synthesis in the unit of the registers it feeds, layout's buffers grey). The
 units lie west to east in the order of the data flow: checkpoint macros and their ECC, update
-buffer, FPR copy, and the FMA pipeline over the east half. The FPR copy sits around the
-keep-out in the centre, not in the north-west that the specification's floorplan table plans.
+buffer, FPR copy, and the FMA pipeline over the east half. The FPR copy sits in a column just east
+of the keep-out, between its writers in the west and the operand registers that read it, as the
+specification's floorplan table now gives it.
 
 ## Status
+
+**Release 1.2, the 1 GHz grade, is signed off** on the layout of commit 054f88d (run 013). The
+whole `signoff run --record` of its configuration gave SIGNOFF PASS (30 passed), and the own
+checks passed on it. Its figures, the release run and the rebuild from a clean checkout are in
+the Release 1.2 section below.
 
 **Release 1.1 is signed off** on the ECO layout of commit 15f31ff (run 009). The whole
 `signoff run --record` of the ECO configuration gave SIGNOFF PASS (30 passed), `signoff run
@@ -110,6 +116,46 @@ escapes in 1,632 upsets, all at the normalize-shift and rounding-increment sites
 listed (run 008). The gate-level injections on the netlist of run 009 all recover (`make
 campaign-gates-eco`, 13 injections).
 
+## Release 1.2
+
+![Routed layout of the 1 GHz grade](doc/images/1ghz_routed.png)
+
+Release 1.2 is release 1.1 at 1.0 GHz: the same function and cycle counts, outline, pins, pin
+order and corners, in a new layout from synthesis of release 1.1's sources (specification,
+Release 1.2: the 1 GHz grade). Its sources are a copy of rtl/ and tb/ with eco/'s patches (`make
+grade-source`), and it has no RTL change of its own. Its constraints are in constraints/1ghz,
+its settings in flow/settings_1ghz.tcl, and `make grade-final` builds it in its own folder. The
+figures are from run 013 ([run 013](runs/013_1ghz_final.rst)) on the layout of commit 054f88d.
+The starting point and the earlier layouts are runs [010](runs/010_1ghz_starting_point.rst),
+[011](runs/011_1ghz_first_layout.rst) and [012](runs/012_1ghz_signoff.rst).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | 013 |
+| Clock | 1.0 GHz (1,000 ps), setup at SS | setup slack +61.8 ps (func, SS), worst from the read data of `u_ckpt.u_ram_t0_s0` to `u_ckpt.corrected_q[0]`; +65.2 ps from `u_fma.nr_magnitude[14]` to `u_fma.ck_round_parity[0]` | 013 |
+| Hold | at SS and FF in both modes | +25.9 ps (SS), +10.1 ps (FF), the same in shift | 013 |
+| Port budgets | issue and completion 450 ps, load 400 ps, vector 500 ps, outputs 450 ps, checkstop 400 ps | met, against the mean clock arrival | 013 |
+| Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | sign-off's check passed, and the hand-off read-back finds no pin over a limit | 013 |
+| Error-to-hold path | one cycle at 1.0 ns, no exception | +135.8 ps at SS, +368.1 ps at TT, +500.0 ps at FF, 2,669 endpoints in 30 groups (own check) | 013 |
+| Issue to result, throughput, error to replay | 8 cycles, 1 per cycle, at most 24 | 8, 1.0, 24 (bench at 1.0 ns) | 013 |
+| SLVT share | at most 32% of cells | 6.1% (3,573 of 58,924), with 77.5% RVT and 16.4% LVT (own check) | 013 |
+| Static IR drop | at most 3%, macros at 1.42 mW | 1.63% (11.4 mV) (estimate: typical-only macro view) | 013 |
+| Power | | 54.81 mW on the workload at 1.0 ns, leakage 1.094 mW (release 1.1 at 850 MHz: 47.70 mW and 1.047 mW, run 009) | 013 |
+| Die, pins | release 1.0's outline, ports, pins and pin order | 14,653 um2; sign-off's frozen check holds them to release 1.0's routed DEF | 013 |
+| Equivalence | the layout's netlist against the grade's RTL | proved by sign-off (equiv and rtl) | 013 |
+| Utilization, cells | | 63.9% (release 1.1: 67.7%), 58,924 placed cells, 43,293 after synthesis | 013 |
+| Hold buffers | | scan 1,508, functional 960, macros 402, ports 8 (`make grade-hold-classes`) | 013 |
+| Dead cells | none of release 1.1's | 0 (release 1.1 carries 2,779 by the same check, release 1.0 none) | 013 |
+| DRC, LVS | as for 1.0 | 0 violations, 40,673 stock-rule markers not judged; LVS clean | 013 |
+| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.7% branches; 28 of 30 mutants with the upset bench and 26 of 30 by the top-level bench alone, 20 of 20 control; the two survivors are the datapath mutants of release 1.1 that change no output | 013 |
+| Scan, campaign | every chain; injections on the netlist | 8 chains of 8,131 flops shift; 13 gate-level injections recovered (own checks) | 013 |
+
+The grade met 1,000 ps at its first layout (run 011), where the 850 MHz layouts were 107 and 166
+ps short at that period (run 010). The checkpoint macros have a typical view only, and the
+grade times them scaled to each corner as the kit's gates scale (specification, Release 1.2), so
+that their read counts 320.5 ps at SS. The review of the plan (findings 44 to 54) is in the review
+table.
+
 ## What is closed and what is open
 
 Closed:
@@ -142,6 +188,17 @@ Closed in release 1.1 (runs 008 and 009):
   Size), the integration notes name M9 as the joining layer, and the records quote
   sign-off's paths and figures.
 
+Closed in release 1.2 (runs 010 to 013):
+
+- The grade's plan and its review (findings 44 to 54), its constraints at 1,000 ps, layout in
+  release 1.0's outline and pins, sign-off, own checks and hand-off views in views/release_1_2/.
+- The error-to-hold check names the FPR and UB entry clock gates, the UB age flops, the result
+  clock gate and the configuration writes (30 groups), and the 1.0 and 1.1 layouts meet them too.
+- The floorplan table places the FPR copy where every layout puts it, east of the keep-out, with
+  the reason.
+- The ECO's hand-off makes no longer redefine rules, and `make signoff` prints no overriding
+  recipe.
+
 Open:
 
 - Release 1.0 escapes that release 1.1 keeps: a normalize shift amount that loses no ones, or
@@ -152,14 +209,22 @@ Open:
   configuration packets is returned or written with good parity, and with checker 10 masked a
   failed transfer's entry is never freed, so the unit can later stop with bit 12 or 11
   (specification, Release 1.1, What stays open). No campaign case covers these two.
-- The ECO keeps every 1.0 cell, so 2,585 gate outputs of 1.0 in the fan-out of the flags now
-  drive nothing.
+- The ECO keeps every 1.0 cell, so 2,779 cells of 1.0 drive nothing in release 1.1 (`make
+  check-dead-outputs` on its netlist; 2,585 of their outputs lie in the fan-out of the flags).
+  The grade has none.
 - The Murphi models stop after a masked checker-10 retire is dropped, and leave out a second
   upset of a C2 word, the CORRECTED count and upsets of the WB thread and of the write stage's
   VR and tag (doc/protocol_check.rst, Release 1.1).
 - Mutant survivors: two datapath mutants, one in the residue prediction and one in the aligner, change no output (shown by a SAT miter), so no test can catch them.
 - Paths through the macros, their power and the IR drop rest on the typical-only fakeram
-  view and are estimates. The DRC deck ran on 36 of the die's 150 windows.
+  view and are estimates; the grade scales that view to its corners, releases 1.0 and 1.1 derate
+  it by 10%. The DRC deck ran on 36 of the die's 150 windows.
+- Sign-off's electrical check passed run 012 with a macro clock pin at 74.9 to 75.8 ps against
+  the 70 ps clock limit, which only the hand-off read-back listed. The read-back leaves its count
+  to sign-off and does not fail on it.
+- The grade's first routes overflow 4,554 tracks, cleared by the router's passes; its tightest
+  area is the ECC channel at 96%, and neither a wider stack gap nor a wider channel was kept (run
+  011).
 - Global routing ends with no overflow, but in the router's log its first routes overflow
   5,479 tracks and take five extra rounds; the tightest area is at thread 1's macro pin edge
   (94%). After the ECO the first routes overflow 8,331 tracks, and 17 remain at the end of a
@@ -178,13 +243,13 @@ says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the sources, bench, mutants and coverage, the model's tests, the four-state reset, upset and retire-in-rollback checks, the update buffer's unit testbench, a short error-injection campaign and its selftest, the flow through global placement with its checks, the own checks' selftests, the equivalence proof and the early sign-off |
+| `make ci` | The test command: sign-off of the sources, bench, mutants and coverage, the model's tests, the four-state reset, upset and retire-in-rollback checks, the update buffer's unit testbench, a short error-injection campaign and its selftest, the flow through global placement with its checks, the own checks' selftests, the equivalence proof and the early sign-off, the same for release 1.1's sources, and the 1 GHz grade through global placement with its proof and early sign-off; `.ci/run` runs it as `make -j 6 --output-sync=target ci THREADS=4` |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement, scan stitching, hold tree, detailed placement |
 | `make final` | The rest of the layout: clock tree, routing, ECO, fill, GDS, the routed picture and the pin map |
 | `make handoff` | GDS, netlist, SPEF, LEF abstract, Liberty at SS, TT and FF, the SDC of each mode and the error-to-hold reports |
 | `make handoff-read-back` | Each hand-off view read back against the layout |
 | `make handoff-commit-views` | Copies the LEF and Liberty views into views/, which sign-off holds to the rebuilt ones |
-| `make signoff` | Every stage from synthesis, then the whole sign-off run and the own checks, for release 1.0 and then for the ECO of release 1.1 |
+| `make signoff` | Every stage from synthesis, then the whole sign-off run and the own checks, for release 1.0, for the ECO of release 1.1 and for the 1 GHz grade |
 | `make own-checks` | Scan shift through every chain, four-state reset, upsets, the retire-in-rollback proof, SLVT share, error-to-hold report |
 | `make campaign`, `make campaign-gates` | The error-injection campaign on the RTL, and its injections on the routed netlist |
 | `make hold-classes` | Hold buffers and the worst hold slack by path class |
@@ -200,6 +265,13 @@ says which tool runs each step.
 | `make eco-rerouted` | The nets whose wires differ from 1.0, by cause |
 | `make ci-eco` | Sign-off of the patched sources, bench, mutants and coverage, and the short checks of release 1.1 (part of `make ci`) |
 | `make campaign-eco`, `make campaign-eco-on-1.0`, `make campaign-gates-eco` | The campaign of release 1.1, its failing cases on the 1.0 RTL, and its injections on the ECO netlist |
+
+| `make grade-source` | Release 1.2: the grade's sources, a copy of rtl/ and tb/ with eco/'s patches, and its design.json at 1.0 ns |
+| `make grade-place`, `make grade-final` | The grade's layout: any target of the flow with `grade-` before it runs on the grade's folder, constraints (constraints/1ghz), settings (flow/settings_1ghz.tcl) and cells |
+| `make grade-handoff`, `make grade-commit-views` | The grade's hand-off views, and its LEF and Liberty into views/release_1_2/ |
+| `make signoff-1ghz`, `make own-checks-1ghz` | The grade's whole sign-off run and own checks (scan shift, SLVT share, error-to-hold report at 1.0 ns, dead cells, four-state reset, upsets, retire-in-rollback proof, gate-level campaign, hand-off read-back) |
+| `make grade-start` | The 850 MHz layouts of releases 1.0 and 1.1 timed at 1.0 ns with no repair, by path class (run 010) |
+| `make check-dead-outputs` | Cells that drive nothing in a netlist (`OWN_NETLIST`), with unused outputs of used cells listed apart |
 
 `build/` holds every generated file and is not committed. The runs and their figures are
 kept in [the runs table](runs/runs.rst).
