@@ -255,7 +255,7 @@ SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback check-unit-update-buffer \
     check-unit-update-buffer-selftest campaign-short campaign-selftest ci-flow check-floorplan-selftest own-checks-selftest \
-    check-dead-outputs-selftest ci-equivalence ci-grade \
+    check-dead-outputs-selftest check-grade-lef-selftest ci-equivalence ci-grade \
     .WAIT ci-eco ci-early
 
 ci-signoff:

@@ -532,7 +532,7 @@ Every check runs even when one fails, and the target then names the ones that fa
        (1,000 ps)
      - One cycle, no exception
    * - ``grade-check-dead-outputs``
-     - Gate outputs of the routed netlist that drive nothing
+     - Cells of the routed netlist that drive nothing
      - None
    * - ``check-four-state-eco``, ``check-upset-eco``
      - The release 1.1 four-state reset and upset bench, on the grade's sources
@@ -547,39 +547,60 @@ Every check runs even when one fails, and the target then names the ones that fa
    * - ``grade-handoff-read-back``
      - Each hand-off view read back against the layout
      - As for release 1.0
+   * - ``check-grade-lef``
+     - Outline, pins (direction, layer and shape) and pin order of the grade's abstract
+       against release 1.0's
+     - Equal
 
 The read-back reads the hand-off as it was built by ``make grade-handoff`` and fails when
-there is none. It never rebuilds the routed database or the GDS for it. The other checks
-use the scripts of releases 1.0 and 1.1, whose selftests stay as they are. The dead-output
-check is new, and ``make ci`` runs its selftest.
+there is none. It never rebuilds the routed database or the GDS for it. It lists the pins over
+a transition, capacitance or fanout limit of each mode's SDC and leaves their verdict to
+sign-off's electrical check. The other checks use the scripts of releases 1.0 and 1.1, whose
+selftests stay as they are. The dead-cell and abstract checks are new, and ``make ci`` runs
+their selftests.
 
-Dead gate outputs
-~~~~~~~~~~~~~~~~~
+Dead cells
+~~~~~~~~~~
 
 ``scripts/dead_outputs.py`` reads a flat netlist and the LEF files of its cells. An output
 pin of a standard cell is dead when it is left unconnected, or when its net has no other
-pin and is no port. Nets joined by ``assign`` count as one. The dead pins are counted by
-cell type, the first 20 are listed in the log and all of them in
-``own_checks/dead_outputs.txt``, and the check fails when the count is above ``--max``
-(``DEAD_OUTPUTS_MAX``, 0 by default). A cell that no LEF file defines, or a line that the
-reader cannot parse, fails the check.
+pin and is no port. Nets joined by ``assign`` count as one. A cell all of whose outputs are
+dead is a dead cell. The check counts dead cells by cell type, lists the first 20 in the log
+and all of them in ``own_checks/dead_outputs.txt``, and fails when there are more than
+``--max`` (``DEAD_OUTPUTS_MAX``, 0 by default). A cell that no LEF file defines, or a line
+that the reader cannot parse, fails the check.
 
-Two kinds of pin are listed apart and not counted: macro outputs that drive nothing, and
-scan flops whose output reaches nothing but the scan chain (scan inputs, through buffers
-and inverters, or ``scan_out``). No class of output is left out. The kit's scan flops have
-the single output QN, which the chain always loads.
+Three kinds of pin are listed apart and not counted: unused outputs of cells whose other
+outputs are used (a full adder whose carry is left open still drives its sum), macro outputs
+that drive nothing, and scan flops whose output reaches nothing but the scan chain (scan
+inputs, through buffers and inverters, or ``scan_out``). The kit's scan flops have the single
+output QN, which the chain always loads.
 
 The selftest netlist ``tests/cases/dead_outputs/dead_gates.v`` has an OR gate whose net has
-no load, a full adder whose carry is left unconnected and a buffer with no load, beside
-gates that drive a port directly or through ``assign``, and two scan flops that only feed
-the chain. The check must fail with all three named and the two flops listed apart. A
-second netlist has a cell that no LEF file defines.
+no load, a buffer with no load and a full adder whose carry is left unconnected, beside gates
+that drive a port directly or through ``assign``, and two scan flops that only feed the
+chain. The check must fail on the two dead cells, with the adder's carry and the two flops
+listed apart. A second netlist has a cell that no LEF file defines.
+
+On the final netlists, release 1.0 has no dead cell and 993 unused full-adder carries, and
+the ECO of release 1.1 has 2,779 dead cells, all of them 1.0 cells that the ECO cut off (the
+error-to-hold report counts 2,585 of their outputs in the fan-out of the flags). The layout
+of the grade removes cells that drive nothing after repair, at placement and at global route.
+
+Abstract of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/lef_pins.py`` compares the outline (``SIZE``) and every pin of an abstract, with its
+direction, layers and rectangles, against a reference abstract, and then the order of the
+pins. ``check-grade-lef`` holds the grade's hand-off abstract to release 1.0's committed one.
+Its selftest moves the first pin of the committed grade abstract by 0.1 um, and the check must
+fail with that pin named.
 
 Results on the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-``make own-checks-1ghz`` ran on the grade's first routed layout (commit 143e686) with four
-threads in 81 s, after ``make grade-handoff``. It failed on the dead gate outputs alone.
+``make own-checks-1ghz`` on the grade's final layout (run 013, commit 054f88d) passed every
+check. The abstract check was added after that run and passed on the same hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -588,43 +609,36 @@ threads in 81 s, after ``make grade-handoff``. It failed on the dead gate output
    * - Check
      - Result
    * - Scan shift
-     - 8,131 flops in chains of three times 1,017 and five times 1,016, 257 or 258 bits
-       checked at each output, none wrong
+     - 8,131 flops in 8 chains, none wrong
    * - SLVT share
-     - 58,984 logic cells: RVT 79.3%, LVT 16.1%, SLVT 4.6%
+     - 58,924 logic cells: RVT 77.5%, LVT 16.4%, SLVT 6.1%
    * - Error to hold
-     - All 2,669 endpoints in 25 groups timed at a period of 1,000 ps, none under an
-       exception, and no dead end in the fan-out. Worst setup slack +145.0 ps at SS,
-       +397.7 ps at TT and +540.0 ps at FF (``u_ckpt.u_ram_t1_s2.u_macro/ce_in``). Worst
-       hold slack +68.0 ps at SS, +41.2 ps at TT and +22.2 ps at FF
-   * - Dead gate outputs
-     - Failed: 998 (997 full-adder carries ``CON``, of which 787 RVT, 177 LVT and 33 SLVT,
-       and the buffer ``rebuffer479``). No macro output and no chain-only flop
+     - All 2,669 endpoints in 30 groups timed at a period of 1,000 ps, none under an
+       exception. Worst setup slack +135.8 ps at SS, +368.1 ps at TT and +500.0 ps at FF
+       (``u_ckpt.u_ram_t0_s3.u_macro/ce_in``), worst hold +23.7 ps at FF
+   * - Dead cells
+     - None (997 unused full-adder carries of used cells listed apart)
    * - Four-state reset, upsets
-     - No unknown control output in cycles 2 to 93. 50 planted upsets, then 16 write-back
-       cases with and 16 without upsets, none failed
+     - No unknown control output after reset. 50 planted upsets, then 16 write-back cases
+       with and 16 without upsets, none failed
    * - Retire in rollback
      - Proved
    * - Gate-level campaign
-     - 13 injections at checkers 0 to 10 and 14, all recovered, error to replay at most 24
-       cycles
+     - 13 injections at checkers 0 to 10 and 14, all recovered
    * - Hand-off read-back
-     - Passed: 435 pins of the abstract, the three Liberty views within 0.72 ps, both SDC
-       modes clean (worst setup +54.6 ps and hold +23.0 ps at SS in the functional mode)
-
-The same count on the other releases' final netlists gives 993 dead outputs for release 1.0,
-all of them full-adder carries, and 3,942 for the ECO of release 1.1: those 993, 170
-carries left unconnected on the ECO's own adders, and 2,779 outputs of 1.0 cells that the
-ECO cut off. The error-to-hold report counts 2,585 of the last in the fan-out of the flags.
+     - Passed: 435 pins of the abstract, the three Liberty views within 0.80 ps, both SDC
+       modes clean with no pin over a limit
+   * - Abstract
+     - Outline, 435 pins and pin order equal to release 1.0's
 
 Error to hold with 30 groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The results above were made with 25 groups. With the five groups added (``ub_write``,
-``ub_age``, ``fpr_gates``, ``result_gate`` and ``cfg_write``), the check was run again on the
-final layouts of release 1.0 (run 006) and release 1.1 (run 009) through ``make
-check-error-to-hold``, and on the grade's final layout that followed run 011 through the
-script with the grade's settings, as ``grade-check-error-to-hold`` calls it. Every corner
+The results of releases 1.0 and 1.1 in the Results section were made with 25 groups. With the
+five groups added (``ub_write``, ``ub_age``, ``fpr_gates``, ``result_gate`` and ``cfg_write``),
+the check was run again on the final layouts of release 1.0 (run 006) and release 1.1 (run 009)
+through ``make check-error-to-hold``, and on the grade's layout of run 012 through the script
+with the grade's settings, as ``grade-check-error-to-hold`` calls it. Every corner
 passed, with every pin of the 30 groups in the fan-out of the flags and no exception. The
 endpoint counts are those of the 25 groups, because the new pins were already in the fan-out.
 

@@ -86,7 +86,7 @@ campaign-gates-1ghz: grade-source
 
 # ALL OWN CHECKS
 # Every check runs even when one fails, and the target fails if any of them did.
-GRADE_OTHER_CHECKS = check-retire-in-rollback-1ghz campaign-gates-1ghz grade-handoff-read-back
+GRADE_OTHER_CHECKS = check-retire-in-rollback-1ghz campaign-gates-1ghz grade-handoff-read-back check-grade-lef
 
 own-checks-1ghz: grade-source
 	@failed=""; for check in $(GRADE_LAYOUT_CHECKS); do \
@@ -106,3 +106,24 @@ own-checks-1ghz: grade-source
 
 ci-grade: grade-source
 	+$(grade_make) ci-flow ci-equivalence ci-early
+
+# PINS OF THE ABSTRACT
+# The grade's abstract must keep release 1.0's outline, pins and pin order, since it takes the same slot.
+GRADE_LEF_REFERENCE = views/$(DESIGN).lef
+
+.PHONY: check-grade-lef check-grade-lef-selftest
+
+check-grade-lef:
+	python3 scripts/lef_pins.py --reference $(GRADE_LEF_REFERENCE) --lef $(GRADE_BUILD)/handoff/$(DESIGN).lef
+
+# The grade's abstract with the first pin moved by 0.1 um must fail, with that pin named.
+check-grade-lef-selftest:
+	@mkdir -p $(GRADE_CHECKS_DIR)/selftest
+	@sed -e '0,/RECT  143.472 98.628 143.496 98.82/s//RECT  143.572 98.628 143.596 98.82/' views/release_1_2/$(DESIGN).lef \
+	    > $(GRADE_CHECKS_DIR)/selftest/moved_pin.lef
+	@! cmp -s views/release_1_2/$(DESIGN).lef $(GRADE_CHECKS_DIR)/selftest/moved_pin.lef \
+	    || { echo "FAIL the selftest's change matches no pin of views/release_1_2/$(DESIGN).lef"; exit 1; }
+	@if python3 scripts/lef_pins.py --reference $(GRADE_LEF_REFERENCE) --lef $(GRADE_CHECKS_DIR)/selftest/moved_pin.lef \
+	        > $(GRADE_CHECKS_DIR)/selftest/lef_pins.log 2>&1; then \
+	    echo "lef_pins.py passed a moved pin"; exit 1; fi
+	$(call refused,$(GRADE_CHECKS_DIR)/selftest/lef_pins.log,moved_pin.lef,"FAIL pin checkstop differs")
