@@ -137,4 +137,9 @@ Own checks
 * the hand-off read-back: 435 of 435 LEF pins, Liberty within 0.80 ps at SS, TT and FF, both SDCs
   read clean with no pin over a limit.
 
-The release run and the rebuild from a clean checkout are in the README.
+Release run
+-----------
+
+``signoff run signoff/floralarch_fpu_1ghz.toml --release`` on the same layout and views (folder
+``so_1ghz_rel2``, commit 2e06254) gave SIGNOFF PASS with 31 checks passed, among them the lock
+of the limits and the record, whose 18 figures lie within 2% of this run's.

@@ -27,9 +27,9 @@ specification's floorplan table now gives it.
 ## Status
 
 **Release 1.2, the 1 GHz grade, is signed off** on the layout of commit 054f88d (run 013). The
-whole `signoff run --record` of its configuration gave SIGNOFF PASS (30 passed), and the own
-checks passed on it. Its figures, the release run and the rebuild from a clean checkout are in
-the Release 1.2 section below.
+whole `signoff run --record` of its configuration gave SIGNOFF PASS (30 passed), `signoff run
+--release` of it passed with the locked limits compared (SIGNOFF PASS, 31 passed, record 18 of
+18), and the own checks passed on it. Its figures are in the Release 1.2 section below.
 
 **Release 1.1 is signed off** on the ECO layout of commit 15f31ff (run 009). The whole
 `signoff run --record` of the ECO configuration gave SIGNOFF PASS (30 passed), `signoff run
@@ -131,7 +131,7 @@ The starting point and the earlier layouts are runs [010](runs/010_1ghz_starting
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | 013 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; release run passed (31 passed, record 18 of 18) | 013 |
 | Clock | 1.0 GHz (1,000 ps), setup at SS | setup slack +61.8 ps (func, SS), worst from the read data of `u_ckpt.u_ram_t0_s0` to `u_ckpt.corrected_q[0]`; +65.2 ps from `u_fma.nr_magnitude[14]` to `u_fma.ck_round_parity[0]` | 013 |
 | Hold | at SS and FF in both modes | +25.9 ps (SS), +10.1 ps (FF), the same in shift | 013 |
 | Port budgets | issue and completion 450 ps, load 400 ps, vector 500 ps, outputs 450 ps, checkstop 400 ps | met, against the mean clock arrival | 013 |
