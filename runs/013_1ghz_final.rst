@@ -143,3 +143,13 @@ Release run
 ``signoff run signoff/floralarch_fpu_1ghz.toml --release`` on the same layout and views (folder
 ``so_1ghz_rel2``, commit 2e06254) gave SIGNOFF PASS with 31 checks passed, among them the lock
 of the limits and the record, whose 18 figures lie within 2% of this run's.
+
+Clean checkout
+--------------
+
+``make signoff`` from a clean checkout of commit 2e06254 beside the locked files rebuilt the
+layouts of releases 1.0, 1.1 and 1.2 from synthesis, with final DEF files equal byte for byte to
+those signed off, and gave SIGNOFF PASS for each configuration (30, 31 and 31 passed, the last
+two with their records compared), with every set of own checks passed, in 122 minutes. The
+abstract check of the grade came after that commit and was run on its own.
+

@@ -29,7 +29,14 @@ specification's floorplan table now gives it.
 **Release 1.2, the 1 GHz grade, is signed off** on the layout of commit 054f88d (run 013). The
 whole `signoff run --record` of its configuration gave SIGNOFF PASS (30 passed), `signoff run
 --release` of it passed with the locked limits compared (SIGNOFF PASS, 31 passed, record 18 of
-18), and the own checks passed on it. Its figures are in the Release 1.2 section below.
+18), and the own checks passed on it. `make signoff` from a clean checkout of commit 2e06254,
+beside the locked files, rebuilt all three layouts (the final DEF files of releases 1.0, 1.1 and
+1.2 equal byte for byte to the signed-off ones) and gave SIGNOFF PASS for release 1.0 (30
+passed), the ECO of release 1.1 (31 passed) and the grade (31 passed), each with its record
+compared and its own checks passed, in 122 minutes and with no overriding recipe. `.ci/run`
+passed in a clean clone of commit 3a78e2c with an empty HOME in 1,739 s, with a whole `make
+signoff` running beside it; it was not timed alone at that commit. Its figures are in the
+Release 1.2 section below.
 
 **Release 1.1 is signed off** on the ECO layout of commit 15f31ff (run 009). The whole
 `signoff run --record` of the ECO configuration gave SIGNOFF PASS (30 passed), `signoff run
