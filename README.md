@@ -7,7 +7,7 @@ result is checked (port parity, mod-15 residues, predicted parity, control parit
 in an update buffer until the core retires it, and is then committed to a checkpoint of both
 threads' vector registers in eight ECC-protected `fakeram_32x46` macros. On an error the unit
 restores its FPR copy from the checkpoint and replays the failing operation alone. The block
-is hardened flat on ASAP7 at 850 MHz.
+is hardened flat on ASAP7 at 850 MHz, and as release 1.2 at 1 GHz.
 
 ![Routed layout](doc/images/routed.png)
 
