@@ -98,7 +98,7 @@ eco-picture: $(ECO_BUILD)/final.gds
 # SIGN-OFF OF THE ECO
 # The ECO layout and its views, the sign-off command on the ECO configuration, and the own checks on the
 # ECO layout, its views and the patched RTL. All of them run even when one fails.
-ECO_LAYOUT_CHECKS = check-scan-shift check-slvt check-error-to-hold
+ECO_LAYOUT_CHECKS = check-scan-shift check-slvt check-error-to-hold check-clock-transition
 ECO_OTHER_CHECKS = check-four-state-eco check-upset-eco check-retire-in-rollback-eco eco-proof-layout \
                    eco-handoff-read-back
 

@@ -37,7 +37,7 @@ check-dead-outputs-selftest:
 # LAYOUT CHECKS IN THE GRADE'S MAKE
 # Scan shift, SLVT share, error-to-hold at 1.0 ns and dead outputs run on the grade's build folder, cells and
 # constraints.
-GRADE_LAYOUT_CHECKS = check-scan-shift check-slvt check-error-to-hold check-dead-outputs
+GRADE_LAYOUT_CHECKS = check-scan-shift check-slvt check-error-to-hold check-dead-outputs check-clock-transition
 
 .PHONY: $(addprefix grade-,$(GRADE_LAYOUT_CHECKS)) grade-handoff-read-back
 

@@ -6,7 +6,8 @@ OWN_NETLIST ?= $(BUILD)/final.v
 OWN_SPEF ?=
 OWN_DIR ?= $(BUILD)/own_checks
 OWN_REPORTS ?= $(BUILD)/reports
-OWN_CHECKS = check-scan-shift check-four-state check-upset check-retire-in-rollback check-slvt check-error-to-hold
+OWN_CHECKS = check-scan-shift check-four-state check-upset check-retire-in-rollback check-slvt check-error-to-hold \
+             check-clock-transition
 
 .PHONY: own-checks own-checks-selftest $(OWN_CHECKS) $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -147,6 +148,37 @@ check-retire-in-rollback-selftest:
 # SLVT SHARE
 check-slvt:
 	python3 scripts/check_slvt.py --def $(OWN_DEF)
+
+# CLOCK TRANSITION
+# Every pin that the clock reaches, macros included, within the specification's clock transition at SS on
+# the final layout. Sign-off's electrical check holds clock pins to the data limit only.
+CLOCK_TRANSITION_LIMIT_PS = 70
+
+# $(call clock_transition,INPUT,SDC,TOP,LOG)
+define clock_transition
+	@mkdir -p $(dir $(4))
+	@env LEF_FILES="$(LEF_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_CHECK_INPUT=$(1) CLOCK_CHECK_SDC=$(2) CLOCK_CHECK_TOP=$(3) \
+	    CLOCK_CHECK_LIBS="$(SLOW_LIBS)" CLOCK_CHECK_RULES=$(OWN_RULES) CLOCK_CHECK_SPEF=$(OWN_SPEF) CLOCK_CHECK_WORK=$(dir $(4)) \
+	    CLOCK_CHECK_LIMIT_PS=$(CLOCK_TRANSITION_LIMIT_PS) timeout 900 $(LAYOUT) scripts/clock_transition.tcl > $(4) 2>&1; \
+	status=$$?; grep -h "^parasitics\|^clock\|^macro clock\|^FAIL" $(4) || { tail -5 $(4); echo "FAIL no verdict in $(4)"; status=1; }; \
+	exit $$status
+endef
+
+check-clock-transition:
+	@test -f $(OWN_DEF) || { echo "FAIL no layout $(OWN_DEF)"; exit 1; }
+	$(call clock_transition,$(OWN_DEF),$(SDC_DIR)/func.sdc,$(DESIGN),$(OWN_DIR)/clock_transition.log)
+
+# A macro clocked through a BUFx2 and a macro whose clock pin is tied off must both be named.
+CLOCK_TRANSITION_CASE = tests/cases/clock_transition/weak_macro_clock
+
+check-clock-transition-selftest:
+	@mkdir -p $(OWN_DIR)/selftest
+	@if $(MAKE) --no-print-directory check-clock-transition OWN_DEF=$(CLOCK_TRANSITION_CASE).v \
+	        SDC_DIR=$(dir $(CLOCK_TRANSITION_CASE)) OWN_DIR=$(OWN_DIR)/selftest/clock_transition \
+	        DESIGN=$(notdir $(CLOCK_TRANSITION_CASE)) > $(OWN_DIR)/selftest/clock_transition.log 2>&1; then \
+	    echo "check-clock-transition passed $(CLOCK_TRANSITION_CASE).v"; exit 1; fi
+	$(call refused,$(OWN_DIR)/selftest/clock_transition.log,weak_macro_clock.v,"FAIL u_slow_ram/clk at" \
+	    "FAIL no clock reaches the macro clock pin u_tied_ram/clk")
 
 SLVT_CASE = tests/cases/slvt/too_many_slvt.def
 

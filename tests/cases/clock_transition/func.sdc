@@ -1,0 +1,3 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+set_input_transition 20 [get_ports clk]
