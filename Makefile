@@ -40,7 +40,7 @@ export SYNTH_RESET = rst_n
 export SYNTH_LIBS = $(SLOW_LIBS)
 export SYNTH_DONT_USE = $(DONT_USE)
 
-.PHONY: all synth floorplan place picture cts route final routed-picture pin-map hold-classes handoff signoff ci ci-signoff ci-model model ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
+.PHONY: all synth floorplan place picture cts route final routed-picture pin-map hold-classes macro-clock handoff signoff ci ci-signoff ci-model model ci-flow ci-equivalence ci-early check-floorplan check-floorplan-selftest \
         cell-count cell-breakdown unit-picture versions clean-flow FORCE
 all: place
 
@@ -157,6 +157,16 @@ hold-classes: $(BUILD)/6_1_fill.odb
 	$(call layout,hold_classes,$(BUILD)/6_1_fill.odb,hold_classes,$(TREE_ENV) HOLD_CLASSES_REPORT=$(HOLD_CLASSES_REPORT))
 	@cat $(HOLD_CLASSES_REPORT)
 
+# Latency and transition of each macro's clock pin at SS, against the registers that it exchanges data with
+MACRO_CLOCK_REPORT = $(BUILD)/reports/macro_clock.rpt
+
+macro-clock: $(BUILD)/6_1_fill.odb
+	@mkdir -p $(dir $(MACRO_CLOCK_REPORT))
+	$(call step,macro_clock,env MACRO_CLOCK_LIBS="$(SLOW_LIBS)" MACRO_CLOCK_DEF=$(BUILD)/final.def \
+	    MACRO_CLOCK_SDC=$(SDC_DIR)/func.sdc MACRO_CLOCK_RULES=$(EXTRACTION_RULES) MACRO_CLOCK_REPORT=$(MACRO_CLOCK_REPORT) \
+	    $(LAYOUT) flow/macro_clock.tcl)
+	@cat $(MACRO_CLOCK_REPORT)
+
 # FILL AND FINAL VIEWS
 final: $(BUILD)/final.gds routed-picture pin-map
 
@@ -186,6 +196,9 @@ endif
 
 # RELEASE 1.2: THE 1 GHZ GRADE
 include grade/grade.mk
+
+# RELEASE 1.3: THE LOW-POWER BUILD OF THE GRADE
+include lp/lp.mk
 
 # The pin map of the integration notes, from the final DEF.
 PIN_MAP = doc/pin_map.rst

@@ -7,22 +7,33 @@
 # Each grade-TARGET runs the Makefile's TARGET in a make of its own, on the grade's build folder, sources,
 # constraints (constraints/1ghz), settings (flow/settings_1ghz.tcl) and cells. The build folder thus has
 # rules of its own, and no rule of another release is redefined.
+#
+# GRADE=1ghz_lp on make's command line gives release 1.3, the low-power build of the grade: the same rules
+# on a build folder, settings and views of its own, with the patches of lp/ on top of the grade's sources.
 GRADE = 1ghz
 GRADE_DESIGN = $(DESIGN)_$(GRADE)
 GRADE_BUILD = build/$(GRADE_DESIGN)
 GRADE_SRC = $(GRADE_BUILD)/src
-GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+GRADE_PATCH_DIRS_1ghz = grade
+GRADE_PATCH_DIRS_1ghz_lp = grade lp
+GRADE_PATCHES = $(foreach folder,$(GRADE_PATCH_DIRS_$(GRADE)),$(sort $(wildcard $(folder)/*.patch)))
+GRADE_VIEWS_1ghz = views/release_1_2
+GRADE_VIEWS_1ghz_lp = views/release_1_3
+GRADE_VIEWS = $(GRADE_VIEWS_$(GRADE))
+GRADE_SDC_DIR = constraints/1ghz
 GRADE_RTL_FILES = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_SETTINGS = flow/settings_$(GRADE).tcl
 GRADE_PERIOD_NS = 1.0
 # Release 1.0's die in um, which the grade keeps
 GRADE_DIE = 148.284 98.82
 
-GRADE_VARIABLES = BUILD=$(GRADE_BUILD) SIGNOFF_CONFIG=signoff/$(GRADE_DESIGN).toml RTL_FILES="$(GRADE_RTL_FILES)" SDC_DIR=constraints/$(GRADE) \
+GRADE_VARIABLES = BUILD=$(GRADE_BUILD) SIGNOFF_CONFIG=signoff/$(GRADE_DESIGN).toml RTL_FILES="$(GRADE_RTL_FILES)" SDC_DIR=$(GRADE_SDC_DIR) \
                   FLOW_SETTINGS=$(GRADE_SETTINGS) THRESHOLDS="R L SL" FLOORPLAN_OPTIONS="--die $(GRADE_DIE)" \
                   PICTURE=doc/images/$(GRADE)_placed.png ROUTED_PICTURE=doc/images/$(GRADE)_routed.png \
                   UNIT_PICTURE=doc/images/$(GRADE)_placed_units.png PIN_MAP=$(GRADE_BUILD)/pin_map.rst \
                   HOLD_CLASSES_REPORT=$(GRADE_BUILD)/reports/hold_classes.rst
+GRADE_VARIABLES_1ghz_lp = ERROR_HOLD_MACRO_GATES=1
+GRADE_VARIABLES += $(GRADE_VARIABLES_$(GRADE))
 grade_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_VARIABLES)
 
 .PHONY: grade-source
@@ -37,7 +48,7 @@ $(GRADE_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) $
 	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
 	python3 eco/design.py --design design.json --source $(GRADE_SRC) --output $(GRADE_SRC)/design_1_1.json
 	python3 grade/design.py --design $(GRADE_SRC)/design_1_1.json --period-ns $(GRADE_PERIOD_NS) \
-	    --sdc constraints/$(GRADE)/func.sdc --output $@
+	    --sdc $(GRADE_SDC_DIR)/func.sdc --output $@
 
 # grade-synth, grade-floorplan, grade-place, grade-cts, grade-route, grade-final, grade-handoff and the rest
 grade-%: grade-source
@@ -53,9 +64,9 @@ include grade/checks.mk
 .PHONY: grade-commit-views
 
 grade-commit-views: grade-handoff
-	@mkdir -p views/release_1_2
+	@mkdir -p $(GRADE_VIEWS)
 	cp $(GRADE_BUILD)/handoff/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(GRADE_BUILD)/handoff/$(DESIGN)_$(corner).lib) \
-	    views/release_1_2/
+	    $(GRADE_VIEWS)/
 
 # SIGN-OFF OF THE GRADE
 # The layout, its hand-off views, the sign-off command on the grade's configuration, and the own checks on the

@@ -2,7 +2,7 @@
 # The routed databases of releases 1.0 and 1.1 are timed as they stand, and none is rebuilt here, so
 # `make final eco-final` must have run first.
 GRADE_START_BUILD = build/$(DESIGN)_$(GRADE)_start
-GRADE_START_SDC = constraints/$(GRADE)/func.sdc
+GRADE_START_SDC = $(GRADE_SDC_DIR)/func.sdc
 GRADE_START_1_0 = build/$(DESIGN)/5_3_eco
 GRADE_START_1_1 = build/$(DESIGN)_eco/7_1_eco
 
