@@ -3,10 +3,12 @@ source [file join [file dirname [info script]] open.tcl]
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well before the registers. Their clock
 # pins are taken off the clock for the build and hung on the register tree after it.
+# A macro behind a clock gate of its own stays on it, and the gate is a sink of the tree.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
+    if {[info exists macro_clock_gate]} continue
     lappend macro_clock_pins $pin
     $pin disconnect
 }

@@ -59,7 +59,21 @@ if {"electrical" in $failing} {
 if {"setup" in $failing} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+if {[info exists eco_hold_failing_only] && $eco_hold_failing_only} {
+    set hold_failing 0
+    foreach scene [sta::scenes] {
+        if {[sta::time_sta_ui [sta::worst_slack_scene $scene min]] < 0} {
+            set hold_failing 1
+        }
+    }
+    if {$hold_failing} {
+        repair_timing -hold -hold_margin $eco_hold_margin
+    } else {
+        puts "eco: hold holds after the repair, no hold round"
+    }
+} else {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
 
 # Unchanged cells are locked while the new and resized ones are legalized, so that nothing else moves.
 set locked {}

@@ -64,6 +64,38 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 # copy's read multiplexers, and the macro pins in the channel between the columns.
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# MACRO CLOCK GATES
+# A macro's gate goes just outside its halo, level with its clock pin, and is sized for the pin.
+if {[info exists macro_clock_gate]} {
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set clock_net [[$inst findITerm clk] getNet]
+        set gate NULL
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
+        }
+        if {$gate eq "NULL"} {
+            error "no clock gate drives the clock pin of [$inst getName]"
+        }
+        $gate swapMaster [[ord::get_db] findMaster $macro_clock_gate]
+        set macro_box [$inst getBBox]
+        set pin_box [[$inst findITerm clk] getBBox]
+        set gate_width [[$gate getMaster] getWidth]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        if {[$pin_box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$pin_box xMax]} {
+            set x [expr {[$macro_box xMin] - round($macro_halo_x * $dbu) - $gate_width}]
+        } else {
+            set x [expr {[$macro_box xMax] + round($macro_halo_x * $dbu)}]
+        }
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        puts [format "macro clock gate: %s (%s) at %.2f %.2f for %s" [$gate getName] $macro_clock_gate \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getName]]
+    }
+}
+
 # The placer lets a few cells straddle the keep-out; legal sites now also give the chains true places.
 detailed_placement
 estimate_parasitics -placement

@@ -16,6 +16,15 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# POWER RECOVERY
+# Where the settings ask, the slack beyond the recovery margin goes back to power, in smaller cells and
+# higher thresholds. The hold round after it mends only the ends that it broke, since padding the rest
+# again would add hundreds of buffers.
+if {[info exists recover_power] && $recover_power} {
+    repair_timing -recover_power $recover_power -setup_margin $recover_power_margin
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
 if {[info exists sweep_dead_cells] && $sweep_dead_cells} {
     source [file join [file dirname [info script]] sweep.tcl]
     sweep_dead_cells $block
