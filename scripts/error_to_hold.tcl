@@ -142,6 +142,16 @@ set groups {
     vec_ready    "ready, vector"                        {{^u_ports\.vec_ready(\$\S*)?/D$}}
 }
 
+# A build with a clock gate in front of each macro names the gates' enables as groups of their own.
+if {[info exists ::env(ERROR_HOLD_MACRO_GATES)] && $::env(ERROR_HOLD_MACRO_GATES)} {
+    foreach thread {0 1} {
+        foreach slice {0 1 2 3} {
+            lappend groups ram_t${thread}_s${slice}_gate "checkpoint macro t$thread s$slice, clock gate" \
+                [list "^u_ckpt\\.u_ram_t${thread}_s${slice}\\.u_gate\\.u_icg/ENA\$"]
+        }
+    }
+}
+
 # PATH SEARCH
 # Each endpoint needs a timed path, captured one period after launch for setup and at the launch edge for
 # hold; anything else is a false path, a multicycle path or a path delay.
