@@ -35,9 +35,15 @@ check-error-to-hold:
 	@echo "error-to-hold reports in $(OWN_REPORTS)"
 
 # A tiny netlist with a period that the hold gates cannot meet, a multicycle path and a false path, and a
-# second one with every group in place but the vector ready, one entry valid bit, one entry clock gate and
-# one FPR clock gate outside the flags' fan-out.
+# second one with every group in place but the vector ready, one entry valid bit, one entry clock gate, one
+# FPR clock gate and one macro address bit outside the flags' fan-out. A third adds the macro clock gates of
+# the low-power build, with the gate of t1 s3 outside that fan-out.
 HOLD_CASE = tests/cases/error_to_hold
+HOLD_GROUP_FAULTS = "FAIL group vec_ready: not in the fan-out of u_flags.\*" "FAIL group vec_ready setup: empty section" \
+                    "FAIL group ub_free: 1 of 2 pins not in the fan-out of u_flags.\* .u_ub.valid_q\[1\]" \
+                    "FAIL group ub_write: 1 of 2 pins not in the fan-out of u_flags.\* .u_ub.g_entry\[1\].u_gate.u_icg/ENA" \
+                    "FAIL group fpr_gates: 1 of 2 pins not in the fan-out of u_flags.\* .u_fpr.g_bank\[1\].g_register\[3\].u_high_gate.u_icg/ENA" \
+                    "FAIL group ram_t0_s2: 1 of 7 pins not in the fan-out of u_flags.\* .u_ckpt.u_ram_t0_s2.u_macro/addr_in\[4\]"
 
 check-error-to-hold-selftest:
 	@mkdir -p $(OWN_DIR)/selftest
@@ -50,10 +56,13 @@ check-error-to-hold-selftest:
 	@if $(call error_to_hold,$(HOLD_CASE)/groups.v,$(HOLD_CASE)/groups.sdc,ss,$(SLOW_LIBS),$(OWN_DIR)/selftest/error_to_hold_groups.rpt,ERROR_HOLD_TOP=groups) \
 	        > $(OWN_DIR)/selftest/error_to_hold_groups.log 2>&1; then \
 	    echo "error_to_hold.tcl passed $(HOLD_CASE)/groups.v"; exit 1; fi
-	$(call refused,$(OWN_DIR)/selftest/error_to_hold_groups.log,groups.v,"FAIL group vec_ready: not in the fan-out of u_flags.\*" \
-	    "FAIL group vec_ready setup: empty section" \
-	    "FAIL group ub_free: 1 of 2 pins not in the fan-out of u_flags.\* .u_ub.valid_q\[1\]" \
-	    "FAIL group ub_write: 1 of 2 pins not in the fan-out of u_flags.\* .u_ub.g_entry\[1\].u_gate.u_icg/ENA" \
-	    "FAIL group fpr_gates: 1 of 2 pins not in the fan-out of u_flags.\* .u_fpr.g_bank\[1\].g_register\[3\].u_high_gate.u_icg/ENA")
-	@test "$$(grep -c '^FAIL' $(OWN_DIR)/selftest/error_to_hold_groups.log)" -eq 6 \
+	$(call refused,$(OWN_DIR)/selftest/error_to_hold_groups.log,groups.v,$(HOLD_GROUP_FAULTS))
+	@test "$$(grep -c '^FAIL' $(OWN_DIR)/selftest/error_to_hold_groups.log)" -eq 7 \
 	    || { grep "^FAIL" $(OWN_DIR)/selftest/error_to_hold_groups.log; echo "groups.v: faults beyond the planted ones"; exit 1; }
+	@if $(call error_to_hold,$(HOLD_CASE)/macro_gates.v,$(HOLD_CASE)/macro_gates.sdc,ss,$(SLOW_LIBS),$(OWN_DIR)/selftest/error_to_hold_macro_gates.rpt,\
+	        ERROR_HOLD_TOP=macro_gates ERROR_HOLD_MACRO_GATES=1) > $(OWN_DIR)/selftest/error_to_hold_macro_gates.log 2>&1; then \
+	    echo "error_to_hold.tcl passed $(HOLD_CASE)/macro_gates.v"; exit 1; fi
+	$(call refused,$(OWN_DIR)/selftest/error_to_hold_macro_gates.log,macro_gates.v,$(HOLD_GROUP_FAULTS) \
+	    "FAIL group ram_t1_s3_gate: not in the fan-out of u_flags.\*" "FAIL group ram_t1_s3_gate setup: empty section")
+	@test "$$(grep -c '^FAIL' $(OWN_DIR)/selftest/error_to_hold_macro_gates.log)" -eq 10 \
+	    || { grep "^FAIL" $(OWN_DIR)/selftest/error_to_hold_macro_gates.log; echo "macro_gates.v: faults beyond the planted ones"; exit 1; }

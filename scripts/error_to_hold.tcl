@@ -115,14 +115,22 @@ set groups {
     ub_write     "update buffer, entry clock gates"     {{^u_ub\.g_entry\[\d+\]\.u_gate\.u_icg/ENA$}}
     ub_age       "update buffer, age order"             {{^u_ub\.g_age_row\[\d+\]\.g_age_pair\[\d+\]\.first_older_q(\$\S*)?/D$}}
     fpr_gates    "FPR copy, register clock gates"       {{^u_fpr\.g_bank\[\d\]\.g_register\[\d+\]\.u_(high|low)_gate\.u_icg/ENA$}}
-    ram_t0_s0    "checkpoint macro t0 s0, ce and we"    {{^u_ckpt\.u_ram_t0_s0\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s0\.u_macro/we_in$}}
-    ram_t0_s1    "checkpoint macro t0 s1, ce and we"    {{^u_ckpt\.u_ram_t0_s1\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s1\.u_macro/we_in$}}
-    ram_t0_s2    "checkpoint macro t0 s2, ce and we"    {{^u_ckpt\.u_ram_t0_s2\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s2\.u_macro/we_in$}}
-    ram_t0_s3    "checkpoint macro t0 s3, ce and we"    {{^u_ckpt\.u_ram_t0_s3\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s3\.u_macro/we_in$}}
-    ram_t1_s0    "checkpoint macro t1 s0, ce and we"    {{^u_ckpt\.u_ram_t1_s0\.u_macro/ce_in$} {^u_ckpt\.u_ram_t1_s0\.u_macro/we_in$}}
-    ram_t1_s1    "checkpoint macro t1 s1, ce and we"    {{^u_ckpt\.u_ram_t1_s1\.u_macro/ce_in$} {^u_ckpt\.u_ram_t1_s1\.u_macro/we_in$}}
-    ram_t1_s2    "checkpoint macro t1 s2, ce and we"    {{^u_ckpt\.u_ram_t1_s2\.u_macro/ce_in$} {^u_ckpt\.u_ram_t1_s2\.u_macro/we_in$}}
-    ram_t1_s3    "checkpoint macro t1 s3, ce and we"    {{^u_ckpt\.u_ram_t1_s3\.u_macro/ce_in$} {^u_ckpt\.u_ram_t1_s3\.u_macro/we_in$}}
+    ram_t0_s0    "checkpoint macro t0 s0, ce, we, address" {{^u_ckpt\.u_ram_t0_s0\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s0\.u_macro/we_in$}
+                  {^u_ckpt\.u_ram_t0_s0\.u_macro/addr_in\[\d\]$}}
+    ram_t0_s1    "checkpoint macro t0 s1, ce, we, address" {{^u_ckpt\.u_ram_t0_s1\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s1\.u_macro/we_in$}
+                  {^u_ckpt\.u_ram_t0_s1\.u_macro/addr_in\[\d\]$}}
+    ram_t0_s2    "checkpoint macro t0 s2, ce, we, address" {{^u_ckpt\.u_ram_t0_s2\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s2\.u_macro/we_in$}
+                  {^u_ckpt\.u_ram_t0_s2\.u_macro/addr_in\[\d\]$}}
+    ram_t0_s3    "checkpoint macro t0 s3, ce, we, address" {{^u_ckpt\.u_ram_t0_s3\.u_macro/ce_in$} {^u_ckpt\.u_ram_t0_s3\.u_macro/we_in$}
+                  {^u_ckpt\.u_ram_t0_s3\.u_macro/addr_in\[\d\]$}}
+    ram_t1_s0    "checkpoint macro t1 s0, ce, we, address" {{^u_ckpt\.u_ram_t1_s0\.u_macro/ce_in$} {^u_ckpt\.u_ram_t1_s0\.u_macro/we_in$}
+                  {^u_ckpt\.u_ram_t1_s0\.u_macro/addr_in\[\d\]$}}
+    ram_t1_s1    "checkpoint macro t1 s1, ce, we, address" {{^u_ckpt\.u_ram_t1_s1\.u_macro/ce_in$} {^u_ckpt\.u_ram_t1_s1\.u_macro/we_in$}
+                  {^u_ckpt\.u_ram_t1_s1\.u_macro/addr_in\[\d\]$}}
+    ram_t1_s2    "checkpoint macro t1 s2, ce, we, address" {{^u_ckpt\.u_ram_t1_s2\.u_macro/ce_in$} {^u_ckpt\.u_ram_t1_s2\.u_macro/we_in$}
+                  {^u_ckpt\.u_ram_t1_s2\.u_macro/addr_in\[\d\]$}}
+    ram_t1_s3    "checkpoint macro t1 s3, ce, we, address" {{^u_ckpt\.u_ram_t1_s3\.u_macro/ce_in$} {^u_ckpt\.u_ram_t1_s3\.u_macro/we_in$}
+                  {^u_ckpt\.u_ram_t1_s3\.u_macro/addr_in\[\d\]$}}
     rf_valid     "pipeline valid, RF"                   {{^u_ports\.rf_valid(\$\S*)?/D$}}
     m1_valid     "pipeline valid, M1"                   {{^u_ctl\.m1_valid(\$\S*)?/D$}}
     m2_valid     "pipeline valid, M2"                   {{^u_ctl\.m2_valid(\$\S*)?/D$}}

@@ -6,11 +6,13 @@ module groups (clk, fire, data);
  wire flag_0;
  wire flag_1;
  wire held;
+ wire held_address;
 
  DFFHQNx1_ASAP7_75t_R \u_flags.flags[0]  (.QN(flag_0), .D(fire[0]), .CLK(clk));
  DFFHQNx1_ASAP7_75t_R \u_flags.flags[1]  (.QN(flag_1), .D(fire[1]), .CLK(clk));
  NAND2x1_ASAP7_75t_R hold_gate (.A(flag_0), .B(flag_1), .Y(error_hold));
  AND2x2_ASAP7_75t_R held_gate (.A(error_hold), .B(data), .Y(held));
+ BUFx16f_ASAP7_75t_R held_address_buffer (.A(held), .Y(held_address));
 
  DFFHQNx1_ASAP7_75t_R \u_ub.c2_valid_q$_SDFF_PP0_  (.QN(), .D(held), .CLK(clk));
  DFFHQNx1_ASAP7_75t_R \u_ub.valid_q[0]$_SDFF_PP0_  (.QN(), .D(held), .CLK(clk));
@@ -38,12 +40,12 @@ module groups (clk, fire, data);
  DFFHQNx1_ASAP7_75t_R \u_ports.load_ready  (.QN(), .D(held), .CLK(clk));
  DFFHQNx1_ASAP7_75t_R \u_ports.vec_ready  (.QN(), .D(data), .CLK(clk));
 
- fakeram_32x46 \u_ckpt.u_ram_t0_s0.u_macro  (.clk(clk), .ce_in(held), .we_in(held));
- fakeram_32x46 \u_ckpt.u_ram_t0_s1.u_macro  (.clk(clk), .ce_in(held), .we_in(held));
- fakeram_32x46 \u_ckpt.u_ram_t0_s2.u_macro  (.clk(clk), .ce_in(held), .we_in(held));
- fakeram_32x46 \u_ckpt.u_ram_t0_s3.u_macro  (.clk(clk), .ce_in(held), .we_in(held));
- fakeram_32x46 \u_ckpt.u_ram_t1_s0.u_macro  (.clk(clk), .ce_in(held), .we_in(held));
- fakeram_32x46 \u_ckpt.u_ram_t1_s1.u_macro  (.clk(clk), .ce_in(held), .we_in(held));
- fakeram_32x46 \u_ckpt.u_ram_t1_s2.u_macro  (.clk(clk), .ce_in(held), .we_in(held));
- fakeram_32x46 \u_ckpt.u_ram_t1_s3.u_macro  (.clk(clk), .ce_in(held), .we_in(held));
+ fakeram_32x46 \u_ckpt.u_ram_t0_s0.u_macro  (.clk(clk), .ce_in(held), .we_in(held), .addr_in({5{held_address}}));
+ fakeram_32x46 \u_ckpt.u_ram_t0_s1.u_macro  (.clk(clk), .ce_in(held), .we_in(held), .addr_in({5{held_address}}));
+ fakeram_32x46 \u_ckpt.u_ram_t0_s2.u_macro  (.clk(clk), .ce_in(held), .we_in(held), .addr_in({data, {4{held_address}}}));
+ fakeram_32x46 \u_ckpt.u_ram_t0_s3.u_macro  (.clk(clk), .ce_in(held), .we_in(held), .addr_in({5{held_address}}));
+ fakeram_32x46 \u_ckpt.u_ram_t1_s0.u_macro  (.clk(clk), .ce_in(held), .we_in(held), .addr_in({5{held_address}}));
+ fakeram_32x46 \u_ckpt.u_ram_t1_s1.u_macro  (.clk(clk), .ce_in(held), .we_in(held), .addr_in({5{held_address}}));
+ fakeram_32x46 \u_ckpt.u_ram_t1_s2.u_macro  (.clk(clk), .ce_in(held), .we_in(held), .addr_in({5{held_address}}));
+ fakeram_32x46 \u_ckpt.u_ram_t1_s3.u_macro  (.clk(clk), .ce_in(held), .we_in(held), .addr_in({5{held_address}}));
 endmodule
