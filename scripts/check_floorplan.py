@@ -17,6 +17,7 @@ SUPPLY_PIN_LAYER = "M9"
 MACRO = "fakeram_32x46"
 CHAINS = 8
 CHAIN_SPREAD = 2                      # flops between the longest and the shortest chain
+MACRO_GATE_GAP = 4.0                  # um, from a macro's pin edge to its clock gate, past halo, caps and pin strip
 
 # Port prefixes by edge, and where along the edge they sit (shares of the edge, west or south end first)
 PIN_RULES = [
@@ -196,6 +197,30 @@ def check_macros(design, sizes):
               "macros: both columns in the south-west")
 
 
+def check_macro_gates(design, sizes, settings):
+    """Each macro's clock gate, where the settings name one, fixed beside the macro on its pin edge."""
+    gate_master = settings.get("macro_clock_gate")
+    if not gate_master:
+        return
+    for name, (master, status, x, y, orientation) in design.components.items():
+        if master != MACRO:
+            continue
+        gate_name = name.replace(".u_macro", ".u_gate.u_icg")
+        gate = design.components.get(gate_name)
+        if not check(gate is not None, f"macro clock gates: {gate_name} beside {name}"):
+            continue
+        macro_box = component_box(design, sizes, name)
+        gate_box = component_box(design, sizes, gate_name)
+        east = orientation in ("FN", "MY")
+        gap = design.um(gate_box[0] - macro_box[2]) if east else design.um(macro_box[0] - gate_box[2])
+        middle = (gate_box[1] + gate_box[3]) / 2
+        check(gate[0] == gate_master and gate[1] in ("FIXED", "COVER"),
+              f"macro clock gates: {gate_name} is a fixed {gate_master} ({gate[0]}, {gate[1]})")
+        check(0 <= gap <= MACRO_GATE_GAP and macro_box[1] <= middle <= macro_box[3],
+              f"macro clock gates: {gate_name} on the pin edge of its macro, {gap:.2f} um from it "
+              f"(at most {MACRO_GATE_GAP} um)")
+
+
 def next_through_buffers(net, nets, pins_of, masters, flops, chain, depth=4):
     """The first net below the buffers on a net that holds a scan input or the chain's scan_out."""
     pending = [net]
@@ -324,6 +349,7 @@ def main():
     check_keepout(design, sizes, special_wire_boxes(args.placed, design.units))
     check_pins(design)
     check_macros(design, sizes)
+    check_macro_gates(design, sizes, settings)
     check_chains(design, settings["scan_flop_family"])
     check_signal_layers(design)
 
