@@ -242,8 +242,8 @@ $(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICT
 
 # SIGN-OFF
 # Every stage up to the GDS and the hand-off views, then the sign-off command and the project's own checks,
-# for release 1.0, for the ECO of release 1.1 on its layout, and for the 1 GHz grade. All run even when one
-# fails; a missing check target is a failure too.
+# for release 1.0, for the ECO of release 1.1 on its layout, for the 1 GHz grade and for its low-power build.
+# All run even when one fails; a missing check target is a failure too.
 signoff: final handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
 	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
@@ -253,13 +253,14 @@ signoff: final handoff
 	fi; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	$(MAKE) --no-print-directory signoff-1ghz || status=1; \
+	$(MAKE) --no-print-directory signoff-1ghz-lp || status=1; \
 	exit $$status
 
 # CI
 # The whole CI: sign-off of the sources, bench, mutants and coverage, the model's own tests, the
 # four-state reset, upset and retire-in-rollback checks of the RTL, the flow through global placement
 # with its checks, the own checks' selftests, the equivalence proof and the early sign-off of the
-# placed design, then the same for release 1.1 and the 1 GHz grade.
+# placed design, then the same for release 1.1, the 1 GHz grade and its low-power build.
 #
 # Under make -j the parts run side by side, and .WAIT splits them in two halves. Two sign-off runs that
 # build mutants once failed side by side with "Text file busy", and ci-early shares its configuration's
@@ -268,8 +269,8 @@ SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback check-unit-update-buffer \
     check-unit-update-buffer-selftest campaign-short campaign-selftest ci-flow check-floorplan-selftest own-checks-selftest \
-    check-dead-outputs-selftest check-grade-lef-selftest ci-equivalence ci-grade \
-    .WAIT ci-eco ci-early
+    check-dead-outputs-selftest check-grade-lef-selftest check-macro-model-lp-selftest check-leakage-lp-selftest ci-equivalence ci-grade \
+    .WAIT ci-eco ci-early ci-lp
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
@@ -299,6 +300,8 @@ check-floorplan:
 
 # A hand-made placement with planted faults must fail, and each fault must be named.
 FLOORPLAN_CASE = tests/cases/floorplan/bad_placed.def
+# The same placement with the low-power build's macro clock gates, one of them 10 um from its macro
+FLOORPLAN_GATE_CASE = tests/cases/floorplan/gates_placed.def
 FLOORPLAN_CASE_FAULTS = "keep-out: centre" "keep-out: routing obstructions" "keep-out: no cell inside" \
                         "pins: every port" "u_ram_t1_s2.u_macro faces west" "chains: each runs" \
                         "chains: 8 of nearly equal length"
@@ -312,6 +315,11 @@ check-floorplan-selftest:
 	    grep -q "^FAIL .*$$fault" $(LOGS)/check_floorplan_selftest.log \
 	        || { echo "check_floorplan.py missed: $$fault"; exit 1; }; done
 	@echo "check_floorplan.py refused $(FLOORPLAN_CASE) with every planted fault"
+	@if python3 scripts/check_floorplan.py --settings flow/settings_1ghz_lp.tcl --lef $(LEF_FILES) \
+	        --placed $(FLOORPLAN_GATE_CASE) > $(LOGS)/check_floorplan_gates_selftest.log 2>&1; then \
+	    echo "check_floorplan.py passed $(FLOORPLAN_GATE_CASE)"; exit 1; fi
+	$(call refused,$(LOGS)/check_floorplan_gates_selftest.log,$(FLOORPLAN_GATE_CASE),\
+	    "FAIL macro clock gates: u_ckpt.u_ram_t0_s2.u_gate.u_icg on the pin edge of its macro$(comma) 13.42 um")
 
 # The stitched netlist is proved equal to the RTL, with scan_en low and the scan outputs left out. The
 # checker refuses paths through links and inputs in its own folder, so it runs in the real build folder.
@@ -339,10 +347,12 @@ cell-count: $(BUILD)/1_synth.v
 BREAKDOWN_STAGES = 2_3_scan_swap 3_1_global_place 3_2_scan_stitch 3_3_hold_tree 3_4_detail_place 4_1_cts 5_1_grt \
                    5_2_route 5_3_eco
 
+CELL_BREAKDOWN = runs/cell_breakdown.rst
+
 cell-breakdown: $(BUILD)/final.def
 	python3 flow/cell_breakdown.py --netlist $(BUILD)/1_synth.v --top $(DESIGN) --lef $(LEF_FILES) \
 	    --stages $(foreach stage,$(BREAKDOWN_STAGES),$(BUILD)/$(stage).def) $(BUILD)/final.def \
-	    --hold-classes $(HOLD_CLASSES_REPORT) --output runs/cell_breakdown.rst
+	    --hold-classes $(HOLD_CLASSES_REPORT) --output $(CELL_BREAKDOWN)
 
 versions:
 	@$(SYNTHESIS_VERSION); $(LAYOUT_VERSION); $(EQUIVALENCE_VERSION); $(SIMULATOR_VERSION)

@@ -44,17 +44,30 @@ proc spread {pins} {
 # The clock pin's latency and transition at SS, the gate's clock pin where there is one, and the latencies
 # of the registers that launch the macro's address, data and enables and of those that take its read data.
 set report [open $::env(MACRO_CLOCK_REPORT) w]
-puts $report [format "%-28s %8s %8s %8s %17s %17s %9s %9s" Macro "Clock" "Slew" "Gate" "Launch min-max" \
-    "Capture min-max" "In skew" "Out skew"]
+puts $report [format "%-28s %7s %6s %-20s %-20s %7s %17s %17s %8s %8s" Macro Clock Slew Driver Gate "Gate" \
+    "Launch min-max" "Capture min-max" "In skew" "Out skew"]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     set clock_pin [get_pins $name/clk]
-    set gate "-"
+
+    # The driver of the pin, and the clock gate above it through at most four buffers
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] 0]
-    if {$driver ne "" && [string match ICG* [get_property [get_property $driver instance] ref_name]]} {
-        set gate [format %.1f [latency [get_pins -of_objects [get_property $driver instance] -filter "is_clock == 1"]]]
+    set driver_cell [expr {$driver eq "" ? "none" : [get_property [get_property $driver instance] ref_name]}]
+    set gate_cell "-"
+    set gate_latency "-"
+    set pin $driver
+    for {set depth 0} {$depth < 5 && $pin ne ""} {incr depth} {
+        set cell [get_property $pin instance]
+        if {[string match ICG* [get_property $cell ref_name]]} {
+            set gate_cell [get_property $cell ref_name]
+            set gate_latency [format %.1f [latency [get_pins -of_objects $cell -filter "is_clock == 1"]]]
+            break
+        }
+        set input [lindex [get_pins -of_objects $cell -filter "direction == input"] 0]
+        set pin [expr {$input eq "" ? "" : [lindex [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]}]
     }
+
     set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && is_clock == 0"]
     set launch {}
     foreach start [get_fanin -to $inputs -startpoints_only -flat] {
@@ -76,12 +89,14 @@ foreach inst [$block getInsts] {
     set macro_latency [latency $clock_pin]
     lassign [spread [lsort -unique $launch]] launch_min launch_max launch_count
     lassign [spread [lsort -unique $capture]] capture_min capture_max capture_count
-    puts $report [format "%-28s %8.1f %8.1f %8s %8.1f-%-8.1f %8.1f-%-8.1f %9.1f %9.1f" $name $macro_latency \
-        [get_property $clock_pin slew_max] $gate $launch_min $launch_max $capture_min $capture_max \
-        [expr {$macro_latency - $launch_min}] [expr {$macro_latency - $capture_max}]]
+    puts $report [format "%-28s %7.1f %6.1f %-20s %-20s %7s %8.1f-%-8.1f %8.1f-%-8.1f %8.1f %8.1f" $name $macro_latency \
+        [get_property $clock_pin slew_max] [regsub {_ASAP7_75t} $driver_cell ""] [regsub {_ASAP7_75t} $gate_cell ""] \
+        $gate_latency $launch_min $launch_max $capture_min $capture_max [expr {$macro_latency - $launch_min}] \
+        [expr {$macro_latency - $capture_max}]]
 }
 puts $report ""
-puts $report "Latencies and transitions in ps at SS. In skew is the macro's clock less the earliest launching register's,"
+puts $report "Latencies and transitions in ps at SS. Driver is the cell on the macro's clock pin, gate the clock gate"
+puts $report "above it and its clock pin's latency. In skew is the macro's clock less the earliest launching register's,"
 puts $report "out skew the macro's clock less the latest capturing register's."
 close $report
 puts "macro clock report: $::env(MACRO_CLOCK_REPORT)"

@@ -86,7 +86,9 @@ campaign-gates-1ghz: grade-source
 
 # ALL OWN CHECKS
 # Every check runs even when one fails, and the target fails if any of them did.
-GRADE_OTHER_CHECKS = check-retire-in-rollback-1ghz campaign-gates-1ghz grade-handoff-read-back check-grade-lef
+GRADE_OTHER_CHECKS_1ghz_lp = check-macro-model-lp check-leakage-lp
+GRADE_OTHER_CHECKS = check-retire-in-rollback-1ghz campaign-gates-1ghz grade-handoff-read-back check-grade-lef \
+                     $(GRADE_OTHER_CHECKS_$(GRADE))
 
 own-checks-1ghz: grade-source
 	@failed=""; for check in $(GRADE_LAYOUT_CHECKS); do \

@@ -31,7 +31,7 @@ GRADE_VARIABLES = BUILD=$(GRADE_BUILD) SIGNOFF_CONFIG=signoff/$(GRADE_DESIGN).to
                   FLOW_SETTINGS=$(GRADE_SETTINGS) THRESHOLDS="R L SL" FLOORPLAN_OPTIONS="--die $(GRADE_DIE)" \
                   PICTURE=doc/images/$(GRADE)_placed.png ROUTED_PICTURE=doc/images/$(GRADE)_routed.png \
                   UNIT_PICTURE=doc/images/$(GRADE)_placed_units.png PIN_MAP=$(GRADE_BUILD)/pin_map.rst \
-                  HOLD_CLASSES_REPORT=$(GRADE_BUILD)/reports/hold_classes.rst
+                  HOLD_CLASSES_REPORT=$(GRADE_BUILD)/reports/hold_classes.rst CELL_BREAKDOWN=runs/cell_breakdown_$(GRADE).rst
 GRADE_VARIABLES_1ghz_lp = ERROR_HOLD_MACRO_GATES=1
 GRADE_VARIABLES += $(GRADE_VARIABLES_$(GRADE))
 grade_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_VARIABLES)
