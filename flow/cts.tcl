@@ -3,12 +3,23 @@ source [file join [file dirname [info script]] open.tcl]
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked well before the registers. Their clock
 # pins are taken off the clock for the build and hung on the register tree after it.
-# A macro behind a clock gate of its own stays on it, and the gate is a sink of the tree.
+# A macro behind a clock gate of its own stays on it, and the gate is a sink of the tree. The settings must
+# agree with the netlist, or the gates would be cut out of the clock, or a macro left off it.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    if {[info exists macro_clock_gate]} continue
+    set gated 0
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gated 1
+        }
+    }
+    if {$gated != [info exists macro_clock_gate]} {
+        error "[$inst getName]: [expr {$gated ? "a clock gate drives its clock pin" : "no clock gate drives its clock pin"}],\
+            and the settings [expr {$gated ? "name no" : "name a"}] macro clock gate"
+    }
+    if {$gated} continue
     lappend macro_clock_pins $pin
     $pin disconnect
 }

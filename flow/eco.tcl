@@ -59,6 +59,7 @@ if {"electrical" in $failing} {
 if {"setup" in $failing} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
+# Where the settings ask, hold is repaired only at the ends that miss it after the repairs above.
 if {[info exists eco_hold_failing_only] && $eco_hold_failing_only} {
     set hold_failing 0
     foreach scene [sta::scenes] {
@@ -67,7 +68,8 @@ if {[info exists eco_hold_failing_only] && $eco_hold_failing_only} {
         }
     }
     if {$hold_failing} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+        source $::env(LAYOUT_HOOKS)
+        eco_repair_hold $eco_hold_margin
     } else {
         puts "eco: hold holds after the repair, no hold round"
     }

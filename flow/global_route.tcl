@@ -22,8 +22,9 @@ repair_timing -hold -hold_margin $hold_margin
 # higher thresholds. The hold round after it mends only the ends that it broke, since padding the rest
 # again would add hundreds of buffers.
 if {[info exists recover_power] && $recover_power} {
+    source $::env(LAYOUT_HOOKS)
     repair_timing -recover_power $recover_power -setup_margin $recover_power_margin
-    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+    eco_repair_hold $hold_margin
 }
 if {[info exists sweep_dead_cells] && $sweep_dead_cells} {
     source [file join [file dirname [info script]] sweep.tcl]
