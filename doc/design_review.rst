@@ -580,3 +580,172 @@ Sign-off's electrical check passed the layout of run 012, in which the clock pin
 was at 75.8 ps at SS, since it holds every pin to 120 ps. The read-back lists the pins over the
 SDC's limits without failing on them, so the 70 ps clock limit rests on reading that count
 before release.
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (specification, Release 1.3: the low-power build) was reviewed by a
+reviewer who had no part in it, against the requirements, the kit's SS, TT and FF Liberty of the
+clock gates and the macro, the build's sources and patches, its flow settings and scripts, and
+the routed databases of the first layouts of the build (runs 014 and 015) and of release 1.2.
+The reviewer timed the gate enables, the macro paths and the macro clock pins in sessions of its
+own, rebuilt the clock tree three ways, ran the error-to-hold script on its selftest netlists,
+and simulated the patched wrapper, the four-state bench and the macro model's flips. It did not
+run a whole sign-off or the own checks on the layout. Findings 55 to 70 came from the review;
+59, 60, 61 and 70 confirm hazards that the plan handles. Findings 71 and 72 came from a study of
+the first-route overflow of run 016 afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 55
+     - An ``ICGx4`` cannot drive the macro's 25 fF clock pin within 70 ps at SS: from the kit's
+       SS Liberty at 27 fF and a 30 ps clock transition it gives 102 ps in RVT, 83 ps in LVT and
+       72 ps in SLVT. In run 015 the tree builder had put a ``BUFx16f`` or ``BUFx12f`` between
+       each gate and its macro, and repair had made all eight gates SLVT and two of them
+       ``ICGx2``, while the plan said the pin hung on the gate.
+     - moderate
+     - The plan describes what is built: the gate is a sink of the register tree and the tree
+       builder drives the macro pin through a buffer of its own. The gates are RVT ``ICGx4``,
+       kept from repair. ``make macro-clock`` names the pin's driver and the gate above it.
+     - Run 017: every macro clock pin is driven by a ``BUFx12f`` below an RVT ``ICGx4``, at 31
+       to 32 ps at SS (``make macro-clock``). The own clock transition check holds every clock
+       pin to 70 ps.
+   * - 56
+     - The gates were set beside the pins after global placement with their origin off the row
+       grid and left to the legalizer, which moved them 3 to 12.5 um; two ended about 11 um from
+       their pins.
+     - minor
+     - Each gate is fixed before global placement on the first free sites of the row at its
+       clock pin, past the halo, the row-end caps and the pin strip, whose partial blockage
+       refuses fixed cells. The floorplan check holds each gate, fixed and of the named cell,
+       within 4 um of its macro's pin edge.
+     - Run 017: the eight gates stand 4.1 um from their pins. The floorplan check's selftest
+       refuses a placement with a gate 13.42 um away (CI).
+   * - 57
+     - The tree of run 015 had 842 buffers against release 1.2's 476, and 432 when the eight
+       gates' clock pins were taken off before the build, so the gates as placed and sized there
+       cost about 410 buffers and 0.25 mW.
+     - moderate
+     - With the gates fixed beside their macros as RVT ``ICGx4`` and kept from repair
+       (findings 55 and 56) the gates stay sinks of the tree and the tree is of release 1.2's
+       size.
+     - Run 016: 479 tree buffers, 2.53 mW in the tree. Run 017: 520.
+   * - 58
+     - The macro gate groups of the error-to-hold check had no failing case, and the existing
+       selftest gave 30 failures instead of 6 with ``ERROR_HOLD_MACRO_GATES=1``.
+     - moderate
+     - A third selftest netlist adds the eight gates, with the enable of t1 s3 fed around the
+       flags, and runs with the setting on. The groups netlist keeps the setting off.
+     - ``check-error-to-hold-selftest`` refuses the netlist with the group
+       ``ram_t1_s3_gate`` named and exactly the planted faults (CI).
+   * - 59
+     - Confirmed: the worst path from a flag to a gate enable had +141.8 ps at SS and the enable
+       hold +101.8 ps at FF on run 015, where the gates were SLVT with about 40 ps of setup. An
+       RVT ``ICGx4`` needs about 71 ps.
+     - none
+     - The error-to-hold check times the gate enables with the RVT gates of run 017.
+     - Run 017: own error-to-hold check at SS, TT and FF (Release 1.3 results).
+   * - 60
+     - Confirmed: the macro clock pins arrive level with the registers that take their read
+       data, and the path from ``u_ram_t0_s0`` to ``corrected_q[0]`` kept +91.1 ps at SS.
+     - none
+     - None.
+     - Run 017: ``make macro-clock`` at SS.
+   * - 61
+     - Confirmed: the worst hold into a macro was +18.5 ps at FF (``we_in``).
+     - none
+     - None.
+     - Sign-off's hold at FF.
+   * - 62
+     - The power recovery of run 015 gave back about 30 ps of setup for 0.22 mW, and leakage
+       met release 1.2's 1.094 mW by 0.05 uW. The SLVT share was above 1.2's, because the
+       repair after the tree, at a 40 ps margin, swapped cells to SLVT on paths that met.
+     - moderate
+     - Repair after the tree and at global routing aims at 25 ps. The recovery keeps 10 ps.
+       The own check ``check-leakage-lp`` reads sign-off's leakage against 1.094 mW.
+     - Run 016: leakage 1.086 mW (SLVT 37.6 uW). Run 017: see Release 1.3 results.
+   * - 63
+     - The narrowed hold round of the ECO stage still padded every endpoint to the margin once
+       any endpoint failed.
+     - moderate
+     - The round repairs only the ends that miss, through the hook that the ECO of release 1.1
+       already uses.
+     - The ECO stage on release 1.2's routed database with this build's ECO settings: 4 pins
+       over a limit repaired with 2 buffers, no hold round, 4 nets routed again, against 560
+       cells and 1,172 nets in run 013.
+   * - 64
+     - The plan said that sign-off holds the test enable by case analysis in both modes. The
+       shift constraints leave ``scan_en`` free.
+     - minor
+     - Text corrected.
+     - Not applicable.
+   * - 65
+     - The plan said that the scan chains and their order were those of release 1.2. They are
+       stitched from this build's own placement.
+     - minor
+     - Text corrected.
+     - Own scan shift check on run 017.
+   * - 66
+     - The patched macro model declared its time unit after other declarations, and its flips
+       land after the macro's edge only in runs without cell delays.
+     - minor
+     - The declarations stand first, and the model states the limit.
+     - ``check-macro-model-lp`` and its selftest.
+   * - 67
+     - The plan quoted the clock's 21.52 mW as 99.8% of the macros' Liberty power (it is of
+       their internal power) and 2,883 hold buffers (2,878), and its estimate left out the
+       gates and the tree.
+     - minor
+     - Figures corrected, and the estimate names what it leaves out.
+     - Not applicable.
+   * - 68
+     - The tree stage decided from a setting whether a macro had a gate, so the grade's
+       settings on this netlist would have cut the gates out of the clock without a word.
+     - moderate
+     - The stage reads the gating from the netlist and stops when the settings disagree.
+     - The tree stage on this build's placed database with the grade's settings stops: "a clock
+       gate drives its clock pin, and the settings name no macro clock gate".
+   * - 69
+     - The hold also reaches the macros' address pins, since the restore read selects its own
+       address, and no group of the error-to-hold check named them. The comment in
+       ``ckpt_array`` that the hold stays out of the address cone is wrong.
+     - minor
+     - Each macro's group holds its five address pins too, in every release. The groups selftest
+       plants an address bit outside the flags' fan-out. The comment is in release 1.0's
+       source, which stays as it is.
+     - ``check-error-to-hold-selftest`` names ``u_ram_t0_s2.u_macro/addr_in[4]`` (CI).
+   * - 70
+     - Confirmed: the gate's latch, restore and check reads, initialization writes and reset.
+       Enable pulses in the high phase give no edge, and the gate enables are known from the
+       second cycle of reset.
+     - none
+     - None.
+     - Four-state and upset own checks on run 017.
+   * - 71
+     - The first routes of run 016 overflowed 5,521 tracks, tightest 96% in the ECC channel.
+       The overflow sat in a band at the height of the gap between slices 1 and 2, where the
+       184 gates of the check-read multiplexer (``u_ctl``) that read all eight macros' read data
+       were packed into the channel, and where their 46 outputs to ``u_ctl.ck_answer`` cross
+       thread 1's column on M6 alone. The clock gates took almost no part in it.
+     - minor
+     - The gates that read the macros' read data get two free sites on each side at global
+       placement (``read_mux_padding``). A 70% density cap over the channel and narrower pin
+       strips were tried at global routing and not kept (112%, and a gain at one placement seed
+       only).
+     - Run 017: 4,701 tracks on 2,798 edges, 570 short, tightest 92% at (21.7, 20.5) um,
+       setup at SS within 1 ps of run 016's at global routing.
+   * - 72
+     - A partial placement blockage keeps every cell out in this flow, whatever its density, so
+       the pin strips beside the columns hold no cells, and the channel's cells sit in the
+       middle 6 um at about 93%.
+     - minor
+     - Not changed: the strips are part of release 1.0's floorplan, and narrower strips helped
+       at one placement seed only (finding 71).
+     - Not applicable. Listed as open.

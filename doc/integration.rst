@@ -236,3 +236,34 @@ written from the grade's layout by the same hand-off rules as those of 1.0. Sign
 holds the kept views equal to those rebuilt from its layout. The read-back of that layout finds
 the 435 pins of the abstract in place, the three Liberty views within 0.80 ps of the routed
 block, and no pin over a limit of either mode's SDC.
+
+Release 1.3 (low-power build of the 1 GHz grade)
+------------------------------------------------
+
+Release 1.3 is release 1.2 with a clock gate in front of each checkpoint macro, a new layout in
+the same slot. Function, cycle counts, outline, pins, pin order, corners, constraints and limits
+are those of release 1.2, and nothing changes at the ports. The core sees these differences:
+
+* Power on the bench's workload at 1 GHz is 36.86 mW against release 1.2's 54.81 mW, within the
+  goal of 47.7 mW, release 1.1's figure at 850 MHz. Leakage is 1.080 mW at TT, against 1.094
+  mW. The macros still count their stated 1.42 mW each, and their Liberty power falls from
+  22.64 to 4.93 mW, since each macro's clock now toggles only in the cycles that access it
+  (17.7% of the cycles on the workload). The figures are from run 017.
+* Each macro is clocked through an RVT ``ICGx4`` enabled by its chip enable, with ``scan_en`` as
+  test enable, and then a ``BUFx12f`` of the tree at its clock pin. The gate is a sink of the
+  register tree. In scan shift every gate is open and the macros are clocked every cycle, as in
+  release 1.2.
+* The macro clock pins are at 290.5 to 294.0 ps at SS with 31.2 to 32.7 ps of transition, 8.7 to
+  12.1 ps after the earliest register that launches their inputs and within 7.0 ps of the
+  latest register that takes their read data (``make lp-macro-clock``). The read data still
+  leave a macro 320.5 ps after its clock at SS, with the scaled view of release 1.2, which the
+  hand-off SDC carries.
+* Setup inside the block is +36.2 ps at SS. Hold is +24.0 ps at SS and +8.7 ps at FF in both modes.
+  Clock latency at the registers is 261 ps at SS (mean arrival). SLVT cells are 4.2% of the
+  placed logic cells (2,406 of 57,434), and the static drop is 0.86% (6.0 mV).
+* A simulation of the block in the core with the behavioural model of the macro must give the
+  model a clock that the gate stops. The model of this release (``lp/tb.patch``) counts the
+  core's cycles for its upset hook from ``+period_ns``, since its own clock is gated.
+
+The abstract and the Liberty views at SS, TT and FF are kept in ``views/release_1_3/``. The
+abstract's outline, pins and pin order equal release 1.0's (own check ``check-grade-lef``).

@@ -32,6 +32,9 @@ or verdict), and each has been seen to fail on a planted fault in ``tests/cases/
    * - ``check-error-to-hold``
      - Paths from the flag registers through ``error_hold``, at SS and FF
      - Positive slack in one cycle, with no exception
+   * - ``check-clock-transition``
+     - Transition at every pin that the clock reaches, macros included, at SS on extracted wires
+     - At most 70 ps, and every macro's clock pin reached by the clock
 
 The layout defaults to ``build/floralarch_fpu/final.def`` and ``final.v``. Another one is
 named with ``OWN_DEF`` and ``OWN_NETLIST``, and an extracted SPEF with ``OWN_SPEF``.
@@ -678,3 +681,48 @@ endpoint counts are those of the 25 groups, because the new pins were already in
 In release 1.0 the worst setup path of the whole fan-out at every corner ends at an FPR gate
 (``u_fpr.g_bank[1].g_register[9].u_low_gate``). The selftest refused both of its netlists and
 named every planted fault.
+
+Clock transition
+~~~~~~~~~~~~~~~~
+
+``scripts/clock_transition.tcl`` reads the final DEF with the SS Liberty and the functional
+constraints, extracts the routed wires (or reads ``OWN_SPEF``) and takes the worst transition at
+every input pin that a clock reaches: tree buffers, clock gates, registers and macros. Sign-off's
+electrical check holds every pin to the 120 ps data limit, so the specification's 70 ps clock
+limit (Budgets) rests on this check. It fails on any pin over 70 ps, on a macro whose clock pin no
+clock reaches, and when it finds no clock pin. The selftest netlist
+``tests/cases/clock_transition/weak_macro_clock.v`` clocks one macro through a ``BUFx2``
+(136.4 ps, unrouted) and ties another macro's clock pin low, and the check must name both.
+
+On the layouts of this machine's rebuilds the check passed on release 1.0 (worst 56.1 ps at a
+tree buffer, macros 45.9 ps), release 1.1 (60.8 ps at a register, macros 46.1 ps), release 1.2
+(60.4 ps at a tree buffer, macros 48.1 ps) and release 1.3 (run 017: 58.3 ps at a tree buffer,
+macros 32.7 ps). The layout of run 012, whose macro clock pin had 75.8 ps, was not rebuilt.
+
+Checks of the low-power build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make own-checks-1ghz-lp`` runs the grade's checks on the build's layout, sources and views, with
+the eight macro clock gate enables as groups of the error-to-hold check
+(``ERROR_HOLD_MACRO_GATES=1``), and two more:
+
+- ``check-macro-model-lp`` runs the upset bench's checkpoint flips (46 flips at address 0 from
+  cycle 120, every 160 cycles) on the build's RTL with the build's macro model, whose upset hook
+  counts the core's cycles. Every flip must be corrected. Its selftest runs release 1.1's model,
+  which counts the gated clock's edges, and must see case 13 fail.
+- ``check-leakage-lp`` reads ``leakage_power_mw`` from the report of the build's whole sign-off
+  run and fails above release 1.2's 1.094 mW, or when the report or the figure is missing. Its
+  selftest reports are ``tests/cases/leakage/over.json`` (1.127 mW) and ``no_power.json``.
+
+The floorplan check of CI holds each macro clock gate of the build, fixed and of the named cell,
+within 4 um of its macro's pin edge, and refuses ``tests/cases/floorplan/gates_placed.def``, whose
+gate of thread 0 slice 2 stands 13.42 um away. The error-to-hold check's groups netlist plants a
+macro address bit outside the flags' fan-out, and ``macro_gates.v`` a macro gate enable.
+
+On run 017, ``make own-checks-1ghz-lp`` passed every check: scan shift through 8 chains of 8,131
+flops; SLVT 4.2% of 57,434 cells; error to hold +134.6, +388.9 and +524.8 ps at SS, TT and FF
+over 2,677 endpoints in 38 groups with no exception; 0 dead cells; clock transition worst 58.3
+ps; four-state reset; upsets; retire in rollback; 13 gate-level injections recovered; the
+hand-off read-back; the abstract; the macro model's flips; and leakage 1.0796 mW. The address
+pins joined the macro groups after release 1.2, and the check with them passed on the rebuilt
+layouts of releases 1.0, 1.1 and 1.2 at every corner.

@@ -897,3 +897,187 @@ Static IR drop                 About 1.63%           1.63% (11.4 mV)        1.63
 Worst clock pin at SS          At most 70 ps         75.8 ps (macro)        51.7 ps (flop)
 Dead cells (own check)         None                  0                      0
 =============================  ====================  =====================  =====================
+
+Release 1.3: the low-power build
+--------------------------------
+
+Release 1.3 is the 1 GHz grade built for the power of the 850 MHz part. It keeps release 1.2's
+function, cycle counts, outline, pins, pin order, corners, constraints and limits, and adds one
+goal: at most 47.7 mW on the bench's workload, release 1.1's figure. Eight units sit on the
+processor chip, so the 7.1 mW between 1.2 (54.81 mW) and that goal is 57 mW for the chip. It is a
+new layout from synthesis of release 1.1's sources with a patch of its own (``lp/``), in its own
+build folder (``make lp-final``).
+
+Power of release 1.2 by class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 014 rebuilt release 1.2 from synthesis, and its final DEF and power equal those of run 013.
+The table sorts sign-off's power report of each instance on the workload (3,400 cycles at TT)
+into classes. ``flow/power_classes.py`` makes it from ``power/instances.tsv`` of a sign-off run.
+
+=========================  =======  ========  =========  =======  =====
+Class                      Cells    Internal  Switching  Leakage  Total
+=========================  =======  ========  =========  =======  =====
+Macros, Liberty            8        21.56     0.05       1.03     22.64
+Macros, stated             8        11.36     0          0        11.36
+Clock gates                93       0.07      0.04       0.00     0.11
+Clock tree buffers         484      0.78      1.66       0.00     2.45
+Registers                  8,131    5.72      0.63       0.01     6.36
+Hold buffers               2,883    0.25      0.13       0.00     0.38
+Repair and port buffers    11,975   0.99      3.17       0.03     4.19
+Logic                      35,358   3.63      3.67       0.03     7.33
+Total                               44.37     9.34       1.09     54.81
+=========================  =======  ========  =========  =======  =====
+
+Figures are in mW. Leakage splits into 1.031 mW in the macros and 0.046, 0.010 and 0.006 mW in
+the SLVT, LVT and RVT cells.
+
+Sign-off's power check takes the activity of every pin from the workload run on the final netlist,
+clock pins included, so a clock that a gate stops costs nothing in the cycles in which it is
+stopped ('signoff help layout', power). Release 1.2 shows it. 7,709 of its 8,131 registers sit
+behind the FPR, update-buffer and pipeline clock gates, and their clock pins toggle at the gates'
+enable rates, not at 2 GHz.
+
+Causes and what can recover them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Macro clocks.** The kit's view of ``fakeram_32x46`` charges 1.345 pJ on each rise and each
+fall of the clock pin, whatever ``ce_in`` is, so each macro draws 2.69 mW from its clock at
+1 GHz, 21.52 mW for the eight. That is 99.8% of the macros' internal power. On the workload,
+``ce_in`` is high in 40.4% and 41.6% of the cycles for slice 0 of threads 0 and 1, 25.2% and
+26.7% for slice 1 and 1.9% for slices 2 and 3 (the activity of run 014). Commits of a binary64
+result write two slices and vector results four, and restores read slices 0 and 1. A clock gate
+in front of each macro, enabled by its chip enable, leaves 17.7% of the edges, 3.81 mW, and
+recovers about 17.7 mW. The macros' 11.36 mW of stated power and 1.03 mW of leakage are fixed by
+the limits and the view.
+
+**Registers.** Their internal power is mostly their clock pins. 95% of them are gated already;
+the 422 on the free clock draw 0.54 mW, and 183 of those, whose outputs change in fewer than 1%
+of the cycles (configuration, recovery, flags and port records), draw 0.23 mW. Gating them would
+recover at most 0.2 mW and add gate enables to the error-to-hold path, so it is not done.
+
+**Clock tree.** 484 buffers draw 2.45 mW, two thirds of it in their wires. The gates sit at the
+leaves, so the trunk runs every cycle. Gating nearer the root would need a common enable for
+whole units, which the pipeline does not have. Not done.
+
+**Hold buffers.** 2,878 hold buffers draw 0.38 mW: scan links 1,508, functional paths 960,
+macro inputs 402, ports 8 (run 013). 558 of them came from the ECO stage's hold round, which
+padded every endpoint to the margin after repairing four pins over the transition limit (review
+finding 54). The ECO stage of this build repairs hold only where it fails after its own repair,
+and then only at the ends that miss (``eco_hold_failing_only``), about 0.07 mW. A scan hold
+buffer switches with its flop in the functional mode too. The chains are stitched by location
+from this build's own placement, as in every release, and shorter links need more hold padding,
+not less.
+
+**Repair buffers, logic and leakage.** Repair and port buffers and logic draw 11.5 mW, mostly
+in switching. Repair sizes every cell for a setup margin of 40 ps at global routing, with LVT and
+SLVT cells where the margin asks, and the routed layout kept 55 to 65 ps at SS. This build gives
+the slack above 10 ps back at global routing (``repair_timing -recover_power``), in smaller cells
+and higher thresholds, which holds leakage and trims switching by a few percent.
+
+The estimate for the build is 54.81 - 17.7 = 37.1 mW, with leakage at most release 1.2's
+1.094 mW. It leaves out the eight gates and any change in the tree that they bring.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+``sram_32x46`` gets a ``clk_gate`` in front of its macro, enabled by the macro's chip enable and
+with ``scan_en`` as its test enable. ``ce_in`` stays connected, so a macro sees the same enable
+at each edge that reaches it, and the function and cycle counts do not change. The layout sizes
+each gate to an RVT ``ICGx4`` (``macro_clock_gate``) and fixes it, before global placement, on
+the first free sites of the row at the macro's clock pin, past the halo, the row-end caps and the
+pin strip, about 4 um from the pin. The gate is kept from repair, which in a first layout made
+all eight SLVT and two of them ``ICGx2``. Its clock pin is an ordinary sink of the register
+tree, balanced with the registers, and the tree builder drives the macro's 25 fF clock pin from
+the gate through a clock buffer of its own, since an ``ICGx4`` alone would give the pin about
+100 ps at SS (review finding 55). The macro clock buffers and ``macro_clock_reach`` of release
+1.2 are not used. The floorplan check of CI holds each gate, fixed and of the named cell, within
+4 um of its macro's pin edge.
+
+The hazards and how each is met:
+
+- **Enable timing.** The gate samples its enable at the rising edge of its own clock pin, which
+  is at register latency, earlier than the macro pin by the gate's and the buffer's delay.
+  ``chip_enable`` is the cone that already reaches ``ce_in``, so it now has to arrive by the
+  gate's setup (about 71 ps for an RVT ``ICGx4`` at SS, 40 ps of data and 30 ps of clock
+  transition) before the register edge, instead of the macro's scaled 70 ps before a later
+  edge. The gate stands at the macro, at the end of the same wire.
+- **Error to hold.** ``c2_write`` carries the hold into every chip enable, so the gate enables are
+  new endpoints of the error-to-hold path. The own check names them as eight groups
+  (``ERROR_HOLD_MACRO_GATES``), one cycle and no exception. A gate enable outside the flags'
+  fan-out fails the check.
+- **Restore and check reads.** Their enables (``rs_read`` on slices 0 and 1, ``ck_read`` on one
+  slice) are terms of the chip enable, so the gate opens for them in the same cycle as before.
+  Initialization writes open all eight.
+- **Scan.** The test enable opens every gate while ``scan_en`` is high, so in shift the macros
+  are clocked every cycle as in 1.2 and are read and written at random from the shifting flops,
+  which the reset sequence then overwrites. The functional mode holds ``scan_en`` low by case
+  analysis. The shift mode leaves it free and times the test enable pins as data.
+- **Hold into the macros.** The tree balances the gate's clock pin with the registers, so the
+  macro pin is later than the registers that launch its inputs by the gate and its buffer, as it
+  was by the ``BUFx12f`` of 1.2. Hold repair pads these inputs as before.
+- **Transition and latency.** ``make macro-clock`` reports each macro's clock latency and
+  transition at SS, the gate's latency and the pin's driver, against the registers that launch
+  its inputs and take its read data. The own clock transition check holds every clock pin,
+  macros included, to 70 ps at SS.
+- **The worst path of run 013.** It ran from ``u_ckpt.u_ram_t0_s0`` to
+  ``u_ckpt.corrected_q[0]``, the read data through the ECC decode, with 61.8 ps to spare. A later
+  macro clock takes from it what it gives to the paths into the macro. The tree's balance puts the
+  macro pin within a gate delay of its capture registers.
+- **Simulation.** The behavioural model of the macro counts its clock edges to plant the upsets
+  of the upset bench (``+fakeram_flip_cycle``), and a gated clock has fewer edges. The build's
+  patch makes the model count the core's cycles on a copy of the benches' clock, from
+  ``+period_ns``, and apply each flip an eighth of a period after its edge. The benches' clock
+  starts low and toggles every half period, and the copy has to match it. A flip then lands after
+  the macro's own edge only in runs without cell delays, as sign-off's and the project's runs are.
+  The own check ``check-macro-model-lp`` runs the flips on the build's RTL, and its selftest shows
+  release 1.1's model failing them on the gated clock. Before reset the gate's latch may hold X,
+  and the four-state check covers the macros' outputs from reset on.
+
+Register clock gating, threshold voltage and hold margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No register gains or loses a gate apart from the macros, and the hold margin stays at 10 ps.
+The scan chains are stitched by location from this build's placement. SLVT cells stay below 32%
+(own check), and leakage must not rise above release 1.2's 1.094 mW at TT, read from sign-off's
+power report (own check ``check-leakage-lp``). Repair after the tree aims at a setup margin of
+25 ps instead of 40 ps, and the recovery after global routing swaps cells up in threshold where
+paths keep more than 10 ps at the estimate. Both hold SLVT cells back where they come in.
+
+Layout and results
+~~~~~~~~~~~~~~~~~~
+
+``make lp-final`` builds the layout with ``flow/settings_1ghz_lp.tcl``, which reads the grade's
+settings and adds the macro clock gate, the read multiplexer padding, the 25 ps repair margin,
+the power recovery and the narrowed ECO hold round. The first routes of the build overflowed most
+in the ECC channel at the height of the gap between slices 1 and 2, where the check-read
+multiplexer of ``u_ctl`` packed itself. Two free sites beside each gate that reads the macros'
+read data (``read_mux_padding``) spread it along the channel (Design review, finding 71).
+
+The table sets the plan against run 017, the layout of the hand-off views. Runs 014 to 016 are the
+layouts before it.
+
+================================  ====================  ==========================================
+Figure                            Plan                  Run 017
+================================  ====================  ==========================================
+Sign-off                          SIGNOFF PASS          PASS, 30 checks
+Power on the workload             At most 47.7 mW,      36.86 mW
+                                  about 37.1 mW
+Macros' Liberty power             3.81 mW clock         4.93 mW (3.85 internal, 1.03 leakage)
+Leakage at TT                     At most 1.094 mW      1.080 mW (SLVT 31.9 uW)
+Setup at SS                       At least 0            +36.2 ps (normalize to CK result)
+Hold at SS and FF, both modes     At least 0            +24.0 ps, +8.7 ps
+Error to hold, worst at SS        One cycle, 38 groups  +134.6 ps; gate enables +164.2 ps or more
+Macro clock pins at SS            At most 70 ps         31.2 to 32.7 ps, within 12.1 ps of the
+                                                        registers that they exchange data with
+Clock tree buffers                About 480             520
+Hold buffers                      Fewer than 2,878      1,780 (none from the ECO)
+SLVT share                        Below 6.1%            4.2% of 57,434
+Static IR drop                    At most 3%            0.86% (6.0 mV)
+First routes, tightest area       Below 96%             4,701 tracks, 92%
+================================  ====================  ==========================================
+
+Of the 17.95 mW saved against release 1.2, 17.71 mW is the macros' clocks, as the plan estimated
+from the enable rates. The rest comes from fewer hold buffers, the smaller tree and the
+recovery. The build is 10.8 mW below the goal, so no other class was taken on. The macro figures
+are estimates, since the macros have a typical-only view and a stated power.

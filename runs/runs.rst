@@ -134,6 +134,47 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 58,924
      - 8,341
 
+   * - `014 <014_lp_first_layout.rst>`_
+     - e48ff59
+     - low-power build, first layout, power check
+     - +65.1 (router)
+     - 0
+     - +9.5 (FF, router)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - `015 <015_lp_power_recovery.rst>`_
+     - 1c9eef9
+     - low-power build with power recovery, power and timing checks
+     - +31.2
+     - 0
+     - +9.5 (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - `016 <016_lp_review_fixes.rst>`_
+     - 7e256da less the read padding
+     - low-power build after the review, power and timing checks
+     - +39.3
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - `017 <017_lp_final.rst>`_
+     - 7e256da
+     - low-power build, final layout, GDS, whole sign-off with record (SIGNOFF PASS)
+     - +36.2
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 57,434
+     - 8,224
+
 Run 006 (error injection, error to hold at three corners and the hand-off views) is on the
 layout of run 005 and has no row of its own: `006 <006_error_injection.rst>`_.
 
@@ -145,3 +186,6 @@ release sign-off run of the ECO configuration with the locked limits compared.
 
 Release 1.2 (`013 <013_1ghz_final.rst>`_) is the 1 GHz grade's layout of run 013. Runs 010 to 013
 are timed at 1,000 ps with the grade's constraints.
+
+Release 1.3 (`017 <017_lp_final.rst>`_) is the low-power build's layout of run 017. Runs 014 to
+017 are timed at 1,000 ps with the grade's constraints.

@@ -31,6 +31,22 @@ floralarch_fpu_1ghz,setup_slack_ns,0.061832
 floralarch_fpu_1ghz,synth_cells,43293
 floralarch_fpu_1ghz,timed_endpoints,41144
 floralarch_fpu_1ghz,wire_length_um,345410
+floralarch_fpu_1ghz_lp,bench_cycles,3400
+floralarch_fpu_1ghz_lp,bench_error_to_replay_cycles,24
+floralarch_fpu_1ghz_lp,bench_issue_to_result_cycles,8
+floralarch_fpu_1ghz_lp,bench_ops_per_cycle,1
+floralarch_fpu_1ghz_lp,cell_area_um2,8223.72
+floralarch_fpu_1ghz_lp,core_area_um2,14020
+floralarch_fpu_1ghz_lp,die_area_um2,14653.4
+floralarch_fpu_1ghz_lp,excepted_endpoints,0
+floralarch_fpu_1ghz_lp,exceptions,1
+floralarch_fpu_1ghz_lp,hold_slack_ns,0.008693
+floralarch_fpu_1ghz_lp,period_ns,1
+floralarch_fpu_1ghz_lp,power_mw,36.8575
+floralarch_fpu_1ghz_lp,setup_slack_ns,0.03616
+floralarch_fpu_1ghz_lp,synth_cells,43179
+floralarch_fpu_1ghz_lp,timed_endpoints,41168
+floralarch_fpu_1ghz_lp,wire_length_um,341711
 floralarch_fpu_eco,bench_cycles,3400
 floralarch_fpu_eco,bench_error_to_replay_cycles,24
 floralarch_fpu_eco,bench_issue_to_result_cycles,8

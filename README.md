@@ -7,7 +7,8 @@ result is checked (port parity, mod-15 residues, predicted parity, control parit
 in an update buffer until the core retires it, and is then committed to a checkpoint of both
 threads' vector registers in eight ECC-protected `fakeram_32x46` macros. On an error the unit
 restores its FPR copy from the checkpoint and replays the failing operation alone. The block
-is hardened flat on ASAP7 at 850 MHz, and as release 1.2 at 1 GHz.
+is hardened flat on ASAP7 at 850 MHz, as release 1.2 at 1 GHz, and as release 1.3 at 1 GHz within
+the 850 MHz part's power.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -25,6 +26,13 @@ of the keep-out, between its writers in the west and the operand registers that 
 specification's floorplan table now gives it.
 
 ## Status
+
+**Release 1.3, the low-power build of the 1 GHz grade, passes sign-off** on the layout of commit
+7e256da (run 017). The whole `signoff run --record` of its configuration gave SIGNOFF PASS (30
+passed) with 36.86 mW on the workload against the goal of 47.7 mW, and its own checks passed.
+At this commit `signoff run --release` of it, `make signoff` from a clean checkout of all four
+releases and `.ci/run` on an idle machine have not run yet. Its figures are in the Release 1.3
+section below.
 
 **Release 1.2, the 1 GHz grade, is signed off** on the layout of commit 054f88d (run 013). The
 whole `signoff run --record` of its configuration gave SIGNOFF PASS (30 passed), `signoff run
@@ -163,6 +171,46 @@ grade times them scaled to each corner as the kit's gates scale (specification, 
 that their read counts 320.5 ps at SS. The review of the plan (findings 44 to 54) is in the review
 table.
 
+## Release 1.3
+
+![Routed layout of the low-power build](doc/images/1ghz_lp_routed.png)
+
+Release 1.3 is release 1.2 built for the power of the 850 MHz part: the same function, cycle
+counts, outline, pins, pin order, corners, constraints and limits, and at most 47.7 mW on the
+bench's workload (specification, Release 1.3: the low-power build). Its sources are release
+1.1's with the patches of lp/: a clock gate in front of each checkpoint macro, enabled by the
+macro's chip enable (`lp/rtl.patch`), and a macro model whose upset hook counts the core's cycles,
+since the macro's own clock is gated (`lp/tb.patch`). `make lp-final` builds it with
+flow/settings_1ghz_lp.tcl in its own folder, and `make GRADE=1ghz_lp TARGET` or `make lp-TARGET`
+runs any grade target on it. The figures are from run 017 ([run 017](runs/017_lp_final.rst)) on
+the layout of commit 7e256da; the layouts before it are runs [014](runs/014_lp_first_layout.rst),
+[015](runs/015_lp_power_recovery.rst) and [016](runs/016_lp_review_fixes.rst).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed | 017 |
+| Power | at most 47.7 mW on the workload at 1.0 ns | 36.86 mW (release 1.2: 54.81 mW, release 1.1 at 850 MHz: 47.70 mW); the macros' Liberty power 22.64 to 4.93 mW | 017 |
+| Leakage | at most release 1.2's 1.094 mW at TT (own check) | 1.080 mW, SLVT cells 31.9 uW of it | 017 |
+| Clock | 1.0 GHz, setup at SS | +36.2 ps, worst from `u_fma.nr_magnitude[147]` to `u_fma.ck_result[54]` | 017 |
+| Hold | at SS and FF in both modes | +24.0 ps (SS), +8.7 ps (FF), the same in shift | 017 |
+| Port budgets, electrical limits | as release 1.2 | met; no pin over a limit in the read-back | 017 |
+| Clock transition | 70 ps at SS on every clock pin, macros included (own check) | worst 58.3 ps (tree buffer), macro pins 31.2 to 32.7 ps | 017 |
+| Macro clocks | gates in the tree, balanced with the registers | RVT `ICGx4` 4.1 um from each pin, sink of the tree, `BUFx12f` at the pin; macro pins 8.7 to 12.1 ps after their launching registers and within 7.0 ps of their capturing ones (`make lp-macro-clock`) | 017 |
+| Error-to-hold path | one cycle at 1.0 ns, gate enables named, no exception | +134.6 ps (SS), +388.9 (TT), +524.8 (FF), 2,677 endpoints in 38 groups; gate enables +164.2 ps or more at SS | 017 |
+| IR drop | at most 3% | 0.86% (6.0 mV) (estimate: typical-only macro view) | 017 |
+| Die, pins | release 1.0's outline, ports, pins and pin order | 14,653 um2; frozen against release 1.0's routed DEF, and the abstract equal to release 1.0's | 017 |
+| Equivalence | the layout's netlist against the build's RTL | proved by sign-off (equiv and rtl) | 017 |
+| Bench goals | 1.0, 8, at most 24 | 1, 8, 24 | 017 |
+| Coverage, mutants | 90%; 85% and 70% | 99.8% lines, 99.7% branches; 28 of 30 with the upset bench (26 of 30 alone), 20 of 20 control | 017 |
+| SLVT share | at most 32% | 4.2% (2,406 of 57,434) (release 1.2: 6.1%) | 017 |
+| Hold buffers | | 1,780: scan 864, functional 621, macros 289, ports 6; 1,292 from the tree stage, 488 from global routing, none from the ECO (release 1.2: 2,878, of them 558 from its ECO) | 017 |
+| Utilization, cells | | 63.0%, 57,434 placed cells, 43,179 after synthesis | 017 |
+| First routes | congestion mended at its cause | 4,701 tracks, tightest 92% (run 016: 5,521, 96% in the ECC channel) | 017 |
+| Dead cells, scan, campaign | none; every chain; injections | 0; 8 chains of 8,131 flops; 13 gate-level injections recovered | 017 |
+
+The plan's review (findings 55 to 70) and the study of the first routes (71 and 72) are in the
+review table.
+
 ## What is closed and what is open
 
 Closed:
@@ -206,6 +254,17 @@ Closed in release 1.2 (runs 010 to 013):
 - The ECO's hand-off makes no longer redefine rules, and `make signoff` prints no overriding
   recipe.
 
+Closed in release 1.3 (runs 014 to 017):
+
+- The low-power build's plan and its review, the macro clock gates in the tree, the power
+  recovery, sign-off at 36.86 mW, own checks and hand-off views in views/release_1_3/.
+- The 70 ps clock transition has an own check that fails on any clock pin over it, macros
+  included (seen to fail on a planted netlist), and releases 1.0 to 1.3 pass it.
+- The ECO's hold round of the low-power build repairs only ends that miss (on release 1.2's
+  routed database with its settings: 2 cells instead of 560).
+- The error-to-hold check names the macros' address pins in every release, and the macro gate
+  enables in the low-power build.
+
 Open:
 
 - Release 1.0 escapes that release 1.1 keeps: a normalize shift amount that loses no ones, or
@@ -226,9 +285,13 @@ Open:
 - Paths through the macros, their power and the IR drop rest on the typical-only fakeram
   view and are estimates; the grade scales that view to its corners, releases 1.0 and 1.1 derate
   it by 10%. The DRC deck ran on 36 of the die's 150 windows.
-- Sign-off's electrical check passed run 012 with a macro clock pin at 74.9 to 75.8 ps against
-  the 70 ps clock limit, which only the hand-off read-back listed. The read-back leaves its count
-  to sign-off and does not fail on it.
+- Sign-off's electrical check holds clock pins to the 120 ps data limit only. The own clock
+  transition check now fails on any clock pin over 70 ps; run 012's layout, with its 75.8 ps
+  macro clock pin, was not rebuilt to show it.
+- Release 1.3: the macro model's upset hook counts cycles from the benches' clock period and
+  lands its flips after the macro's edge only in runs without cell delays. The pin strips beside
+  the macro columns hold no cells in this flow (finding 72). The comment in `ckpt_array` that the
+  hold stays out of the address cone is wrong (finding 69), and stays in release 1.0's source.
 - The grade's first routes overflow 4,554 tracks, cleared by the router's passes; its tightest
   area is the ECC channel at 96%, and neither a wider stack gap nor a wider channel was kept (run
   011).
@@ -250,13 +313,13 @@ says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of the sources, bench, mutants and coverage, the model's tests, the four-state reset, upset and retire-in-rollback checks, the update buffer's unit testbench, a short error-injection campaign and its selftest, the flow through global placement with its checks, the own checks' selftests, the equivalence proof and the early sign-off, the same for release 1.1's sources, and the 1 GHz grade through global placement with its proof and early sign-off; `.ci/run` runs it as `make -j 6 --output-sync=target ci THREADS=4` |
+| `make ci` | The test command: sign-off of the sources, bench, mutants and coverage, the model's tests, the four-state reset, upset and retire-in-rollback checks, the update buffer's unit testbench, a short error-injection campaign and its selftest, the flow through global placement with its checks, the own checks' selftests, the equivalence proof and the early sign-off, the same for release 1.1's sources, and the 1 GHz grade and its low-power build through global placement with their proofs and early sign-offs; `.ci/run` runs it as `make -j 6 --output-sync=target ci THREADS=4` |
 | `make place` | Synthesis, floorplan, power grid, scan swap, placement, scan stitching, hold tree, detailed placement |
 | `make final` | The rest of the layout: clock tree, routing, ECO, fill, GDS, the routed picture and the pin map |
 | `make handoff` | GDS, netlist, SPEF, LEF abstract, Liberty at SS, TT and FF, the SDC of each mode and the error-to-hold reports |
 | `make handoff-read-back` | Each hand-off view read back against the layout |
 | `make handoff-commit-views` | Copies the LEF and Liberty views into views/, which sign-off holds to the rebuilt ones |
-| `make signoff` | Every stage from synthesis, then the whole sign-off run and the own checks, for release 1.0, for the ECO of release 1.1 and for the 1 GHz grade |
+| `make signoff` | Every stage from synthesis, then the whole sign-off run and the own checks, for release 1.0, for the ECO of release 1.1, for the 1 GHz grade and for its low-power build |
 | `make own-checks` | Scan shift through every chain, four-state reset, upsets, the retire-in-rollback proof, SLVT share, error-to-hold report |
 | `make campaign`, `make campaign-gates` | The error-injection campaign on the RTL, and its injections on the routed netlist |
 | `make hold-classes` | Hold buffers and the worst hold slack by path class |
@@ -277,6 +340,11 @@ says which tool runs each step.
 | `make grade-place`, `make grade-final` | The grade's layout: any target of the flow with `grade-` before it runs on the grade's folder, constraints (constraints/1ghz), settings (flow/settings_1ghz.tcl) and cells |
 | `make grade-handoff`, `make grade-commit-views` | The grade's hand-off views, and its LEF and Liberty into views/release_1_2/ |
 | `make signoff-1ghz`, `make own-checks-1ghz` | The grade's whole sign-off run and own checks (scan shift, SLVT share, error-to-hold report at 1.0 ns, dead cells, four-state reset, upsets, retire-in-rollback proof, gate-level campaign, hand-off read-back) |
+| `make lp-source`, `make lp-final` | Release 1.3: the low-power build's sources (release 1.1's with lp/'s patches) and layout; `make lp-TARGET` runs any grade target on its folder and settings (flow/settings_1ghz_lp.tcl) |
+| `make lp-handoff`, `make lp-commit-views` | Its hand-off views, and its LEF and Liberty into views/release_1_3/ |
+| `make signoff-1ghz-lp`, `make own-checks-1ghz-lp` | Its whole sign-off run and own checks (the grade's, with the macro gate enables in the error-to-hold check, the macro model's flips and the leakage bound) |
+| `make lp-macro-clock`, `make lp-hold-classes`, `make lp-cell-breakdown` | Its macro clock pins against their registers, hold buffers by class, and cells by the stage that added them |
+| `make check-clock-transition` | Transition at every clock pin at SS, macros included, against 70 ps (`OWN_DEF`) |
 | `make grade-start` | The 850 MHz layouts of releases 1.0 and 1.1 timed at 1.0 ns with no repair, by path class (run 010) |
 | `make check-dead-outputs` | Cells that drive nothing in a netlist (`OWN_NETLIST`), with unused outputs of used cells listed apart |
 
