@@ -175,3 +175,24 @@ Liberty within 0.68 ps, no pin over a limit); the abstract's outline, pins and p
 release 1.0's; the macro model's flips; and leakage 1.0796 mW against 1.094 mW from this run's
 power report. The leakage check failed once in the first pass, which ran before the sign-off had
 written its report, and passed when run after it.
+
+Release
+-------
+
+``signoff run signoff/floralarch_fpu_1ghz_lp.toml --release`` (folder ``so_lp_release``) on the
+same layout, with the locked limits compared, gave SIGNOFF PASS with 31 checks passed and the
+record 18 of 18 within 2% of this run's. Sign-off's rtl check passed in both runs with 3 of its
+24,931 compare points (``u_fma.ck_norm_parity[0]``, ``[1]`` and ``u_fma.ck_round_parity[0]``)
+resting on 20,000 random cycles instead of a proof; the clean rebuild of release 1.0 shows the
+same for 4 of 24,494 points, among them the same parity registers. Its equiv check, which proves
+the final netlist equal to the synthesized one, gave no such note.
+
+``.ci/run`` in a clean clone of commit f345697 with an empty HOME, alone on the machine, passed in
+1,029 s (17 min 9 s), with the build's flow through global placement, its proof and its early
+sign-off in it (``ci-lp``).
+
+``make signoff`` from a clean checkout of commit f345697 rebuilt releases 1.0, 1.1, 1.2 and this
+build from synthesis in 168 minutes. The four final DEF files equal byte for byte those built on
+this machine before the flow changes of this release (1.0, 1.1 and 1.2) and this run's (1.3). Each
+configuration gave SIGNOFF PASS with its record compared (30, 31, 31 and 31 checks), every set of
+own checks passed, and the checkout was left with no file changed.

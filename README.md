@@ -27,12 +27,17 @@ specification's floorplan table now gives it.
 
 ## Status
 
-**Release 1.3, the low-power build of the 1 GHz grade, passes sign-off** on the layout of commit
+**Release 1.3, the low-power build of the 1 GHz grade, is signed off** on the layout of commit
 7e256da (run 017). The whole `signoff run --record` of its configuration gave SIGNOFF PASS (30
-passed) with 36.86 mW on the workload against the goal of 47.7 mW, and its own checks passed.
-At this commit `signoff run --release` of it, `make signoff` from a clean checkout of all four
-releases and `.ci/run` on an idle machine have not run yet. Its figures are in the Release 1.3
-section below.
+passed) with 36.86 mW on the workload against the goal of 47.7 mW, `signoff run --release` of it
+passed with the locked limits compared (SIGNOFF PASS, 31 passed, record 18 of 18), and its own
+checks passed. `make signoff` from a clean checkout of commit f345697, beside the locked files,
+rebuilt all four layouts (the final DEF files of releases 1.0, 1.1, 1.2 and 1.3 equal byte for
+byte to those built before) and gave SIGNOFF PASS for release 1.0 (30 passed), the ECO of
+release 1.1 (31), the grade (31) and the low-power build (31), each with its record compared and
+its own checks passed, in 168 minutes with no overriding recipe. `.ci/run` passed in a clean
+clone of commit f345697 with an empty HOME, alone on an idle machine, in 1,029 s. Its figures are
+in the Release 1.3 section below.
 
 **Release 1.2, the 1 GHz grade, is signed off** on the layout of commit 054f88d (run 013). The
 whole `signoff run --record` of its configuration gave SIGNOFF PASS (30 passed), `signoff run
@@ -288,6 +293,9 @@ Open:
 - Sign-off's electrical check holds clock pins to the 120 ps data limit only. The own clock
   transition check now fails on any clock pin over 70 ps; run 012's layout, with its 75.8 ps
   macro clock pin, was not rebuilt to show it.
+- Sign-off's rtl check rests 3 of the low-power build's 24,931 compare points (the normalize and
+  rounding parity registers of CK) on 20,000 random cycles instead of a proof, as it does for 4
+  points of release 1.0; its equiv check proves the final netlist equal to synthesis.
 - Release 1.3: the macro model's upset hook counts cycles from the benches' clock period and
   lands its flips after the macro's edge only in runs without cell delays. The pin strips beside
   the macro columns hold no cells in this flow (finding 72). The comment in `ckpt_array` that the
