@@ -1,4 +1,4 @@
-# Commands and messages of the place-and-route tool that the ECO stage (flow/eco_apply.tcl) relies on.
+# Commands and messages of the place-and-route tool that the ECO stages (flow/eco_apply.tcl, flow/metal_eco.tcl) rely on.
 
 # A trial that is taken back with all that it changed
 proc eco_trial_begin {} {
@@ -12,6 +12,12 @@ proc eco_trial_undo {} {
 # Hold repair on the ends that miss only, so that the 1.0 paths that meet keep their buffers
 proc eco_repair_hold {margin} {
     repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+# Detailed routing of a metal-only ECO: antennas are cured by metal bridges alone, since the router's
+# default cure may add a repeater cell
+proc eco_detailed_route_metal {report} {
+    detailed_route -output_drc $report -verbose 1 -bridge_antennas
 }
 
 # Lines of the router's log: first-route overflow, tightest area, nets rerouted, a pin without access,
