@@ -467,3 +467,88 @@ port.write_record_thread in both of its cases and failed, and no other site diff
 in 257 cases (port.west_kind 7, port.write_kind 8, port.write_tag 9, commit.mask 5, the other 19
 sites 12 each), and no other site did. The write-stage data upset met by a restore
 (port.write_restore) stops the 1.0 unit with FIR bit 11 in all twelve cases.
+
+
+Release 1.4
+-----------
+
+Release 1.4 frees the entry of a transfer that failed its write-stage check while checker 10 is
+masked, once the retire of that entry is dropped. The campaign bench takes the unit model of the
+release's top-level bench, and the patch ``metal_eco/tb.patch`` adds the same case twice, once as an
+upset and once through the ports alone, so that it also runs on a netlist.
+
+Cases
+~~~~~
+
+* Upset site ``port.write_masked``: checker 10 is masked (CHECK_MASK 0x0400) and one bit of a load's
+  data is upset in its write stage. No flag rises, MASKED counts the failed check, and the load's
+  retire is dropped. Traffic of both threads at a trail of 14 then keeps the buffer as full as the
+  core's count allows. After it has drained, an injected multiplier error recovers with checker 10
+  still masked. The accepted outcome is ``5``, a recovery by the injected checker with no rollback and
+  no stop. The site's row stands in ``tests/cases/campaign/upset_outcomes_metal_eco.txt``, which the
+  release's targets join to the release 1.1 table.
+* Masked write-stage case (``MASKED`` lines of the log): the same sequence with the load port masked
+  as well (CHECK_MASK 0x0404) and the load sent with bad data parity. It passes when the injected
+  error recovered with the state equal to the model, no checkstop came, the drop freed one entry and
+  the buffer was full at a write edge after it. It runs after the checkstop causes in every seed, in
+  the gate-level part, and alone with ``+part=masked``.
+
+Running
+~~~~~~~
+
+The targets stand in ``metal_eco/checks.mk`` and run on the release's sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Target
+     - Runs
+     - Output
+   * - ``campaign-metal-eco``
+     - As ``campaign-eco``, with the release's site, and the masked write-stage case of each seed must
+       pass
+     - ``build/floralarch_fpu_1ghz_lp_metal_eco/checks/campaign/full``
+   * - ``campaign-metal-eco-short``
+     - As ``campaign-eco-short``, with the same additions
+     - ``.../campaign/short``
+   * - ``campaign-metal-eco-on-1.3``
+     - The release's bench on release 1.3's RTL, ``port.write_masked`` alone (two cases a seed) and
+       the masked write-stage case. The site must fail in every case and nothing else may, and the
+       case must fail
+     - ``.../campaign/on_1.3``
+   * - ``campaign-gates-metal-eco``
+     - The gate-level part on ``METAL_ECO_NETLIST`` (``final.v`` of the release by default): one
+       injection at each checker, one sticky injection and the masked write-stage case
+     - ``.../campaign/gates``
+
+Results
+~~~~~~~
+
+``make campaign-metal-eco-short`` passed. In each of seeds 1 and 2 the 36 injections recovered as in
+release 1.1, ``port.write_masked`` gave ``5`` in both cases, and the masked write-stage case recovered
+with error to replay of 23 cycles, one freed entry and a full buffer at 5 write edges after the drop.
+Of the 274 upset cases, 239 were detected, 32 had no effect and 3 were the accepted escapes at the
+normalize shift and the rounding increment.
+
+``make campaign-metal-eco`` failed at one site. Its 360 injections, 30 at each of checkers 0 to 10 and
+14, recovered with the state equal to the model, and every checkstop case passed. Of the 1,644 upset
+cases, 1,440 were detected, 189 had no effect and 15 were accepted escapes (normalize shift 6,
+rounding increment 9). ``port.write_masked`` gave ``5`` in all 12 cases, and the masked write-stage
+case passed in all six seeds. ``port.write_restore`` gave ``10r>stop13`` in 4 of its 12 cases, where
+the table accepts ``10r`` alone. In these cases the write-stage recovery discarded the FMADD before the
+injection had acted, so the one-shot injection acted on the replayed FMADD of the other thread while
+the rollback was still armed, and the unit stopped with a second failure as the model predicted. The
+site does the same on release 1.3's RTL with release 1.3's bench, in 8 of 48 cases (seeds 1 to 8, six
+cases each, ``+part=upset +site=port.write_restore``), so the miss lies in the scenario's timing and
+predates this release. It stays a listed miss, and the table is unchanged.
+
+``make campaign-metal-eco-on-1.3`` found ``stop12`` in all four cases of ``port.write_masked`` on
+release 1.3's RTL: the stale entry let the core's full count overflow the buffer. The masked
+write-stage case failed in both seeds with FIR bit 12.
+
+The routed netlist of the release did not exist yet. ``campaign-gates-metal-eco`` ran on the release's
+synthesized netlist (``METAL_ECO_NETLIST=build/floralarch_fpu_1ghz_lp_metal_eco/1_synth.v``): all 13
+injections recovered or stopped as specified, and the masked write-stage case passed. On release 1.3's
+synthesized netlist the same run stopped the unit in the masked write-stage case, and the 13
+injections passed.

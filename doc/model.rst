@@ -215,6 +215,21 @@ for the write stage, error to replay for checker 14 is 24 cycles, and so the tes
 decides which items the later E discards, which record wins when flags of several items
 meet in one cycle, and when MASKED counts.
 
+Release 1.4
+-----------
+
+``Unit(release="1.4")`` is release 1.1 with one change. Under a masked checker 10, a retire with
+good port parity that matches no entry while its thread holds an entry with bad control parity is
+dropped, as in 1.1, and in 1.4 every entry with bad control parity, of either thread, is freed
+with it. In 1.1 such an entry stays valid while the core counts it free, so a later write can
+overflow the buffer (bit 12) and a later restore can meet the entry (bit 11). CHECK_MASK, the
+reader duty of six cycles and everything else are those of 1.1.
+
+The RTL frees the entries at the end of the retire's C2, and frees nothing when that C2 is the E
+of a recovery. That retire is discarded and sent again, so the testbench leaves it out until
+then, as for any discarded work. A recovery between the failing write and its retire still meets
+the entry, in 1.4 as in 1.1.
+
 Test inputs
 -----------
 
@@ -389,15 +404,28 @@ and C2 control not voted). Each was caught. In a first round one of them, a flag
 recorded when the same transfer also checkstops, was not caught, and a test was added for
 it.
 
+``tests/test_model_unit_1_4.py`` tests release 1.4 on the two traces of the protocol check
+(Protocol check, Release 1.4). With two entries, the write that follows the dropped retire
+overflows the buffer in 1.1 (FIR bit 12 and no record) and is written in 1.4, where both later
+retires commit. A load parity error after the dropped retire stops 1.1 with bits 2 and 11, while
+1.4 recovers and commits the load sent again. For the hold in C2, a vector result to VR20 fails
+its write stage, a load parity error of the other thread discards its retire, and the restore
+leaves the entry alone. The retire sent again is dropped, which frees the entry in 1.4 and leaves
+the next write to overflow in 1.1. Further tests cover the mask and reader rule of 1.4, a
+recovery before the retire, which still stops 1.4 with bit 11, a write-stage failure with
+checker 10 unmasked, the free of a bad entry of the other thread, and a retire with bad port
+parity under masked checkers 1 and 10, which frees nothing. With the free switched off the tests
+of 1.4 fail, which the suite asserts.
+
 Result of the last run (Python 3.11.7, pytest 9.2.0, NumPy 2.4.6, ``math.fma`` from Python
 3.13.5)::
 
     $ python3 -m pytest -q tests
-    227 passed in 65.40s (0:01:05)
+    239 passed in 70.01s (0:01:10)
 
 Not run: the datapath and top-level testbenches against these files, which is the job of
 the simulator runs, and any comparison of the update-buffer and write-order rules of the
-model, or of its release 1.1 checks, with the RTL in simulation. ``math.fma`` does not cover flags, the directed modes or binary32, which
+model, or of its release 1.1 and 1.4 checks, with the RTL in simulation. ``math.fma`` does not cover flags, the directed modes or binary32, which
 rest on the exact reference alone.
 
 Regenerating

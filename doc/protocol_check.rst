@@ -637,7 +637,8 @@ Beyond the points listed for release 1.0, the 1.1 models leave out:
 * a flipped VR number or tag in the west write stage, for which the data case stands,
 * under a masked checker 10, a failure with a flipped thread copy or after another event, and
   everything after the dropped retire (the core counts the item as committed while its entry
-  stays valid, until a later recovery with checker 10 on rolls the thread back),
+  stays valid, until a later recovery with checker 10 on rolls the thread back). The 1.4 runs
+  take this up (Release 1.4),
 * a second upset of a C2 word before it is written again, which is uncorrectable, the
   CORRECTED count, and the raw word that a checkpoint read returns,
 * the copies of the load-or-vector bit in the west port register, because a first copy that
@@ -657,3 +658,153 @@ The 1.1 models follow these readings, which the interface specification does not
   restore uses stops the unit, as in a rollback by a retire.
 * The packet that fails its write-back check still takes a slot at its WB edge, so a west
   write at the same edge needs a second free entry. The core's count already includes it.
+
+Release 1.4
+-----------
+
+Release 1.4 frees the entry that a dropped retire used to leave behind (specification, Release
+1.1, What stays open). With checker 10 masked, a retire in C1 with good port parity that matches
+no entry while its thread holds an entry with bad control parity is dropped as before, and the
+drop is now registered into C2 (``retire_drop``). Unless the hold is up in that cycle, every valid
+entry with bad control parity then reads as free to every reader of the valid bits and is cleared
+at the end of C2, the edge at which a committed retire frees its entry. If the hold is up,
+nothing is freed, and the retire sent again after the recovery is dropped again.
+
+Both models hold a constant ``RELEASE_1_4``, false in the files as they stand, so the release 1.0
+and 1.1 runs give the counts above. ``make -C murphi model-1.4`` copies both models to
+``BUILD_1_4`` (default ``../build/murphi_1_4``) with ``RELEASE_1_1`` and ``RELEASE_1_4`` set and
+runs them. ``make -C murphi variants-1.4`` builds there the variant ``DROP_LEAKS`` of each model
+and fails unless both give a counterexample.
+
+Changes
+~~~~~~~
+
+The 1.4 run keeps checker 10 masked from reset. With checker 10 unmasked no retire is dropped,
+so release 1.4 behaves as 1.1 and the 1.1 run covers it. With the constant set the models change
+as follows.
+
+* Events. The first event is a west write that fails its write-stage check with a flipped data
+  bit, or an upset of the tag or register field of an entry. One fault of another checker may
+  follow at any time, before or after the retire: a packet, port or completion parity error, or
+  in ``pipeline.m`` a write-back check. Update-buffer parity faults are masked, and upsets of the
+  write-order mask and of the commit register make no bad entry, so the run leaves them out.
+* Dropped retire. In ``pipeline.m`` the drop travels with the retire into C2. There the bad
+  entries are freed ahead of the C1 match and the writes of the cycle, which therefore see them
+  free. The core counts the item as committed. In cycle E the retire is discarded with the rest
+  and sent again. In ``messages.m`` the drop and the free are one step.
+* Restore. A recovery for another cause rolls no thread back for a bad entry, since checker 10 is
+  masked. A restore that meets a bad entry before its retire stops the unit with FIR bit 11.
+  This is the weakness that release 1.4 keeps, and it needs the second fault.
+* Entry count. In ``pipeline.m`` the core counts its entries from the items written and not
+  committed, not from the unit's valid bits. The two differ only while an entry has leaked.
+  ``messages.m`` counted this way already.
+
+The properties are those of release 1.1 with three changes. A thread whose write never reached
+the checkpoint (a masked write-stage failure, or a bad entry whose retire was dropped) is left
+out of the data properties, because masking checker 10 gives up that data. The ownership check
+skips an entry whose item the core counts as committed, so that a leaked entry, which only the
+variant has, runs on to what the unit does with it. A checkstop is allowed for a restore that
+meets a bad entry before its retire. Overflow, protocol errors, a checkstop after one event and
+the liveness property are checked as before.
+
+``cover`` properties added to copies of the 1.4 ``pipeline.m`` were each reached: a hold in the
+C2 of a dropped retire (in 69,876 states), a restore after a drop had freed the entry (73,020), a
+full buffer after a drop (389,104), every item retired after a drop (48,768), and a drop in C2
+after a restore that left the bad entry out of the overlay (161,021).
+
+Variant
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Broken rule
+     - Failure
+   * - ``DROP_LEAKS`` (pipeline)
+     - A dropped retire frees nothing, as in releases 1.1 to 1.3
+     - Update-buffer overflow after a masked write-stage failure, with no other fault
+   * - ``DROP_LEAKS`` (messages)
+     - As above
+     - Checkstop on a restore that meets the leaked entry: a load fails its write stage, its
+       retire is dropped, and a packet error follows. With four threads rumur may report a tag
+       upset of an entry in place of the load
+
+Results
+~~~~~~~
+
+We ran ``make -C murphi model-1.4`` and ``variants-1.4`` with ``THREADS=4`` (rumur
+2025.02.02), on a machine shared with other jobs. After the change ``make -C murphi model`` and
+``model-1.1`` gave the counts of the tables above, state for state (637 s and 680 s), and
+``variants`` and ``variants-1.1`` a counterexample for every variant (278 s and 604 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Release
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``messages.m``
+     - 1.4
+     - 5,610,292
+     - 10,425,721
+     - 103 s
+     - no error
+   * - ``pipeline.m``
+     - 1.4
+     - 7,170,380
+     - 8,472,576
+     - 180 s, liveness included
+     - no error
+
+With generation and compilation ``model-1.4`` took 331 s and ``variants-1.4`` 44 s. Both variants
+gave a counterexample. The pipeline one came after 12,287 states in that run, and after 449,519
+states when built with one thread, which gives the trace below.
+
+Counterexample
+~~~~~~~~~~~~~~
+
+The pipeline variant built with one thread reports the trace below, and
+``tests/cases/formal/masked_write_leak.txt`` holds it cycle by cycle as trace A. With more
+threads rumur may report another trace of the same failure. Cycles count from the first
+handshake, CHECK_MASK has bit 10 set, and the model has two entries.
+
+* Cycle 0: CKRD of thread 0, and load L0 of thread 0 to FPR 0, tag 0, accepted. A vector result
+  V1 of thread 1 to VR0, tag 0, is accepted in cycle 1.
+* Cycle 2: L0 fails its write-stage check on a data bit. It is written to FPR 0 and to an entry
+  with inverted control parity, with no flag. Its retire R0 is held off by the CKRD and accepted
+  in cycle 3, together with a vector result V0 of thread 0 to VR0 that takes tag 0 again.
+* Cycle 4: R0 matches nothing in C1 and is dropped. The retire of V1 is accepted.
+* Cycle 5: R0 is in C2, and the core counts L0's entry free at the end of the cycle. V0 is
+  written at that edge.
+* Releases 1.1 to 1.3: L0's entry and V1's fill the buffer, so V0 overflows it. Checkstop from
+  cycle 6 with FIR bit 12 and no record.
+* Release 1.4: L0's entry is cleared at the end of cycle 5 and V0 takes it. Both retires commit,
+  with no checkstop and no recovery.
+
+With the unit's 12 entries the overflow needs twelve live entries besides the leaked one. The
+case file also gives trace B, from a copy of the variant with three entries, where no overflow
+can happen. There the dropped retire is followed by a load parity error, and the restore meets
+L0's entry (FIR bits 2 and 11) in releases 1.1 to 1.3 and finds it freed in 1.4. With the parity
+error one cycle earlier, E falls in the C2 of the dropped retire, nothing is freed, and 1.4 stops
+with bit 11 as well.
+
+What is left out
+~~~~~~~~~~~~~~~~
+
+Beyond the points listed for releases 1.0 and 1.1, the 1.4 models leave out:
+
+* release 1.4 with checker 10 unmasked as a run of its own, and a CFGW that changes CHECK_MASK
+  during a run,
+* a masked write-stage failure with a flipped thread copy or after another event, and two bad
+  entries at once. The free of a bad entry of the other thread is tested on the reference model
+  only,
+* update-buffer data parity faults under the mask, and the MASKED count,
+* in ``pipeline.m``, a failing west write whose retire meets the hold in C2 and is freed after
+  the recovery. Every writer there targets FPR 0, so the restore always meets that entry. An
+  entry with a register upset stays out of the overlay, and its retire is dropped and frees it
+  after the restore (the last cover above). In ``messages.m`` a vector result to VR16 does the
+  same.

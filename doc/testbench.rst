@@ -339,3 +339,137 @@ neighbouring mutants (the even bound 158, and the bit forced low).
 Sign-off's own analysis now proves that the mutant of the rollback term in the commit register's
 load enable changes no output, and replaces it in the draw. The assertion ``a_no_retire_rollback``
 and ``check-retire-in-rollback`` still state the same property.
+
+
+Release 1.4
+-----------
+
+The testbench of release 1.4 is release 1.3's bench with the patch ``metal_eco/tb.patch``. Release
+1.4 frees the entry of a transfer that failed its write-stage check while checker 10 is masked,
+when the retire of that entry is dropped. The bench follows it in its unit model and adds one run.
+
+Design, unit model
+~~~~~~~~~~~~~~~~~~
+
+A retire that is dropped under a masked checker 10 frees, at the end of its C2, every entry that had
+bad control parity in its C1, the same edge at which a matched retire frees its own entry, and commits
+nothing. The core counts its item as retired. The FPR copy keeps the transfer's data until the next
+restore, which writes the checkpoint's value there, so the model takes that FPR from the restore
+without comparing it with its copy. A retire accepted in E-2 to E is discarded with the rest of the
+work, so a drop whose C2 falls in E frees nothing.
+
+Runs
+~~~~
+
+``+test=masked_write`` runs six cases, each after a reset, with the load port and the update
+buffer masked (CHECK_MASK 0x0404) and one load sent with bad data parity. The load passes its port
+register, fails its write stage without a flag and leaves an entry with bad control parity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Case
+     - Stimulus
+     - Checks
+   * - 1
+     - The load sits among 32 operations with their loads and 8 vector results of both threads at a
+       trail of 14, so the core holds the buffer at the 12 entries that its count allows. After the
+       traffic has drained, an injected multiplier error recovers at a trail of 2 with checker 10
+       still masked, followed by the read-back.
+     - The drop freed the load's entry, the buffer was full at a write edge after the drop, one
+       recovery, no checkstop
+   * - 2
+     - The load's retire at a trail of 2 is dropped, and an injected multiplier error of the other
+       thread, on an operation accepted at least eight cycles after the load, recovers with checker
+       10 still masked.
+     - The drop freed the entry before E, one recovery, no checkstop
+   * - 3
+     - At a trail of 4 the load's retire falls in E-2 of an injected multiplier error on an operation
+       accepted one cycle after the load, so the hold meets the drop in C2.
+     - Nothing freed, the restore meets the entry and the unit stops with FIR bit 11, E = a+8
+   * - 4
+     - Checker 10 is unmasked before the load's retire (trail 14), and an injected multiplier error
+       of the other thread comes first.
+     - Its recovery rolls the load's thread back, and the load is sent again and commits
+   * - 5
+     - Trace A of the protocol model's counterexample (``tests/cases/formal/masked_write_leak.txt``):
+       ten loads and one vector result of the other thread hold entries at a trail of 40, the failed
+       load to F0 retires one cycle after its write, and a vector result to VR0 accepted with that
+       retire is written at the edge where the drop frees the load's entry.
+     - The retire in a+3, one drop, whose own edge wrote the twelfth entry, no checkstop
+   * - 6
+     - Trace B: the failed load to F0 retires in a+2, and a vector result to VR0 with bad data parity
+       in a+3 recovers with checker 3 in the cycle after the drop's C2. The trace's second fault is
+       a load parity error, which the masked load port would hide.
+     - E right after the drop's C2, one recovery, no checkstop
+
+``+masked_case=N`` runs case N alone. The core model now takes a retire trail for a single item
+(40, 1 or 0 above). Case 3 is the variant of trace B with E in the drop's C2, and case 4 gives the
+restore rollback that the config run no longer reaches. In the config run the dropped retire now
+frees the load's entry, so the injected error that follows recovers without a rollback. The run
+requires no restore rollback and exactly one drop that freed an entry, in place of one restore
+rollback. Its program and cycle counts are those of release 1.3 (2,896 cycles, 2,901 with seed 5).
+
+The update buffer's unit bench drives the new ``c1_drop`` input and adds three cases: a drop with
+the hold in C2 keeps both poisoned entries, a drop without the hold frees the poisoned entries of
+both threads while a WB write takes a freed entry at the same edge, and an entry written in the
+drop's C1 is kept. In the upset bench's write run, the two cases of case 17 with the update buffer
+masked now expect the injected multiplier error to recover without a rollback, with FIR bit 5 alone
+and FPR 3 restored to the checkpoint's zero, before the vector is sent again.
+
+Results
+~~~~~~~
+
+All runs were made in the simulator on the sources of ``make GRADE=1ghz_lp_metal_eco grade-source``,
+and on release 1.3's RTL with the same bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Release 1.3 RTL
+     - Release 1.4 RTL
+   * - ``masked_write`` case 1, seeds 1 to 20
+     - Checkstop in cycles 158 to 216, FIR bit 12
+     - Pass, buffer full at 4 to 36 write edges after the drop
+   * - ``masked_write`` case 2, seeds 1 to 20
+     - Checkstop in cycles 75 to 89, FIR bits 11 and 5
+     - Pass
+   * - ``masked_write`` case 5 (trace A), seeds 1 to 20
+     - Checkstop in cycle 62, FIR bit 12
+     - Pass, the drop's edge wrote the twelfth entry
+   * - ``masked_write`` case 6 (trace B), seeds 1 to 20
+     - Checkstop in cycle 54, FIR bits 11 and 3
+     - Pass
+   * - ``masked_write`` cases 3 and 4, seeds 1 to 20
+     - Pass
+     - Pass
+   * - The twelve sign-off runs of release 1.3
+     - Pass with release 1.3's bench
+     - Pass, with the same cycle counts
+   * - Upset bench, the six sign-off runs
+     - Case 17 fails twice (the write run)
+     - Pass
+
+The FIR bits on release 1.3 were read from the unit's register in a separate run, because the bench
+stops comparing at the first unexpected checkstop. In case 5 on release 1.4 the unit's buffer held
+12 entries, the leaked one included, in the drop's C2, and took the vector result's write there
+without an overflow. In 3 of the 20 seeds of case 1 the drop's own edge wrote the freed entry into
+an otherwise full buffer. ``make check-masked-write-on-1.3`` repeats the refusal of cases 1, 2, 5
+and 6 on release 1.3's RTL, and ``make check-unit-update-buffer-metal-eco-selftest`` shows the unit
+bench failing on a copy of the buffer whose dropped retire frees its entries under the hold. That
+copy also fails case 3 of ``masked_write`` in all 20 seeds (no checkstop). The bench builds in
+Verilator 5.046, where all thirteen runs of the release's design.json pass.
+
+What is not checked
+~~~~~~~~~~~~~~~~~~~
+
+* A drop with two entries of bad control parity in the buffer. Both are freed, and the retire of the
+  second then matches no entry, which the unit stops as an unknown retire. No run has it, and the
+  model would report a retire that finds no entry.
+* A recovery while the buffer is full. The core model sends discarded work again one item at a time
+  and would wait for a free that only a later replayed retire gives, so case 1 lets the traffic drain
+  before the injected error.
+* A change of CHECK_MASK between a dropped retire's C1 and its C2.

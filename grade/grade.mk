@@ -16,9 +16,12 @@ GRADE_BUILD = build/$(GRADE_DESIGN)
 GRADE_SRC = $(GRADE_BUILD)/src
 GRADE_PATCH_DIRS_1ghz = grade
 GRADE_PATCH_DIRS_1ghz_lp = grade lp
+GRADE_PATCH_DIRS_1ghz_lp_spares = grade lp
+GRADE_PATCH_DIRS_1ghz_lp_metal_eco = grade lp metal_eco
 GRADE_PATCHES = $(foreach folder,$(GRADE_PATCH_DIRS_$(GRADE)),$(sort $(wildcard $(folder)/*.patch)))
 GRADE_VIEWS_1ghz = views/release_1_2
 GRADE_VIEWS_1ghz_lp = views/release_1_3
+GRADE_VIEWS_1ghz_lp_metal_eco = views/release_1_4
 GRADE_VIEWS = $(GRADE_VIEWS_$(GRADE))
 GRADE_SDC_DIR = constraints/1ghz
 GRADE_RTL_FILES = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
@@ -33,14 +36,20 @@ GRADE_VARIABLES = BUILD=$(GRADE_BUILD) SIGNOFF_CONFIG=signoff/$(GRADE_DESIGN).to
                   UNIT_PICTURE=doc/images/$(GRADE)_placed_units.png PIN_MAP=$(GRADE_BUILD)/pin_map.rst \
                   HOLD_CLASSES_REPORT=$(GRADE_BUILD)/reports/hold_classes.rst CELL_BREAKDOWN=runs/cell_breakdown_$(GRADE).rst
 GRADE_VARIABLES_1ghz_lp = ERROR_HOLD_MACRO_GATES=1
+GRADE_VARIABLES_1ghz_lp_spares = ERROR_HOLD_MACRO_GATES=1 DEAD_OUTPUTS_OPTIONS="--spare-prefix spare_"
+GRADE_VARIABLES_1ghz_lp_metal_eco = ERROR_HOLD_MACRO_GATES=1 DEAD_OUTPUTS_OPTIONS="--spare-prefix spare_"
 GRADE_VARIABLES += $(GRADE_VARIABLES_$(GRADE))
+# Bench runs that a release adds to the sign-off's list. Sign-off takes at most 12, so release 1.4's masked
+# checker-10 run takes the place of the reset test's second seed.
+GRADE_DESIGN_OPTIONS_1ghz_lp_metal_eco = --drop-run '+test=reset +seed=4' --extra-run '+test=masked_write'
+GRADE_DESIGN_OPTIONS = $(GRADE_DESIGN_OPTIONS_$(GRADE))
 grade_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_VARIABLES)
 
 .PHONY: grade-source
 
 grade-source: $(GRADE_SRC)/design.json
 
-$(GRADE_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) $(GRADE_PATCHES) design.json eco/design.py \
+$(GRADE_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) $(GRADE_PATCHES) design.json eco/design.py grade/grade.mk \
                                        grade/design.py)
 	@rm -rf $(GRADE_SRC)
 	@mkdir -p $(GRADE_SRC)
@@ -48,7 +57,7 @@ $(GRADE_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) $
 	@for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
 	python3 eco/design.py --design design.json --source $(GRADE_SRC) --output $(GRADE_SRC)/design_1_1.json
 	python3 grade/design.py --design $(GRADE_SRC)/design_1_1.json --period-ns $(GRADE_PERIOD_NS) \
-	    --sdc $(GRADE_SDC_DIR)/func.sdc --output $@
+	    --sdc $(GRADE_SDC_DIR)/func.sdc $(GRADE_DESIGN_OPTIONS) --output $@
 
 # grade-synth, grade-floorplan, grade-place, grade-cts, grade-route, grade-final, grade-handoff and the rest
 grade-%: grade-source

@@ -32,12 +32,12 @@ WRITE_BACK = 14
 PACKET_CHECKERS = (ISSUE_PARITY, OPERAND_PARITY, MULTIPLIER_RESIDUE, ADDER_RESIDUE,
                    NORMALIZE_PARITY, ROUND_PARITY, CONTROL_PARITY)
 
-RELEASES = ("1.0", "1.1")
-CHECK_MASK_BITS = {"1.0": 0x7FF, "1.1": 0x47FF}
+RELEASES = ("1.0", "1.1", "1.4")
+CHECK_MASK_BITS = {"1.0": 0x7FF, "1.1": 0x47FF, "1.4": 0x47FF}
 
 # Cycles from an older packet's handshake to the first load or vector result to its FPR
 WRITER_CYCLES = 8
-READER_CYCLES = {"1.0": 5, "1.1": 6}
+READER_CYCLES = {"1.0": 5, "1.1": 6, "1.4": 6}
 
 # Check-bit rows of the (39,32) Hsiao code, as in the RTL's encoder
 HSIAO_ROWS = (0x00003FFF, 0x007FC01F, 0x0F83C1E1, 0x719C4E22, 0xB664B244, 0xDAA91488,
@@ -203,7 +203,7 @@ class Unit:
 
     Each call acts at once, so a caller that needs the interface's cycle rules makes its
     calls in the order in which the items take effect and leaves out discarded work until
-    it is sent again. release selects the behaviour of release 1.0 or of release 1.1.
+    it is sent again. release selects the behaviour of release 1.0, 1.1 or 1.4.
     """
 
     def __init__(self, ub_depth=11, release="1.0"):
@@ -311,6 +311,8 @@ class Unit:
         if not matches:
             if port_good and not own_bad:
                 self._stop(PROTOCOL)
+            if port_good and self.release == "1.4":
+                self._drop_frees()
             return False
 
         # With checker 10 masked, a double match commits the OR of the entries and frees both
@@ -625,6 +627,11 @@ class Unit:
         if self._full():
             self._stop_with(fired, entry.thread, entry.tag)
         self.ub.append(entry)
+
+    def _drop_frees(self):
+        """A retire dropped under a masked checker 10 frees every entry with bad control parity,
+        of both threads, in its C2, where the core counts its entry free."""
+        self.ub = [e for e in self.ub if e.control_good]
 
     def _flags(self, points, natural):
         """Flags of one item after injection and masks. Returns the unmasked checkers."""

@@ -1,5 +1,6 @@
 BUILD ?= ../build/murphi
 BUILD_1_1 ?= ../build/murphi_1_1
+BUILD_1_4 ?= ../build/murphi_1_4
 RUMUR ?= rumur
 CC ?= cc
 THREADS ?= 4
@@ -23,8 +24,11 @@ VARIANTS_1_1 = messages:WRITE_STAGE_NO_ROLLBACK messages:WRITE_STAGE_FROM_TRANSF
                pipeline:WRITE_STAGE_NO_ROLLBACK pipeline:WRITE_STAGE_GOOD_PARITY \
                pipeline:OLD_COMMIT_REGISTER
 
-.PHONY: model variants model-1.1 variants-1.1 clean
-.PRECIOUS: $(BUILD_1_1)/%.m
+# Rules of release 1.4, whose models keep checker 10 masked
+VARIANTS_1_4 = messages:DROP_LEAKS pipeline:DROP_LEAKS
+
+.PHONY: model variants model-1.1 variants-1.1 model-1.4 variants-1.4 clean
+.PRECIOUS: $(BUILD_1_1)/%.m $(BUILD_1_4)/%.m
 
 # Generate, compile and run one model. The log is kept only when rumur finds no error.
 define verify
@@ -81,5 +85,20 @@ $(BUILD_1_1)/%.log: $(BUILD_1_1)/%.m
 variants-1.1:
 	$(call variants,$(BUILD_1_1),$(VARIANTS) $(VARIANTS_1_1),RELEASE_1_1)
 
+# RELEASE 1.4
+model-1.4: $(MODELS:%=$(BUILD_1_4)/%.log)
+
+$(BUILD_1_4)/%.m: %.m
+	@mkdir -p $(BUILD_1_4)
+	sed -e "s/^  RELEASE_1_1: false;/  RELEASE_1_1: true;/" -e "s/^  RELEASE_1_4: false;/  RELEASE_1_4: true;/" $< > $@
+	@grep -q "^  RELEASE_1_1: true;" $@
+	@grep -q "^  RELEASE_1_4: true;" $@
+
+$(BUILD_1_4)/%.log: $(BUILD_1_4)/%.m
+	$(verify)
+
+variants-1.4:
+	$(call variants,$(BUILD_1_4),$(VARIANTS_1_4),RELEASE_1_1 RELEASE_1_4)
+
 clean:
-	rm -rf $(BUILD) $(BUILD_1_1)
+	rm -rf $(BUILD) $(BUILD_1_1) $(BUILD_1_4)

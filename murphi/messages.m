@@ -16,6 +16,9 @@ const
   WRITE_STAGE_FROM_TRANSFER: false; -- 1.1: that rollback restarts at the failing transfer
   WRITE_STAGE_GOOD_PARITY: false; -- 1.1: a failing west write keeps good control parity
   OLD_COMMIT_REGISTER: false;    -- 1.1: C2 takes no check bits, so an upset word is written as it is
+  RELEASE_1_4: false;            -- checker 10 masked, a dropped retire frees the bad entries
+  DROP_LEAKS: false;             -- 1.4: a dropped retire frees nothing, as in 1.1 to 1.3
+  MASKED_10: RELEASE_1_4;        -- checker 10 masked from reset
   CORRUPT: ITEMS + 1;            -- data changed by an upset
 
 type
@@ -38,7 +41,7 @@ type
   alone_t: enum { FREE, NEXT_ALONE, ALONE };
   upset_t: enum { NO_UPSET, TAG_UPSET, REG_UPSET, THREAD_UPSET, WRITE_FAILED };
   write_fail_t: enum { NO_FAIL, FAIL_DATA, FAIL_THREAD, FAIL_MASKED };
-  stop_t: enum { NO_STOP, SECOND_FAILURE, OTHER_THREAD_STOP, RESTORE_STOP, PROTOCOL_STOP };
+  stop_t: enum { NO_STOP, SECOND_FAILURE, OTHER_THREAD_STOP, RESTORE_STOP, PROTOCOL_STOP, MASKED_ENTRY_STOP };
   event_t: 0..2;
 
   item_t: record
@@ -213,12 +216,19 @@ begin
   return value;
 end;
 
+-- Entry left valid after its retire was dropped, which the core no longer counts
+function leaked(e: ub_index_t): boolean;
+begin
+  if e >= ub_count then return false; end;
+  return program[ub[e].thread][ub[e].data - 1].progress = DONE;
+end;
+
 function matches(t: thread_t; tag: tag_t): ub_count_t;
 var count: ub_count_t;
 begin
   count := 0;
   for e: ub_index_t do
-    if e < ub_count then
+    if e < ub_count & !leaked(e) then
       if ub[e].thread = t & ub[e].tag = tag then
         count := count + 1;
       end;
@@ -475,9 +485,12 @@ end;
 
 -- FAULT BUDGET
 -- One fault or upset, then one more fault while recovery is armed or an entry is bad.
--- A masked write-stage failure is the only event of its run.
+-- A masked write-stage failure is the only event of its run. With checker 10 masked from
+-- reset the first event is a masked write-stage failure or an entry upset, and one fault
+-- of another checker may follow at any time.
 function may_fault(): boolean;
 begin
+  if MASKED_10 then return events = 1 & !SINGLE_FAULT; end;
   if exists t: thread_t do lost[t] end then return false; end;
   if events = 0 then return true; end;
   return events = 1 & !SINGLE_FAULT & (armed != DISARMED | extra_armed
@@ -588,7 +601,7 @@ begin
   for e: ub_index_t do
     if e < ub_count & bad(e) then bad_thread := ub[e].thread; end;
   end;
-  if class != ARMED_ROLLBACK & !OLD_RESTORE & !isundefined(bad_thread) then
+  if class != ARMED_ROLLBACK & !OLD_RESTORE & !MASKED_10 & !isundefined(bad_thread) then
     from := 0;
     for j := ITEMS - 1 to 0 by -1 do
       if program[bad_thread][j].progress != DONE then from := j; end;
@@ -617,7 +630,9 @@ begin
       if !isundefined(used) then
         if bad(used) then
           phase := CHECKSTOP;
-          if class = ARMED_ROLLBACK & ub[used].thread != victim.thread then
+          if MASKED_10 & !leaked(used) then
+            stop := MASKED_ENTRY_STOP;
+          elsif class = ARMED_ROLLBACK & ub[used].thread != victim.thread then
             stop := OTHER_THREAD_STOP;
           else
             stop := RESTORE_STOP;
@@ -650,7 +665,8 @@ ruleset f: ub_index_t; fail: write_fail_t do
                   & is_west(program[flight[f].thread][flight[f].index].kind))
       end
     & (fail != NO_FAIL -> (RELEASE_1_1 & is_west(program[flight[f].thread][flight[f].index].kind)
-                           & may_fault() & (fail = FAIL_MASKED -> events = 0)))
+                           & (MASKED_10 ? (fail = FAIL_MASKED & events = 0)
+                                        : (may_fault() & (fail = FAIL_MASKED -> events = 0)))))
   ==>
   var t: thread_t; i: index_t; kind: kind_t; r: reg_t; victim: ref_t;
   begin
@@ -721,20 +737,32 @@ endruleset;
 -- The commit register may take an upset. Its check bits make the word correctable at
 -- the restore, and thread, register and mask are voted, so only the old register writes
 -- it wrongly. With checker 10 masked a retire that meets the bad entry of a masked
--- write-stage failure is dropped, and the run ends there.
+-- write-stage failure is dropped, and the 1.1 run ends there. In the 1.4 run the core
+-- counts the item committed, and the bad entries are freed.
 ruleset upset: boolean do
   rule "unit commits retire"
     phase = RUN & retiring_count > 0
-    & (upset -> (RELEASE_1_1 & events = 0))
+    & (upset -> (RELEASE_1_1 & events = 0 & !MASKED_10))
   ==>
-  var t: thread_t; i: index_t; found: boolean; count: ub_count_t; hit_bad: boolean;
+  var t: thread_t; i: index_t; found: boolean; count: ub_count_t; hit_bad: boolean; done: boolean;
   begin
     t := retiring[0].thread;
     i := retiring[0].index;
     assert forall j: index_t do j >= i | program[t][j].progress = DONE end "retire out of program order";
     count := retire_matches(t, tag_of(i));
     hit_bad := exists e: ub_index_t do takes_retire(e, t, tag_of(i)) & bad(e) end;
-    if lost[t] & count = 0 & bad_entry_of(t) then
+    done := false;
+    if MASKED_10 & count = 0 & bad_entry_of(t) then
+      lost[t] := true;
+      if !DROP_LEAKS then
+        for e: ub_index_t do
+          if ub_count > UB_DEPTH - 1 - e then
+            if bad(UB_DEPTH - 1 - e) then free_entry(UB_DEPTH - 1 - e); end;
+          end;
+        end;
+      end;
+      done := true;
+    elsif lost[t] & count = 0 & bad_entry_of(t) then
       phase := DROPPED;
     elsif count > 1 | hit_bad | (count = 0 & bad_entry_of(t)) then
       recover(ARMED_ROLLBACK, retiring[0], true);
@@ -756,6 +784,10 @@ ruleset upset: boolean do
           free_entry(e);
         end;
       end;
+      done := true;
+    end;
+
+    if done then
       drop_retiring();
       program[t][i].progress := DONE;
       if upset then events := 1; end;
@@ -829,7 +861,7 @@ begin
 end;
 
 rule "update-buffer parity error on the oldest retire"
-  phase = RUN & may_fault() & retiring_count > 0
+  phase = RUN & may_fault() & retiring_count > 0 & !MASKED_10
 ==>
 begin
   events := events + 1;
@@ -854,7 +886,7 @@ endruleset;
 -- conflict to the oldest load or vector result to FPR 0 of its port
 ruleset kind: kind_t do
   rule "upset of the write-order mask"
-    is_west(kind) & phase = RUN & events = 0
+    is_west(kind) & phase = RUN & events = 0 & !MASKED_10
     & exists f: ub_index_t do f < flight_count & program[flight[f].thread][flight[f].index].kind = kind end
   ==>
   var victim: ref_t; found: boolean;
@@ -904,7 +936,7 @@ invariant "each entry owned by one item"
       -> exists e: ub_index_t do e < ub_count & ub[e].thread = t & ub[e].tag = tag_of(i) & ub[e].data = i + 1 end
   end end
   & forall e: ub_index_t do
-    e < ub_count -> (matches(ub[e].thread, ub[e].tag) = 1
+    (e < ub_count & !leaked(e)) -> (matches(ub[e].thread, ub[e].tag) = 1
                      & (program[ub[e].thread][ub[e].data - 1].progress = WRITTEN
                         | program[ub[e].thread][ub[e].data - 1].progress = RETIRING))
   end;
@@ -919,19 +951,22 @@ invariant "FPR copy equals the architected state"
 invariant "a stale FPR copy only after two faults"
   forall t: thread_t do stale[t] -> events = 2 end;
 
+-- The item of a dropped retire never reaches the checkpoint, so with checker 10 masked
+-- a thread that lost a write is left out.
 invariant "checkpoint with entries equals the architected state"
   phase != CHECKSTOP ->
-  forall t: thread_t do forall r: reg_t do forall s: slice_t do
+  forall t: thread_t do (!MASKED_10 | !lost[t]) -> forall r: reg_t do forall s: slice_t do
     overlay(t, r, s) = golden(t, r, s, false)
   end end end;
 
 invariant "checkpoint equals the retired program"
-  forall t: thread_t do forall r: reg_t do forall s: slice_t do
+  forall t: thread_t do (!MASKED_10 | !lost[t]) -> forall r: reg_t do forall s: slice_t do
     checkpoint[t][r][s] = golden(t, r, s, true)
   end end end;
 
 invariant "no checkstop on a single fault or upset"
   phase = CHECKSTOP -> events = 2;
 
+-- With checker 10 masked a restore between a bad entry's write and its retire meets it
 invariant "checkstop only on a second failure or a bad entry of the other thread"
-  phase = CHECKSTOP -> (stop = SECOND_FAILURE | stop = OTHER_THREAD_STOP);
+  phase = CHECKSTOP -> (stop = SECOND_FAILURE | stop = OTHER_THREAD_STOP | stop = MASKED_ENTRY_STOP);

@@ -23,6 +23,9 @@ const
   WRITE_STAGE_NO_ROLLBACK: false; -- 1.1: a write-stage failure rolls no thread back
   WRITE_STAGE_GOOD_PARITY: false; -- 1.1: a failing west write keeps good control parity
   OLD_COMMIT_REGISTER: false;    -- 1.1: C2 takes no check bits, so an upset word is written as it is
+  RELEASE_1_4: false;            -- checker 10 masked, a dropped retire frees the bad entries in C2
+  DROP_LEAKS: false;             -- 1.4: a dropped retire frees nothing, as in 1.1 to 1.3
+  MASKED_10: RELEASE_1_4;        -- checker 10 masked from reset
   CORRUPT: ITEMS + 1;            -- data changed by an upset
 
 type
@@ -50,7 +53,7 @@ type
   issue_pick_t: enum { PICK_NONE, PICK_OP64, PICK_OP32, PICK_FPRRD, PICK_CKRD };
   upset_t: enum { NO_UPSET, TAG_UPSET, REG_UPSET, THREAD_UPSET, WRITE_FAILED };
   write_fail_t: enum { NO_FAIL, FAIL_DATA, FAIL_THREAD, FAIL_MASKED };
-  stop_t: enum { NO_STOP, SECOND_FAILURE, OTHER_THREAD_STOP, RESTORE_STOP, PROTOCOL_STOP };
+  stop_t: enum { NO_STOP, SECOND_FAILURE, OTHER_THREAD_STOP, RESTORE_STOP, PROTOCOL_STOP, MASKED_ENTRY_STOP };
   event_t: 0..2;
 
   item_t: record
@@ -83,6 +86,7 @@ type
     index: index_t;
     slot: slot_t;                -- set in C1
     fault: class_t;
+    drop: boolean;               -- dropped in C1 under a masked checker 10
   end;
 
   entry_t: record
@@ -201,15 +205,38 @@ begin
   return count;
 end;
 
+-- Entry left valid after its retire was dropped, which the core no longer counts
+function leaked(e: slot_t): boolean;
+begin
+  if isundefined(ub[e].thread) then return false; end;
+  return program[ub[e].thread][ub[e].data - 1].progress = DONE;
+end;
+
 function matches(t: thread_t; tag: tag_t): slot_count_t;
 var count: slot_count_t;
 begin
   count := 0;
   for e: slot_t do
-    if !isundefined(ub[e].thread) then
+    if !isundefined(ub[e].thread) & !leaked(e) then
       if ub[e].thread = t & ub[e].tag = tag then count := count + 1; end;
     end;
   end;
+  return count;
+end;
+
+-- Entries as the core counts them, one for each item written and not committed
+function counted_entries(): slot_count_t;
+var count: 0..THREADS*ITEMS;
+begin
+  count := 0;
+  for t: thread_t do
+    for i: index_t do
+      if program[t][i].progress = WRITTEN | program[t][i].progress = RETIRING then
+        count := count + 1;
+      end;
+    end;
+  end;
+  if count > UB_DEPTH then return UB_DEPTH; end;
   return count;
 end;
 
@@ -349,11 +376,13 @@ end;
 
 -- CORE COUNTING OF ENTRIES
 -- Entries in use at the edge that ends cycle now+y, from the writes and frees
--- the core has already scheduled.
+-- the core has already scheduled. The valid bits equal the core's own count unless a
+-- dropped retire leaves its entry behind, which needs checker 10 masked, so only the 1.4
+-- run counts apart.
 function occupancy(y: offset_t; extra_op: boolean): slot_count_t;
 var count: 0..16;
 begin
-  count := valid_entries();
+  count := (MASKED_10 ? counted_entries() : valid_entries());
   for s: stage_t do
     if is_writer(pipe[s]) & 7 - s <= y then count := count + 1; end;
   end;
@@ -806,7 +835,8 @@ begin
       if bad(e) then bad_thread := ub[e].thread; end;
     end;
   end;
-  if flag.class != RETIRE_ENTRY & flag.class != WRITE_STAGE & !OLD_RESTORE & !isundefined(bad_thread) then
+  if flag.class != RETIRE_ENTRY & flag.class != WRITE_STAGE & !OLD_RESTORE & !MASKED_10
+     & !isundefined(bad_thread) then
     extra_armed := true;
     extra_failed.thread := bad_thread;
     extra_failed.index := oldest_open(bad_thread);
@@ -903,12 +933,15 @@ end;
 -- recovery is armed one more fault may hit any transfer. An upset counts as a
 -- first fault of no class, and one fault may follow it while an entry is bad.
 -- In 1.1 an upset that the write-back or write-stage check finds is a fault too.
+-- With checker 10 masked the first event is a masked write-stage failure or an entry
+-- upset, and one fault of another checker may follow at any time.
 function may_fault(class: class_t): boolean;
 begin
-  if fault = FAULT_UNUSED then return true; end;
+  if MASKED_10 & (class = RETIRE_ENTRY | class = WRITE_STAGE) then return false; end;
+  if fault = FAULT_UNUSED then return !MASKED_10; end;
   if fault = FAULT_ACTIVE then
     return (FAULT_ON_DISCARDED & class = PACKET & fault_class = PACKET)
-           | (fault_class = NO_CLASS & !SINGLE_FAULT & any_bad_entry());
+           | (fault_class = NO_CLASS & !SINGLE_FAULT & (MASKED_10 | any_bad_entry()));
   end;
   return fault = FAULT_REPLAY & events = 1 & !SINGLE_FAULT;
 end;
@@ -1071,11 +1104,17 @@ end;
 ruleset fail: write_fail_t do
   rule "write-stage check fails"
     RELEASE_1_1 & step = STEP_CLOCK & running() & isundefined(flag.class) & fail != NO_FAIL
-    & !isundefined(west2.thread) & !fault_this_cycle() & may_fault(WRITE_STAGE)
-    & (fail = FAIL_MASKED -> fault = FAULT_UNUSED)
+    & !isundefined(west2.thread) & !fault_this_cycle()
+    & (MASKED_10 ? (fail = FAIL_MASKED & fault = FAULT_UNUSED)
+                 : (may_fault(WRITE_STAGE) & (fail = FAIL_MASKED -> fault = FAULT_UNUSED)))
   ==>
   begin
-    take_fault(WRITE_STAGE);
+    if MASKED_10 then
+      fault_pick[WRITE_STAGE] := true;
+      start_upset();
+    else
+      take_fault(WRITE_STAGE);
+    end;
     write_fail := fail;
   end;
 endruleset;
@@ -1101,7 +1140,7 @@ endruleset;
 -- A flipped bit of the write-order mask, or of a field it is built from, shows a
 -- conflict to the load or vector result to FPR 0 accepted in this cycle
 rule "upset of the write-order mask"
-  step = STEP_CLOCK & !checkstop & may_upset() & !order_pick
+  step = STEP_CLOCK & !checkstop & may_upset() & !order_pick & !MASKED_10
   & !fault_pick[LOAD_PORT] & !fault_pick[VEC_PORT]
   & ((!isundefined(load_hold.thread) & !west_ready_vec)
      | (!isundefined(vec_hold.thread) & west_ready_vec & program[vec_hold.thread][vec_hold.index].reg = 0))
@@ -1114,7 +1153,7 @@ end;
 -- A flipped bit of the commit register. Its check bits make it a correctable word, and
 -- thread, register and mask are voted, so only the old register writes it wrongly.
 rule "upset of the commit register"
-  RELEASE_1_1 & step = STEP_CLOCK & !checkstop & may_upset() & !commit_pick
+  RELEASE_1_1 & step = STEP_CLOCK & !checkstop & may_upset() & !commit_pick & !MASKED_10
   & !isundefined(commit2.thread)
 ==>
 begin
@@ -1174,7 +1213,9 @@ begin
           if !isundefined(e) & !checkstop then
             if bad(e) then
               checkstop := true;
-              if !isundefined(rollback_thread) & ub[e].thread != rollback_thread then
+              if MASKED_10 & !leaked(e) then
+                stop := MASKED_ENTRY_STOP;
+              elsif !isundefined(rollback_thread) & ub[e].thread != rollback_thread then
                 stop := OTHER_THREAD_STOP;
               else
                 stop := RESTORE_STOP;
@@ -1253,7 +1294,18 @@ begin
       if !isundefined(pipe[4].thread) then
         assert !(pipe[4].ckrd & pipe[4].thread = t) "checkpoint read meets commit write";
       end;
-      if FREE_AT_C1 then
+      if commit2.drop then
+        -- retire_drop: every entry with bad control parity reads as free from here on
+        -- and is cleared at the end of C2
+        lost[t] := true;
+        if !DROP_LEAKS then
+          for f: slot_t do
+            if !isundefined(ub[f].thread) then
+              if bad(f) then free_slot(f); end;
+            end;
+          end;
+        end;
+      elsif FREE_AT_C1 then
         for s: slice_t do
           if commit2_data.mask[s] then
             checkpoint[t][commit2_data.reg][s] := commit2_data.data;
@@ -1291,7 +1343,9 @@ begin
       count := retire_matches(t, tag_of(i));
       hit_bad := exists f: slot_t do takes_retire(f, t, tag_of(i)) & bad(f) end;
       if commit1.fault = NO_CLASS then
-        if lost[t] & count = 0 & bad_entry_of(t) then
+        if MASKED_10 & count = 0 & bad_entry_of(t) then
+          commit1.drop := true;
+        elsif lost[t] & count = 0 & bad_entry_of(t) then
           -- With checker 10 masked the retire is dropped, and the run ends there
           dropped := true;
         elsif count > 1 | hit_bad | (count = 0 & bad_entry_of(t)) then
@@ -1486,6 +1540,7 @@ begin
       commit1.thread := compl_hold.thread;
       commit1.index := compl_hold.index;
       commit1.fault := NO_CLASS;
+      commit1.drop := false;
       if fault_pick[RETIRE_PORT] then commit1.fault := RETIRE_PORT; end;
       if fault_pick[RETIRE_ENTRY] then commit1.fault := RETIRE_ENTRY; end;
       check_first(compl_hold.thread, compl_hold.index, RETIRE_PORT);
@@ -1559,22 +1614,25 @@ invariant "FPR copy equals the architected state"
 invariant "a stale FPR copy only after two faults"
   forall t: thread_t do stale[t] -> events = 2 end;
 
+-- The item of a dropped retire never reaches the checkpoint, so with checker 10 masked
+-- a thread that lost a write is left out.
 invariant "checkpoint with entries equals the architected state"
   !checkstop ->
-  forall t: thread_t do forall r: reg_t do forall s: slice_t do
+  forall t: thread_t do (!MASKED_10 | !lost[t]) -> forall r: reg_t do forall s: slice_t do
     overlay(t, r, s) = golden(t, r, s, false)
   end end end;
 
 invariant "checkpoint equals the retired program"
-  forall t: thread_t do forall r: reg_t do forall s: slice_t do
+  forall t: thread_t do (!MASKED_10 | !lost[t]) -> forall r: reg_t do forall s: slice_t do
     checkpoint[t][r][s] = golden(t, r, s, true)
   end end end;
 
 invariant "no checkstop on a single fault or upset"
   checkstop -> events = 2;
 
+-- With checker 10 masked a restore between a bad entry's write and its retire meets it
 invariant "checkstop only on a second failure or a bad entry of the other thread"
-  checkstop -> (stop = SECOND_FAILURE | stop = OTHER_THREAD_STOP);
+  checkstop -> (stop = SECOND_FAILURE | stop = OTHER_THREAD_STOP | stop = MASKED_ENTRY_STOP);
 
 invariant "armed until the failed item completes"
   (armed != NO_CLASS & isundefined(restore)) -> !isundefined(failed.thread);
