@@ -14,7 +14,7 @@ DEAD_OUTPUTS_MAX ?= 0
 check-dead-outputs:
 	@mkdir -p $(OWN_DIR)
 	python3 scripts/dead_outputs.py --netlist $(OWN_NETLIST) --top $(DESIGN) --lef $(LEF_FILES) --max $(DEAD_OUTPUTS_MAX) \
-	    --list $(OWN_DIR)/dead_outputs.txt
+	    $(DEAD_OUTPUTS_OPTIONS) --list $(OWN_DIR)/dead_outputs.txt
 
 # A netlist with two cells and a full adder's carry that drive nothing, and one with a cell that no LEF file defines
 DEAD_OUTPUTS_CASES = tests/cases/dead_outputs
@@ -87,8 +87,10 @@ campaign-gates-1ghz: grade-source
 # ALL OWN CHECKS
 # Every check runs even when one fails, and the target fails if any of them did.
 GRADE_OTHER_CHECKS_1ghz_lp = check-macro-model-lp check-leakage-lp
-GRADE_OTHER_CHECKS = check-retire-in-rollback-1ghz campaign-gates-1ghz grade-handoff-read-back check-grade-lef \
-                     $(GRADE_OTHER_CHECKS_$(GRADE))
+GRADE_COMMON_CHECKS = check-retire-in-rollback-1ghz campaign-gates-1ghz grade-handoff-read-back check-grade-lef
+# The spare-cell base has no hand-off views of its own.
+GRADE_COMMON_CHECKS_1ghz_lp_spares = check-retire-in-rollback-1ghz campaign-gates-1ghz
+GRADE_OTHER_CHECKS = $(or $(GRADE_COMMON_CHECKS_$(GRADE)),$(GRADE_COMMON_CHECKS)) $(GRADE_OTHER_CHECKS_$(GRADE))
 
 own-checks-1ghz: grade-source
 	@failed=""; for check in $(GRADE_LAYOUT_CHECKS); do \

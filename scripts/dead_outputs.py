@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--max", type=int, required=True, help="most dead cells that pass")
     parser.add_argument("--show", type=int, default=20, help="dead outputs listed in the log")
     parser.add_argument("--list", help="file for the whole list of dead outputs")
+    parser.add_argument("--spare-prefix", help="instances named so are spare cells, listed apart and not counted")
     args = parser.parse_args()
 
     for path in [args.netlist] + args.lef:
@@ -91,7 +92,7 @@ def main():
     ports = roots(netlist)
 
     # COUNT
-    dead, spare, macro_dead, chain_fed = [], [], [], []
+    dead, spare, macro_dead, chain_fed, spare_cells = [], [], [], [], []
     unknown = Counter()
     cells = macros = 0
     for instance, master in netlist.cells.items():
@@ -100,6 +101,10 @@ def main():
             unknown[master] += 1
             continue
         standard = view["class"] == "CORE"
+        if standard and args.spare_prefix and instance.startswith(args.spare_prefix):
+            spare_cells.append((instance, master))
+            cells += 1
+            continue
         cells += standard
         macros += not standard
         connections = netlist.pins[instance]
@@ -157,6 +162,15 @@ def main():
     print(f"scan flops whose output reaches only the scan chain (not counted): {len(chain_fed)}")
     for instance in chain_fed[:args.show]:
         print(f"chain only {instance} ({netlist.cells[instance]})")
+
+    if args.spare_prefix:
+        spare_masters = Counter(master for _, master in spare_cells)
+        print(f"spare cells (not counted): {len(spare_cells)}"
+              + "".join(f", {count} {master}" for master, count in sorted(spare_masters.items())))
+        for instance, master in spare_cells[:args.show]:
+            print(f"spare {instance} ({master})")
+        if len(spare_cells) > args.show:
+            print(f"... and {len(spare_cells) - args.show} more spares")
 
     cells_dead = len({instance for instance, _, _, _ in dead})
     if cells_dead > args.max:
