@@ -200,6 +200,10 @@ include grade/grade.mk
 # RELEASE 1.3: THE LOW-POWER BUILD OF THE GRADE
 include lp/lp.mk
 
+# RELEASE 1.4: THE SPARE-CELL BASE AND ITS METAL-ONLY ECO
+include spares/spares.mk
+include metal_eco/metal_eco.mk
+
 # The pin map of the integration notes, from the final DEF.
 PIN_MAP = doc/pin_map.rst
 pin-map: $(PIN_MAP)
@@ -241,26 +245,73 @@ $(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICT
 	    openroad -gui -no_splash -exit flow/unit_picture.tcl)
 
 # SIGN-OFF
-# Every stage up to the GDS and the hand-off views, then the sign-off command and the project's own checks,
-# for release 1.0, for the ECO of release 1.1 on its layout, for the 1 GHz grade and for its low-power build.
-# All run even when one fails; a missing check target is a failure too.
-signoff: final handoff
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
-	if $(MAKE) --no-print-directory -n own-checks > /dev/null 2>&1; then \
-	    $(MAKE) --no-print-directory own-checks || status=1; \
-	else \
-	    echo "own-checks: the Makefile has no such target"; status=1; \
-	fi; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-1ghz || status=1; \
-	$(MAKE) --no-print-directory signoff-1ghz-lp || status=1; \
-	exit $$status
+# Every release from synthesis to its hand-off views, then its whole sign-off run and own checks, in three
+# streams side by side: releases 1.0 and 1.1, release 1.2, and releases 1.3 and 1.4, whose layouts each start
+# from the one before. Each stream logs to its own file in build/logs. Every step runs even when another has
+# failed, a missing target fails, and the target fails naming each stream and step that failed.
+#
+# The sign-off runs of releases 1.1, 1.2 and 1.3 hold their layouts to release 1.0's routed DEF, so every
+# stream builds release 1.0's layout under a lock before its first sign-off run, and only the first to get the
+# lock does the work. Release 1.4's runs hold theirs to the layouts before them in the same stream.
+#
+# The whole sign-off runs of the first two streams share a second lock, so that no more than two run at once,
+# for memory. SIGNOFF_SERIAL=1 puts the third stream's runs under it too, one run at a time. The memory in use
+# on the machine is logged each minute.
+SIGNOFF_LOGS = build/logs
+SIGNOFF_THREADS = 8
+SIGNOFF_CORES = 7
+SIGNOFF_SERIAL =
+
+signoff_make = $(MAKE) --no-print-directory -j 1 THREADS=$(SIGNOFF_THREADS)
+signoff_layout_lock = flock $(SIGNOFF_LOGS)/signoff_layout_1_0.lock
+signoff_run_lock = flock $(SIGNOFF_LOGS)/signoff_run.lock
+signoff_serial_lock = $(if $(SIGNOFF_SERIAL),$(signoff_run_lock))
+
+# $(call signoff_step,NAME,COMMANDS): one step of a stream, which goes on when the step fails
+signoff_step = echo "[$$(date +%T)] $(1)"; { $(2); } || { echo "signoff step failed: $(1)"; failed=1; };
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@start=$$(date +%s); \
+	while true; do echo "$$(date +%T) $$(free -m | awk '/^Mem:/ {print $$3}') MB"; sleep 60; done \
+	    > $(SIGNOFF_LOGS)/signoff_memory.log & memory=$$!; \
+	( failed=0; \
+	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
+	  $(call signoff_step,release 1.0 sign-off run,$(signoff_run_lock) signoff run -j $(SIGNOFF_CORES) \
+	      --out build/signoff/$(DESIGN) $(SIGNOFF_CONFIG)) \
+	  $(call signoff_step,release 1.0 own checks,$(signoff_make) own-checks) \
+	  $(call signoff_step,release 1.1 layout,$(signoff_make) eco-handoff) \
+	  $(call signoff_step,release 1.1 sign-off,$(signoff_run_lock) $(signoff_make) signoff-eco) \
+	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_0_1_1.log 2>&1 & stream_1_0=$$!; \
+	( failed=0; \
+	  $(call signoff_step,release 1.2 layout,$(signoff_make) grade-final && $(signoff_make) grade-handoff) \
+	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
+	  $(call signoff_step,release 1.2 sign-off,$(signoff_run_lock) $(signoff_make) signoff-1ghz) \
+	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_2.log 2>&1 & stream_1_2=$$!; \
+	( failed=0; \
+	  $(call signoff_step,release 1.3 layout,$(signoff_make) lp-final && $(signoff_make) lp-handoff) \
+	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
+	  $(call signoff_step,release 1.3 sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-lp) \
+	  $(call signoff_step,release 1.4 base sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-lp-spares) \
+	  $(call signoff_step,release 1.4 ECO sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-lp-metal-eco) \
+	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_3_1_4.log 2>&1 & stream_1_3=$$!; \
+	failed=""; \
+	for stream in 1_0_1_1:$$stream_1_0 1_2:$$stream_1_2 1_3_1_4:$$stream_1_3; do \
+	    log=$(SIGNOFF_LOGS)/signoff_$${stream%%:*}.log; \
+	    if wait $${stream#*:}; then echo "passed: $$log"; \
+	    else echo "FAILED: $$log"; grep "^signoff step failed" $$log; failed="$$failed $$log"; fi; \
+	done; \
+	kill $$memory; \
+	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min, at most $$(sort -n -k2 $(SIGNOFF_LOGS)/signoff_memory.log \
+	    | tail -1 | cut -d' ' -f2) MB of memory in use"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed in$$failed"; exit 1; fi
 
 # CI
 # The whole CI: sign-off of the sources, bench, mutants and coverage, the model's own tests, the
 # four-state reset, upset and retire-in-rollback checks of the RTL, the flow through global placement
 # with its checks, the own checks' selftests, the equivalence proof and the early sign-off of the
-# placed design, then the same for release 1.1, the 1 GHz grade and its low-power build.
+# placed design, then the same for release 1.1, the 1 GHz grade and its low-power build, and release 1.4's
+# patched sources with its checks that need no layout.
 #
 # Under make -j the parts run side by side, and .WAIT splits them in two halves. Two sign-off runs that
 # build mutants once failed side by side with "Text file busy", and ci-early shares its configuration's
@@ -270,7 +321,7 @@ SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback check-unit-update-buffer \
     check-unit-update-buffer-selftest campaign-short campaign-selftest ci-flow check-floorplan-selftest own-checks-selftest \
     check-dead-outputs-selftest check-grade-lef-selftest check-macro-model-lp-selftest check-leakage-lp-selftest ci-equivalence ci-grade \
-    .WAIT ci-eco ci-early ci-lp
+    check-dead-outputs-spares-selftest .WAIT ci-eco ci-early ci-lp ci-metal-eco
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)

@@ -61,8 +61,13 @@ LEAKAGE_CASES = tests/cases/leakage
 
 .PHONY: check-leakage-lp check-leakage-lp-selftest
 
-check-leakage-lp:
+check-leakage-lp: $(LP_SIGNOFF_REPORT)
 	python3 scripts/check_leakage.py --report $(LP_SIGNOFF_REPORT) --max-mw $(LP_LEAKAGE_MAX_MW)
+
+# Only the whole sign-off run writes the report. A report that is missing or older than the layout stops the
+# check here, since it would judge another layout.
+$(LP_SIGNOFF_REPORT): build/$(DESIGN)_$(LP_GRADE)/final.def
+	@echo "FAIL no sign-off report of the low-power build newer than its layout: make signoff-1ghz-lp writes $@"; exit 1
 
 # A report with leakage above the bound and one without the power check must both fail.
 check-leakage-lp-selftest:
