@@ -87,6 +87,8 @@ campaign-gates-1ghz: grade-source
 # ALL OWN CHECKS
 # Every check runs even when one fails, and the target fails if any of them did.
 GRADE_OTHER_CHECKS_1ghz_lp = check-macro-model-lp check-leakage-lp
+GRADE_OTHER_CHECKS_1ghz_lp_spares = check-leakage-lp
+GRADE_OTHER_CHECKS_1ghz_lp_metal_eco = check-leakage-lp
 GRADE_COMMON_CHECKS = check-retire-in-rollback-1ghz campaign-gates-1ghz grade-handoff-read-back check-grade-lef
 # The spare-cell base has no hand-off views of its own.
 GRADE_COMMON_CHECKS_1ghz_lp_spares = check-retire-in-rollback-1ghz campaign-gates-1ghz

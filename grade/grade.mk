@@ -37,7 +37,8 @@ GRADE_VARIABLES = BUILD=$(GRADE_BUILD) SIGNOFF_CONFIG=signoff/$(GRADE_DESIGN).to
                   HOLD_CLASSES_REPORT=$(GRADE_BUILD)/reports/hold_classes.rst CELL_BREAKDOWN=runs/cell_breakdown_$(GRADE).rst
 GRADE_VARIABLES_1ghz_lp = ERROR_HOLD_MACRO_GATES=1
 GRADE_VARIABLES_1ghz_lp_spares = ERROR_HOLD_MACRO_GATES=1 DEAD_OUTPUTS_OPTIONS="--spare-prefix spare_"
-GRADE_VARIABLES_1ghz_lp_metal_eco = ERROR_HOLD_MACRO_GATES=1 DEAD_OUTPUTS_OPTIONS="--spare-prefix spare_"
+GRADE_VARIABLES_1ghz_lp_metal_eco = ERROR_HOLD_MACRO_GATES=1 DEAD_OUTPUTS_OPTIONS="--spare-prefix spare_" \
+                                    ERROR_HOLD_EXTRA_GROUPS=$(GRADE_BUILD)/reports/error_hold_groups.tcl
 GRADE_VARIABLES += $(GRADE_VARIABLES_$(GRADE))
 # Bench runs that a release adds to the sign-off's list. Sign-off takes at most 12, so release 1.4's masked
 # checker-10 run takes the place of the reset test's second seed.

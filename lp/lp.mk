@@ -54,9 +54,10 @@ check-macro-model-lp-selftest: lp-source
 
 # LEAKAGE
 # The build's leakage at TT, from sign-off's power report of its whole run, may not exceed release 1.2's
-# (run 013).
+# (run 013). Release 1.4's base and ECO are held to the same bound, in the make of their own grade.
 LP_LEAKAGE_MAX_MW = 1.094
-LP_SIGNOFF_REPORT = build/signoff/$(DESIGN)_$(LP_GRADE)/report.json
+LP_LEAKAGE_GRADE = $(or $(filter 1ghz_lp_spares 1ghz_lp_metal_eco,$(GRADE)),$(LP_GRADE))
+LP_SIGNOFF_REPORT = build/signoff/$(DESIGN)_$(LP_LEAKAGE_GRADE)/report.json
 LEAKAGE_CASES = tests/cases/leakage
 
 .PHONY: check-leakage-lp check-leakage-lp-selftest
@@ -66,8 +67,8 @@ check-leakage-lp: $(LP_SIGNOFF_REPORT)
 
 # Only the whole sign-off run writes the report. A report that is missing or older than the layout stops the
 # check here, since it would judge another layout.
-$(LP_SIGNOFF_REPORT): build/$(DESIGN)_$(LP_GRADE)/final.def
-	@echo "FAIL no sign-off report of the low-power build newer than its layout: make signoff-1ghz-lp writes $@"; exit 1
+$(LP_SIGNOFF_REPORT): build/$(DESIGN)_$(LP_LEAKAGE_GRADE)/final.def
+	@echo "FAIL no sign-off report of $(DESIGN)_$(LP_LEAKAGE_GRADE) newer than its layout: its whole sign-off run writes $@"; exit 1
 
 # A report with leakage above the bound and one without the power check must both fail.
 check-leakage-lp-selftest:

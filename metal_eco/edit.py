@@ -27,6 +27,7 @@ parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--output", required=True, help="the edit file")
 parser.add_argument("--netlist-out", required=True, help="the base netlist with the edits applied")
 parser.add_argument("--summary", required=True)
+parser.add_argument("--hold-groups", help="a Tcl file of the error-to-hold groups that the change adds")
 parser.add_argument("--golden", help="the patched synthesis, whose register inputs the edited netlist must match")
 parser.add_argument("--seed", type=int, default=7)
 arguments = parser.parse_args()
@@ -372,6 +373,14 @@ lines.append(f"connect {c2_valid_flop} D eco_free_d")
 for instance, pin in moves_to_commit:
     lines.append(f"connect {instance} {pin} {commit_qn}")
 Path(arguments.output).write_text("\n".join(lines) + "\n")
+
+# The hold must still block the commit, now written by the new flop, and it reaches the commit selects
+# through the dropped-retire condition.
+if arguments.hold_groups:
+    Path(arguments.hold_groups).write_text(
+        "# Endpoint groups of release 1.4's metal-only ECO, written by metal_eco/edit.py\n"
+        f"lappend groups ub_commit_write \"update buffer, commit write (C2 commit)\" {{{{^{re.escape(flop)}/D$}}}}\n"
+        "lappend groups ub_select \"update buffer, commit select\" {{^u_ub\\.c2_entry_q\\[\\d+\\](\\$\\S*)?/D$}}\n")
 
 
 # EDITED NETLIST

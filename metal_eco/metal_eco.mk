@@ -9,6 +9,8 @@ METAL_ECO_BASE_FOLDER = build/$(DESIGN)_1ghz_lp_spares
 METAL_ECO_SYNTH = $(METAL_ECO_FOLDER)/1_synth.v
 METAL_ECO_EDITED = $(METAL_ECO_FOLDER)/edited.v
 METAL_ECO_EDIT_REPORT = $(METAL_ECO_FOLDER)/reports/edit.txt
+# The error-to-hold groups that the change adds: the new commit flop and the commit selects
+METAL_ECO_HOLD_GROUPS = $(METAL_ECO_FOLDER)/reports/error_hold_groups.tcl
 METAL_ECO_LIBS = $(foreach vt,R L SL,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz) \
@@ -41,7 +43,7 @@ $(METAL_ECO_EDIT): $(call stamp,$(METAL_ECO_BASE_FOLDER)/final.v $(METAL_ECO_BAS
 	@echo "[metal_eco_edit]"
 	@python3 metal_eco/edit.py --netlist $(METAL_ECO_BASE_FOLDER)/final.v --def $(METAL_ECO_BASE_FOLDER)/final.def \
 	    --liberty $(METAL_ECO_LIBS) --golden $(METAL_ECO_SYNTH) --output $@.new --netlist-out $(METAL_ECO_EDITED) \
-	    --summary $(METAL_ECO_EDIT_REPORT) > $(METAL_ECO_FOLDER)/logs/metal_eco_edit.log 2>&1 \
+	    --summary $(METAL_ECO_EDIT_REPORT) --hold-groups $(METAL_ECO_HOLD_GROUPS) > $(METAL_ECO_FOLDER)/logs/metal_eco_edit.log 2>&1 \
 	    || { tail -25 $(METAL_ECO_FOLDER)/logs/metal_eco_edit.log; exit 1; }
 	@cat $(METAL_ECO_FOLDER)/logs/metal_eco_edit.log
 	@mv $@.new $@
@@ -139,3 +141,17 @@ metal-eco-commit-views: metal-eco-handoff
 	@mkdir -p views/release_1_4
 	cp $(METAL_ECO_FOLDER)/handoff/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(METAL_ECO_FOLDER)/handoff/$(DESIGN)_$(corner).lib) \
 	    views/release_1_4/
+
+# PICTURES
+# The routed ECO, and the spares that it uses drawn alone over the grey layout (their names from the edit file)
+.PHONY: metal-eco-picture metal-eco-grade-picture
+
+METAL_ECO_SPARES_USED = $(METAL_ECO_FOLDER)/reports/spares_used.txt
+
+metal-eco-picture: metal-eco-handoff
+	@awk '$$1 == "connect" && $$2 ~ /^spare_/ {print $$2}' $(METAL_ECO_EDIT) | sort -u > $(METAL_ECO_SPARES_USED)
+	+$(metal_eco_grade_make) metal-eco-grade-picture
+
+metal-eco-grade-picture:
+	+$(grade_make) routed-picture unit-picture PICTURE_INSTANCES=$(GRADE_BUILD)/reports/spares_used.txt \
+	    UNIT_PICTURE=doc/images/$(GRADE)_spares_used.png -o $(GRADE_BUILD)/6_1_fill.odb -o $(GRADE_BUILD)/final.gds

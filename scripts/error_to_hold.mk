@@ -7,6 +7,8 @@ OWN_RULES = $(or $(EXTRACTION_RULES),$(PLATFORM_DIR)/rcx_patterns.rules)
 ERROR_HOLD_CORNERS = ss tt ff
 # 1 where each macro has a clock gate of its own, whose enable the hold must reach too
 ERROR_HOLD_MACRO_GATES ?= 0
+# A Tcl file that appends endpoint groups of a build's own, if any
+ERROR_HOLD_EXTRA_GROUPS ?=
 ERROR_HOLD_LIBS_ss = $(SLOW_LIBS)
 ERROR_HOLD_LIBS_tt = $(OWN_TYP_LIBS)
 ERROR_HOLD_LIBS_ff = $(OWN_FAST_LIBS)
@@ -15,7 +17,8 @@ ERROR_HOLD_LIBS_ff = $(OWN_FAST_LIBS)
 error_to_hold = env LEF_FILES="$(LEF_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) ERROR_HOLD_INPUT=$(1) ERROR_HOLD_SDC=$(2) \
                 ERROR_HOLD_CORNER=$(3) ERROR_HOLD_LIBS="$(4)" ERROR_HOLD_REPORT=$(5) \
                 ERROR_HOLD_START='u_flags.*' ERROR_HOLD_RULES=$(OWN_RULES) ERROR_HOLD_WORK=$(OWN_DIR)/error_to_hold \
-                ERROR_HOLD_SPEF=$(OWN_SPEF) ERROR_HOLD_MACRO_GATES=$(ERROR_HOLD_MACRO_GATES) $(6) timeout 1200 $(LAYOUT) \
+                ERROR_HOLD_SPEF=$(OWN_SPEF) ERROR_HOLD_MACRO_GATES=$(ERROR_HOLD_MACRO_GATES) \
+                ERROR_HOLD_EXTRA_GROUPS=$(ERROR_HOLD_EXTRA_GROUPS) $(6) timeout 1200 $(LAYOUT) \
                 scripts/error_to_hold.tcl
 
 # $(call error_to_hold_corner,CORNER): one corner of the check, its verdict shown; the shell collects the failures

@@ -160,6 +160,11 @@ if {[info exists ::env(ERROR_HOLD_MACRO_GATES)] && $::env(ERROR_HOLD_MACRO_GATES
     }
 }
 
+# A build may name groups of its own in a Tcl file that appends to the list (ERROR_HOLD_EXTRA_GROUPS).
+if {[info exists ::env(ERROR_HOLD_EXTRA_GROUPS)] && $::env(ERROR_HOLD_EXTRA_GROUPS) ne ""} {
+    source $::env(ERROR_HOLD_EXTRA_GROUPS)
+}
+
 # PATH SEARCH
 # Each endpoint needs a timed path, captured one period after launch for setup and at the launch edge for
 # hold; anything else is a false path, a multicycle path or a path delay.
