@@ -47,6 +47,22 @@ floralarch_fpu_1ghz_lp,setup_slack_ns,0.03616
 floralarch_fpu_1ghz_lp,synth_cells,43179
 floralarch_fpu_1ghz_lp,timed_endpoints,41168
 floralarch_fpu_1ghz_lp,wire_length_um,341711
+floralarch_fpu_1ghz_lp_spares,bench_cycles,3400
+floralarch_fpu_1ghz_lp_spares,bench_error_to_replay_cycles,24
+floralarch_fpu_1ghz_lp_spares,bench_issue_to_result_cycles,8
+floralarch_fpu_1ghz_lp_spares,bench_ops_per_cycle,1
+floralarch_fpu_1ghz_lp_spares,cell_area_um2,8360.76
+floralarch_fpu_1ghz_lp_spares,core_area_um2,14020
+floralarch_fpu_1ghz_lp_spares,die_area_um2,14653.4
+floralarch_fpu_1ghz_lp_spares,excepted_endpoints,0
+floralarch_fpu_1ghz_lp_spares,exceptions,1
+floralarch_fpu_1ghz_lp_spares,hold_slack_ns,0.007647
+floralarch_fpu_1ghz_lp_spares,period_ns,1
+floralarch_fpu_1ghz_lp_spares,power_mw,37.007
+floralarch_fpu_1ghz_lp_spares,setup_slack_ns,0.03604
+floralarch_fpu_1ghz_lp_spares,synth_cells,43179
+floralarch_fpu_1ghz_lp_spares,timed_endpoints,41267
+floralarch_fpu_1ghz_lp_spares,wire_length_um,343808
 floralarch_fpu_eco,bench_cycles,3400
 floralarch_fpu_eco,bench_error_to_replay_cycles,24
 floralarch_fpu_eco,bench_issue_to_result_cycles,8
