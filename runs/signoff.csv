@@ -47,6 +47,22 @@ floralarch_fpu_1ghz_lp,setup_slack_ns,0.03616
 floralarch_fpu_1ghz_lp,synth_cells,43179
 floralarch_fpu_1ghz_lp,timed_endpoints,41168
 floralarch_fpu_1ghz_lp,wire_length_um,341711
+floralarch_fpu_1ghz_lp_metal_eco,bench_cycles,3400
+floralarch_fpu_1ghz_lp_metal_eco,bench_error_to_replay_cycles,24
+floralarch_fpu_1ghz_lp_metal_eco,bench_issue_to_result_cycles,8
+floralarch_fpu_1ghz_lp_metal_eco,bench_ops_per_cycle,1
+floralarch_fpu_1ghz_lp_metal_eco,cell_area_um2,8360.76
+floralarch_fpu_1ghz_lp_metal_eco,core_area_um2,14020
+floralarch_fpu_1ghz_lp_metal_eco,die_area_um2,14653.4
+floralarch_fpu_1ghz_lp_metal_eco,excepted_endpoints,0
+floralarch_fpu_1ghz_lp_metal_eco,exceptions,1
+floralarch_fpu_1ghz_lp_metal_eco,hold_slack_ns,0.007646
+floralarch_fpu_1ghz_lp_metal_eco,period_ns,1
+floralarch_fpu_1ghz_lp_metal_eco,power_mw,37.013
+floralarch_fpu_1ghz_lp_metal_eco,setup_slack_ns,0.03447
+floralarch_fpu_1ghz_lp_metal_eco,synth_cells,43340
+floralarch_fpu_1ghz_lp_metal_eco,timed_endpoints,41269
+floralarch_fpu_1ghz_lp_metal_eco,wire_length_um,344846
 floralarch_fpu_1ghz_lp_spares,bench_cycles,3400
 floralarch_fpu_1ghz_lp_spares,bench_error_to_replay_cycles,24
 floralarch_fpu_1ghz_lp_spares,bench_issue_to_result_cycles,8
