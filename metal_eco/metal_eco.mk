@@ -48,7 +48,8 @@ $(METAL_ECO_EDIT): $(call stamp,$(METAL_ECO_BASE_FOLDER)/final.v $(METAL_ECO_BAS
 	@cat $(METAL_ECO_FOLDER)/logs/metal_eco_edit.log
 	@mv $@.new $@
 
-# Against release 1.3's synthesis the edited netlist must differ, at the commit select of every entry.
+# Against release 1.3's synthesis the edited netlist must be refused, with the commit enables of the macros
+# named, which the new commit write register drives.
 metal-eco-edit-selftest:
 	@mkdir -p $(METAL_ECO_FOLDER)/selftest
 	@test -f build/$(DESIGN)_1ghz_lp/1_synth.v || { echo "FAIL no synthesis of release 1.3 (make lp-synth)"; exit 1; }
@@ -57,7 +58,8 @@ metal-eco-edit-selftest:
 	        --netlist-out $(METAL_ECO_FOLDER)/selftest/edited.v --summary $(METAL_ECO_FOLDER)/selftest/edit_summary.txt \
 	        > $(METAL_ECO_FOLDER)/selftest/edit.log 2>&1; then \
 	    echo "edit.py passed the edit against release 1.3's synthesis"; exit 1; fi
-	$(call refused,$(METAL_ECO_FOLDER)/selftest/edit.log,release 1.3's synthesis,"('register'$(comma) 'u_ub.c2_entry_q[0]') differs")
+	$(call refused,$(METAL_ECO_FOLDER)/selftest/edit.log,release 1.3's synthesis,\
+	    "register and macro inputs differ from the patched synthesis" "u_ckpt.u_ram_t0_s3.u_macro'$(comma) 'we_in'")
 
 # PROOFS
 # The edited netlist, and later the routed one, proved register by register against the patched synthesis.
@@ -114,7 +116,7 @@ signoff-1ghz-lp-metal-eco:
 # The grade's own checks on the ECO's folder, with the campaign's masked case on the routed netlist, the
 # routed netlist's proof and the masks that changed from the base's GDS.
 METAL_ECO_OWN_CHECKS = metal-eco-proof-layout metal-eco-masks campaign-gates-metal-eco check-masked-write-on-1.3 \
-                       check-unit-update-buffer-metal-eco
+                       check-unit-update-buffer-metal-eco metal-eco-selftest metal-eco-edit-selftest
 
 own-checks-1ghz-lp-metal-eco:
 	@failed=""; $(metal_eco_grade_make) own-checks-1ghz || failed="$$failed own-checks-1ghz"; \
