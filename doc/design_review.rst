@@ -749,3 +749,150 @@ the first-route overflow of run 016 afterwards.
      - Not changed: the strips are part of release 1.0's floorplan, and narrower strips helped
        at one placement seed only (finding 71).
      - Not applicable. Listed as open.
+
+Release 1.4
+-----------
+
+The plan of release 1.4 (specification, Release 1.4: spare cells and a metal-only ECO) was
+reviewed by a reviewer who had no part in it, against the interface specification, the patched
+RTL, the edit of the first base and its layouts, the spare-cell scripts and the metal-only stage.
+The reviewer worked the cases below through the RTL cycle by cycle, ran the reference model on
+the failing case and on a control upset, timed the first base and its ECO layouts in sessions of
+its own, and read the GDS comparison. It did not run a sign-off or the own checks. Findings 73 to
+86 came from the review, and 87 and 88 from sign-off runs of the base.
+
+It found these cases right: a dropped retire with the hold in its C2, two drops back to back, a
+full buffer with a west and a WB write at the C2 edge, a matched retire of the other thread in the
+next cycle, a drop while a rollback is pending or armed, checker 10 unmasked between C1 and C2, a
+reset in the middle, and an entry written in the drop's C1. For single faults the core's count of
+a free entry at the end of its retire's C2 holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 73
+     - A dropped retire frees the failed transfer's entry and commits nothing, so a later restore
+       brings back the checkpoint's older value of that FPR with no flag, where releases 1.1 to
+       1.3 stopped with bit 11. Shown on the reference model for a failed load and for a control
+       upset followed by an unrelated recovery.
+     - major
+     - Kept, and stated in the specification (Release 1.4, The change) and the integration
+       notes, with the sticky flag that would keep the stop weighed against it. The transfer
+       failed its check, so its data is not trusted, and a masked checker asks the unit to run on.
+     - ``+test=masked_write`` cases 2 and 6 expect the older value after the restore, and the
+       model's tests of trace B.
+   * - 74
+     - Every ECO layout on the first base broke a limit (setup at SS down to -41.6 ps on the
+       commit selects, and up to 21 pins over the 120 ps slew limit), and the metal-only stage
+       only reported it.
+     - major
+     - The stage fails on a path through the changed nets that misses setup at SS or hold at FF,
+       and on any pin over a slew, capacitance or fanout limit. The late dropped-retire term
+       reaches the commit selects through one buffer near its driver and a NOR2 and a buffer for
+       each cluster of three entries, and each entry's gates stand at its commit select flop.
+     - Run 020.
+   * - 75
+     - The mix had one AO21 a group, while the first ECO needed twelve AND-OR terms beside the
+       commit select flops, and drew its spares from 11 groups up to 24 um away. The RVT choice
+       saves little: every added cell costs about 0.18 uW of leakage at TT in RVT and 1.4 uW in
+       LVT, against 14 uW between release 1.3's leakage and its bound.
+     - major
+     - Each group holds two AO21 and two AO31, and every spare logic cell and flop is LVT.
+     - Run 019: 1,068 spares, 1.47 uW at TT. The ECO of run 020 takes its 35 spares from groups
+       at most 13.0 um from their readers.
+   * - 76
+     - The first base moved release 1.3's clock timing: at SS 4,747 of 8,240 clock pins by more
+       than 2 ps and up to 20.2 ps, the FMA stage clock gates on ``clknet_leaf_8_clk`` from 26.0 to
+       62.2 ps of transition, the worst clock pin from 54.5 to 67.0 ps, and the stage's hold at SS
+       from 23.3 to 12.9 ps. The leaf moves looked at the SDC's limits alone.
+     - major
+     - The spare flops are clocked by buffers of their own beside the drivers of the free-running
+       branch nets, which take one small tap on the net above, so that no leaf gains a pin. The
+       stage fails if an existing clock pin moves by more than 2 ps, its transition rises by more
+       than 5 ps, or any clock pin reaches 70 ps.
+     - Run 019: at most 1.68 ps, median 0.06 ps, worst transition of release 1.3's pins
+       unchanged at 54.5 ps.
+   * - 77
+     - The spare flops' scan links ran from the free-running clock into gated registers and took
+       138 hold buffers, and their clock power was not stated.
+     - minor
+     - Each spare flop is spliced ahead of the nearby chain flop whose clock best matches its
+       own and its predecessor's at FF.
+     - Run 019: 18 hold buffers. The power of the base is in run 019's sign-off.
+   * - 78
+     - MASKED counts the dropped retire, as the RTL, the model and the case file show, while the
+       plan said it did not.
+     - minor
+     - The specification says so.
+     - The model's test of trace A (MASKED is 2).
+   * - 79
+     - The hold and the checkstop now reach the commit selects and the commit valid through the
+       dropped-retire condition, while the plan called the error-to-hold path untouched.
+     - minor
+     - The specification names the 13 endpoints. The path stays one cycle from a flag register.
+     - ``check-error-to-hold`` on the ECO's layout (run 020).
+   * - 80
+     - With the hold up in the dropped retire's C2 nothing is freed, and for a load the restore
+       meets the entry and stops the unit with bit 11, which "sent again and dropped again" hid.
+     - minor
+     - The specification says so. It needs a second fault.
+     - ``+test=masked_write`` case 3.
+   * - 81
+     - With two bad entries, only a retire of the second after the first drop's C2 stops the unit
+       with bit 12. One in that C2 is dropped again.
+     - minor
+     - The specification says so.
+     - The update buffer's unit bench frees both entries of one drop.
+   * - 82
+     - Step 6 of the failing case was too broad: a restore never meets a vector result to VR16
+       to VR31, which has no FPR.
+     - minor
+     - The specification says so.
+     - The model's hold-in-C2 test (a vector result to VR20).
+   * - 83
+     - The same leak follows a retire with a tag upset on the completion port while checker 1 is
+       masked. It is used as received, matches nothing and is dropped.
+     - minor
+     - Listed as open in the specification. The change cannot name that entry.
+     - Not covered. Listed.
+   * - 84
+     - The edit finds nets by their values alone, the method that release 1.1 found unsound, and
+       for the mask of checker 10 it took a scan link behind a hold buffer.
+     - minor
+     - The edit takes only nets of the logic (no scan link, nothing behind a hold buffer) and
+       prefers a buffered net to a register's own output. The register-by-register proofs of the
+       edited netlist and of the routed netlist against the patched synthesis decide.
+     - ``make metal-eco-proof`` and ``make metal-eco-proof-layout`` (run 020).
+   * - 85
+     - The plan's text differed from the build: pitches, placeholders, "nearest leaf", and the
+       control regions of ``u_ctl`` and ``u_ports`` cover most of the core, so 65 of the 69 groups
+       are control groups.
+     - minor
+     - The specification describes the build.
+     - None needed.
+   * - 86
+     - The metal-only method is sound on cells and masks, but this flow has no metal density fill,
+       so a change over such fill is not exercised, and the ECO routes whole nets again, which
+       moves some of release 1.3's wires.
+     - minor
+     - The specification says so.
+     - ``make metal-eco-masks`` (run 020).
+   * - 87
+     - Sign-off of the first base (run 018) failed the port skew check: a spare flop spliced
+       ahead of chain 5's first flop took ``scan_in[5]`` and was clocked 73 ps ahead of the port
+       registers.
+     - moderate
+     - No spare goes ahead of a chain's first flop.
+     - Run 019's sign-off.
+   * - 88
+     - The first sign-off of run 019 stopped in its netlist readers: each new clock buffer had a
+       net of its own name.
+     - minor
+     - The buffers' nets end in ``_clk``.
+     - Run 019's sign-off.

@@ -267,3 +267,36 @@ are those of release 1.2, and nothing changes at the ports. The core sees these 
 
 The abstract and the Liberty views at SS, TT and FF are kept in ``views/release_1_3/``. The
 abstract's outline, pins and pin order equal release 1.0's (own check ``check-grade-lef``).
+
+Release 1.4 (spare cells and a metal-only ECO)
+----------------------------------------------
+
+Release 1.4 is release 1.3 with spare cells, and a change made on them in metal and vias only.
+Outline, pins, pin order, corners, constraints, limits and cycle counts are those of release 1.3,
+and nothing changes at the ports. The core sees a difference only while checker 10 is masked:
+
+* A load or vector result that fails its write-stage check still writes its FPR copy and its
+  update-buffer entry, which is never committed. Its retire is dropped as before, and now frees
+  that entry at the end of its C2, at the edge where a matched retire frees its own. The core's
+  count of free entries, which counts the retire as done, is therefore right, and filling the
+  buffer to that count no longer stops the unit with FIR bit 12.
+* The transferred value lives only in its FPR copy after that. A later recovery restores the FPR
+  from the checkpoint, which holds the value before the transfer, with no flag. Releases 1.1 to
+  1.3 stopped with bit 11 there instead. A core that masks checker 10 must therefore expect a
+  failed transfer's FPR to return to its older value at the next recovery.
+* MASKED counts the failed transfer and its dropped retire, as before. With checker 10 unmasked
+  nothing changes: the failed transfer rolls its thread back.
+
+Two cases still stop the unit, and both need a second fault: a recovery whose restore meets the
+entry before its retire (bit 11), and a second failed transfer whose retire comes after the first
+drop has freed both entries (bit 12). A retire with an upset tag while checker 1 is masked still
+leaks the entry that it was meant to free.
+
+The base keeps 1,068 spare cells in 69 groups for later changes, named ``spare_g<group>_<cell>``:
+NAND2, NOR2, AO21 and AO31 (two of each a group), AOI21, OAI21, AOI22, XOR2, INVx2 and BUFx4f, in
+LVT, with inputs tied low to the group's TIELO cell, and 33 SDFHx1 scan flops, on the clock and
+on the scan chains with their data tied low. The ECO of this release uses 35 of them around the
+update buffer's commit registers (``metal_eco/edit.py`` lists which), so 1,033 stay free. The
+chains hold 8,164 flops, four more each than release 1.3's. The abstract and the Liberty views at
+SS, TT and FF of the ECO are kept in ``views/release_1_4/``, and the abstract's outline, pins and
+pin order equal release 1.0's (own check ``check-grade-lef``).

@@ -851,7 +851,10 @@ A load or vector result that fails its write-stage check raises bit 10 in ``a+3`
 recovery rolls back its thread, named by ``status_thread`` and the FIR record. Its entry is
 never committed. With checker 10 masked the entry is still never committed, and its retire is
 dropped. The entry then keeps its slot while the core counts the item as committed, so the
-core's count of free entries is one too high until a recovery. A transfer that fails its write
+core's count of free entries is one too high until a recovery. From release 1.4 the dropped retire
+frees the entry at the end of its C2, unless the hold is up then, so the core's count stays right.
+The transfer's value then lives only in its FPR copy, and a later recovery restores the FPR's older
+value from the checkpoint with no flag (integration notes, Release 1.4). A transfer that fails its write
 stage counts as written for the arming of bits 2 and 3, so its bit-10 flag starts a new
 recovery and is not a second failure. The rollback of a thread whose entry has bad control
 parity applies to causes other than bit 10: after a write-stage rollback, a bad entry of the

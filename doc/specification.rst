@@ -550,7 +550,7 @@ were not part of run 006's sites and no campaign case covers them.
 * With checker 10 masked, the entry of a transfer that failed its write-stage check is never
   freed. The core counts it as free, so the unit can later stop with bit 12 (overflow) or,
   when a restore meets the entry, bit 11. This is how 1.0 treats an entry with a control
-  upset under a masked checker.
+  upset under a masked checker. Release 1.4 frees the entry (Release 1.4, The change).
 * The C2 record of the matched entry, which picks the entry to free, has no check (review
   finding 33).
 
@@ -1081,3 +1081,267 @@ Of the 17.95 mW saved against release 1.2, 17.71 mW is the macros' clocks, as th
 from the enable rates. The rest comes from fewer hold buffers, the smaller tree and the
 recovery. The build is 10.8 mW below the goal, so no other class was taken on. The macro figures
 are estimates, since the macros have a typical-only view and a stated power.
+
+Release 1.4: spare cells and a metal-only ECO
+---------------------------------------------
+
+A block that has taped out is changed in metal and vias only, on cells that already stand in
+its layout. Release 1.3 has no spare cells, so no gate can be added without moving cells.
+Release 1.4 gives the low-power build a spare-cell base, and makes its first metal-only change
+on it. The base keeps release 1.3's function and, within a few ps, its timing. The change frees
+the update-buffer entry of a transfer that failed its write-stage check while checker 10 is
+masked, a weakness listed under Release 1.1, What stays open. Cycle counts, outline, pins, pin
+order, corners, constraints and limits are release 1.3's, and the function differs only while
+checker 10 is masked. Two configurations sign it off: the base (``floralarch_fpu_1ghz_lp_spares``,
+``make spares-final``) and the ECO (``floralarch_fpu_1ghz_lp_metal_eco``, ``make
+metal-eco-final``).
+
+The entry that leaks
+~~~~~~~~~~~~~~~~~~~~
+
+This is the failing case of releases 1.1 to 1.3, as the core sees it, with checker 10 masked
+by a CFGW to CHECK_MASK. Cycle ``a`` is the handshake of a load to FPR n of thread h.
+
+1. In ``a+2`` the write stage finds a bad data byte. The load still writes its FPR copy and an
+   update-buffer entry, the entry with inverted control parity so that it is never committed.
+   Its flag is masked, so no recovery follows. MASKED counts it.
+2. The core sees nothing wrong. It retires the load later, by thread and tag, and counts its
+   entry free from the end of the retire's C2.
+3. In C1 the retire matches no entry, because matching skips entries with bad control parity.
+   Thread h holds an entry with bad control parity, so the retire is not an unknown retire.
+   It would be an update-buffer parity error, but checker 10 is masked, so it is dropped.
+4. The entry stays valid. The unit now holds one entry more than the core counts.
+5. When the core next fills the buffer to its depth, as its count allows, the write finds no
+   free entry and the unit stops with FIR bit 12 (overflow).
+6. Before that, any recovery by another checker restores the FPRs from the checkpoint and the
+   valid entries. For a load, or a vector result to VR0 to VR15, the overlay meets the entry with
+   bad control parity and the unit stops with FIR bit 11, since a restore cannot tell which of
+   the entry's fields to trust. A vector result to VR16 to VR31 has no FPR, so the restore does
+   not meet it.
+
+Checker masks are a normal configuration, so a unit running with checker 10 masked can stop on
+traffic with no second fault. A control upset of an entry under a masked checker 10 leaks the
+same way, since its retire is dropped too.
+
+The change
+~~~~~~~~~~
+
+A retire that C1 drops for this reason now frees the entry at the end of its C2, at the edge
+where a matched retire frees its own, and commits nothing.
+
+* In C1, ``retire_drop`` is the condition under which the retire is dropped: a valid retire
+  with good port parity that matches no entry while an entry of its thread has bad control
+  parity, checker 10 masked, and no hold or checkstop.
+* The commit select register ``c2_entry_q``, which holds the matched entry, also takes every
+  entry that is valid, not in commit and has bad control parity, when ``retire_drop`` is high.
+* The commit valid ``c2_valid_q`` is set by a matched retire or a dropped one, and the entries
+  in commit (``in_commit``) are the commit select AND this register, as before. A new register
+  ``c2_commit_q`` is set by a matched retire alone. It writes the macros (``c2_write``) and
+  counts as a commit for the recovery's arming, which the commit valid did in release 1.3.
+
+Everything else follows from ``in_commit`` as it stands. The entry is free to the allocation
+in C2, so the core can write it again at that edge. It is cleared at the end of C2 unless the
+hold is up, and the C1 match of the next retire skips it. Nothing is written to the checkpoint
+and no flag is raised. MASKED counts the dropped retire, as it did in release 1.3. The change
+adds one register to the 8,131 of release 1.3 and no cycle to any path. The discard (hold or
+checkstop) now also reaches the commit selects and the commit valid through ``retire_drop``,
+so the error-to-hold report names those 13 endpoints too. The path stays one cycle from a flag
+register, with no exception.
+
+If the hold is up in C2, that cycle is E of a recovery started by another error, which
+discards the retire. Nothing is freed, and the recovery's restore meets the entry and stops the
+unit with bit 11, as in release 1.3. This needs a second fault (the error that starts the
+recovery).
+
+The transfer's value then lives only in its FPR copy, which it wrote in ``a+2``. A later
+recovery restores that FPR from the checkpoint, which still holds the value before the
+transfer, and the unit runs on with it. Releases 1.1 to 1.3 stopped with bit 11 there instead.
+Both outcomes follow from the masked checker: the transfer failed its check, so its data is
+not trusted, and masking checker 10 asks the unit to run on. A sticky flag, set by a dropped
+retire and OR-ed into the restore's bit-11 cause, would keep release 1.3's stop at one flop
+and one gate. It was not taken, because it would make every later restore stop until the next
+reset, long after the core has rewritten the FPR.
+
+The entry is only ever a transfer that failed its write stage or an upset entry, and only
+while checker 10 is masked. All entries with bad control parity are freed, of both threads,
+because under a single fault there is exactly one. With two, the first dropped retire frees
+both, and a retire of the second entry after that drop's C2 matches nothing while its thread has
+no bad entry, so the unit stops with bit 12 (unknown retire). A restore between the failed
+transfer and its retire still meets the entry and stops the unit with bit 11. Both need a second
+fault (another failed transfer, or the error that starts the recovery) and stay listed.
+
+The same leak follows a retire whose port parity is bad while checker 1 is masked. Such a
+retire is used as received, and if an upset tag makes it match no entry it is dropped, so the
+entry it was meant to free stays valid and the unit can later stop with bit 12. The change
+does not cover it, because the drop needs good port parity to know that the retire's own thread
+holds the bad entry, and it stays listed.
+
+The reference model (``model/unit.py``) has the release, and the protocol models cover the
+dropped retire (Protocol check, release 1.4).
+
+Spare-cell plan
+~~~~~~~~~~~~~~~
+
+The fixes this design has needed sit in its control: the update buffer's allocation and commit,
+the checkers and their flags, the recovery, the configuration registers and the checkpoint's
+ECC and parity. Release 1.1's patch was made of AND-OR terms on existing enables and register
+inputs, parity trees of XOR gates, inverters, buffers to drive a new enable to many entries, and
+a few new flops. This release's change needs one AND-OR term for each of the 12 update-buffer
+entries beside their commit select flops (The change in spares). The spare groups hold those
+kinds, with two of each AND-OR cell.
+
+=====================  =====  ==========================================================
+Cell (LVT)             Count  Use
+=====================  =====  ==========================================================
+NAND2x1, NOR2x1        2, 2   Terms of a new condition, either polarity
+AO21x1, AO31x2         2, 2   A condition OR-ed into an enable or a register's input
+AOI21x1, OAI21x1       1, 1   An inverting term on an existing enable
+AOI22x1                1      A two-way select
+XOR2x1                 1      A parity bit
+INVx2, BUFx4f          1, 1   Polarity, and a new signal to a dozen loads
+TIELOx1 (RVT)          1      Ties every spare input of the group low
+SDFHx1                 1      A new register, in every second control group
+=====================  =====  ==========================================================
+
+The cells are LVT, because a fix lands on paths that release 1.3 already timed closely, such as
+the update buffer's match, and the spare must not be the slow gate. On run 018's RVT spares the
+best edit of this release missed setup at SS by 17.5 ps, and on LVT spares it met with 19.8 ps
+(run 020). A spare
+that is never used costs little: the 1,068 spares add 1.47 uW of leakage at TT, by the mean of
+each cell's leakage states in the TT Liberty, against release 1.3's 1.080 mW and its own bound
+of 1.094 mW. Every spare input is tied low to the group's TIELO cell, so no input floats and each
+output stands at a known level. The outputs are left open. Every spare instance name starts with
+``spare_`` (``spare_g052_ao31_0``, for example), so that every cell count and the dead-cell
+check list them apart. The other cells that the base adds start with ``base_``.
+
+Groups are placed on a grid over the registers of the control units (``u_ub`` without its
+data and parity fields, ``u_ports``, ``u_ctl``, ``u_recovery``, ``u_flags``, ``u_cfg`` and the
+control registers of ``u_ckpt``) at a pitch of 12 um, and over the rest of the core at 24 um. The
+boxes of ``u_ctl`` and ``u_ports`` span most of the core, so 65 of the 69 groups are control
+groups. A group stands within 3 um of its grid point or is left out, and none stands in the
+keep-out, on a macro or its halo, or in the pin strips beside the macro columns. Pitches of 10
+and 20 um gave 1,415 cells (2.5% of the placed cells), so 12 and 24 um were taken. A group then
+stands within 9.8 um of 95% of the 2,020 registers of the control units and within 18.7 um of
+every one. The 153 registers beyond 8 um sit in and beside the ECC channel between the macro
+columns, where three grid points found no room (The ECC channel, below). A finer grid does not
+reach them either: at 10 um, 169 stay beyond 8 um.
+
+The spare flops are on the clock and on the scan chains, with their data inputs tied low. A flop
+that an ECO takes into use is then already on a chain and on the clock, and the ECO only moves
+its data input. Off the chains they would be untested until used, and an ECO would have to reach
+a clock leaf and splice a chain in metal, which risks hold in shift mode where no cell can be
+added. The combinational spares stay untested until used. No leaf of release 1.3's tree may gain a
+pin, since its sinks would move: each spare flop is clocked by a buffer of its own beside the
+driver of a free-running branch net (one that drives leaf buffers only), and the buffers under
+one net share one small tap on it. A spare flop thus passes as many buffers as its neighbours. It is
+spliced ahead of the nearby chain flop whose clock best matches its own and its predecessor's at
+FF, never ahead of a chain's first flop, and only where that flop's scan input net carries no
+logic. The cost is 33 more flops to shift (four more in each chain), their clock power, 16 clock
+buffers and 18 hold buffers on the new scan links.
+
+The spares come to 1,068 cells in 69 groups, 1.86% of release 1.3's 57,434 placed cells: 138
+each of NAND2, NOR2, AO21 and AO31, 69 each of the other gates and the tie cell, and 33 flops. That
+is 10.4 spares per 100 um2 of the control regions (1,008 spares) and 1.4 elsewhere (60).
+Utilization rises from 63.35% to 64.40%. ``make spares-report`` writes these figures from the
+layout (``flow/spare_report.py``).
+
+How the base is built
+~~~~~~~~~~~~~~~~~~~~~
+
+The base starts from release 1.3's routed database before fill (``5_3_eco.odb``). Every cell of
+release 1.3 is locked where it stands. The spares, their tie cells, the spare flops' clock buffers
+and the hold buffers of the new scan links are placed on free sites, and only their nets are
+routed, incrementally. The block is then filled again (``make spares-final``). Sign-off holds the
+base to release 1.3's routed DEF with ``[frozen] keep = placement``, so that no cell of release
+1.3 may move. The stage fails if the clock arrival of any of release 1.3's clock pins moves by
+more than 2 ps at SS, if its transition rises by more than 5 ps, or if any clock pin reaches
+70 ps, and ``flow/spare_report.py`` fails if any cell of release 1.3 stands elsewhere. A new
+layout from synthesis would have placed the spares more freely, but it would have changed every
+path and the power of a signed-off build for cells that do nothing until they are used.
+
+Against release 1.3, by the flow's extraction, the clock pins move by 1.68 ps at most (median 0.06
+ps) and the worst transition of release 1.3's clock pins stays 54.5 ps. Setup is 24.5 ps at SS
+(24.9 ps) and hold 23.2 ps at SS and 8.3 ps at FF (23.3 and 7.9 ps). The sign-off figures are in
+run 019.
+
+The change in spares
+~~~~~~~~~~~~~~~~~~~~
+
+``metal_eco/edit.py`` writes the change as an edit file of the base (connections only) and the
+edited netlist. It finds each net that the change reads by its values: the base netlist is
+simulated on random register and port values, with the flags idle and checker 10 masked in most
+patterns so that dropped retires are common, and each net is compared with the function that the
+RTL gives it. It takes only nets of the logic (no scan link, nothing behind a hold buffer) and
+prefers a buffered net to a register's own output. It checks the edited netlist against the
+patched synthesis on the same values, and the equivalence checker then proves it register by
+register, before layout and again on the routed netlist (``make metal-eco-proof``,
+``metal-eco-proof-layout``).
+
+The dropped-retire condition needs the C1 match of every entry, so it arrives late, from a NAND2
+that the base already has (``~compl_parity_bad & ~c1_hit & c1_thread_bad``, inverted). The early
+terms (C1 valid, checker 10's mask, no discard) are joined first. The commit select flops stand
+about 15 um apart, beyond what a NOR2 or an AND-OR cell drives within the 120 ps slew limit, so a
+buffer takes the late term to a NOR2 and a buffer for each cluster of three entries.
+
+====================================  =====  ===================================================
+Function                              Cells  Spares
+====================================  =====  ===================================================
+Early terms of the drop               4      NOR2, NAND2, BUFx4f, and a BUFx4f on the late term
+Drop for each cluster of 3 entries    8      NOR2 and BUFx4f, four times
+Commit valid's input                  1      AO21 (the commit load OR the drop, out of reset)
+Commit select of each entry           21     AO31 for 3 entries, NOR2 and AO21 for 9
+New commit register ``c2_commit_q``   1      SDFHx1, already on the clock and a scan chain
+====================================  =====  ===================================================
+
+The 35 spares come from seven groups beside the update buffer's commit registers, at most 13.0 um
+from the pins they connect. The commit valid keeps all its loads but three, the OR3 gates of the
+macros' commit enables and the AO-OA gate of the recovery's arming, which move to the new
+register. Nothing else of release 1.3 is cut: the edit moves 16 pins of existing cells (12 commit
+select inputs, the commit valid's input and the three loads), connects 113 spare pins and makes 34
+nets.
+
+The stage reports the timing through the changed nets from its own extraction: setup +19.8 ps at
+SS and hold +22.5 ps at FF. The worst of those paths is release 1.3's C1 data path to a check bit of
+the commit register (``c2_check_q[17]``), which passes the entries' parity nets that the edit loads.
+Sign-off gives +34.5 ps at SS for the whole block (run 020).
+
+The metal-only stage
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco.tcl`` reads the base's filled database and the edit file, whose lines only create
+a net or connect a pin to a net. It refuses an unknown instance, pin or net, an output of a cell
+other than a spare onto a net with a driver, a net left with two drivers or none, and a supply
+pin. The spares carry ``dont_touch``, which the stage lifts for each connection and sets again.
+It routes the changed nets incrementally: it destroys their wires, lets the global router route
+them alone, and runs the detailed router, whose antenna cure may bridge in metal but add no
+cell. It then compares the master, place and orientation of every instance, fill included, with
+the base and fails on any difference, and fails on a router violation, an antenna violation, a
+path through the changed nets that misses setup at SS or hold at FF, or a pin over an electrical
+limit.
+
+The change alters the masks of M2 to M7 and V1 to V6 (``make metal-eco-masks``, which compares
+the two GDS files layer by layer and every cell instance). M1, V0 and the base layers, which the
+cell layouts carry, are unchanged, as are M8, M9 and V7 to V9. The router routes whole nets again:
+85 nets, of which 34 are new, 8 are the spares' tie nets and the new register's scan link, and
+43 are nets of the base that gained or lost a pin. This flow
+places no metal density fill, so a change under such fill is not exercised. Fill here means the
+filler and decap cells, which stay as they are.
+
+The CK answer register
+~~~~~~~~~~~~~~~~~~~~~~
+
+The parity of the CK answer register (Release 1.1, What stays open) would be right if it were
+made before the register from the answer's sources and registered beside it: eight parity flops,
+about 56 XOR2 for the byte parity of the 64-bit answer, and eight selects for the checkpoint word.
+Within 20 um of the register's 64 flops stand 17 spare XOR2 and 9 spare flops, so the fix is out of
+reach of the spares and stays listed with that count.
+
+The ECC channel
+~~~~~~~~~~~~~~~
+
+The channel between the two macro columns, whose cells sit in its middle 6 um (Design review,
+finding 72), is the tightest area of every build (92% at the first routes of run 017). No group
+stands in it or in the pin strips: three of the grid's points there found no room within 3 um,
+and the 153 control registers beyond 8 um of a group are the channel's. The base's first routes
+of its spare nets had no overflow, with the tightest area at 14%, and the ECO's first routes of its
+85 nets none either, tightest at 30% beside the commit registers, away from the channel.

@@ -174,6 +174,36 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 0
      - 57,434
      - 8,224
+   * - `018 <018_spares_first_base.rst>`_
+     - not committed (first spare scripts)
+     - spare-cell base, GDS, whole sign-off (SIGNOFF FAIL: port skew at a spare flop, no record)
+     - +36.4
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 58,603
+     - 8,375
+   * - `019 <019_spares_base.rst>`_
+     - 6531692
+     - spare-cell base, GDS, whole sign-off with record (SIGNOFF PASS)
+     - +36.0
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 58,536
+     - 8,361
+   * - `020 <020_metal_eco.rst>`_
+     - 6531692
+     - metal-only ECO, GDS, whole sign-off with record (SIGNOFF PASS)
+     - +34.5
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 58,536
+     - 8,361
 
 Run 006 (error injection, error to hold at three corners and the hand-off views) is on the
 layout of run 005 and has no row of its own: `006 <006_error_injection.rst>`_.
@@ -189,3 +219,7 @@ are timed at 1,000 ps with the grade's constraints.
 
 Release 1.3 (`017 <017_lp_final.rst>`_) is the low-power build's layout of run 017. Runs 014 to
 017 are timed at 1,000 ps with the grade's constraints.
+
+Release 1.4 is the spare-cell base of run 019 (`019 <019_spares_base.rst>`_), built on run 017's routed
+database, and the metal-only ECO of run 020 (`020 <020_metal_eco.rst>`_) on it. Run 018 is the first
+base, which the review and its sign-off replaced.
