@@ -600,6 +600,8 @@ Closed in release 1.4 (runs 018 to 020):
   with its mask comparison.
 - The README is short, with each release's detail here, and ``make signoff`` runs its releases in
   three streams side by side.
+- ``.ci/run`` with release 1.4's sources, bench, mutants, coverage and unit checks passed in a clean
+  clone of commit 3176656 with an empty HOME, alone on the machine, in 1,174 s.
 
 Open items
 ----------

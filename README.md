@@ -62,8 +62,8 @@ commit f345697 rebuilt releases 1.0 to 1.3 with final DEF files equal byte for b
 before, and gave SIGNOFF PASS for all four in 168 minutes. For release 1.4 a clean clone of commit
 6531692 rebuilt release 1.3, the base and the ECO with final DEF files and views equal byte for byte
 to the signed-off ones (GDS equal but for the dates in their records); the whole `make signoff` of
-six configurations was not run from a clean checkout. `.ci/run` passed in a clean clone of commit f345697
-with an empty HOME in 1,029 s, before release 1.4's parts. Each release's figures, pictures and closed items are in
+six configurations was not run from a clean checkout. `.ci/run` passed in a clean clone of commit 3176656,
+with release 1.4's parts, an empty HOME and nothing else running, in 1,174 s. Each release's figures, pictures and closed items are in
 [Releases](doc/releases.rst), and every run is in [the runs table](runs/runs.rst).
 
 ## What is open
