@@ -521,8 +521,11 @@ its function and sources are release 1.3's. The ECO (configuration ``floralarch_
 10 frees the entry of a transfer that failed its write stage. Its sources are release 1.3's with the
 patches of metal_eco/. The picture shows the 35 spares that the ECO uses (``make metal-eco-picture``).
 
-Both layouts are the work of commit 6531692, from which a clean clone rebuilt release 1.3, the base
-and the ECO with final DEF files and hand-off views equal byte for byte. The base's whole
+Both layouts are the work of commit 6531692. A clean clone of commit 826b96b, beside the locked
+files, rebuilt release 1.3, the base and the ECO with final DEF files equal byte for byte (and a clone
+of 6531692 the hand-off views too), and ``make signoff-1ghz-lp-spares signoff-1ghz-lp-metal-eco``
+there gave SIGNOFF PASS for both (30 and 31 passed, their records compared) with their own checks
+passed, in 62 minutes. The base's whole
 ``signoff run --record`` gave SIGNOFF PASS (29 passed, run 019), and the ECO's SIGNOFF PASS (30
 passed, run 020). ``signoff run --release`` of the ECO passed with the locked limits compared (SIGNOFF PASS, 31 passed,
 record 18 of 18). The own checks of both passed.
@@ -627,8 +630,10 @@ Open items
   1.4's RTL and in 8 of 48 on release 1.3's own bench: the recovery sometimes discards the packet
   before the one-shot injection acts (campaign, Release 1.4).
 - The whole ``make signoff`` of the six configurations was not run from a clean checkout. A clean
-  clone rebuilt releases 1.3 and 1.4 byte for byte, and each configuration was signed off from this
-  machine's builds.
+  clone rebuilt release 1.3 and both layouts of release 1.4 byte for byte and signed off the two new
+  configurations. Releases 1.0 to 1.2 were not rebuilt for this release; their sources, settings and
+  flow scripts are unchanged, and the ECO stage of release 1.1 reads a hooks file that gained a
+  procedure it does not call.
 - The ECO keeps every 1.0 cell, so 2,779 cells of 1.0 drive nothing in release 1.1 (``make
   check-dead-outputs`` on its netlist). 2,585 of their outputs lie in the fan-out of the flags.
   The grade has none.

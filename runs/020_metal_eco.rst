@@ -119,6 +119,11 @@ record 18 of 18, 2,292 s).
 
 The two surviving mutants are release 1.1's datapath pair, which change no output.
 
+A clean clone of commit 826b96b, beside the locked files, rebuilt release 1.3, the base and this
+layout with the same final DEF files byte for byte, and ``make signoff-1ghz-lp-spares
+signoff-1ghz-lp-metal-eco`` there gave SIGNOFF PASS for the base (30 passed, record compared) and the
+ECO (31 passed, record compared), both with their own checks, in 62 minutes.
+
 Own checks
 ----------
 

@@ -60,9 +60,10 @@ Releases 1.0 to 1.3 and the ECO of release 1.4 passed `signoff run --release` wi
 compared, and every configuration passed its own checks. `make signoff` from a clean checkout of
 commit f345697 rebuilt releases 1.0 to 1.3 with final DEF files equal byte for byte to those built
 before, and gave SIGNOFF PASS for all four in 168 minutes. For release 1.4 a clean clone of commit
-6531692 rebuilt release 1.3, the base and the ECO with final DEF files and views equal byte for byte
-to the signed-off ones (GDS equal but for the dates in their records); the whole `make signoff` of
-six configurations was not run from a clean checkout. `.ci/run` passed in a clean clone of commit 3176656,
+826b96b, beside the locked files, rebuilt release 1.3, the base and the ECO with final DEF files equal
+byte for byte to the signed-off ones, and `make signoff-1ghz-lp-spares signoff-1ghz-lp-metal-eco` gave
+SIGNOFF PASS for both (30 and 31 passed, records compared) with their own checks, in 62 minutes. The
+whole `make signoff` of the six configurations was not run from a clean checkout. `.ci/run` passed in a clean clone of commit 3176656,
 with release 1.4's parts, an empty HOME and nothing else running, in 1,174 s. Each release's figures, pictures and closed items are in
 [Releases](doc/releases.rst), and every run is in [the runs table](runs/runs.rst).
 
@@ -89,8 +90,8 @@ Each item is described in [Releases, Open items](doc/releases.rst#open-items).
 - Sign-off holds clock pins to the 120 ps data limit only, and an own check holds them to 70 ps.
 - Sign-off's rtl check rests 3 compare points of release 1.3 (4 of releases 1.0 and 1.4) on random
   cycles.
-- The whole `make signoff` of the six configurations was not run from a clean checkout (see above),
-  and the base's clock and port skews rose with the spare flops' own clocks (30.6 and 20.1 ps against
+- The whole `make signoff` of the six configurations was not run from a clean checkout (see above).
+  The base's clock and port skews rose with the spare flops' own clocks (30.6 and 20.1 ps against
   19.4 and 10.5 ps).
 - Release 1.3's macro model lands its flips after the macro's edge only without cell delays.
 - The first routes of releases 1.0, 1.1 and 1.2 overflow before the router's passes clear them.
