@@ -552,3 +552,119 @@ synthesized netlist (``METAL_ECO_NETLIST=build/floralarch_fpu_1ghz_lp_metal_eco/
 injections recovered or stopped as specified, and the masked write-stage case passed. On release 1.3's
 synthesized netlist the same run stopped the unit in the masked write-stage case, and the 13
 injections passed.
+
+
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's function, and its campaign runs on the compact build's sources. The
+bench patch ``compact/tb.patch`` changes the campaign bench alone, at the site ``port.write_restore``.
+
+In release 1.4's full campaign that site ended in checkstop (``10r>stop13``) in 4 of its 12 cases, and
+run alone on seeds 1 to 8 (six cases each) in 8 of 48. Every one of them had drawn checker 9 for the
+FMADD's injection, which acts in CK. The load's write stage raises checker 10 in ``a+3`` with the FMADD
+in NR, so the recovery discards the FMADD before it reaches CK, and the one-shot injection stays armed.
+It then acts on the first FMADD in CK after the restore: the named FMADD sent again when it is of the
+other thread, or the other thread's discarded FMADD when the named one was rolled back with the load's
+thread. Recovery for bit 10 is still armed then, so the case held two errors and not the one upset that
+the site tests.
+
+The change
+~~~~~~~~~~
+
+* The site draws its injection from checkers 5 to 8, which act in M1, before the write stage flags.
+* In every case of the site the bench reads, in the cycle in which the unit's injection acts, the
+  thread and tag of the packet at the injection point and compares them with the FMADD that the case
+  names. The UPSET line reports the checker and where the injection acted (``named`` before the first
+  recovery, ``replay`` for the named FMADD sent again, ``other`` or ``none``). At checkers 5 to 8
+  anything but ``named`` fails the case, and the release's targets also require ``named`` in every log.
+* ``+restore_last_checker=9`` gives release 1.4's draw of checkers 5 to 9 again. The draw takes one
+  random number either way, so the kept sequences run exactly as in release 1.4.
+
+The twelve failing cases are kept as a case of their own, listed with their run, seed, case, checker,
+outcome and injection in ``tests/cases/campaign/restore_case_sequences.txt``. The specification gives
+checkstop for them. The Floralarch-FPU specification (Checking and recovery) says "Recovery stays armed
+until the failed item has completed. A second error in that window is a second failure and
+checkstops", and the interface specification (Recovery) keeps bit 10 armed until the first retire of
+the rolled-back thread has passed C2. The case therefore expects ``10r>stop13`` for the listed cases,
+through ``tests/cases/campaign/upset_outcomes_restore_case.txt``, and is not a listed miss.
+
+Running
+~~~~~~~
+
+The targets stand in ``compact/campaign.mk`` and run on the release's sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Target
+     - Runs
+     - Output
+   * - ``campaign-compact``
+     - As ``campaign-metal-eco``, and every ``port.write_restore`` injection must act on the named
+       FMADD
+     - ``build/floralarch_fpu_1ghz_compact/checks/campaign/full``
+   * - ``campaign-compact-short``
+     - As ``campaign-metal-eco-short``, with the same addition
+     - ``.../campaign/short``
+   * - ``campaign-compact-restore-case``
+     - The list's seeds as full runs (``+rounds=2 +upsets=2``) or the site alone (six cases), first
+       with checkers 5 to 8, where every case must give ``10r`` with the injection named, then with
+       checkers 5 to 9, where the listed cases must end as listed and no other may stop.
+       ``COMPACT_RESTORE_WORK`` runs another source folder's RTL and bench
+     - ``.../campaign/restore_case``
+
+Results
+~~~~~~~
+
+``make campaign-compact`` passed in 49 s. Its 360 injections and 30 checkstop cases passed as in
+release 1.4, and the masked write-stage case passed in all six seeds. ``port.write_restore`` gave
+``10r`` in all 12 cases, each with its injection on the named FMADD (checker 5 once, 6 five times, 7
+once, 8 five times). Seeds 1, 2 and 5 gave release 1.4's records line for line outside the site. In
+seeds 3, 4 and 6 the cases after the site differ, because release 1.4's checkstop readouts there drew
+random numbers. Over the six seeds the normalize shift gave 8 accepted escapes against 6, and 187 cases
+had no effect against 189.
+
+.. list-table:: ``campaign-metal-eco`` (release 1.4's bench) against ``campaign-compact``
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Upset sites, cases
+     - 137, 1,644
+     - 137, 1,644
+   * - Detected, no effect, accepted escapes
+     - 1,440, 189, 15
+     - 1,440, 187, 17
+   * - ``port.write_restore``
+     - ``10r`` x8, ``10r>stop13`` x4
+     - ``10r`` x12
+   * - Unexpected outcomes
+     - 4
+     - 0
+
+``make campaign-compact-short`` passed in about 15 s: 36 injections a seed, and 274 upset cases with
+239 detected, 32 with no effect and 3 accepted escapes, as in release 1.4. ``port.write_restore`` gave
+``10r`` with the injection named at checkers 5 and 7.
+
+``make campaign-compact-restore-case`` passed in 80 s. With checkers 5 to 8 all 42 cases of the site
+(6 in the full runs of seeds 3, 4 and 6, 36 in the site runs of seeds 1, 3, 4, 6, 7 and 8) gave ``10r``
+with the injection named. With checkers 5 to 9 the 12 listed cases ended in ``10r>stop13`` at
+checker 9, 8 with the injection on the named FMADD sent again and 4 on the other thread's FMADD, and
+the other 30 cases gave ``10r``.
+
+We saw each new check fail once:
+
+* ``make campaign-compact-restore-case COMPACT_RESTORE_WORK=<a copy of release 1.4's sources>
+  COMPACT_RESTORE=<a folder of its own>`` failed at its first step on release 1.4's bench, with
+  ``10r>stop13`` where ``10r`` is expected in seed 3 cases 107 and 108, seed 4 case 108 and seed 6
+  case 107.
+* A copy of the bench that also required ``named`` at checker 9 failed site seed 1 case 4 with "the
+  injection at checker 9 did not act on the named FMADD before E".
+* ``compact/restore_cases.py`` with the list, run on the logs with checkers 5 to 8, gave 12 failures,
+  one for each listed case, which had drawn checker 8 there and recovered with ``10r``.
+
+The gate-level part was not run on a netlist of the release. The netlist probe's new function returns
+nothing, and a gate-level part with that probe on the RTL compiled and passed.
