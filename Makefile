@@ -24,8 +24,10 @@ SDC_DIR = constraints
 SDC_FILES = $(sort $(wildcard $(SDC_DIR)/*.sdc) constraints/shift.sdc constraints/electrical.sdc)
 FLOW_SETTINGS = flow/settings.tcl
 FLOW_FILES = flow/open.tcl flow/save.tcl flow/sweep.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/kit.mk $(SDC_FILES) tools/tools.mk
-# FLOORPLAN_OPTIONS may hold the die of a given outline (floorplan.py --die)
+# FLOORPLAN_OPTIONS may hold the die of a given outline (floorplan.py --die), and FLOORPLAN_CHECK_OPTIONS
+# the targets that check_floorplan.py holds that outline to
 FLOORPLAN_OPTIONS =
+FLOORPLAN_CHECK_OPTIONS =
 
 export PLATFORM_DIR LEF_FILES LAYOUT_DONT_USE
 export LIB_FILES = $(SLOW_LIBS)
@@ -93,9 +95,19 @@ $(BUILD)/2_2_pdn.odb: $(call stamp,$(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(FLO
 $(BUILD)/2_3_scan_swap.odb: $(call stamp,$(BUILD)/2_2_pdn.odb flow/scan_swap.tcl $(FLOW_FILES))
 	$(call layout,2_3_scan_swap,$(BUILD)/2_2_pdn.odb,scan_swap)
 
+# SPARES
+# A build with spares designed in (PLACE_INPUT set to its 2_4_spares.odb) places its groups, fixed over the
+# control registers of a first placement, before global placement.
+$(BUILD)/2_4_spares.odb: $(call stamp,$(BUILD)/2_3_scan_swap.odb flow/spare_groups.py flow/spare_plan.py flow/layout_files.py \
+                                     flow/spare_groups.tcl flow/planned_trees.tcl $(FLOW_FILES))
+	$(call layout,2_4_spares,$(BUILD)/2_3_scan_swap.odb,spare_groups,SPARE_PLAN=$(BUILD)/2_4_plan.tcl)
+	@grep "^spare" $(LOGS)/2_4_spares.log
+
 # PLACEMENT
-$(BUILD)/3_1_global_place.odb: $(call stamp,$(BUILD)/2_3_scan_swap.odb flow/global_place.tcl $(FLOW_FILES))
-	$(call layout,3_1_global_place,$(BUILD)/2_3_scan_swap.odb,global_place)
+PLACE_INPUT = $(BUILD)/2_3_scan_swap.odb
+
+$(BUILD)/3_1_global_place.odb: $(call stamp,$(PLACE_INPUT) flow/global_place.tcl $(FLOW_FILES))
+	$(call layout,3_1_global_place,$(PLACE_INPUT),global_place)
 
 $(BUILD)/3_2_scan_stitch.odb: $(call stamp,$(BUILD)/3_1_global_place.odb flow/scan_chains.py flow/layout_files.py \
                                            flow/scan_stitch.tcl $(FLOW_FILES))
@@ -204,6 +216,9 @@ include lp/lp.mk
 include spares/spares.mk
 include metal_eco/metal_eco.mk
 
+# RELEASE 1.5: THE COMPACT BUILD
+include compact/compact.mk
+
 # The pin map of the integration notes, from the final DEF.
 PIN_MAP = doc/pin_map.rst
 pin-map: $(PIN_MAP)
@@ -246,17 +261,17 @@ $(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICT
 
 # SIGN-OFF
 # Every release from synthesis to its hand-off views, then its whole sign-off run and own checks, in three
-# streams side by side: releases 1.0 and 1.1, release 1.2, and releases 1.3 and 1.4, whose layouts each start
-# from the one before. Each stream logs to its own file in build/logs. Every step runs even when another has
+# streams side by side: releases 1.0 and 1.1, releases 1.2 and 1.5, and releases 1.3 and 1.4, whose layouts
+# each start from the one before. Each stream logs to its own file in build/logs. Every step runs even when another has
 # failed, a missing target fails, and the target fails naming each stream and step that failed.
 #
 # The sign-off runs of releases 1.1, 1.2 and 1.3 hold their layouts to release 1.0's routed DEF, so every
 # stream builds release 1.0's layout under a lock before its first sign-off run, and only the first to get the
 # lock does the work. Release 1.4's runs hold theirs to the layouts before them in the same stream.
 #
-# The whole sign-off runs of the first two streams share a second lock, so that no more than two run at once,
-# for memory. SIGNOFF_SERIAL=1 puts the third stream's runs under it too, one run at a time. The memory in use
-# on the machine is logged each minute.
+# At most three whole sign-off runs go at once, one a stream, which the machine's memory allows (about 12 GB
+# each). SIGNOFF_SERIAL=1 puts every run under one lock, one at a time. The memory in use on the machine is
+# logged each minute.
 SIGNOFF_LOGS = build/logs
 SIGNOFF_THREADS = 8
 SIGNOFF_CORES = 7
@@ -277,17 +292,19 @@ signoff:
 	    > $(SIGNOFF_LOGS)/signoff_memory.log & memory=$$!; \
 	( failed=0; \
 	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
-	  $(call signoff_step,release 1.0 sign-off run,$(signoff_run_lock) signoff run -j $(SIGNOFF_CORES) \
+	  $(call signoff_step,release 1.0 sign-off run,$(signoff_serial_lock) signoff run -j $(SIGNOFF_CORES) \
 	      --out build/signoff/$(DESIGN) $(SIGNOFF_CONFIG)) \
 	  $(call signoff_step,release 1.0 own checks,$(signoff_make) own-checks) \
 	  $(call signoff_step,release 1.1 layout,$(signoff_make) eco-handoff) \
-	  $(call signoff_step,release 1.1 sign-off,$(signoff_run_lock) $(signoff_make) signoff-eco) \
+	  $(call signoff_step,release 1.1 sign-off,$(signoff_serial_lock) $(signoff_make) signoff-eco) \
 	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_0_1_1.log 2>&1 & stream_1_0=$$!; \
 	( failed=0; \
 	  $(call signoff_step,release 1.2 layout,$(signoff_make) grade-final && $(signoff_make) grade-handoff) \
 	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
-	  $(call signoff_step,release 1.2 sign-off,$(signoff_run_lock) $(signoff_make) signoff-1ghz) \
-	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_2.log 2>&1 & stream_1_2=$$!; \
+	  $(call signoff_step,release 1.2 sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz) \
+	  $(call signoff_step,release 1.5 layout,$(signoff_make) compact-final && $(signoff_make) compact-handoff) \
+	  $(call signoff_step,release 1.5 sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-compact) \
+	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_2_1_5.log 2>&1 & stream_1_2=$$!; \
 	( failed=0; \
 	  $(call signoff_step,release 1.3 layout,$(signoff_make) lp-final && $(signoff_make) lp-handoff) \
 	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
@@ -296,7 +313,7 @@ signoff:
 	  $(call signoff_step,release 1.4 ECO sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-lp-metal-eco) \
 	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_3_1_4.log 2>&1 & stream_1_3=$$!; \
 	failed=""; \
-	for stream in 1_0_1_1:$$stream_1_0 1_2:$$stream_1_2 1_3_1_4:$$stream_1_3; do \
+	for stream in 1_0_1_1:$$stream_1_0 1_2_1_5:$$stream_1_2 1_3_1_4:$$stream_1_3; do \
 	    log=$(SIGNOFF_LOGS)/signoff_$${stream%%:*}.log; \
 	    if wait $${stream#*:}; then echo "passed: $$log"; \
 	    else echo "FAILED: $$log"; grep "^signoff step failed" $$log; failed="$$failed $$log"; fi; \
@@ -310,8 +327,9 @@ signoff:
 # The whole CI: sign-off of the sources, bench, mutants and coverage, the model's own tests, the
 # four-state reset, upset and retire-in-rollback checks of the RTL, the flow through global placement
 # with its checks, the own checks' selftests, the equivalence proof and the early sign-off of the
-# placed design, then the same for release 1.1, the 1 GHz grade and its low-power build, and release 1.4's
-# patched sources with its checks that need no layout.
+# placed design, then release 1.1's sources and checks that need no layout, release 1.4's patched sources
+# with theirs, and release 1.5's flow through global placement with the same checks. The layouts of
+# releases 1.2 to 1.4 are frozen and signed off, and make signoff rebuilds them, so CI runs no flow of theirs.
 #
 # Under make -j the parts run side by side, and .WAIT splits them in two halves. Two sign-off runs that
 # build mutants once failed side by side with "Text file busy", and ci-early shares its configuration's
@@ -320,8 +338,8 @@ SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback check-unit-update-buffer \
     check-unit-update-buffer-selftest campaign-short campaign-selftest ci-flow check-floorplan-selftest own-checks-selftest \
-    check-dead-outputs-selftest check-grade-lef-selftest check-macro-model-lp-selftest check-leakage-lp-selftest ci-equivalence ci-grade \
-    check-dead-outputs-spares-selftest .WAIT ci-eco ci-early ci-lp ci-metal-eco
+    check-dead-outputs-selftest check-grade-lef-selftest check-macro-model-lp-selftest check-leakage-lp-selftest ci-equivalence \
+    check-dead-outputs-spares-selftest ci-compact .WAIT ci-eco ci-early ci-metal-eco
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)
@@ -347,7 +365,7 @@ ci-flow: $(BUILD)/3_2_scan_stitch.odb
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --settings $(FLOW_SETTINGS) --lef $(LEF_FILES) \
-	    --floorplan $(BUILD)/2_3_scan_swap.def --placed $(BUILD)/3_2_scan_stitch.def
+	    --floorplan $(BUILD)/2_3_scan_swap.def --placed $(BUILD)/3_2_scan_stitch.def$(if $(FLOORPLAN_CHECK_OPTIONS), $(FLOORPLAN_CHECK_OPTIONS))
 
 # A hand-made placement with planted faults must fail, and each fault must be named.
 FLOORPLAN_CASE = tests/cases/floorplan/bad_placed.def
@@ -395,7 +413,7 @@ cell-count: $(BUILD)/1_synth.v
 # CELL BREAKDOWN
 # The placed cells of the final layout by origin, from the synthesized netlist and the DEF of every stage. The
 # hold buffers by class come from make hold-classes on the same layout.
-BREAKDOWN_STAGES = 2_3_scan_swap 3_1_global_place 3_2_scan_stitch 3_3_hold_tree 3_4_detail_place 4_1_cts 5_1_grt \
+BREAKDOWN_STAGES = 2_3_scan_swap $(if $(filter %/2_4_spares.odb,$(PLACE_INPUT)),2_4_spares) 3_1_global_place 3_2_scan_stitch 3_3_hold_tree 3_4_detail_place 4_1_cts 5_1_grt \
                    5_2_route 5_3_eco
 
 CELL_BREAKDOWN = runs/cell_breakdown.rst

@@ -11,6 +11,8 @@ from layout_files import read_lef_sizes, read_netlist  # noqa: E402
 
 # Cells that layout adds, by the names that each step gives them. Tie cells are told by their LEF class.
 ADDED = [
+    ("spare cells", r"spare_\w+"),
+    ("planned scan-enable tree buffers", r"tree_scan_en_\w+"),
     ("port buffers", r"(input|output)\d+"),
     ("scan-in port buffers", r"scan_in_buffer_\d+"),
     ("error_hold tree buffers", r"hold_\d+_\w+"),
@@ -21,6 +23,7 @@ ADDED = [
 STAGE_NAMES = {
     "2_1_floorplan": "floorplan",
     "2_3_scan_swap": "scan swap",
+    "2_4_spares": "spares and planned trees",
     "3_1_global_place": "global placement",
     "3_2_scan_stitch": "scan stitching",
     "3_3_hold_tree": "error_hold tree",
@@ -126,7 +129,7 @@ def main():
         if not placed(master) or name in synthesized:
             continue
         first = next(stage_label(path) for path, components in stages if name in components)
-        if classes[master].startswith("CORE TIE"):
+        if classes[master].startswith("CORE TIE") and not name.startswith("spare_"):
             origins[("tie cells split off by repair", first)] += 1
             continue
         for label, pattern in ADDED:

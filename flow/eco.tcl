@@ -29,6 +29,11 @@ if {[info exists eco_electrical] && $eco_electrical} {
         lappend failing electrical all $electrical
     }
 }
+# Where the settings ask, slack beyond a margin on the extracted wires goes back to power, on every path, and
+# the stage routes the changed cells again like any repair.
+if {[info exists eco_recover_power] && $eco_recover_power} {
+    lappend failing power all $eco_recover_power_margin
+}
 if {![llength $failing]} {
     puts "eco: nothing fails, the routed database is kept"
     foreach extension {odb def} {
@@ -40,7 +45,9 @@ if {![llength $failing]} {
     exit
 }
 foreach {check corner worst} $failing {
-    if {$check eq "electrical"} {
+    if {$check eq "power"} {
+        puts "eco: slack beyond $worst ps goes back to power"
+    } elseif {$check eq "electrical"} {
         puts "eco: $worst pins over an electrical limit"
     } else {
         puts [format "eco: %s fails at %s by %.1f ps" $check $corner [expr {-$worst}]]
@@ -58,6 +65,9 @@ if {"electrical" in $failing} {
 }
 if {"setup" in $failing} {
     repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {"power" in $failing} {
+    repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_power_margin
 }
 # Where the settings ask, hold is repaired only at the ends that miss it after the repairs above.
 if {[info exists eco_hold_failing_only] && $eco_hold_failing_only} {

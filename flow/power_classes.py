@@ -13,6 +13,8 @@ CLASSES = [
     ("registers", "register"),
     ("hold buffers", "hold"),
     ("repair and port buffers", "repair"),
+    ("planned scan-enable tree", "planned"),
+    ("spare cells", "spare"),
     ("logic", "logic"),
     ("fill, taps and decaps", "physical"),
 ]
@@ -21,6 +23,10 @@ CLASSES = [
 def classify(name, cell):
     if re.match(r"(FILLER|TAPCELL|DECAP)", cell):
         return "physical"
+    if name.startswith("spare_"):
+        return "spare"
+    if name.startswith("tree_scan_en_"):
+        return "planned"
     if cell.startswith("fakeram_"):
         return "macro"
     if cell.startswith("ICG"):

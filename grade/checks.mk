@@ -89,9 +89,12 @@ campaign-gates-1ghz: grade-source
 GRADE_OTHER_CHECKS_1ghz_lp = check-macro-model-lp check-leakage-lp
 GRADE_OTHER_CHECKS_1ghz_lp_spares = check-leakage-lp
 GRADE_OTHER_CHECKS_1ghz_lp_metal_eco = check-leakage-lp
+GRADE_OTHER_CHECKS_1ghz_compact = check-leakage-lp
 GRADE_COMMON_CHECKS = check-retire-in-rollback-1ghz campaign-gates-1ghz grade-handoff-read-back check-grade-lef
 # The spare-cell base has no hand-off views of its own.
 GRADE_COMMON_CHECKS_1ghz_lp_spares = check-retire-in-rollback-1ghz campaign-gates-1ghz
+# The compact build's abstract has an outline of its own, and its gate-level injections are release 1.4's.
+GRADE_COMMON_CHECKS_1ghz_compact = check-retire-in-rollback-1ghz grade-handoff-read-back check-compact-lef
 GRADE_OTHER_CHECKS = $(or $(GRADE_COMMON_CHECKS_$(GRADE)),$(GRADE_COMMON_CHECKS)) $(GRADE_OTHER_CHECKS_$(GRADE))
 
 own-checks-1ghz: grade-source

@@ -18,17 +18,20 @@ GRADE_PATCH_DIRS_1ghz = grade
 GRADE_PATCH_DIRS_1ghz_lp = grade lp
 GRADE_PATCH_DIRS_1ghz_lp_spares = grade lp
 GRADE_PATCH_DIRS_1ghz_lp_metal_eco = grade lp metal_eco
+GRADE_PATCH_DIRS_1ghz_compact = grade lp metal_eco compact
 GRADE_PATCHES = $(foreach folder,$(GRADE_PATCH_DIRS_$(GRADE)),$(sort $(wildcard $(folder)/*.patch)))
 GRADE_VIEWS_1ghz = views/release_1_2
 GRADE_VIEWS_1ghz_lp = views/release_1_3
 GRADE_VIEWS_1ghz_lp_metal_eco = views/release_1_4
+GRADE_VIEWS_1ghz_compact = views/release_1_5
 GRADE_VIEWS = $(GRADE_VIEWS_$(GRADE))
 GRADE_SDC_DIR = constraints/1ghz
 GRADE_RTL_FILES = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_SETTINGS = flow/settings_$(GRADE).tcl
 GRADE_PERIOD_NS = 1.0
-# Release 1.0's die in um, which the grade keeps
-GRADE_DIE = 148.284 98.82
+# Release 1.0's die in um, which the grade keeps, and the compact build's (release 1.5)
+GRADE_DIE_1ghz_compact = 140.508 93.69
+GRADE_DIE = $(or $(GRADE_DIE_$(GRADE)),148.284 98.82)
 
 GRADE_VARIABLES = BUILD=$(GRADE_BUILD) SIGNOFF_CONFIG=signoff/$(GRADE_DESIGN).toml RTL_FILES="$(GRADE_RTL_FILES)" SDC_DIR=$(GRADE_SDC_DIR) \
                   FLOW_SETTINGS=$(GRADE_SETTINGS) THRESHOLDS="R L SL" FLOORPLAN_OPTIONS="--die $(GRADE_DIE)" \
@@ -39,10 +42,13 @@ GRADE_VARIABLES_1ghz_lp = ERROR_HOLD_MACRO_GATES=1
 GRADE_VARIABLES_1ghz_lp_spares = ERROR_HOLD_MACRO_GATES=1 DEAD_OUTPUTS_OPTIONS="--spare-prefix spare_"
 GRADE_VARIABLES_1ghz_lp_metal_eco = ERROR_HOLD_MACRO_GATES=1 DEAD_OUTPUTS_OPTIONS="--spare-prefix spare_" \
                                     ERROR_HOLD_EXTRA_GROUPS=$(GRADE_BUILD)/reports/error_hold_groups.tcl
+GRADE_VARIABLES_1ghz_compact = ERROR_HOLD_MACRO_GATES=1 DEAD_OUTPUTS_OPTIONS="--spare-prefix spare_" PLACE_INPUT=$(GRADE_BUILD)/2_4_spares.odb \
+                               ERROR_HOLD_EXTRA_GROUPS=compact/error_hold_groups.tcl
 GRADE_VARIABLES += $(GRADE_VARIABLES_$(GRADE))
 # Bench runs that a release adds to the sign-off's list. Sign-off takes at most 12, so release 1.4's masked
 # checker-10 run takes the place of the reset test's second seed.
 GRADE_DESIGN_OPTIONS_1ghz_lp_metal_eco = --drop-run '+test=reset +seed=4' --extra-run '+test=masked_write'
+GRADE_DESIGN_OPTIONS_1ghz_compact = $(GRADE_DESIGN_OPTIONS_1ghz_lp_metal_eco)
 GRADE_DESIGN_OPTIONS = $(GRADE_DESIGN_OPTIONS_$(GRADE))
 grade_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_VARIABLES)
 

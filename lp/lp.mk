@@ -54,9 +54,10 @@ check-macro-model-lp-selftest: lp-source
 
 # LEAKAGE
 # The build's leakage at TT, from sign-off's power report of its whole run, may not exceed release 1.2's
-# (run 013). Release 1.4's base and ECO are held to the same bound, in the make of their own grade.
+# (run 013). Release 1.4's base and ECO and release 1.5 are held to the same bound, in the make of their own
+# grade.
 LP_LEAKAGE_MAX_MW = 1.094
-LP_LEAKAGE_GRADE = $(or $(filter 1ghz_lp_spares 1ghz_lp_metal_eco,$(GRADE)),$(LP_GRADE))
+LP_LEAKAGE_GRADE = $(or $(filter 1ghz_lp_spares 1ghz_lp_metal_eco 1ghz_compact,$(GRADE)),$(LP_GRADE))
 LP_SIGNOFF_REPORT = build/signoff/$(DESIGN)_$(LP_LEAKAGE_GRADE)/report.json
 LEAKAGE_CASES = tests/cases/leakage
 

@@ -9,6 +9,7 @@ from layout_files import read_def, read_lef_sizes, read_settings  # noqa: E402
 
 UTILIZATION = (0.52, 0.56)
 ASPECT = 1.5
+SITE = "asap7sc7p5t"
 KEEPOUT_SIZE = 10.0
 KEEPOUT_CENTER = (0.40, 0.50)
 KEEPOUT_LAYERS = ["M1", "M2", "M3", "M4"]
@@ -77,7 +78,7 @@ def check_settings(settings):
     check(settings["scan_chains"] == CHAINS, f"settings: {settings['scan_chains']} scan chains")
 
 
-def check_utilization(design, sizes):
+def check_utilization(design, sizes, window=UTILIZATION):
     core = core_box(design)
     if not check(core is not None, "floorplan: has rows"):
         return
@@ -94,8 +95,9 @@ def check_utilization(design, sizes):
         return
     core_area = design.um(core[2] - core[0]) * design.um(core[3] - core[1])
     share = area / core_area
-    check(UTILIZATION[0] <= share <= UTILIZATION[1],
-          f"floorplan: utilization {share:.1%} of {core_area:.0f} um2 (54% +/- 2)")
+    middle, half = (window[0] + window[1]) / 2, (window[1] - window[0]) / 2
+    check(window[0] <= share <= window[1],
+          f"floorplan: utilization {share:.1%} of {core_area:.0f} um2 ({middle:.0%} +/- {half * 100:.0f})")
 
 
 def check_outline(design):
@@ -106,6 +108,34 @@ def check_outline(design):
     if core:
         core_width, core_height = design.um(core[2] - core[0]), design.um(core[3] - core[1])
         check(abs(core_width / core_height - ASPECT) < 0.02, f"outline: core {core_width:.3f} x {core_height:.3f} um is 3:2")
+
+
+def check_die_area(design, limit):
+    die = design.die
+    area = design.um(die[2] - die[0]) * design.um(die[3] - die[1])
+    check(area <= limit, f"outline: die area {area:.1f} um2 is at most {limit:.0f} um2")
+
+
+def check_grid(design, sizes, settings):
+    """The die less its margins in whole sites and rows, and the rows filling exactly that core."""
+    site_width, row_height = (round(v * design.units) for v in sizes[SITE])
+    margin_x = round(settings["core_margin_x"] * design.units)
+    margin_y = round(settings["core_margin_y"] * design.units)
+    die = design.die
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    width, height = core[2] - core[0], core[3] - core[1]
+    check(width % site_width == 0 and height % row_height == 0,
+          f"grid: core {design.um(width):.3f} x {design.um(height):.3f} um (die less margins) is "
+          f"{width / site_width:g} sites by {height / row_height:g} rows")
+
+    # A DEF row of one line has no height of its own, so the top row's height comes from the site.
+    rows = None
+    if design.rows:
+        rows = (min(r[0] for r in design.rows), min(r[1] for r in design.rows),
+                max(r[0] + r[2] for r in design.rows), max(r[1] for r in design.rows) + row_height)
+    span = " ".join(f"{design.um(v):.3f}" for v in rows) if rows else "no rows"
+    check(rows == core, f"grid: rows fill the core from ({design.um(core[0]):.3f}, {design.um(core[1]):.3f}) "
+          f"to ({design.um(core[2]):.3f}, {design.um(core[3]):.3f}) um ({span})")
 
 
 def check_keepout(design, sizes, special_wires):
@@ -336,6 +366,13 @@ def main():
     parser.add_argument("--floorplan", help="DEF at the floorplan, with scan flops; default: the placed DEF")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+
+    # Outline targets of a build
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"), default=UTILIZATION,
+                        help="share of the core that the cells of the floorplan DEF must take")
+    parser.add_argument("--max-die-area", type=float, metavar="UM2", help="largest die area allowed")
+    parser.add_argument("--grid", action="store_true",
+                        help="require the die less the core margins to be whole sites and rows, filled by the rows")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -344,8 +381,12 @@ def main():
     floorplan = read_def(args.floorplan, with_nets=False) if args.floorplan else design
 
     check_settings(settings)
-    check_utilization(floorplan, sizes)
+    check_utilization(floorplan, sizes, args.utilization)
     check_outline(design)
+    if args.max_die_area is not None:
+        check_die_area(design, args.max_die_area)
+    if args.grid:
+        check_grid(design, sizes, settings)
     check_keepout(design, sizes, special_wire_boxes(args.placed, design.units))
     check_pins(design)
     check_macros(design, sizes)

@@ -22,10 +22,24 @@ def abstract(path):
     return (size.groups() if size else None), pins
 
 
+def edge(size, shapes):
+    """The edge of the outline that a pin's shapes touch, or None."""
+    width, height = (float(value) for value in size)
+    for layer, rect in shapes:
+        x1, y1, x2, y2 = (float(value) for value in rect.split())
+        for name, touches in (("west", x1 <= 0.0), ("east", x2 >= width), ("south", y1 <= 0.0), ("north", y2 >= height)):
+            if touches:
+                return name
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Outline, pins and pin order of a LEF abstract against another's.")
     parser.add_argument("--reference", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--outline", nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="an outline of the abstract's own: pins are then held to the reference's edge, layer, "
+                             "direction and order, not to its places")
     args = parser.parse_args()
 
     for path in (args.reference, args.lef):
@@ -37,7 +51,9 @@ def main():
     faults = []
     if reference_size is None or size is None:
         faults.append("no SIZE in the abstract")
-    elif size != reference_size:
+    elif args.outline and tuple(float(value) for value in size) != tuple(float(value) for value in args.outline):
+        faults.append(f"outline {size[0]} x {size[1]} um, not {args.outline[0]} x {args.outline[1]} um")
+    elif not args.outline and size != reference_size:
         faults.append(f"outline {size[0]} x {size[1]} um, not {reference_size[0]} x {reference_size[1]} um")
     if not reference or not pins:
         faults.append("no pins read")
@@ -46,7 +62,14 @@ def main():
     for name in pins.keys() - reference.keys():
         faults.append(f"pin {name} not in the reference")
     for name in sorted(reference.keys() & pins.keys()):
-        if pins[name] != reference[name]:
+        if args.outline and size is not None and reference_size is not None:
+            direction, shapes = pins[name]
+            reference_direction, reference_shapes = reference[name]
+            here = (direction, [layer for layer, rect in shapes], edge(size, shapes))
+            there = (reference_direction, [layer for layer, rect in reference_shapes], edge(reference_size, reference_shapes))
+            if here != there:
+                faults.append(f"pin {name} differs: direction, layers and edge {here} against {there}")
+        elif pins[name] != reference[name]:
             faults.append(f"pin {name} differs: {pins[name]} against {reference[name]}")
     if not faults and list(pins) != list(reference):
         faults.append("pin order differs")
@@ -55,7 +78,10 @@ def main():
         print(f"FAIL {fault}")
     if faults:
         return 1
-    print(f"outline, pins and pin order equal to {args.reference}")
+    if args.outline:
+        print(f"outline {size[0]} x {size[1]} um, and pins on the edges and layers and in the order of {args.reference}")
+    else:
+        print(f"outline, pins and pin order equal to {args.reference}")
     return 0
 
 
