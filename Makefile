@@ -270,7 +270,7 @@ $(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICT
 # lock does the work. Release 1.4's runs hold theirs to the layouts before them in the same stream.
 #
 # At most three whole sign-off runs go at once, one a stream, which the machine's memory allows (about 12 GB
-# each). SIGNOFF_SERIAL=1 puts every run under one lock, one at a time. The memory in use on the machine is
+# each). Release 1.5's run is its release run, with the locked limits compared and nothing open. SIGNOFF_SERIAL=1 puts every run under one lock, one at a time. The memory in use on the machine is
 # logged each minute.
 SIGNOFF_LOGS = build/logs
 SIGNOFF_THREADS = 8
@@ -303,7 +303,8 @@ signoff:
 	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
 	  $(call signoff_step,release 1.2 sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz) \
 	  $(call signoff_step,release 1.5 layout,$(signoff_make) compact-final && $(signoff_make) compact-handoff) \
-	  $(call signoff_step,release 1.5 sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-compact) \
+	  $(call signoff_step,release 1.5 release sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-compact \
+	      COMPACT_SIGNOFF_OPTIONS=--release) \
 	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_2_1_5.log 2>&1 & stream_1_2=$$!; \
 	( failed=0; \
 	  $(call signoff_step,release 1.3 layout,$(signoff_make) lp-final && $(signoff_make) lp-handoff) \

@@ -1,9 +1,12 @@
 # SIGN-OFF
 # The layout, its hand-off views, the sign-off command and the own checks. All of them run even when one fails.
+# COMPACT_SIGNOFF_OPTIONS=--release runs the release bars, which make signoff asks for.
+COMPACT_SIGNOFF_OPTIONS =
+
 signoff-1ghz-compact:
 	+$(compact_make) grade-final
 	+$(compact_make) grade-handoff
-	@status=0; signoff run signoff/$(COMPACT_DESIGN).toml || status=1; \
+	@status=0; signoff run signoff/$(COMPACT_DESIGN).toml $(COMPACT_SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-1ghz-compact || status=1; \
 	exit $$status
 
