@@ -31,6 +31,22 @@ floralarch_fpu_1ghz,setup_slack_ns,0.061832
 floralarch_fpu_1ghz,synth_cells,43293
 floralarch_fpu_1ghz,timed_endpoints,41144
 floralarch_fpu_1ghz,wire_length_um,345410
+floralarch_fpu_1ghz_compact,bench_cycles,3400
+floralarch_fpu_1ghz_compact,bench_error_to_replay_cycles,24
+floralarch_fpu_1ghz_compact,bench_issue_to_result_cycles,8
+floralarch_fpu_1ghz_compact,bench_ops_per_cycle,1
+floralarch_fpu_1ghz_compact,cell_area_um2,8384.29
+floralarch_fpu_1ghz_compact,core_area_um2,12564.1
+floralarch_fpu_1ghz_compact,die_area_um2,13164.2
+floralarch_fpu_1ghz_compact,excepted_endpoints,0
+floralarch_fpu_1ghz_compact,exceptions,1
+floralarch_fpu_1ghz_compact,hold_slack_ns,0.009341
+floralarch_fpu_1ghz_compact,period_ns,1
+floralarch_fpu_1ghz_compact,power_mw,36.871
+floralarch_fpu_1ghz_compact,setup_slack_ns,0.018263
+floralarch_fpu_1ghz_compact,synth_cells,43340
+floralarch_fpu_1ghz_compact,timed_endpoints,41302
+floralarch_fpu_1ghz_compact,wire_length_um,337485
 floralarch_fpu_1ghz_lp,bench_cycles,3400
 floralarch_fpu_1ghz_lp,bench_error_to_replay_cycles,24
 floralarch_fpu_1ghz_lp,bench_issue_to_result_cycles,8
