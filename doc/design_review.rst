@@ -896,3 +896,114 @@ a free entry at the end of its retire's C2 holds.
      - minor
      - The buffers' nets end in ``_clk``.
      - Run 019's sign-off.
+
+Release 1.5
+-----------
+
+The plan of release 1.5 (specification, Release 1.5: the compact build) was reviewed by a reviewer
+who had no part in it, with the requirements and that section alone, and the kit's LEF, Liberty and
+track files to work the cases. The reviewer did not run a layout, a sign-off or an own check. Findings
+89 to 98 came from the review, and 99 and 100 from the floorplan check and the first layouts (run 021).
+
+It found these cases right: the die on the site and row grid at 13,164 um2 and within 1% of 3:2, the
+starting utilization of 61.2%, the pin pitches of every group, the keep-out's place clear of macros and
+pins, the 136 um from the hold net's start to its farthest corner with no detour round the keep-out
+(about 450 of the 1,000 ps with buffered wires at SS), every scan link under hold repair, and the
+fanout of each level of the scan-enable tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 89
+     - Widening the ECC channel cannot take a band at 100% under 80%: the horizontal tracks across a
+       slice row (341 on M2, 256 on M4, 192 on M6) and the demand on them do not depend on the
+       channel's width, and the vertical tracks grow by only 16.7%.
+     - major
+     - The plan now claims only the vertical tracks and the cell room, and judges the width by the
+       first routes. Cutting the crossing demand needs another arrangement of the checkpoint array
+       and is not part of the release.
+     - Run 021: 7,209 overflowing tracks at 12.96 um, 6,229 at 15.12 um.
+   * - 90
+     - The macros of a column step by 12.28 um, 255.83 pitches of M4, so the pins of the upper three
+       macros stand 0.024 to 0.040 um off the M4 tracks, at 39.00 um exactly between two. This holds
+       for every release since 1.0.
+     - major
+     - The compact build steps them by 12.288 um (``macro_stack_gap`` 1.088). Releases 1.0 to 1.4
+       keep their signed-off layouts, which routed with no violation.
+     - Run 021: the first routes fell from 5,402 to 4,757 overflowing tracks with the step and the
+       tree's change together.
+   * - 91
+     - The only power figure of the plan, release 1.4's 37.01 mW, is above the build's limit of
+       37.0 mW.
+     - moderate
+     - The plan states the limit against release 1.4's figure and what lowers it. Sign-off
+       measures the workload's power of this layout.
+     - Run 023's sign-off.
+   * - 92
+     - The spare grid's centres fall on macros and the keep-out, a 12 um grid cannot reach 8 um at a
+       cell's corner (8.49 um), and the cover step could loop on a register that no free site
+       reaches.
+     - moderate
+     - Blocked centres are skipped, the cover step adds groups until every register is within reach
+       of the plan, and a register that no site within that reach can serve is listed and left.
+     - ``make compact-spare-report`` on run 023.
+   * - 93
+     - The chains' length of 1,021 flops depends on the number of spare flops, which the cover step
+       sets.
+     - minor
+     - The plan gives the rule, and the results the measured lengths.
+     - The scan shift own check of run 023.
+   * - 94
+     - The scan-enable tree's leaves are grouped on the first placement and kept from repair, so a
+       leaf whose flops spread apart in the last placement has nothing to mend its slew, and the
+       top level's wire comes near the slew limit.
+     - moderate
+     - Leaves of 16 flops on ``BUFx8`` keep the slew near 80 ps at the global-route estimate, and
+       the clock gates' test enables leave the tree (finding 100).
+     - Run 023's sign-off, electrical limits.
+   * - 95
+     - The IR step scaled the strap current by 1/0.898; at the same pitch it scales by 1.056, and
+       for straps fed from their ends the drop stays the same.
+     - minor
+     - Corrected in the plan.
+     - Run 023's sign-off, IR.
+   * - 96
+     - "The largest such die" is false: 2,549 sites a row give 13,199.6 um2 within 1% of 3:2.
+     - minor
+     - The plan says that it takes the die nearest 3:2.
+     - The floorplan check of run 023.
+   * - 97
+     - The repair table's buffer and area columns add the 346 port buffers, which the text leaves
+       out of its 12,450.
+     - minor
+     - The text names them.
+     - Run 022.
+   * - 98
+     - The macro enables are timed at SS and FF on a typical-only macro model, without the mark of
+       an estimate; and smaller slips: the core is 11.6% denser, the vector pins leave four free
+       tracks, and the keep-out's rows stop off its edges.
+     - minor
+     - Corrected in the plan.
+     - None needed.
+   * - 99
+     - Fixed spare cells stood on the sites beside two macros' clock pins, where placement fixes
+       the clock gates, so the gates stood 4.35 and 4.68 um from their macros, against the
+       floorplan check's 4.0 um. The same layout left 8 control registers up to 8.9 um from a group.
+     - moderate
+     - The spare plan keeps out of each clock pin's row to 7 um from the macro, and covers the
+       registers of the first placement to 7 um.
+     - ``make compact-check-floorplan`` and ``make compact-spare-report`` on run 023.
+   * - 100
+     - The planned tree took the clock gates' test enables too, whose setup is taken at the gate's
+       clock, 170 ps ahead of the registers'; global routing stopped at -36.3 ps, and nine leaves
+       reached 122.7 ps of slew.
+     - major
+     - The clock gates' test enables stay on the port's net with the root, for repair to buffer,
+       and the leaves drive 16 loads on ``BUFx8``.
+     - Run 021, layouts C and D.

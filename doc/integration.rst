@@ -300,3 +300,22 @@ update buffer's commit registers (``metal_eco/edit.py`` lists which), so 1,033 s
 chains hold 8,164 flops, four more each than release 1.3's. The abstract and the Liberty views at
 SS, TT and FF of the ECO are kept in ``views/release_1_4/``, and the abstract's outline, pins and
 pin order equal release 1.0's (own check ``check-grade-lef``).
+
+Release 1.5 (compact build)
+---------------------------
+
+Release 1.5 is release 1.4's function, laid out anew for a slot about 10% smaller. Ports, packets,
+registers, cycle counts, corners, constraints and the behaviour of release 1.4 stay, and so do the
+pin edges, layers and order, the keep-out's place in the outline and the supply pins on M9.
+
+* The die is 140.508 x 93.69 um (13,164 um2), against 148.284 x 98.82 um. Each pin group keeps its
+  share of its edge, so every pin moves with its edge. The tables below give every group with its
+  edge, layer and place, the keep-out box and the supply pins, as laid out in run 023.
+* The keep-out lies at (51.53, 41.85) to (61.53, 51.85) um.
+* The block holds 1,438 spare cells in 93 groups, named as in release 1.4, with 43 spare flops that
+  are ordinary sinks of the clock tree and links of the scan chains. None is used.
+* The abstract and the Liberty views at SS, TT and FF are kept in ``views/release_1_5/``. The
+  abstract's pins are release 1.0's, on the same edges and layers and in the same order (own check
+  ``check-compact-lef``).
+
+.. include:: pin_map_1_5.rst

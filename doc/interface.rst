@@ -854,7 +854,8 @@ dropped. The entry then keeps its slot while the core counts the item as committ
 core's count of free entries is one too high until a recovery. From release 1.4 the dropped retire
 frees the entry at the end of its C2, unless the hold is up then, so the core's count stays right.
 The transfer's value then lives only in its FPR copy, and a later recovery restores the FPR's older
-value from the checkpoint with no flag (integration notes, Release 1.4). A transfer that fails its write
+value from the checkpoint with no flag (integration notes, Release 1.4). Release 1.5 behaves as release
+1.4 at every port, in a smaller outline (integration notes, Release 1.5). A transfer that fails its write
 stage counts as written for the arming of bits 2 and 3, so its bit-10 flag starts a new
 recovery and is not a second failure. The rollback of a thread whose entry has bad control
 parity applies to causes other than bit 10: after a write-stage rollback, a bad entry of the

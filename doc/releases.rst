@@ -606,6 +606,86 @@ Closed in release 1.4 (runs 018 to 020):
 - ``.ci/run`` with release 1.4's sources, bench, mutants, coverage and unit checks passed in a clean
   clone of commit 3176656 with an empty HOME, alone on the machine, in 1,174 s.
 
+Release 1.5
+-----------
+
+.. image:: images/1ghz_compact_placed_units.png
+
+Release 1.5 is release 1.4's function laid out anew for a slot about 10% smaller (specification,
+Release 1.5: the compact build), configuration ``floralarch_fpu_1ghz_compact`` (``make
+compact-final``), with the grade's limits, at most 13,200 um2 of die and at most 37.0 mW on the
+workload. Its sources are release 1.3's with the patches of metal_eco/, and compact/'s bench patch
+changes only the campaign. The picture colours the final layout by unit (``make compact-unit-picture``):
+the units keep release 1.3's order west to east, the macros stand either side of the wider ECC
+channel, and the spare groups and the scan-enable tree are grey.
+
+Release 1.5 is the layout of commit 035a466 (run 023). Runs 021 and 022 decided its floorplan and
+its repair buffering. Its whole ``signoff run --record`` gave SIGNOFF PASS (29 passed), and its own
+checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run 023
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 passed (``--record``)
+   * - Outline
+     - 3:2, at most 13,200 um2
+     - 140.508 x 93.69 um, 13,164 um2, 1.4997; the floorplan check with its outline selftest
+   * - Setup at SS
+     - 1.0 GHz
+     - +18.3 ps
+   * - Hold at SS and FF
+     - met in both modes
+     - +27.4 ps, +9.3 ps
+   * - Power, leakage
+     - at most 37.0 mW; leakage at most 1.094 mW (own check)
+     - 36.87 mW, 1.071 mW
+   * - IR drop, DRC
+     - at most 3%; 0
+     - 0.92% (VDD), 0.86% (VSS); 0
+   * - Error-to-hold path
+     - one cycle, no exception (own check)
+     - +105.7 ps (SS), +371.1 (TT), +516.8 (FF), 2,690 endpoints in 40 groups
+   * - Clock transition
+     - 70 ps at SS (own check)
+     - 56.7 ps
+   * - SLVT share
+     - at most 32% (own check)
+     - 3.2%
+   * - Spares
+     - designed in, over the control registers
+     - 1,438 in 93 groups, 43 flops on the clock tree and the chains; 2,017 of 2,021 control
+       registers within 8 um of a group, the other 4 within 8.3 um
+   * - Repair buffering
+     - cut at its cause
+     - 11,366 repair cells at global placement against release 1.3's 12,450; the scan enable's tree
+       planned (537 buffers) and the tie cells split before placement
+   * - Scan, dead cells, campaign
+     - every chain; none; injections
+     - 8 chains of 8,175 flops; 0 with the spares apart; 13 gate-level injections and the masked
+       checker-10 case recovered on the routed netlist
+   * - Hand-off
+     - views read back
+     - LEF and Liberty at SS, TT and FF in ``views/release_1_5``, read back; the abstract's pins on
+       release 1.0's edges and layers, in its order
+
+The plan's review (findings 89 to 98) and the findings of the first layouts (99 and 100) are in the
+design review.
+
+Closed in release 1.5 (runs 021 to 024):
+
+- A layout in a slot 10% smaller, at release 1.3's first-route overflow and under release 1.4's
+  power.
+- Spares designed in from placement, the ECC channel included, with the spare flops as ordinary
+  sinks of the tree and links of the chains, so that no clock branch of their own is added.
+- The campaign's ``port.write_restore`` site injects on the operation that it names, and its former
+  failures are kept as a case that expects checkstop (campaign, Release 1.5).
+- ``make signoff`` of releases 1.0 to 1.4 from a clean checkout (run 024): every configuration passed.
+
 Open items
 ----------
 
@@ -623,17 +703,17 @@ Open items
   second failed transfer retired after the first drop, still stop the unit; both need a second fault.
   A retire with an upset tag under a masked checker 1 still leaks its entry (specification, Release
   1.4, The change).
-- The spare groups do not reach the ECC channel: 153 control registers there are 8 to 18.7 um from a
-  group, against the plan's 8 um. The base's clock and port skews rose from 19.4 and 10.5 ps to 30.6
-  and 20.1 ps with the spare flops' own clocks, and its hold from +8.7 to +7.6 ps at FF.
-- The full campaign (six seeds) fails at one site, ``port.write_restore``, in 4 of 12 cases on release
-  1.4's RTL and in 8 of 48 on release 1.3's own bench: the recovery sometimes discards the packet
-  before the one-shot injection acts (campaign, Release 1.4).
-- The whole ``make signoff`` of the six configurations was not run from a clean checkout. A clean
-  clone rebuilt release 1.3 and both layouts of release 1.4 byte for byte and signed off the two new
-  configurations. Releases 1.0 to 1.2 were not rebuilt for this release; their sources, settings and
-  flow scripts are unchanged, and the ECO stage of release 1.1 reads a hooks file that gained a
-  procedure it does not call.
+- In release 1.4 the spare groups do not reach the ECC channel: 153 control registers there are 8 to
+  18.7 um from a group, against the plan's 8 um. The base's clock and port skews rose from 19.4 and
+  10.5 ps to 30.6 and 20.1 ps with the spare flops' own clocks, and its hold from +8.7 to +7.6 ps at
+  FF. Release 1.5 designs its spares in and leaves 4 control registers 8.0 to 8.3 um from a group,
+  since the last placement moves registers from where the plan saw them.
+- With release 1.4's bench the full campaign fails at one site, ``port.write_restore``, in 4 of 12
+  cases, and in 8 of 48 on release 1.3's own bench: the one-shot injection acts on the other thread's
+  FMADD while the rollback is armed. Those benches are locked and keep it; release 1.5's bench patch
+  closes it (campaign, Release 1.5).
+- The whole ``make signoff`` of the seven configurations from a clean checkout had not finished (run
+  024).
 - The ECO keeps every 1.0 cell, so 2,779 cells of 1.0 drive nothing in release 1.1 (``make
   check-dead-outputs`` on its netlist). 2,585 of their outputs lie in the fan-out of the flags.
   The grade has none.
@@ -665,3 +745,17 @@ Open items
   at the end of a whole re-route in a trial (the ECO's incremental routes end with none).
 - The block has 55,664 placed cells against the requirements' 50,000 or so, because layout buffers
   to the electrical limits and for hold. No function was added or cut to reach a count.
+- Release 1.5 keeps 36.87 mW against its 37.0 mW, 0.35% of room. The clock tree's power moved by
+  0.3 mW between placements of the same netlist (run 023), more than that room.
+- Release 1.5's repair buffering keeps its timing class (6,313 cells at global placement) and the
+  fanout of the issue register's format bit and of some 25 select lines (2,501 cells), which are
+  paths of the cycle (run 022). Synthesis reads none of ``constraints/electrical.sdc`` and so times
+  a looser clock than layout; a build whose synthesis read it placed more repair cells (run 022).
+- The macros of releases 1.0 to 1.4 step by 12.28 um, so the pins of the upper three in each column
+  stand off the M4 tracks (finding 90). Their signed-off layouts route clean and are kept; release
+  1.5 steps them by 12.288 um.
+- Release 1.5's first routes overflow 5,217 tracks (release 1.3: 4,701), tightest at 95% west of
+  the update buffer. The ECC channel's horizontal demand is set by the checkpoint array's arrangement
+  (finding 89).
+- CI runs no flow of releases 1.2 to 1.4, whose layouts are frozen; ``make signoff`` rebuilds
+  them.

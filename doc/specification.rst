@@ -1345,3 +1345,242 @@ stands in it or in the pin strips: three of the grid's points there found no roo
 and the 153 control registers beyond 8 um of a group are the channel's. The base's first routes
 of its spare nets had no overflow, with the tightest area at 14%, and the ECO's first routes of its
 85 nets none either, tightest at 30% beside the commit registers, away from the channel.
+
+Release 1.5: the compact build
+------------------------------
+
+The next core gives the unit a slot about 10% smaller than release 1.0's 148.28 x 98.82 um.
+Release 1.5 is release 1.4's function laid out anew in that slot at 1 GHz: release 1.3's sources
+with the two patches of release 1.4, the update buffer at 12 entries and the grade's constraints
+(``constraints/1ghz``). Only the campaign bench gains a patch of its own (Campaign, Release 1.5).
+It is a new configuration, ``floralarch_fpu_1ghz_compact`` (``make compact-final``), with the
+grade's limits, at most 13,200 um2 of die and at most 37.0 mW on the workload. Its settings
+(``flow/settings_1ghz_compact.tcl``) read the low-power build's and change what this section
+derives.
+
+Outline
+~~~~~~~
+
+The die keeps 3:2 with the long side east-west, and the core keeps release 1.0's margins of 1.62
+and 1.08 um, so that it stands on the site grid (0.054 um) and the row grid (0.27 um). We take the
+die nearest 3:2 under 13,200 um2, with 339 rows and 2,542 sites a row. A row of 2,549 sites would
+give 13,199.6 um2 at 1.5037, also within 1% of 3:2, but no more room where it is short.
+
+=========================  ======================  ======================
+Figure                     Release 1.4             Release 1.5
+=========================  ======================  ======================
+Die                        148.284 x 98.82 um      140.508 x 93.69 um
+Die area                   14,653 um2              13,164 um2 (-10.2%)
+Width over height          1.5006                  1.4997
+Core                       145.044 x 96.66 um      137.268 x 91.53 um
+Core area                  14,020 um2              12,564 um2
+Start, cells with taps     54.7% (release 1.3)     61.2%
+=========================  ======================  ======================
+
+The start is what ``flow/floorplan.py`` gives for the synthesized netlist with scan flops,
+macros and taps over the core (7,097, 545 and 52 um2 for this build). Sign-off reports its own
+figure over the cells' bounding box, which the results below give.
+
+Pins
+~~~~
+
+Every port keeps release 1.0's edge and order, and each group is spread over the same share of
+its edge (Floorplan, Pins), so each pin moves with its edge. The abstract's pin order is
+release 1.0's. The pitches tighten by the edge's ratio, 0.948:
+
+=====================  =====  ==================  ==============  ==============
+Group                  Pins   Edge, share         Pitch in 1.4    Pitch in 1.5
+=====================  =====  ==================  ==============  ==============
+issue and completion   69     north, 3 to 45%     0.864 um        0.816 um
+result and status      94     north, 55 to 97%    0.624 um        0.624 um
+load data              89     west, 55 to 97%     0.432 um        0.432 um
+vector results         162    west, 3 to 50%      0.240 um        0.240 um
+scan                   17     south, by chain     0.960 um        0.960 um
+=====================  =====  ==================  ==============  ==============
+
+The pitches are the least between neighbours after each pin is put on its layer's track (M5
+north and south, M4 west, both at 0.048 um), so the tightest group, the vector results, leaves
+four free M4 tracks between pins.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is the same 10 x 10 um, centred 40% of the core width from its west edge and
+halfway up: at (56.53, 46.85) um, from (51.53, 41.85) to (61.53, 51.85). It has no cells and
+obstructions on M1 to M4, as in every release. Its edges are off the site and row grid, so the rows
+stop at the sites and rows outside it, which leave 51.52 to 61.56 by 41.85 to 52.11 um free.
+
+Macros and the ECC channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eight macros keep their two facing columns in the south-west, thread 0 mirrored so that its
+pins face east and thread 1 facing it, slice 0 at the top. Each slice's encoder feeds both
+threads' macros of that slice, and each macro is read through the channel by the restore
+decoders and the check-read multiplexer, so the columns face one channel, which holds the
+encoders, decoders and multiplexer. The channel holds the same logic in any outline, while the
+rest of the core becomes 11.6% denser.
+
+The channel was the tightest area of every layout: 92% of capacity at the first routes of run
+017, and 100% at the first routes of the first compact layout, which kept its 12.96 um (run 021).
+Its cells stand in its middle 6 um, past the halos, the row-end caps and the 50% pin strips,
+which hold no cells (Design review, finding 72), and its final congestion lay on that band.
+
+Across any slice row, the horizontal tracks of M2, M4 and M6 (341, 256 and 192 over the 12.29 um of a
+row) do not depend on the channel's width, and neither does the demand on them: the 39 write nets
+of each slice's encoder, which reach both columns, the read nets from the far column, and the
+vector results, which enter on the west edge behind thread 0's column and cross the rows on M6.
+Widening the channel gives vertical tracks (M3, M5 and M7) and cell room. We widen it by 2.16 um,
+one M5 strap pitch, to 15.12 um: the vertical tracks across it grow by 16.7%, and the middle band
+grows from 6.05 to 8.21 um, by 36%, so that the cells of the channel, the spare groups that now
+stand in it and the leaves of the scan enable spread over more rows, for 104 um2 of core (0.8%).
+It cannot take the horizontal demand of a slice row under its supply, so we judged it by the
+first routes, which fell from 7,209 to 6,229 overflowing tracks with the wider channel alone (run
+021). The figures of the final layout against release 1.3 are in the results. Cutting the
+crossing demand, with a decoder or encoder beside each column or the check-read multiplexer north
+of the columns, changes the RTL's arrangement of the checkpoint array and is not part of this
+release.
+
+The macros of a column step by 12.288 um, 256 pitches of M4, so that every macro's pins lie on the
+M4 tracks, as the lowest one's do: at release 1.0's step of 12.28 um the pins of the upper three
+macros stood 0.024 to 0.040 um off the tracks, and at 39.00 um exactly between two. The columns
+then stand at x = 9.72 to 15.80 and 30.92 to 37.00 um, from y = 2.16 to 50.22 um.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps its layers, widths and pitches (Floorplan, Power grid). Run 020 dropped 0.86% with
+the workload at 37.01 mW and each macro at 1.42 mW, the figure that the grade's limits state for a
+macro at 1 GHz (1.2 mW at 850 MHz). The same power on a core 0.898 times as large, with straps
+0.948 times as long at the same pitch, gives each strap 1/0.898 x 0.948 = 1.056 times the
+current. Where the drop lies along the straps, fed from their ends, it scales with current times
+length and stays at about 0.86%; where it lies in the local mesh it rises by 1.056, to about
+0.91%. Either is far below the limit of 3%. Sign-off measures it.
+
+Power must stay at or under 37.0 mW on the workload, where release 1.4 had 37.01 mW. The function
+and the workload are the same; the layout has fewer repair buffers and shorter wires, and more
+spare cells, which are tied and do not switch, and spare flops, which take the clock.
+
+Clock tree and the hold net
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in release 1.3, with a skew limit of 30 ps, the macros' clock gates fixed
+beside their pins and the spare flops as ordinary sinks (below). The flag registers and the OR
+that makes ``error_hold`` stay in the fence north of the keep-out, so that the hold net starts
+at (56.5, 52.4) um and its farthest register, at the south-east corner, lies 84 + 52 = 136 um
+away in Manhattan distance, against 89 + 55 = 144 um in release 1.3. The trees of its cone
+(hold tree) are built after the chains as before. The path from the flags to every register and
+macro enable must still meet one cycle at SS, TT and FF with no exception. The macros have a
+typical view only, scaled to each corner (Release 1.2), so the figures of the paths into the macro
+enables are estimates.
+
+Hold in shift
+~~~~~~~~~~~~~
+
+The chains are stitched by location after global placement, with the spare flops among the
+rest, so the chains hold the 8,132 registers and the spare flops that the plan places, split
+within one flop of each other. Each link is a QN to SI wire of a few microns between
+neighbours, and the flow repairs hold with a 10 ps margin at FF in both modes, as before, since
+scan enable stays free in layout.
+
+Repair buffering
+~~~~~~~~~~~~~~~~
+
+Release 1.3 placed 12,450 repair cells (``rebuffer``) at global placement, 4,901 buffers and
+7,549 inverters of 843 um2, against 43,179 synthesized cells, and 346 port buffers. We sorted them by the net that each
+serves, tracing it back to the net's driver in the synthesized netlist, and by what was wrong
+with that net in a placement without repair (``flow/repair_causes.tcl`` and
+``flow/repair_causes.py``, run 022):
+
+===================================  =====  =======  ==========  ==========
+Cause of the net                     Nets   Buffers  Inverters   Area, um2
+===================================  =====  =======  ==========  ==========
+Fanout over 32                       381    2,625    899         328.1
+Slew over 120 ps                     1,175  990      1,419       163.0
+Capacitance over 60 fF               1      5        0           0.4
+A tie cell of 416 loads              1      16       51          6.1
+No limit broken (timing)             3,715  1,265    5,180       345.0
+Port buffers                         346    346      0           26.0
+===================================  =====  =======  ==========  ==========
+
+The scan enable alone took 901 of them (87 um2), the one tie cell 67, one issue-register bit
+that decodes the operation format (``u_ports.rf_data[40]``, 2,166 loads) 235, and some 25 entry
+and register selects of the update buffer and the FPR copy, of 200 to 250 loads each, 20 to 35
+each. Each class is taken at its cause where a cause can be changed:
+
+- Scan enable: a planned tree, built over the first placement of the spare stage and kept from
+  repair: leaves of 16 scan flops on ``BUFx8``, two levels of ``BUFx12f`` over 24 and 8 of them,
+  and a ``BUFx16f`` at the port. Layout times scan enable in the functional mode from 450 ps into
+  the cycle, and nothing repairs the tree, so its leaves keep their slew near 80 ps at the
+  global-route estimate: leaves of 20 on ``BUFx6f`` reached 122 ps (run 021). The clock gates'
+  test enables stay on the port's net, with the root, for repair to buffer, since their setup is
+  taken at the gate's clock, 170 ps ahead of the registers', which the tree missed by 35 ps.
+- Tie cells: split to one a load before placement, as repair split them after it.
+- Timing: synthesis reads only ``/opt/signoff`` besides the constraints' own folder, so it never
+  read ``constraints/electrical.sdc`` and synthesized without the 35 ps of uncertainty, the
+  derates and the port drive and load. A build whose synthesis read them (run 022) placed 151
+  more repair cells and placed with 15 ps less slack, so the synthesis of the released builds
+  stays as it is, and this stays listed.
+- Fanout of the selects and the format bit: synthesis limits of fanout, slew and capacitance
+  halve the fanout class at placement but grow the timing class more, and cost 55 um2 more in
+  all (run 022). These nets are on paths of the cycle, where a tree kept from repair would take
+  their timing from the repair, so they stay with placement's repair.
+
+The counts before and after are in the results.
+
+Spares designed in
+~~~~~~~~~~~~~~~~~~
+
+The spare groups keep release 1.4's mix, prefix and tie rule (Release 1.4, The spare plan): in
+each group two NAND2, two NOR2, two AO21, two AO31, an AOI21, an OAI21, an AOI22, an XOR2, an
+INVx2 and a BUFx4f in LVT, a TIELO in RVT that holds all their inputs low, and an LVT SDFHx1 in
+every second control group. They are placed and fixed before global placement, over the control
+registers of a first, plain global placement in the same stage (``flow/spare_groups.py``):
+
+- a group at the centre of each cell of a 12 um grid that holds a control register (the units
+  ``u_ub``, ``u_ports``, ``u_ctl``, ``u_recovery``, ``u_flags``, ``u_cfg`` and ``u_ckpt``, without
+  the wide data registers of release 1.4's rule), and one on a 24 um grid elsewhere;
+- then, while a control register of the first placement lies more than 7 um from every group, a
+  group at the free sites nearest the farthest such register, the ECC channel included. The 1 um
+  below the aim of 8 um allows for the registers' moves from the first placement to the last,
+  which left 8 registers up to 8.9 um from a group when the plan covered them to 8 um (run 021).
+
+Macros, halos, the pin strips, the keep-out and the fence's band north of it hold no group, and
+neither does the row of each macro's clock pin out to 7 um from the macro, where placement fixes
+the macro's clock gate (Release 1.3): two gates of the first compact layout stood 4.35 and 4.68
+um from their macros, against the floorplan check's 4 um, because spares had taken their sites.
+Every cell of a group stands within 3 um of its point. The spare flops take the clock net and
+scan enable like any register, so the tree builder balances them with the rest, and the chains
+take them when they are stitched, so that no clock branch or chain of their own is added. The
+gates, tie cells and tie nets are kept from repair and from the sweep of dead cells; the flops
+need not be, since registers are never swept.
+
+Targets
+~~~~~~~
+
+Release 1.5 is signed off with the grade's limits at 13,200 um2 and 37.0 mW, then with
+``signoff run --release``. The own checks are release 1.4's on this layout: scan shift through
+every chain, four-state reset, upsets, retire in rollback, SLVT share, error-to-hold at SS, TT
+and FF, clock transition, dead cells with the spares apart, leakage, the gate-level injections
+with the masked write-stage case, and the hand-off read back. The floorplan check holds the new
+outline, keep-out, pins, macros, chains and layers.
+
+Results
+~~~~~~~
+
+``make compact-final`` builds the layout (run 023). The table sets it against the plan; runs 021 and
+022 hold the layouts and the study that led to it.
+
+================================  =======================  ============================================
+Figure                            Plan                     Run 023
+================================  =======================  ============================================
+Die                               140.508 x 93.69 um       the same, 13,164 um2
+First routes, tracks over         release 1.3's 4,701      5,217 on 3,057 gcell edges, tightest 95%
+ECC channel                       under 100%               not the tightest area
+Repair cells at placement         fewer than 12,450        11,366, and 537 planned scan-enable buffers
+Spares                            every control register   1,438 in 93 groups; 4 of 2,021 registers
+                                  within 8 um              at 8.0 to 8.3 um
+Static IR drop                    about 0.86 to 0.91%      0.92% (VDD), 0.86% (VSS)
+Error to hold, worst at SS        one cycle                +105.7 ps
+Power on the workload             at most 37.0 mW          36.87 mW
+Setup, hold at FF                 at least 0               +18.3 ps, +9.3 ps
+================================  =======================  ============================================

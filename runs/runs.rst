@@ -204,6 +204,66 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 0
      - 58,536
      - 8,361
+   * - `021 <021_compact_floorplan.rst>`_ A
+     - not committed (first compact settings)
+     - compact build, GDS; sign-off of slack and electrical limits only
+     - +25.9
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - not counted
+     - not counted
+   * - `021 <021_compact_floorplan.rst>`_ C
+     - not committed
+     - global route, stopped: setup missed at the estimate
+     - -36.3 (estimate)
+     - -35.1 (estimate)
+     - not timed
+     - 5,402 first, 0 after the passes
+     - not routed
+     - not counted
+     - not counted
+   * - `021 <021_compact_floorplan.rst>`_ D
+     - not committed
+     - compact build, GDS, whole sign-off stopped after power (37.04 mW, over 37.0)
+     - passed
+     - 0
+     - passed
+     - 4,757 first, 0 after the passes
+     - 0
+     - not counted
+     - not counted
+   * - `021 <021_compact_floorplan.rst>`_ F
+     - not committed
+     - compact build, GDS, whole sign-off stopped after power (37.12 mW, over 37.0)
+     - +29.4
+     - 0
+     - +9.3 (FF)
+     - 5,217 first, 0 after the passes
+     - 0
+     - 58,779
+     - not counted
+   * - `022 <022_repair_causes.rst>`_
+     - 035a466 (scripts)
+     - release 1.3's global placement again, traced by cause, and five tries
+     - +20.4
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 12,450 repair cells
+     - 7,974
+   * - `023 <023_compact_final.rst>`_
+     - 035a466
+     - compact build, GDS, whole sign-off with record (SIGNOFF PASS)
+     - +18.3
+     - 0
+     - +9.3 (FF)
+     - 5,217 first, 0 after the passes
+     - 0
+     - 58,779
+     - 8,384
 
 Run 006 (error injection, error to hold at three corners and the hand-off views) is on the
 layout of run 005 and has no row of its own: `006 <006_error_injection.rst>`_.
@@ -223,3 +283,6 @@ Release 1.3 (`017 <017_lp_final.rst>`_) is the low-power build's layout of run 0
 Release 1.4 is the spare-cell base of run 019 (`019 <019_spares_base.rst>`_), built on run 017's routed
 database, and the metal-only ECO of run 020 (`020 <020_metal_eco.rst>`_) on it. Run 018 is the first
 base, which the review and its sign-off replaced.
+
+Release 1.5 is the compact build of run 023 (`023 <023_compact_final.rst>`_). Runs 021 and 022 led to
+it, and run 024 (`024 <024_make_signoff.rst>`_) holds the runs of ``make signoff`` from clean checkouts.

@@ -1,49 +1,48 @@
 # Floralarch-FPU
 
 Floralarch-FPU is the checkpointed binary floating-point unit of an SMT-2 mainframe core, hardened
-flat on ASAP7 at 850 MHz (releases 1.0 and 1.1) and at 1 GHz (releases 1.2 to 1.4). One fused
+flat on ASAP7 at 850 MHz (releases 1.0 and 1.1) and at 1 GHz (releases 1.2 to 1.5). One fused
 multiply-add pipeline executes binary64 and binary32 multiply-add, add, multiply and compare for both
 threads at one operation per cycle. Every result is checked (port parity, mod-15 residues, predicted
 parity, control parity), waits in an update buffer until the core retires it, and is then committed to
 a checkpoint of both threads' vector registers in eight ECC-protected `fakeram_32x46` macros, from
 which the unit restores its FPR copy and replays the failing operation after an error.
 
-![Routed layout of release 1.4](doc/images/1ghz_lp_metal_eco_routed.png)
+![Routed layout of release 1.5](doc/images/1ghz_compact_routed.png)
 
-The routed layout of release 1.4 (run 020), the metal-only ECO on the spare-cell base, in release
-1.0's outline of 148.28 x 98.82 um and its pins. The checkpoint macros stand in two columns in the
-south-west.
+The routed layout of release 1.5 (run 023), the compact build, in an outline of 140.508 x 93.69 um,
+10.2% smaller than release 1.0's, with release 1.0's pins on the same edges and in the same order. The
+checkpoint macros stand in two columns in the south-west, either side of the ECC channel.
 
 ## Targets and results
 
-The targets are the requirements'. Release 1.0 meets them at their 850 MHz clock, and release 1.4,
-the latest signed-off layout, meets them at 1 GHz with the port budgets scaled to that period. Each
-figure comes from sign-off or, where marked, from an own check. Figures through the checkpoint
+The targets are the requirements'. Release 1.0 meets them at their 850 MHz clock, and release 1.5,
+the latest layout, at 1 GHz with the port budgets scaled to that period and in its smaller outline.
+Each figure comes from sign-off or, where marked, from an own check. Figures through the checkpoint
 macros (paths, power, IR drop) are estimates, because the macros have a typical-only view.
 
-| Target | Requirement | Release 1.0 (run 005) | Release 1.4 ECO (run 020) |
+| Target | Requirement | Release 1.0 (run 005) | Release 1.5 (run 023) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS with 29 checks (`make signoff` at 83c3220), and 30 in release run 007 | PASS with 30 checks, and 31 in its release run (record 18 of 18) |
-| Clock, setup at SS | 850 MHz (1,176 ps) | +78.1 ps | +34.5 ps at 1,000 ps |
-| Hold at SS and FF | met | +9.1 ps (FF) | +21.7 ps (SS), +7.6 ps (FF) |
+| Sign-off | SIGNOFF PASS | PASS with 29 checks (`make signoff` at 83c3220), and 30 in release run 007 | PASS with 29 checks (run 023) |
+| Clock, setup at SS | 850 MHz (1,176 ps) | +78.1 ps | +18.3 ps at 1,000 ps |
+| Hold at SS and FF | met | +9.1 ps (FF) | +27.4 ps (SS), +9.3 ps (FF) |
 | Uncertainty | setup 35 ps, hold 8 ps | in the SDC, held by sign-off | the same |
 | Input delay | issue and completion 530 ps, load 470 ps, vector 590 ps | met | met at 450, 400 and 500 ps |
 | Output delay | result and status 530 ps, checkstop 470 ps | met | met at 450 and 400 ps |
-| Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | no pin over a limit | no pin over a limit, worst clock pin 63.8 ps (own check) |
-| Error-to-hold path | one cycle, no exception | +141.7 ps at SS, 2,661 endpoints in 25 groups (own check, run 006) | +133.0 ps at SS, 2,690 endpoints in 40 groups (own check) |
+| Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | no pin over a limit | no pin over a limit, worst clock pin 56.7 ps (own check) |
+| Error-to-hold path | one cycle, no exception | +141.7 ps at SS, 2,661 endpoints in 25 groups (own check, run 006) | +105.7 ps at SS, 2,690 endpoints in 40 groups (own check) |
 | Issue to result | at most 8 cycles | 8 | 8 |
 | Throughput | 1 operation per cycle | 1.0 | 1.0 |
 | Error to replay | at most 24 cycles | 23, and 23 over 330 injections at every checker (run 006) | 24, and 13 gate-level injections and the masked checker-10 case recovered (own check) |
-| SLVT share | at most 32% of cells | 0% (own check) | 4.1% (own check) |
-| Static IR drop | at most 3% per rail, macros at 1.2 mW | 1.39% | 0.86% (macros at 1.42 mW) |
-| Power on the workload | at most 47.7 mW (releases 1.3 and 1.4) | 46.4 mW | 37.01 mW, leakage 1.081 mW (own bound 1.094 mW) |
-| Outline | 3:2 at 54% starting utilization | 148.28 x 98.82 um, 14,653 um2, 54.0% | the same outline, 64.0% after layout |
-| Size | about 50,000 placed cells | 55,664 | 58,536, of them 1,068 spares |
+| SLVT share | at most 32% of cells | 0% (own check) | 3.2% (own check) |
+| Static IR drop | at most 3% per rail | 1.39% (macros at 1.2 mW) | 0.92% (macros at 1.42 mW) |
+| Power on the workload | at most 37.0 mW (release 1.5) | 46.4 mW | 36.87 mW, leakage 1.071 mW (own bound 1.094 mW) |
+| Outline | 3:2; at most 13,200 um2 (release 1.5) | 148.28 x 98.82 um, 14,653 um2, 54.0% | 140.508 x 93.69 um, 13,164 um2, 61.2% at the start, 66.7% after layout |
+| Size | about 50,000 placed cells | 55,664 | 58,779, of them 1,438 spares and 537 planned scan-enable buffers |
 | Update-buffer depth | 6 to 12 entries | 12 | 12 |
 | DRC, LVS | no class of error beyond a stock block's, LVS clean | 0 violations, clean | 0 violations, clean |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.8%, 99.7%, 28 of 30, 20 of 20 | 99.8%, 99.7%, 28 of 30, 20 of 20 |
-| Scan | full scan | every chain shifts (own check) | 8 chains of 8,164 flops shift (own check) |
-| Metal-only ECO | no cell added, moved or resized | not applicable | none, fill included; masks M2 to M7 and V1 to V6 changed, 86 nets rerouted |
+| Scan | full scan | every chain shifts (own check) | 8 chains of 8,175 flops shift, spare flops included (own check) |
 
 ## Releases
 
@@ -53,19 +52,22 @@ macros (paths, power, IR drop) are estimates, because the macros have a typical-
 | 1.1 | ECO on 1.0's routed database that carries check bits to the writes | 15f31ff | 009 | SIGNOFF PASS |
 | 1.2 | Release 1.1 at 1 GHz, a new layout | 054f88d | 013 | SIGNOFF PASS |
 | 1.3 | Low-power build of the 1 GHz grade, at most 47.7 mW | 7e256da | 017 | SIGNOFF PASS |
-| 1.4 base | Release 1.3 with 1,068 spare cells on free sites, every 1.3 cell in place (`floralarch_fpu_1ghz_lp_spares`) | 6531692 | 019 | SIGNOFF PASS |
-| 1.4 ECO | Metal-only ECO on the base: a retire dropped under a masked checker 10 frees its entry (`floralarch_fpu_1ghz_lp_metal_eco`) | 6531692 | 020 | SIGNOFF PASS |
+| 1.4 base | Release 1.3 with 1,068 spare cells on free sites (`floralarch_fpu_1ghz_lp_spares`) | 6531692 | 019 | SIGNOFF PASS |
+| 1.4 ECO | Metal-only ECO on the base (`floralarch_fpu_1ghz_lp_metal_eco`) | 6531692 | 020 | SIGNOFF PASS |
+| 1.5 | Release 1.4's function laid out anew in a slot 10% smaller, spares designed in, at most 37.0 mW (`floralarch_fpu_1ghz_compact`) | 035a466 | 023 | SIGNOFF PASS |
 
-Releases 1.0 to 1.3 and the ECO of release 1.4 passed `signoff run --release` with the locked limits
-compared, and every configuration passed its own checks. `make signoff` from a clean checkout of
-commit f345697 rebuilt releases 1.0 to 1.3 with final DEF files equal byte for byte to those built
-before, and gave SIGNOFF PASS for all four in 168 minutes. For release 1.4 a clean clone of commit
-826b96b, beside the locked files, rebuilt release 1.3, the base and the ECO with final DEF files equal
-byte for byte to the signed-off ones, and `make signoff-1ghz-lp-spares signoff-1ghz-lp-metal-eco` gave
-SIGNOFF PASS for both (30 and 31 passed, records compared) with their own checks, in 62 minutes. The
-whole `make signoff` of the six configurations was not run from a clean checkout. `.ci/run` passed in a clean clone of commit 3176656,
-with release 1.4's parts, an empty HOME and nothing else running, in 1,174 s. Each release's figures, pictures and closed items are in
+Every configuration passed its own sign-off run and own checks. `make signoff` from a clean clone of
+commit b38aeef rebuilt and signed off the six configurations of releases 1.0 to 1.4 in 159 minutes
+(run 024): all six gave SIGNOFF PASS with their own checks passed, the ECO's after its make step was
+ended by a stray kill while its sign-off went on. Each release's figures, pictures and closed items are in
 [Releases](doc/releases.rst), and every run is in [the runs table](runs/runs.rst).
+
+CI (`.ci/run`) signs off the sources, bench, mutants and coverage of release 1.0 and runs its flow
+through global placement with the equivalence proof and the early sign-off; it checks release 1.1's
+and release 1.4's patched sources (bench, mutants, coverage, unit bench, short campaign); and it runs
+release 1.5's flow through global placement with the floorplan check, the equivalence proof, the
+early sign-off and its short campaign. The layouts of releases 1.2 to 1.4 are frozen and signed off,
+and only `make signoff` rebuilds them.
 
 ## What is open
 
@@ -75,30 +77,32 @@ Each item is described in [Releases, Open items](doc/releases.rst#open-items).
   leaves both parities equal, and three paths found in the review of 1.1 have no check (findings
   33, 36 and 38).
 - The CK answer register of the non-arithmetic packets takes its parity from itself (specification,
-  Release 1.1, What stays open). Its fix needs about 56 XOR2 and 8 flops, out of reach of the spares
-  around it (specification, Release 1.4).
-- With checker 10 masked, a failed transfer's FPR returns to its older value at the next recovery,
-  where releases 1.1 to 1.3 stopped with bit 11. Two cases that need a second fault still stop the
-  unit, and a retire with an upset tag under a masked checker 1 still leaks its entry (specification,
-  Release 1.4, The change).
-- The spare groups miss the ECC channel, so 153 control registers there are 8 to 18.7 um from a
-  group, against the plan's 8 um.
+  Release 1.1, What stays open). Its fix is out of reach of release 1.4's spares.
+- With checker 10 masked, a failed transfer's FPR returns to its older value at the next recovery.
+  Two cases that need a second fault still stop the unit, and a retire with an upset tag under a
+  masked checker 1 still leaks its entry (specification, Release 1.4, The change).
+- Release 1.5 keeps 36.87 mW against its 37.0 mW, and its clock tree's power moved by 0.3 mW between
+  placements of the same netlist. Its first routes overflow 5,217 tracks (release 1.3: 4,701), and 4
+  control registers stand 8.0 to 8.3 um from a spare group.
+- Release 1.5's repair buffering keeps its timing class and the fanout of the format bit and select
+  lines, which are paths of the cycle, and synthesis times a looser clock than layout (run 022).
+- The macros of releases 1.0 to 1.4 stand off the M4 tracks above each column's lowest (finding 90).
+- Release 1.4's base has higher clock and port skews from its spare flops' own clocks, and its spare
+  groups miss the ECC channel. Its locked bench keeps the campaign miss at ``port.write_restore``.
 - 2,779 cells of 1.0 drive nothing in release 1.1, because the ECO keeps every 1.0 cell.
 - The Murphi models leave out some upsets ([Protocol check](doc/protocol_check.rst), Release 1.1).
 - Two datapath mutants survive, and change no output.
 - Macro paths, power and IR drop are estimates, and the DRC deck ran on 36 of the die's 150 windows.
 - Sign-off holds clock pins to the 120 ps data limit only, and an own check holds them to 70 ps.
-- Sign-off's rtl check rests 3 compare points of release 1.3 (4 of releases 1.0 and 1.4) on random
-  cycles.
-- The whole `make signoff` of the six configurations was not run from a clean checkout (see above).
-  The base's clock and port skews rose with the spare flops' own clocks (30.6 and 20.1 ps against
-  19.4 and 10.5 ps).
+- Sign-off's rtl check rests 3 or 4 compare points of each release on random cycles.
 - Release 1.3's macro model lands its flips after the macro's edge only without cell delays.
 - The first routes of releases 1.0, 1.1 and 1.2 overflow before the router's passes clear them.
-- The block has 55,664 placed cells in release 1.0 (58,536 in release 1.4, spares included) against
-  the requirements' 50,000 or so, because the layout adds buffers for the electrical limits and hold.
-  No function was added or cut to reach a count.
-
+- CI runs no flow of releases 1.2 to 1.4, whose layouts are frozen.
+- The block has 55,664 placed cells in release 1.0 (58,779 in release 1.5, 1,438 spares and 537
+  planned scan-enable buffers included) against the requirements' 50,000 or so. No function was
+  added or cut to reach a count.
+- The whole `make signoff` of the seven configurations from a clean checkout had not finished (run
+  024).
 ## Running it
 
 The project needs the sign-off command `signoff`, which is the only sign-off (only SIGNOFF PASS is
@@ -111,8 +115,8 @@ tools, their versions and the step that each runs are in [the tools notes](tools
 | Command | What it does |
 |---|---|
 | `.ci/run` | CI: `make -j 6 --output-sync=target ci THREADS=4` after checking the tools |
-| `make ci` | Sign-off of the sources, bench, mutants and coverage, the model's tests, the four-state reset, upset and retire-in-rollback checks, the update buffer's unit bench, a short campaign and its selftest, the flow through global placement with its checks, the own checks' selftests, the equivalence proof and the early sign-off, then the same for releases 1.1, 1.2 and 1.3, and release 1.4's patched sources with their bench, mutants, coverage and unit checks |
-| `make signoff` | Every release from synthesis to GDS and hand-off views, its whole sign-off run and its own checks, in three streams side by side, each logged in build/logs/ (`SIGNOFF_SERIAL=1` runs one whole sign-off at a time) |
+| `make ci` | What CI runs for each release (above) |
+| `make signoff` | Every release from synthesis to GDS and hand-off views, its whole sign-off run (release 1.5's with the release bars) and its own checks, in three streams side by side, each logged in build/logs/ (`SIGNOFF_SERIAL=1` runs one whole sign-off at a time) |
 | `make place`, `make final` | Release 1.0's layout: synthesis to detailed placement, then clock tree, routing, ECO, fill, GDS, the routed picture and the pin map |
 | `make handoff`, `make handoff-read-back`, `make handoff-commit-views` | GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, each mode's SDC and the error-to-hold reports, each read back against the layout, and the LEF and Liberty copied into views/ |
 | `make own-checks` | Scan shift, four-state reset, upsets, the retire-in-rollback proof, SLVT share, error-to-hold report, clock transition |
@@ -135,3 +139,6 @@ tools, their versions and the step that each runs are in [the tools notes](tools
 | `make own-checks-1ghz-lp-metal-eco`, `make signoff-1ghz-lp-metal-eco`, `make ci-metal-eco` | The ECO's own checks, its sign-off run with them, and its short checks (part of `make ci`) |
 | `make check-clock-transition`, `make check-dead-outputs` | Transition at every clock pin at SS against 70 ps (`OWN_DEF`), and cells that drive nothing in a netlist (`OWN_NETLIST`) |
 | `make grade-start` | The 850 MHz layouts of releases 1.0 and 1.1 timed at 1.0 ns with no repair, by path class (run 010) |
+| `make compact-source`, `make compact-TARGET` | Release 1.5's sources (release 1.4's with compact/'s bench patch), and any grade target on its folder and settings, such as `compact-final`, `compact-handoff` or `compact-commit-views` |
+| `make signoff-1ghz-compact`, `make own-checks-1ghz-compact`, `make ci-compact` | Its sign-off run, its own checks (release 1.4's, with the spare report, the abstract's pins and the outline selftest), and its part of CI |
+| `make campaign-compact`, `make campaign-compact-restore-case`, `make compact-spare-report`, `make compact-pin-map` | Its campaign, the kept `port.write_restore` sequences, the spares against the final layout, and the pin map of the integration notes |
