@@ -685,6 +685,9 @@ Closed in release 1.5 (runs 021 to 024):
 - The campaign's ``port.write_restore`` site injects on the operation that it names, and its former
   failures are kept as a case that expects checkstop (campaign, Release 1.5).
 - ``make signoff`` of releases 1.0 to 1.4 from a clean checkout (run 024): every configuration passed.
+- ``.ci/run``, with release 1.5's flow through global placement in place of the flows of releases 1.2
+  and 1.3, passed in a clean clone of commit bd1d979 with an empty HOME, alone on the machine, in
+  1,115 s.
 
 Open items
 ----------

@@ -1568,7 +1568,10 @@ Results
 ~~~~~~~
 
 ``make compact-final`` builds the layout (run 023). The table sets it against the plan; runs 021 and
-022 hold the layouts and the study that led to it.
+022 hold the layouts and the study that led to it. Two routed layouts before it drew 37.04 and 37.12
+mW, over the limit by less than the 29 ps of setup that they kept, the second for a clock tree 0.2 mW
+above release 1.4's. The ECO stage therefore gives the slack beyond 10 ps on the extracted wires back
+to power (``eco_recover_power``), which took 0.25 mW and left +18.3 ps.
 
 ================================  =======================  ============================================
 Figure                            Plan                     Run 023
