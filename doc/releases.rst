@@ -621,7 +621,8 @@ channel, and the spare groups and the scan-enable tree are grey.
 
 Release 1.5 is the layout of commit 035a466 (run 023). Runs 021 and 022 decided its floorplan and
 its repair buffering. Its whole ``signoff run --record`` gave SIGNOFF PASS (29 passed), and its own
-checks passed.
+checks passed. ``signoff run --release`` passed with the locked limits compared (SIGNOFF PASS, 30
+passed, record 18 of 18).
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +632,7 @@ checks passed.
      - Run 023
    * - Sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 passed (``--record``)
+     - SIGNOFF PASS, 29 passed (``--record``), and 30 in the release run, record 18 of 18
    * - Outline
      - 3:2, at most 13,200 um2
      - 140.508 x 93.69 um, 13,164 um2, 1.4997; the floorplan check with its outline selftest

@@ -93,6 +93,14 @@ its 16 figures to ``runs/signoff.csv``:
     PASS  goals        5 of 5 items passed
     SIGNOFF PASS floralarch_fpu_1ghz_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+``signoff run --release`` on the same layout then gave SIGNOFF PASS with 30 checks passed and the
+record 18 of 18 within its bounds:
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS floralarch_fpu_1ghz_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
 The worst setup path at SS runs from ``u_fma.m2_residue_a[4]`` to ``u_fma.ad_product_window[1]``
 with +18.3 ps. Hold is +27.4 ps at SS and +9.3 ps at FF, the same in shift. The port registers' clock
 skew is 5.5 ps at SS, and the clock pins' worst transition 36.0 ps at TT.

@@ -23,7 +23,7 @@ macros (paths, power, IR drop) are estimates, because the macros have a typical-
 
 | Target | Requirement | Release 1.0 (run 005) | Release 1.5 (run 023) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS with 29 checks (`make signoff` at 83c3220), and 30 in release run 007 | PASS with 29 checks (run 023) |
+| Sign-off | SIGNOFF PASS | PASS with 29 checks (`make signoff` at 83c3220), and 30 in release run 007 | PASS with 29 checks (run 023), and 30 in its release run (record 18 of 18) |
 | Clock, setup at SS | 850 MHz (1,176 ps) | +78.1 ps | +18.3 ps at 1,000 ps |
 | Hold at SS and FF | met | +9.1 ps (FF) | +27.4 ps (SS), +9.3 ps (FF) |
 | Uncertainty | setup 35 ps, hold 8 ps | in the SDC, held by sign-off | the same |
