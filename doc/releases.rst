@@ -716,8 +716,11 @@ Open items
   cases, and in 8 of 48 on release 1.3's own bench: the one-shot injection acts on the other thread's
   FMADD while the rollback is armed. Those benches are locked and keep it; release 1.5's bench patch
   closes it (campaign, Release 1.5).
-- The whole ``make signoff`` of the seven configurations from a clean checkout had not finished (run
-  024).
+- ``make signoff`` has not passed the seven configurations in one run. From a clean clone of bd1d979
+  it passed releases 1.0, 1.1, 1.2 and 1.5 (the release run) with their own checks in 105 minutes,
+  and its stream of releases 1.3 and 1.4 was stopped for time after it had rebuilt release 1.3 byte
+  for byte. Releases 1.3 and 1.4 passed from a clean clone of b38aeef. Three streams peaked at 46.0
+  GB of memory, near the machine's 47 (run 024).
 - The ECO keeps every 1.0 cell, so 2,779 cells of 1.0 drive nothing in release 1.1 (``make
   check-dead-outputs`` on its netlist). 2,585 of their outputs lie in the fan-out of the flags.
   The grade has none.

@@ -50,5 +50,42 @@ compared byte for byte this time, since the record of each sign-off run was comp
 Seven configurations
 --------------------
 
-The whole ``make signoff`` of the seven configurations, release 1.5 with its release run, had not
-finished when this record was written.
+``make signoff`` of the seven configurations, release 1.5 with its release run, ran in a clone of
+commit bd1d979 from 00:42, in 105 minutes, with at most 46.0 GB of memory in use (a release run of
+release 1.5 in another folder ran beside it for an hour).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Sign-off
+     - Own checks
+   * - ``floralarch_fpu`` (1.0)
+     - SIGNOFF PASS, 30 passed
+     - passed
+   * - ``floralarch_fpu_eco`` (1.1)
+     - SIGNOFF PASS, 31 passed
+     - passed
+   * - ``floralarch_fpu_1ghz`` (1.2)
+     - SIGNOFF PASS, 31 passed
+     - passed
+   * - ``floralarch_fpu_1ghz_compact`` (1.5), release run
+     - SIGNOFF PASS, 30 passed, record 18 of 18
+     - passed
+   * - ``floralarch_fpu_1ghz_lp`` (1.3)
+     - not finished
+     - not run
+   * - ``floralarch_fpu_1ghz_lp_spares`` (1.4 base)
+     - not run
+     - not run
+   * - ``floralarch_fpu_1ghz_lp_metal_eco`` (1.4 ECO)
+     - not run
+     - not run
+
+The stream of releases 1.3 and 1.4 rebuilt release 1.3's layout and was then stopped 6 minutes into
+its first sign-off run: its three sign-off runs and own checks, one after another, would have ended
+about an hour after the time left for them. The final DEF files of releases 1.0, 1.2, 1.3 and 1.5
+from this clone are equal byte for byte to those of the layouts signed off (release 1.5's to run
+023's). So the seven configurations have not passed one ``make signoff`` together: releases 1.3 and
+1.4 passed theirs from the clean clone of b38aeef above, whose flow files for them are the same but
+for the guarded additions of release 1.5, and the other four from this one.

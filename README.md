@@ -59,7 +59,10 @@ macros (paths, power, IR drop) are estimates, because the macros have a typical-
 Every configuration passed its own sign-off run and own checks. `make signoff` from a clean clone of
 commit b38aeef rebuilt and signed off the six configurations of releases 1.0 to 1.4 in 159 minutes
 (run 024): all six gave SIGNOFF PASS with their own checks passed, the ECO's after its make step was
-ended by a stray kill while its sign-off went on. Each release's figures, pictures and closed items are in
+ended by a stray kill while its sign-off went on. `make signoff` of the seven configurations from a
+clean clone of commit bd1d979 gave SIGNOFF PASS with own checks for releases 1.0, 1.1, 1.2 and 1.5
+(its release run, record 18 of 18) in 105 minutes; its stream of releases 1.3 and 1.4 was stopped
+after rebuilding release 1.3 byte for byte, for lack of time (run 024). Each release's figures, pictures and closed items are in
 [Releases](doc/releases.rst), and every run is in [the runs table](runs/runs.rst).
 
 CI (`.ci/run`) signs off the sources, bench, mutants and coverage of release 1.0 and runs its flow
@@ -102,8 +105,9 @@ Each item is described in [Releases, Open items](doc/releases.rst#open-items).
 - The block has 55,664 placed cells in release 1.0 (58,779 in release 1.5, 1,438 spares and 537
   planned scan-enable buffers included) against the requirements' 50,000 or so. No function was
   added or cut to reach a count.
-- The whole `make signoff` of the seven configurations from a clean checkout had not finished (run
-  024).
+- `make signoff` has not passed the seven configurations in one run: its stream of releases 1.3 and
+  1.4 was stopped for time at bd1d979, and those passed at b38aeef (run 024). Three sign-off streams
+  peaked at 46.0 GB of the machine's 47.
 ## Running it
 
 The project needs the sign-off command `signoff`, which is the only sign-off (only SIGNOFF PASS is
