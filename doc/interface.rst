@@ -71,7 +71,7 @@ Every port is synchronous to ``clk``. Every ready output comes straight from a f
    * - ``result_flags``
      - out
      - 4
-     - IEEE flags {invalid, overflow, underflow, inexact}
+     - IEEE flags: bit 3 invalid, bit 2 overflow, bit 1 underflow, bit 0 inexact
    * - ``result_cc``
      - out
      - 2
@@ -145,7 +145,8 @@ recovery and checkstop the readies behave as follows.
   cycle. If ``load_valid`` and ``vec_valid`` are both high in a cycle, the ready goes in the
   next cycle to the port that did not hold it. If only one of them is high, the ready goes
   to that port. If neither is, the ready stays where it is. After reset the ready is at the
-  load port.
+  load port. The place of the west ready follows this rule in every cycle outside the reset
+  sequence, also while the readies are low.
 * ``compl_ready`` is high in every cycle except the one that a checkpoint read reserves
   (see Checkpoint reads).
 
@@ -248,7 +249,7 @@ Issue packets
      - Nothing
    * - 11
      - FPRRD
-     - Reads FPR A of this thread
+     - Reads all 64 bits of FPR A of this thread, whatever the format bit
      - Nothing
    * - 12 to 15
      - reserved
@@ -331,7 +332,8 @@ thread and tag on the completion port. A retire accepted in cycle ``h`` is match
 ``h+1`` (C1), where the entry's parity and the port's parity are checked, and in ``h+2`` (C2)
 the slices in its mask are encoded (39,32) SEC-DED and written to the thread's checkpoint
 macros at the entry's register number. The entry is freed at the end of ``h+2`` and can be
-written again at that same edge.
+written again at that same edge. In release 1.0 an entry's control parity is made at the
+write from the fields as received.
 
 An item can be retired from its result cycle on, which is ``t+8`` for an operation and
 ``a+2`` for a load or vector result. The trail of an item is the number of cycles from its
@@ -389,7 +391,9 @@ Configuration registers
 
 CFGW acts in its WB cycle ``t+7``. CFGR reads in its WB cycle and answers with the register
 in ``result_data[31:0]``, bits 63:32 zero. Addresses not listed read as zero and ignore
-writes. Counters saturate at 0xFFFF and are cleared by any write.
+writes. Counters saturate at 0xFFFF and are cleared by any write. Bits that a register's row
+does not list are not stored and read as zero. A write clears a counter even in a cycle in
+which it counts.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +451,9 @@ injection point from ``t+8`` of the CFGW on. It never changes data, only the che
 one-shot injection clears bit 4 when it has acted. A sticky one acts on every such item
 until it is written again. Only an item that is valid and not being discarded in that cycle
 takes an injection. An injection at a masked checker still acts (and a one-shot one clears)
-but raises no flag, and counts in MASKED. Checker numbers 11 to 15 inject nothing.
+but raises no flag, and counts in MASKED. Checker numbers 11 to 15 inject nothing. A CFGW
+to INJECT in the cycle in which a one-shot injection acts writes its value, and the clear is
+lost.
 
 Checkers
 --------
@@ -607,7 +613,7 @@ with ``status_recovery`` when a thread is rolled back. While ``status_rollback``
 The restore reads address k of slices 0 and 1 of both threads in E+k (k from 0 to 15),
 corrects each word, overlays the valid update-buffer entries of its thread for that
 register and slice from oldest to youngest, and writes FPR k of both threads at the end of
-E+2+k. The overlay checks each entry's parity. The readies return in E+17, and the first
+E+2+k. The overlay checks the parity of the slices it uses, 0 and 1. The readies return in E+17, and the first
 packet accepted then reads the restored FPRs.
 
 The first packet accepted after any recovery runs alone: ``issue_ready`` is low from the
@@ -668,7 +674,8 @@ entry would overlay it.
 
 Each cause sets ``checkstop`` one cycle after it is found, together with its FIR bit. The
 FIR's bits 0 to 10, thread and tag are recorded only if no record is held. Only a reset
-clears ``checkstop``.
+clears ``checkstop``. A cause sets only its own bit. A flag found in S-1, bit 14 included,
+is recorded as a first error, with its thread and tag, only if no record is held.
 
 Checkstop
 ~~~~~~~~~
@@ -684,8 +691,9 @@ the FIR and the counters can be read before the reset that clears them. Of the p
 accepted from S+2 on only CFGR is executed, and it answers in ``t+8`` as usual. Every other
 packet is dropped and gives no result. No checker raises a flag, no injection acts and no
 counter counts in checkstop, so the registers read the same as in S. A CFGR with bad issue
-parity is therefore executed as received, and its ``result_tag`` and ``result_parity`` let
-the reader see that.
+parity is executed as received, and its answer does not show the bad parity. A checkstop
+found during a restore leaves ``status_recovery``, ``status_rollback`` and ``status_thread``
+as they are until E+16.
 
 The figures of a recovery are measured as follows. Error to replay counts from the cycle
 after the failing item's handshake to the first cycle with ``issue_ready`` high after the
@@ -713,7 +721,8 @@ The core's duties
   to one FPR are presented in program order.
 * After a recovery it sends the discarded work again in the order of its first handshakes
   (within one cycle a retire first, then a west transfer, then a packet), with work
-  discarded by a recovery during a replay ahead of what is left of that replay. A valid not
+  discarded by a recovery during a replay ahead of what is left of that replay. An item that
+  a rollback restarted is ordered by its handshake after the restart. A valid not
   accepted by E is withdrawn, as stated under Recovery. After a rollback the rolled-back
   thread's discarded work is not sent again. The thread restarts from the failed item as
   stated above, and the other thread's discarded work is sent again as usual.
@@ -826,7 +835,10 @@ three others. Everything above holds for it except as stated here.
 
 Configuration registers. CHECK_MASK bit 14 masks checker 14. MASKED counts a masked fire one
 cycle later than in 1.0, for every checker, because its strobe is now registered. INJECT takes checker number 14,
-which injects into the next packet in WB. Checker numbers 11 to 13 and 15 inject nothing. FIR
+which injects into the next packet in WB. Checker numbers 11 to 13 and 15 inject nothing. An
+injection changes only the check: a transfer that takes it is written as received. A one-shot
+injection that a retire in C1 and a transfer in its write stage reach in one cycle is taken by
+the retire. FIR
 bit 14 records checker 14 like bits 0 to 10. CHECK_MASK reads ``0x47FF`` with every checker
 masked.
 
@@ -873,8 +885,8 @@ retire has not been sent, and the failing transfer is sent again as part of the 
 
 A CFGW to CHECK_MASK applies to checker 14 from the first packet issued after it, because the
 write-back check reads the mask in WB. A packet that fails its write-back check in S-1 gives
-no result in S, unlike other packets whose WB was S-1. FIR bit 14 is set with the checkstop
-cause, and its thread and tag are recorded only when no record is held, as for bits 0 to 10.
+no result in S, unlike other packets whose WB was S-1. FIR bit 14 found in S-1 is recorded
+as Checkstop causes states.
 
 The core's duties. A load or vector result to FPR n is accepted only after the NR cycle of
 every older packet that reads n, at least six cycles after its handshake (five in 1.0),
