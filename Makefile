@@ -269,9 +269,10 @@ $(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICT
 # stream builds release 1.0's layout under a lock before its first sign-off run, and only the first to get the
 # lock does the work. Release 1.4's runs hold theirs to the layouts before them in the same stream.
 #
-# At most three whole sign-off runs go at once, one a stream, which the machine's memory allows (about 12 GB
-# each). Release 1.5's run is its release run, with the locked limits compared and nothing open. SIGNOFF_SERIAL=1 puts every run under one lock, one at a time. The memory in use on the machine is
-# logged each minute.
+# Each sign-off step (a whole sign-off run and its own checks) holds one of SIGNOFF_SLOTS slots, so at most
+# two go at once: three at once took all 47 GB of the machine and two runs were killed for memory (run 025).
+# Release 1.5's run is its release run, with the locked limits compared and nothing open. SIGNOFF_SERIAL=1
+# runs one at a time. The memory in use on the machine is logged each minute.
 SIGNOFF_LOGS = build/logs
 SIGNOFF_THREADS = 8
 SIGNOFF_CORES = 7
@@ -279,8 +280,8 @@ SIGNOFF_SERIAL =
 
 signoff_make = $(MAKE) --no-print-directory -j 1 THREADS=$(SIGNOFF_THREADS)
 signoff_layout_lock = flock $(SIGNOFF_LOGS)/signoff_layout_1_0.lock
-signoff_run_lock = flock $(SIGNOFF_LOGS)/signoff_run.lock
-signoff_serial_lock = $(if $(SIGNOFF_SERIAL),$(signoff_run_lock))
+SIGNOFF_SLOTS = $(if $(SIGNOFF_SERIAL),1,2)
+signoff_slot = scripts/slot.sh $(SIGNOFF_SLOTS) $(SIGNOFF_LOGS)
 
 # $(call signoff_step,NAME,COMMANDS): one step of a stream, which goes on when the step fails
 signoff_step = echo "[$$(date +%T)] $(1)"; { $(2); } || { echo "signoff step failed: $(1)"; failed=1; };
@@ -292,26 +293,26 @@ signoff:
 	    > $(SIGNOFF_LOGS)/signoff_memory.log & memory=$$!; \
 	( failed=0; \
 	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
-	  $(call signoff_step,release 1.0 sign-off run,$(signoff_serial_lock) signoff run -j $(SIGNOFF_CORES) \
+	  $(call signoff_step,release 1.0 sign-off run,$(signoff_slot) signoff run -j $(SIGNOFF_CORES) \
 	      --out build/signoff/$(DESIGN) $(SIGNOFF_CONFIG)) \
 	  $(call signoff_step,release 1.0 own checks,$(signoff_make) own-checks) \
 	  $(call signoff_step,release 1.1 layout,$(signoff_make) eco-handoff) \
-	  $(call signoff_step,release 1.1 sign-off,$(signoff_serial_lock) $(signoff_make) signoff-eco) \
+	  $(call signoff_step,release 1.1 sign-off,$(signoff_slot) $(signoff_make) signoff-eco) \
 	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_0_1_1.log 2>&1 & stream_1_0=$$!; \
 	( failed=0; \
 	  $(call signoff_step,release 1.2 layout,$(signoff_make) grade-final && $(signoff_make) grade-handoff) \
 	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
-	  $(call signoff_step,release 1.2 sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz) \
+	  $(call signoff_step,release 1.2 sign-off,$(signoff_slot) $(signoff_make) signoff-1ghz) \
 	  $(call signoff_step,release 1.5 layout,$(signoff_make) compact-final && $(signoff_make) compact-handoff) \
-	  $(call signoff_step,release 1.5 release sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-compact \
+	  $(call signoff_step,release 1.5 release sign-off,$(signoff_slot) $(signoff_make) signoff-1ghz-compact \
 	      COMPACT_SIGNOFF_OPTIONS=--release) \
 	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_2_1_5.log 2>&1 & stream_1_2=$$!; \
 	( failed=0; \
 	  $(call signoff_step,release 1.3 layout,$(signoff_make) lp-final && $(signoff_make) lp-handoff) \
 	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
-	  $(call signoff_step,release 1.3 sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-lp) \
-	  $(call signoff_step,release 1.4 base sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-lp-spares) \
-	  $(call signoff_step,release 1.4 ECO sign-off,$(signoff_serial_lock) $(signoff_make) signoff-1ghz-lp-metal-eco) \
+	  $(call signoff_step,release 1.3 sign-off,$(signoff_slot) $(signoff_make) signoff-1ghz-lp) \
+	  $(call signoff_step,release 1.4 base sign-off,$(signoff_slot) $(signoff_make) signoff-1ghz-lp-spares) \
+	  $(call signoff_step,release 1.4 ECO sign-off,$(signoff_slot) $(signoff_make) signoff-1ghz-lp-metal-eco) \
 	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_3_1_4.log 2>&1 & stream_1_3=$$!; \
 	failed=""; \
 	for stream in 1_0_1_1:$$stream_1_0 1_2_1_5:$$stream_1_2 1_3_1_4:$$stream_1_3; do \
