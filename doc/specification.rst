@@ -530,7 +530,10 @@ checkpoint and the remaining entries. The failing entry is written with inverted
 parity, so it is never committed, also while checker 10 is masked (its retire is then
 dropped, as for any entry with bad control parity). This replaces two 1.0 checkstops. An
 upset tag no longer ends as an unknown retire (bit 12), and an upset data byte met by a
-restore no longer ends as an uncorrectable overlay (bit 11).
+restore no longer ends as an uncorrectable overlay (bit 11). From release 1.5 an injection of
+checker 10 also acts in the write stage. It raises the checker and nothing else, so the entry
+is written as received, and a one-shot injection that a retire in C1 meets in the same cycle
+goes to the retire.
 
 What stays open
 ~~~~~~~~~~~~~~~

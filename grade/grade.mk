@@ -46,9 +46,13 @@ GRADE_VARIABLES_1ghz_compact = ERROR_HOLD_MACRO_GATES=1 DEAD_OUTPUTS_OPTIONS="--
                                ERROR_HOLD_EXTRA_GROUPS=compact/error_hold_groups.tcl
 GRADE_VARIABLES += $(GRADE_VARIABLES_$(GRADE))
 # Bench runs that a release adds to the sign-off's list. Sign-off takes at most 12, so release 1.4's masked
-# checker-10 run takes the place of the reset test's second seed.
+# checker-10 run takes the place of the reset test's second seed, and release 1.5's tests of a one-cycle
+# reset in checkstop and of checker 10's injection at the west write stage take those of the second seeds
+# of the west and configuration tests.
 GRADE_DESIGN_OPTIONS_1ghz_lp_metal_eco = --drop-run '+test=reset +seed=4' --extra-run '+test=masked_write'
-GRADE_DESIGN_OPTIONS_1ghz_compact = $(GRADE_DESIGN_OPTIONS_1ghz_lp_metal_eco)
+GRADE_DESIGN_OPTIONS_1ghz_compact = $(GRADE_DESIGN_OPTIONS_1ghz_lp_metal_eco) --drop-run '+test=west +seed=2' \
+                                    --drop-run '+test=config +seed=5' --extra-run '+test=reset_in_checkstop' \
+                                    --extra-run '+test=inject_west'
 GRADE_DESIGN_OPTIONS = $(GRADE_DESIGN_OPTIONS_$(GRADE))
 grade_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_VARIABLES)
 
