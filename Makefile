@@ -201,10 +201,14 @@ include flow/handoff.mk
 
 # RELEASE 1.1: THE ECO ON THE 1.0 DATABASE
 # The ECO's hand-off, checks and pictures run the rules above in a make of their own on the ECO folder, which
-# then takes none of the ECO's rules, so that no rule is defined twice.
-ifneq ($(BUILD),build/$(DESIGN)_eco)
+# then takes none of the ECO's rules, so that no rule is defined twice. Another release on these rules names
+# its own ECO_DESIGN.
+ifneq ($(BUILD),build/$(or $(ECO_DESIGN),$(DESIGN)_eco))
 include eco/eco.mk
 endif
+
+# RELEASE 1.0.1: THE RESET MEND AS AN ECO ON THE 1.0 DATABASE
+include reset_eco/reset_eco.mk
 
 # RELEASE 1.2: THE 1 GHZ GRADE
 include grade/grade.mk

@@ -130,14 +130,17 @@ campaign-eco-selftest: $(ECO_READY)
 
 # UPSETS
 # The upset bench on the patched RTL: its 50 planted upsets, then the write-back and write-stage cases,
-# which go through the ports alone and run in the same form without UPSET_PLANT.
+# which go through the ports alone and run in the same form without UPSET_PLANT. Each run is the file
+# list, the test and the number of cases.
+ECO_UPSET_RUNS ?= planted,upset,$(UPSET_CASES) planted,write,16 ports,write,16
+
 check-upset-eco: $(ECO_READY)
 	@rm -rf $(ECO_CHECKS)/upset
 	@mkdir -p $(ECO_CHECKS)/upset
 	@{ echo +define+UPSET_PLANT; for file in $(ECO_SOURCES) $(ECO_WORK)/tb/upset_tb.sv; do echo $$file; done; } \
 	    > $(ECO_CHECKS)/upset/planted.f
 	@for file in $(ECO_SOURCES) $(ECO_WORK)/tb/upset_tb.sv; do echo $$file; done > $(ECO_CHECKS)/upset/ports.f
-	@for run in planted,upset,$(UPSET_CASES) planted,write,16 ports,write,16; do \
+	@for run in $(ECO_UPSET_RUNS); do \
 	    set -- $$(echo $$run | tr , ' '); \
 	    timeout 300 $(call simulate,$(ECO_CHECKS)/upset/$$1.f,upset_tb,1) +test=$$2 > $(ECO_CHECKS)/upset/$$1_$$2.log 2>&1 \
 	        || { grep "^cycle\|^FAIL\|^UPSET" $(ECO_CHECKS)/upset/$$1_$$2.log; echo "FAIL upset simulation $$1 $$2"; exit 1; }; \

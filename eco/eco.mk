@@ -8,17 +8,22 @@ ECO_LOGS = $(ECO_BUILD)/logs
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
 TB_FILES := $(shell find tb -type f | sort)
 ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+# Options of grade/design.py (period, constraints, bench runs added or left out) for another release
+# that these rules build, if any
+ECO_BENCH_OPTIONS ?=
 
 .PHONY: eco-source eco-synth
 
 eco-source: $(ECO_SRC)/design.json
 
-$(ECO_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) design.json eco/design.py)
+$(ECO_SRC)/design.json: $(call stamp,$(RTL_FILES) $(TB_FILES) $(ECO_PATCHES) design.json eco/design.py \
+                                     $(if $(ECO_BENCH_OPTIONS),grade/design.py))
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	@cp -r rtl tb $(ECO_SRC)/
 	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	python3 eco/design.py --design design.json --source $(ECO_SRC) --output $@
+	$(if $(ECO_BENCH_OPTIONS),python3 grade/design.py --design $@ $(ECO_BENCH_OPTIONS) --output $@)
 
 # SYNTHESIS OF THE PATCHED RTL
 eco-synth: $(ECO_BUILD)/1_synth.v
@@ -44,15 +49,20 @@ ECO_EDIT_FILE = $(ECO_BUILD)/eco_edit.tcl
 
 eco-edit: $(ECO_EDIT_FILE)
 
-ECO_PROOF_FORCE = tests/cases/eco/proof_force.txt
-ECO_WHOLE_TREES = tests/cases/eco/whole_trees.txt
+# The named nets that keep their names, how nets are matched (flow/eco_delta.py), the targets that the edit
+# rebuilds whatever their values, and the registers whose parity trees it copies whole
+ECO_DELTA_CUT ?= error_hold
+ECO_DELTA_MATCH ?= --exact
+ECO_PROOF_FORCE ?= tests/cases/eco/proof_force.txt
+ECO_WHOLE_TREES ?= tests/cases/eco/whole_trees.txt
+ECO_DELTA_CASES = $(if $(ECO_PROOF_FORCE),--force $(ECO_PROOF_FORCE)) $(if $(ECO_WHOLE_TREES),--whole-trees $(ECO_WHOLE_TREES))
 
 $(ECO_EDIT_FILE): $(ECO_BUILD)/1_synth.v $(call stamp,$(BUILD)/final.v flow/eco_delta.py flow/kit.mk $(ECO_PROOF_FORCE) $(ECO_WHOLE_TREES))
 	@mkdir -p $(ECO_LOGS)
 	@echo "[eco_delta]"
 	@python3 flow/eco_delta.py --routed $(BUILD)/final.v --patched $(ECO_BUILD)/1_synth.v --liberty $(SLOW_LIBS) \
-	    --cut error_hold --scan-flop SDFHx1_ASAP7_75t_R --inverter INVx2_ASAP7_75t_R \
-	    --tie-low TIELOx1_ASAP7_75t_R --tie-high TIEHIx1_ASAP7_75t_R --exact --force $(ECO_PROOF_FORCE) --whole-trees $(ECO_WHOLE_TREES) \
+	    --cut $(ECO_DELTA_CUT) --scan-flop SDFHx1_ASAP7_75t_R --inverter INVx2_ASAP7_75t_R \
+	    --tie-low TIELOx1_ASAP7_75t_R --tie-high TIEHIx1_ASAP7_75t_R $(ECO_DELTA_MATCH) $(ECO_DELTA_CASES) \
 	    --output $@.new --summary $(ECO_BUILD)/eco_delta.txt --netlist-out $(ECO_BUILD)/eco_netlist.v \
 	    > $(ECO_LOGS)/eco_delta.log 2>&1 \
 	    || { tail -25 $(ECO_LOGS)/eco_delta.log; exit 1; }

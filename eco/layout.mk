@@ -5,6 +5,7 @@
 ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_BASE ?= $(BUILD)/final.odb
 ECO_EDIT ?= $(ECO_BUILD)/eco_edit.tcl
+ECO_VIEWS ?= views/release_1_1
 ECO_STAMPS = $(ECO_BUILD)/stamps
 
 # Steps that write into the ECO folder keep their logs there.
@@ -79,9 +80,9 @@ eco-handoff-read-back: eco-handoff
 	$(MAKE) --no-print-directory handoff-read-back BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/6_1_fill.odb -o $(ECO_BUILD)/final.gds
 
 eco-commit-views: eco-handoff
-	@mkdir -p views/release_1_1
+	@mkdir -p $(ECO_VIEWS)
 	cp $(ECO_BUILD)/handoff/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_BUILD)/handoff/$(DESIGN)_$(corner).lib) \
-	    views/release_1_1/
+	    $(ECO_VIEWS)/
 
 # PICTURE OF THE ECO
 # The cells that the ECO added, in a colour of their own over the grey 1.0 layout.
