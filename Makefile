@@ -22,6 +22,10 @@ RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('des
 # A grade of the design (grade/grade.mk) names a constraint folder and a settings file of its own.
 SDC_DIR = constraints
 SDC_FILES = $(sort $(wildcard $(SDC_DIR)/*.sdc) constraints/shift.sdc constraints/electrical.sdc)
+# The hand-off views, sign-off runs and own checks of the 850 MHz releases time the checkpoint macros
+# scaled to each corner as the grade does (constraints/scaled_macro). Layout of releases 1.0 and 1.1 kept the
+# 10% macro derate of constraints/electrical.sdc, and their layouts stay as signed off.
+SIGNOFF_SDC_DIR = $(if $(filter constraints,$(SDC_DIR)),constraints/scaled_macro,$(SDC_DIR))
 FLOW_SETTINGS = flow/settings.tcl
 FLOW_FILES = flow/open.tcl flow/save.tcl flow/sweep.tcl $(sort flow/settings.tcl $(FLOW_SETTINGS)) flow/kit.mk $(SDC_FILES) tools/tools.mk
 # FLOORPLAN_OPTIONS may hold the die of a given outline (floorplan.py --die), and FLOORPLAN_CHECK_OPTIONS

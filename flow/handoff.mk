@@ -46,9 +46,9 @@ $(HANDOFF)/$(DESIGN).lef: $(HANDOFF_INPUTS) $(call stamp,flow/handoff_lef.tcl)
 	@sed -i '/generated-by:/d' $@
 	@grep -h "^keep-out" $(LOGS)/handoff_lef.log
 
-$(HANDOFF)/$(DESIGN).%.sdc: $(HANDOFF_SPEF) $(call stamp,$(SDC_DIR)/%.sdc flow/handoff_sdc.tcl)
+$(HANDOFF)/$(DESIGN).%.sdc: $(HANDOFF_SPEF) $(call stamp,$(SIGNOFF_SDC_DIR)/%.sdc constraints/1ghz/macro.sdc flow/handoff_sdc.tcl)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	$(call step,handoff_$*_sdc,env $(HANDOFF_ENV) HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_MODE_SDC=$(SDC_DIR)/$*.sdc \
+	$(call step,handoff_$*_sdc,env $(HANDOFF_ENV) HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_MODE_SDC=$(SIGNOFF_SDC_DIR)/$*.sdc \
 	    HANDOFF_SDC=$@ HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$*.views.sdc $(LAYOUT) flow/handoff_sdc.tcl)
 	@grep -h "^carried" $(LOGS)/handoff_$*_sdc.log
 
@@ -59,10 +59,10 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF)/$(DESIGN).func.sdc $(call stamp,flow/hand
 	@sed -i '/generated-by:/d' $@
 
 # The error-to-hold reports of the own checks, timed on the hand-off's SPEF.
-$(HANDOFF)/reports/error_to_hold_%.rpt: $(HANDOFF_SPEF) $(call stamp,scripts/error_to_hold.tcl $(SDC_DIR)/func.sdc)
+$(HANDOFF)/reports/error_to_hold_%.rpt: $(HANDOFF_SPEF) $(call stamp,scripts/error_to_hold.tcl $(SIGNOFF_SDC_DIR)/func.sdc)
 	@mkdir -p $(@D) $(HANDOFF_WORK)
 	@test -n "$(ERROR_HOLD_LIBS_$*)" || { echo "no libraries for the corner $*"; exit 1; }
-	$(call step,handoff_error_to_hold_$*,$(call error_to_hold,$(BUILD)/final.def,$(SDC_DIR)/func.sdc,$*,$(ERROR_HOLD_LIBS_$*),$@,\
+	$(call step,handoff_error_to_hold_$*,$(call error_to_hold,$(BUILD)/final.def,$(SIGNOFF_SDC_DIR)/func.sdc,$*,$(ERROR_HOLD_LIBS_$*),$@,\
 	    ERROR_HOLD_SPEF=$(HANDOFF_SPEF) ERROR_HOLD_WORK=$(HANDOFF_WORK)))
 	@grep -h "^error-to-hold at" $(LOGS)/handoff_error_to_hold_$*.log
 

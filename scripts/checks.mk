@@ -166,7 +166,7 @@ endef
 
 check-clock-transition:
 	@test -f $(OWN_DEF) || { echo "FAIL no layout $(OWN_DEF)"; exit 1; }
-	$(call clock_transition,$(OWN_DEF),$(SDC_DIR)/func.sdc,$(DESIGN),$(OWN_DIR)/clock_transition.log)
+	$(call clock_transition,$(OWN_DEF),$(SIGNOFF_SDC_DIR)/func.sdc,$(DESIGN),$(OWN_DIR)/clock_transition.log)
 
 # A macro clocked through a BUFx2 and a macro whose clock pin is tied off must both be named.
 CLOCK_TRANSITION_CASE = tests/cases/clock_transition/weak_macro_clock

@@ -23,7 +23,7 @@ error_to_hold = env LEF_FILES="$(LEF_FILES)" PLATFORM_DIR=$(PLATFORM_DIR) ERROR_
 
 # $(call error_to_hold_corner,CORNER): one corner of the check, its verdict shown; the shell collects the failures
 define error_to_hold_corner
-$(call error_to_hold,$(OWN_DEF),$(SDC_DIR)/func.sdc,$(1),$(ERROR_HOLD_LIBS_$(1)),$(OWN_REPORTS)/error_to_hold_$(1).rpt) \
+$(call error_to_hold,$(OWN_DEF),$(SIGNOFF_SDC_DIR)/func.sdc,$(1),$(ERROR_HOLD_LIBS_$(1)),$(OWN_REPORTS)/error_to_hold_$(1).rpt) \
     > $(LOGS)/error_to_hold_$(1).log 2>&1; status=$$?; \
 grep -h "^error-to-hold at\|^FAIL" $(LOGS)/error_to_hold_$(1).log \
     || { tail -5 $(LOGS)/error_to_hold_$(1).log; echo "FAIL no verdict at $(1)"; status=1; }; \

@@ -15,11 +15,11 @@ gds = "build/floralarch_fpu_eco/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/scaled_macro/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/scaled_macro/shift.sdc"]
 
 [[macro]]
 name = "fakeram_32x46"
