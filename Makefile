@@ -269,11 +269,12 @@ $(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICT
 
 # SIGN-OFF
 # Every release from synthesis to its hand-off views, then its whole sign-off run and own checks, in three
-# streams side by side: releases 1.0 and 1.1, releases 1.2 and 1.5, and releases 1.3 and 1.4, whose layouts
-# each start from the one before. Each stream logs to its own file in build/logs. Every step runs even when another has
-# failed, a missing target fails, and the target fails naming each stream and step that failed.
+# streams side by side: releases 1.0 and 1.1, releases 1.2, 1.5 and 1.0.1, and releases 1.3 and 1.4, whose
+# layouts each start from the one before (release 1.0.1 from release 1.0's). Each stream logs to its own
+# file in build/logs. Every step runs even when another has failed, a missing target fails, and the target
+# fails naming each stream and step that failed.
 #
-# The sign-off runs of releases 1.1, 1.2 and 1.3 hold their layouts to release 1.0's routed DEF, so every
+# The sign-off runs of releases 1.1, 1.0.1, 1.2 and 1.3 hold their layouts to release 1.0's routed DEF, so every
 # stream builds release 1.0's layout under a lock before its first sign-off run, and only the first to get the
 # lock does the work. Release 1.4's runs hold theirs to the layouts before them in the same stream.
 #
@@ -303,7 +304,7 @@ signoff:
 	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
 	  $(call signoff_step,release 1.0 sign-off run,$(signoff_slot) signoff run -j $(SIGNOFF_CORES) \
 	      --out build/signoff/$(DESIGN) $(SIGNOFF_CONFIG)) \
-	  $(call signoff_step,release 1.0 own checks,$(signoff_make) own-checks) \
+	  $(call signoff_step,release 1.0 own checks,$(signoff_slot) $(signoff_make) own-checks) \
 	  $(call signoff_step,release 1.1 layout,$(signoff_make) eco-handoff) \
 	  $(call signoff_step,release 1.1 sign-off,$(signoff_slot) $(signoff_make) signoff-eco) \
 	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_0_1_1.log 2>&1 & stream_1_0=$$!; \
@@ -314,7 +315,9 @@ signoff:
 	  $(call signoff_step,release 1.5 layout,$(signoff_make) compact-final && $(signoff_make) compact-handoff) \
 	  $(call signoff_step,release 1.5 release sign-off,$(signoff_slot) $(signoff_make) signoff-1ghz-compact \
 	      COMPACT_SIGNOFF_OPTIONS=--release) \
-	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_2_1_5.log 2>&1 & stream_1_2=$$!; \
+	  $(call signoff_step,release 1.0.1 layout,$(signoff_make) reset-eco-handoff) \
+	  $(call signoff_step,release 1.0.1 sign-off,$(signoff_slot) $(signoff_make) signoff-reset-eco) \
+	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_2_1_5_1_0_1.log 2>&1 & stream_1_2=$$!; \
 	( failed=0; \
 	  $(call signoff_step,release 1.3 layout,$(signoff_make) lp-final && $(signoff_make) lp-handoff) \
 	  $(call signoff_step,release 1.0 layout,$(signoff_layout_lock) $(signoff_make) final handoff) \
@@ -323,7 +326,7 @@ signoff:
 	  $(call signoff_step,release 1.4 ECO sign-off,$(signoff_slot) $(signoff_make) signoff-1ghz-lp-metal-eco) \
 	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_3_1_4.log 2>&1 & stream_1_3=$$!; \
 	failed=""; \
-	for stream in 1_0_1_1:$$stream_1_0 1_2_1_5:$$stream_1_2 1_3_1_4:$$stream_1_3; do \
+	for stream in 1_0_1_1:$$stream_1_0 1_2_1_5_1_0_1:$$stream_1_2 1_3_1_4:$$stream_1_3; do \
 	    log=$(SIGNOFF_LOGS)/signoff_$${stream%%:*}.log; \
 	    if wait $${stream#*:}; then echo "passed: $$log"; \
 	    else echo "FAILED: $$log"; grep "^signoff step failed" $$log; failed="$$failed $$log"; fi; \
