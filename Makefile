@@ -341,7 +341,8 @@ signoff:
 # four-state reset, upset and retire-in-rollback checks of the RTL, the flow through global placement
 # with its checks, the own checks' selftests, the equivalence proof and the early sign-off of the
 # placed design, then release 1.1's sources and checks that need no layout, release 1.4's patched sources
-# with theirs, and release 1.5's flow through global placement with the same checks. The layouts of
+# with theirs, release 1.5's flow through global placement with the same checks, and release 1.0.1's
+# sources, bench, mutants and coverage. The layouts of
 # releases 1.2 to 1.4 are frozen and signed off, and make signoff rebuilds them, so CI runs no flow of theirs.
 #
 # Under make -j the parts run side by side, and .WAIT splits them in two halves. Two sign-off runs that
@@ -352,7 +353,7 @@ SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 ci: ci-signoff ci-model check-four-state check-upset check-retire-in-rollback check-unit-update-buffer \
     check-unit-update-buffer-selftest campaign-short campaign-selftest ci-flow check-floorplan-selftest own-checks-selftest \
     check-dead-outputs-selftest check-grade-lef-selftest check-macro-model-lp-selftest check-leakage-lp-selftest ci-equivalence \
-    check-dead-outputs-spares-selftest ci-compact .WAIT ci-eco ci-early ci-metal-eco
+    check-dead-outputs-spares-selftest ci-compact .WAIT ci-eco ci-early ci-metal-eco ci-reset-eco
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI_CHECKS)

@@ -83,10 +83,11 @@ compact-commit-views:
 # CI
 # The flow through global placement with its checks, the proof of the stitched netlist and the early
 # sign-off, the short campaign of the build's bench patch and the selftests of its own checks that need no
-# layout. Its RTL is release 1.4's, whose sources ci-metal-eco signs off.
+# layout, and the tests of its repairs on release 1.4's RTL, where they must fail.
 ci-compact:
 	+$(compact_make) ci-grade
-	$(MAKE) --no-print-directory campaign-compact-short check-compact-lef-selftest compact-check-floorplan-selftest
+	$(MAKE) --no-print-directory campaign-compact-short check-compact-lef-selftest compact-check-floorplan-selftest \
+	    check-repairs-on-1.4
 
 # PIN MAP
 # The pin map of the integration notes' Release 1.5 section, from the final DEF.

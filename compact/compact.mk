@@ -21,3 +21,4 @@ compact-%:
 -include compact/checks.mk
 -include compact/campaign.mk
 -include compact/floorplan.mk
+-include compact/repairs.mk

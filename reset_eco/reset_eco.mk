@@ -94,3 +94,13 @@ scaled-macro-timing:
 	 } > $(SCALED_TIMING_REPORT)
 	@sed -n '1,/^$$/p' $(SCALED_TIMING_REPORT)
 	@echo "report in $(SCALED_TIMING_REPORT)"
+
+# CI
+# Sign-off of release 1.0.1's sources, bench, mutants and coverage, and its bench's new test on release
+# 1.0's RTL, where it must fail
+.PHONY: ci-reset-eco
+
+ci-reset-eco:
+	+$(reset_eco_make) eco-source
+	signoff run signoff/$(RESET_ECO_DESIGN).toml --only $(SIGNOFF_CI_CHECKS)
+	$(MAKE) --no-print-directory check-repairs-on-1.0
