@@ -1,10 +1,25 @@
 Releases
 ========
 
-Every release of Floralarch-FPU takes the core's slot of release 1.0, with the same outline
-(148.28 x 98.82 um), ports, pins and pin order. Each is signed off by a whole run of the sign-off
-command on its own configuration, with the own checks beside it. The figures below name the run
-that gave them, and the runs table holds every run.
+Every release of Floralarch-FPU keeps release 1.0's ports, pins and pin order. Releases 1.0 to 1.4
+and 1.0.1 take the core's slot of release 1.0 (148.28 x 98.82 um), and release 1.5 a slot 10%
+smaller. Each is signed off by a whole run of the sign-off command on its own configuration, with
+the own checks beside it. The figures below name the run that gave them, and the runs table holds
+every run.
+
+Two faults were found after release (run 026). A one-cycle reset taken in checkstop lets
+``issue_ready`` rise in X+1 and take a packet during the reset sequence, from the FPRs of before
+the reset (releases 1.0 to 1.4). An INJECT of checker 10 never acts at the west write stage, the
+second injection point that the interface specification gives it from release 1.1 (releases 1.1 to
+1.4). Release 1.0.1 mends the first at 850 MHz, as an ECO on release 1.0, and release 1.5's layout
+of commit d0f7fa7 mends both at 1 GHz. Releases 1.0 to 1.4 keep their layouts with these faults and
+are superseded: at 850 MHz by release 1.0.1, at 1 GHz by release 1.5.
+
+The 850 MHz releases are signed off and handed off with the checkpoint macros scaled to each corner
+as the grade scales them (``constraints/scaled_macro``). Releases 1.0 and 1.1 were laid out with a
+10% macro derate and keep those layouts; sign-off's extraction meets the scaled view (+7.2 and +1.7
+ps of setup at SS), while their Liberty views, written on the router's extraction, give a minimum
+period of 1,176.2 and 1,181.7 ps at SS against the 1,176 ps clock (run 026).
 
 Release 1.0
 -----------
@@ -614,22 +629,25 @@ Release 1.5
 Release 1.5 is release 1.4's function laid out anew for a slot about 10% smaller (specification,
 Release 1.5: the compact build), configuration ``floralarch_fpu_1ghz_compact`` (``make
 compact-final``), with the grade's limits, at most 13,200 um2 of die and at most 37.0 mW on the
-workload. Its sources are release 1.3's with the patches of metal_eco/, and compact/'s bench patch
-changes only the campaign. The picture colours the final layout by unit (``make compact-unit-picture``):
+workload. Its sources are release 1.3's with the patches of metal_eco/ and compact/'s patch of the
+RTL, which mends the reset in checkstop and checker 10's injection at the west write stage; its bench
+patches mend the campaign and add the tests of those mends. The picture colours the final layout by unit (``make compact-unit-picture``):
 the units keep release 1.3's order west to east, the macros stand either side of the wider ECC
 channel, and the spare groups and the scan-enable tree are grey.
 
-Release 1.5 is the layout of commit 035a466 (run 023). Runs 021 and 022 decided its floorplan and
-its repair buffering. Its whole ``signoff run --record`` gave SIGNOFF PASS (29 passed), and its own
-checks passed. ``signoff run --release`` passed with the locked limits compared (SIGNOFF PASS, 30
-passed, record 18 of 18).
+Release 1.5 is the layout of commit d0f7fa7 (run 026), made anew from synthesis with the mends and
+release 1.5's settings unchanged. Its first layout, of commit 035a466 (run 023), had neither mend.
+Runs 021 and 022 decided its floorplan and its repair buffering. The whole ``signoff run --record``
+of the layout of d0f7fa7 gave SIGNOFF PASS (29 passed), and its own checks passed.
+``signoff run --release`` passed with the locked limits compared (SIGNOFF PASS, 30 passed, record
+18 of 18).
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Run 023
+     - Layout of d0f7fa7 (run 026)
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 passed (``--record``), and 30 in the release run, record 18 of 18
@@ -638,37 +656,40 @@ passed, record 18 of 18).
      - 140.508 x 93.69 um, 13,164 um2, 1.4997; the floorplan check with its outline selftest
    * - Setup at SS
      - 1.0 GHz
-     - +18.3 ps
+     - +18.7 ps
    * - Hold at SS and FF
      - met in both modes
-     - +27.4 ps, +9.3 ps
+     - +22.6 ps, +8.8 ps
    * - Power, leakage
      - at most 37.0 mW; leakage at most 1.094 mW (own check)
-     - 36.87 mW, 1.071 mW
+     - 36.78 mW, 1.074 mW
    * - IR drop, DRC
      - at most 3%; 0
-     - 0.92% (VDD), 0.86% (VSS); 0
+     - 0.92%; 0
    * - Error-to-hold path
      - one cycle, no exception (own check)
-     - +105.7 ps (SS), +371.1 (TT), +516.8 (FF), 2,690 endpoints in 40 groups
+     - +87.6 ps (SS), +361.9 (TT), +503.9 (FF), 2,690 endpoints
    * - Clock transition
      - 70 ps at SS (own check)
-     - 56.7 ps
+     - 54.2 ps
    * - SLVT share
      - at most 32% (own check)
-     - 3.2%
+     - 4.3%
    * - Spares
      - designed in, over the control registers
-     - 1,438 in 93 groups, 43 flops on the clock tree and the chains; 2,017 of 2,021 control
-       registers within 8 um of a group, the other 4 within 8.3 um
+     - 1,345 in 87 groups, 40 flops on the clock tree and the chains; 1,998 of 2,021 control
+       registers within 8 um of a group, the other 23 within 10.8 um
    * - Repair buffering
      - cut at its cause
-     - 11,366 repair cells at global placement against release 1.3's 12,450; the scan enable's tree
-       planned (537 buffers) and the tie cells split before placement
+     - the scan enable's tree planned and the tie cells split before placement (run 022, on the
+       first layout)
    * - Scan, dead cells, campaign
      - every chain; none; injections
-     - 8 chains of 8,175 flops; 0 with the spares apart; 13 gate-level injections and the masked
+     - 8 chains of 8,172 flops; 0 with the spares apart; 13 gate-level injections and the masked
        checker-10 case recovered on the routed netlist
+   * - Repairs
+     - the faults of run 026 mended
+     - the bench's ``reset_in_checkstop`` and ``inject_west`` pass, and fail on release 1.4's RTL
    * - Hand-off
      - views read back
      - LEF and Liberty at SS, TT and FF in ``views/release_1_5``, read back; the abstract's pins on
@@ -677,10 +698,11 @@ passed, record 18 of 18).
 The plan's review (findings 89 to 98) and the findings of the first layouts (99 and 100) are in the
 design review.
 
-Closed in release 1.5 (runs 021 to 024):
+Closed in release 1.5 (runs 021 to 026):
 
-- A layout in a slot 10% smaller, at release 1.3's first-route overflow and under release 1.4's
-  power.
+- A layout in a slot 10% smaller, under release 1.4's power.
+- A one-cycle reset in checkstop no longer opens the issue port during the reset sequence, and an
+  INJECT of checker 10 acts at the west write stage, raising the checker alone (run 026).
 - Spares designed in from placement, the ECC channel included, with the spare flops as ordinary
   sinks of the tree and links of the chains, so that no clock branch of their own is added.
 - The campaign's ``port.write_restore`` site injects on the operation that it names, and its former
@@ -689,6 +711,58 @@ Closed in release 1.5 (runs 021 to 024):
 - ``.ci/run``, with release 1.5's flow through global placement in place of the flows of releases 1.2
   and 1.3, passed in a clean clone of commit bd1d979 with an empty HOME, alone on the machine, in
   1,115 s.
+
+Release 1.0.1
+-------------
+
+.. image:: images/reset_eco_cells.png
+
+Release 1.0.1 is release 1.0 with the reset mend: ``issue_ready``'s checkstop term is gated with the
+registered reset, so every ready stays low through the reset sequence however short the reset. It is
+an ECO on release 1.0's routed database by release 1.1's rules (``make reset-eco-final``), with
+release 1.0's RTL and bench and the patches of reset_eco/, configuration
+``floralarch_fpu_reset_eco`` on release 1.0's locked limits. Its constraints scale the checkpoint
+macros to each corner as the grade does (``constraints/scaled_macro``). The picture marks the 14
+cells that the ECO added over release 1.0's layout (``make reset-eco-picture``).
+
+Release 1.0.1 is the layout of commit cc9f336 (run 026). Its whole ``signoff run --record`` gave
+SIGNOFF PASS (30 passed, frozen and goals included), and its own checks passed. ``signoff run
+--release`` passed with the locked limits compared (SIGNOFF PASS, 31 passed, record 18 of 18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run 026
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 passed (``--record``), and 31 in the release run, record 18 of 18
+   * - Setup at SS
+     - 850 MHz, macros scaled
+     - +13.0 ps (router's extraction +5.1 ps)
+   * - Hold at SS and FF
+     - met in both modes
+     - +25.8 ps, +9.1 ps
+   * - Power, IR drop, DRC
+     - as release 1.0
+     - 46.41 mW, leakage 1.045 mW; 1.39%; 0
+   * - The change
+     - cells only added, every 1.0 cell in place
+     - 5 cells of the edit and 9 repair buffers, 35 nets rerouted; 58,004 cells of release 1.0 neither
+       moved nor resized (sign-off's frozen check)
+   * - Own checks
+     - as release 1.1's
+     - scan through 8 chains, SLVT 0%, error to hold met at three corners, worst clock pin 56.1 ps,
+       four-state reset, 50 planted upsets, retire-in-rollback proof, routed netlist proved equal,
+       views read back
+   * - Repair
+     - the fault of run 026 mended
+     - the bench's ``reset_in_checkstop`` passes, and fails on release 1.0's RTL
+   * - Hand-off
+     - views read back
+     - LEF and Liberty at SS, TT and FF in ``views/release_1_0_1``; the LEF equals release 1.0's in
+       outline, pins and pin order (sign-off's frozen check)
 
 Open items
 ----------
@@ -730,8 +804,11 @@ Open items
 - Two datapath mutants survive, one in the residue prediction and one in the aligner. They change
   no output (shown by a SAT miter), so no test can catch them.
 - Paths through the macros, their power and the IR drop rest on the typical-only fakeram view and
-  are estimates. The grade scales that view to its corners, and releases 1.0 and 1.1 derate it by
-  10%. The DRC deck ran on 36 of the die's 150 windows.
+  are estimates. Every release is now timed with that view scaled to its corners. The layouts of
+  releases 1.0 and 1.1 were made with a 10% derate, and on the router's extraction their macro read
+  path misses the scaled view by 0.2 and 5.7 ps at SS, which their Liberty views carry as minimum
+  periods of 1,176.2 and 1,181.7 ps; sign-off's extraction meets it (run 026). The DRC deck ran on 36
+  of the die's 150 windows.
 - Sign-off's electrical check holds clock pins to the 120 ps data limit only. The own clock
   transition check now fails on any clock pin over 70 ps, but run 012's layout, with its 75.8 ps
   macro clock pin, was not rebuilt to show it.
@@ -752,8 +829,8 @@ Open items
   at the end of a whole re-route in a trial (the ECO's incremental routes end with none).
 - The block has 55,664 placed cells against the requirements' 50,000 or so, because layout buffers
   to the electrical limits and for hold. No function was added or cut to reach a count.
-- Release 1.5 keeps 36.87 mW against its 37.0 mW, 0.35% of room. The clock tree's power moved by
-  0.3 mW between placements of the same netlist (run 023), more than that room.
+- Release 1.5 keeps 36.78 mW against its 37.0 mW, 0.6% of room. The clock tree's power moved by
+  0.3 mW between placements of the same netlist (run 023).
 - Release 1.5's repair buffering keeps its timing class (6,313 cells at global placement) and the
   fanout of the issue register's format bit and of some 25 select lines (2,501 cells), which are
   paths of the cycle (run 022). Synthesis reads none of ``constraints/electrical.sdc`` and so times
@@ -761,8 +838,22 @@ Open items
 - The macros of releases 1.0 to 1.4 step by 12.28 um, so the pins of the upper three in each column
   stand off the M4 tracks (finding 90). Their signed-off layouts route clean and are kept; release
   1.5 steps them by 12.288 um.
-- Release 1.5's first routes overflow 5,217 tracks (release 1.3: 4,701), tightest at 95% west of
-  the update buffer. The ECC channel's horizontal demand is set by the checkpoint array's arrangement
-  (finding 89).
+- Release 1.5's first routes overflow 8,048 tracks (its first layout 5,217, release 1.3 4,701),
+  tightest at 99% west of the update buffer, which the router's passes clear. The ECC channel's
+  horizontal demand is set by the checkpoint array's arrangement (finding 89).
+- In release 1.5's layout 23 of 2,021 control registers stand 8.0 to 10.8 um from a spare group,
+  past the plan's 8 um: the plan is drawn on a trial placement, and the final one moves registers.
+- Found in the review of the repairs and not mended (run 026): in release 1.5 an armed one-shot
+  injection of checker 2 or 3 is not cleared when the first copy of the load-or-vector bit is upset
+  in that cycle, since the injection's act follows that copy while the check follows the vote; and
+  in every release checkers 4 to 8 invert their check under injection instead of forcing it, so an
+  injection that meets a real error of the same checker raises nothing. Both need a second event in
+  the same cycle.
+- The campaign's checker-10 injections now act at the first load's write stage, so the campaign no
+  longer injects checker 10 in C1; the bench's ``inject`` runs and ``inject_west`` case (d) still do.
+  The Python model (``model/unit.py``) injects checker 10 only at the retire.
+- The interface specification does not state which tag the FIR records when a sticky injection of
+  checker 10 reaches a retire and a transfer in one cycle, nor the cycle in which ``checkstop`` and the
+  status outputs fall after a reset; the tests check neither.
 - CI runs no flow of releases 1.2 to 1.4, whose layouts are frozen; ``make signoff`` rebuilds
   them.

@@ -178,7 +178,9 @@ Reset
 -----
 
 ``rst_n`` is synchronous and registered once. The ready flops take the raw ``rst_n``, so
-every ready is low from the cycle after ``rst_n`` falls. After reset a 32-cycle sequence
+every ready is low from the cycle after ``rst_n`` falls. Every term that they load is gated with
+the registered reset, the checkstop term of ``issue_ready`` included from releases 1.0.1 and 1.5,
+so that a reset of one cycle keeps the readies low through the sequence. After reset a 32-cycle sequence
 writes zero codewords to every macro address and zeros both FPR banks with good parity.
 Only control flops take the reset.
 
@@ -1355,7 +1357,9 @@ Release 1.5: the compact build
 The next core gives the unit a slot about 10% smaller than release 1.0's 148.28 x 98.82 um.
 Release 1.5 is release 1.4's function laid out anew in that slot at 1 GHz: release 1.3's sources
 with the two patches of release 1.4, the update buffer at 12 entries and the grade's constraints
-(``constraints/1ghz``). Only the campaign bench gains a patch of its own (Campaign, Release 1.5).
+(``constraints/1ghz``). Its own patch of the RTL mends the reset in checkstop (Reset) and serves
+checker 10's injection at the west write stage (Release 1.1, West write stage); its bench patches
+mend the campaign (Campaign, Release 1.5) and test both mends.
 It is a new configuration, ``floralarch_fpu_1ghz_compact`` (``make compact-final``), with the
 grade's limits, at most 13,200 um2 of die and at most 37.0 mW on the workload. Its settings
 (``flow/settings_1ghz_compact.tcl``) read the low-power build's and change what this section
@@ -1590,3 +1594,26 @@ Error to hold, worst at SS        one cycle                +105.7 ps
 Power on the workload             at most 37.0 mW          36.87 mW
 Setup, hold at FF                 at least 0               +18.3 ps, +9.3 ps
 ================================  =======================  ============================================
+
+The repaired sources were laid out anew with the same settings (run 026, commit d0f7fa7), the layout
+that release 1.5 hands off. The spare plan, drawn on a trial placement of the new netlist, gave 87
+groups (1,345 cells), and 23 of 2,021 control registers ended 8.0 to 10.8 um from a group. The
+first routes overflow 8,048 tracks on 4,038 gcell edges, tightest 99% west of the update buffer,
+which the router's passes clear. Setup +18.7 ps, hold +8.8 ps at FF, 36.78 mW, IR drop 0.92%,
+error to hold +87.6 ps at SS.
+
+Release 1.0.1: the reset repair
+-------------------------------
+
+Release 1.0.1 is release 1.0 with the reset mend (Reset) for the core that takes the block at
+850 MHz. It is an ECO on release 1.0's routed database by release 1.1's rules: the edit, found by
+matching the routed netlist against the patched synthesis by value, is 5 cells on
+``u_ports.issue_ready``. Every cell of release 1.0 keeps its place and size, and the block keeps its
+outline, pins and pin order.
+
+The 850 MHz releases take the checkpoint macros' typical view scaled to each corner as the grade
+scales it (``constraints/scaled_macro``: read data 218 x 1.40 x 1.05 = 320.5 ps at SS), in place of
+the 10% derate with which releases 1.0 and 1.1 were laid out. On release 1.0's layout the macro read
+path into the restore's uncorrectable and corrected registers then has -0.2 ps on the router's
+extraction. The ECO stage's repair, which may add buffers and size new cells only, unloads side
+branches of that cone with 9 buffers and leaves +5.1 ps (+13.0 ps on sign-off's extraction).

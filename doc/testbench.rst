@@ -473,3 +473,39 @@ What is not checked
   and would wait for a free that only a later replayed retire gives, so case 1 lets the traffic drain
   before the injected error.
 * A change of CHECK_MASK between a dropped retire's C1 and its C2.
+
+Releases 1.0.1 and 1.5: the repairs
+-----------------------------------
+
+Release 1.0.1's bench is release 1.0's with ``reset_eco/tb.patch``, and release 1.5's gains
+``compact/tb_repairs.patch`` after its campaign patch. Both new tests drive the ports cycle by cycle
+with the bench's engine stopped and check against the cycles of the interface specification. Each
+takes the place of a second seed in the sign-off's list of twelve runs.
+
+``+test=reset_in_checkstop`` (both releases) loads 3.0 to FPR 3 of thread 0 and retires it, sends a
+retire that matches no entry (checkstop, FIR bit 12), then holds ``rst_n`` low for one cycle r and an
+FADD of FPR 3 and FPR 3 valid from X = r+1. Every ready must be low from r+1 to X+32, the FADD must
+be taken in X+33 and give +0, and twelve loads after its retire must fill the buffer with no
+checkstop. The case is repeated with a reset of two cycles.
+
+``+test=inject_west`` (release 1.5), each case after a reset:
+
+* (a) a load alone and (b) a vector result alone after INJECT = 0x1A: the write stage takes the
+  injection, recovery from a+4 with the rollback of the transfer's thread, the FIR's bits 10 and 15
+  with its thread and tag, INJECT 0x0A afterwards, and the transfer sent again commits;
+* (c) the same load with checker 10 masked: MASKED counts 1, no recovery, and the entry, written as
+  received, commits on its retire;
+* (d) a retire in C1 and a transfer in its write stage meet a one-shot injection in one cycle: the
+  retire takes it, and the transfer is written and committed as usual.
+
+The bench's unit model injects checker 10 at both points, the retire in C1 first, so that the random
+``inject`` and ``checkstop`` runs follow the repaired RTL. ``make check-repairs-on-1.0`` and ``make
+check-repairs-on-1.4`` run the tests on the RTL before the repairs, where each must fail with its
+fault's line, and fail themselves when given the repaired RTL (run 026). Case (d) passes on the RTL
+before the repair, which injects only at the retire; two broken copies of the repaired RTL, one that
+lets the transfer take the shared one-shot and one that spoils the injected entry's parity, were
+caught by (d) and (c).
+
+Not checked: a write stage in E, a transfer whose write stage is exactly t+8 of the CFGW, the FIR's tag
+when a sticky injection meets a retire and a transfer in one cycle, and the cycle in which
+``checkstop`` falls after the reset.

@@ -264,6 +264,26 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 0
      - 58,779
      - 8,384
+   * - `026 <026_repairs.rst>`_ (1.5)
+     - d0f7fa7
+     - release 1.5 with the repairs, laid out anew, whole sign-off with record (SIGNOFF PASS) and release run
+     - +18.7
+     - 0
+     - +8.8 (FF)
+     - 8,048 first, 0 after the passes
+     - 0
+     - 58,572
+     - 8,355
+   * - `026 <026_repairs.rst>`_ (1.0.1)
+     - cc9f336
+     - reset repair as an ECO on release 1.0, macros scaled, whole sign-off with record (SIGNOFF PASS) and release run
+     - +13.0
+     - 0
+     - +9.1 (FF)
+     - 0 in the incremental routes; a whole re-route in a trial: 5,552 first, 2 at the end
+     - 0
+     - 55,678
+     - 8,161
 
 Run 006 (error injection, error to hold at three corners and the hand-off views) is on the
 layout of run 005 and has no row of its own: `006 <006_error_injection.rst>`_.
@@ -284,5 +304,7 @@ Release 1.4 is the spare-cell base of run 019 (`019 <019_spares_base.rst>`_), bu
 database, and the metal-only ECO of run 020 (`020 <020_metal_eco.rst>`_) on it. Run 018 is the first
 base, which the review and its sign-off replaced.
 
-Release 1.5 is the compact build of run 023 (`023 <023_compact_final.rst>`_). Runs 021 and 022 led to
-it, and run 024 (`024 <024_make_signoff.rst>`_) holds the runs of ``make signoff`` from clean checkouts.
+Release 1.5 is the compact build of run 026 (`026 <026_repairs.rst>`_), laid out anew with the
+repairs; its first layout is run 023 (`023 <023_compact_final.rst>`_), to which runs 021 and 022 led.
+Release 1.0.1 is the ECO of run 026 on release 1.0's layout. Runs 024 (`024 <024_make_signoff.rst>`_)
+and 025 (`025 <025_make_signoff.rst>`_) hold the runs of ``make signoff`` from clean checkouts.

@@ -35,18 +35,18 @@ floralarch_fpu_1ghz_compact,bench_cycles,3400
 floralarch_fpu_1ghz_compact,bench_error_to_replay_cycles,24
 floralarch_fpu_1ghz_compact,bench_issue_to_result_cycles,8
 floralarch_fpu_1ghz_compact,bench_ops_per_cycle,1
-floralarch_fpu_1ghz_compact,cell_area_um2,8384.29
+floralarch_fpu_1ghz_compact,cell_area_um2,8355.3
 floralarch_fpu_1ghz_compact,core_area_um2,12564.1
 floralarch_fpu_1ghz_compact,die_area_um2,13164.2
 floralarch_fpu_1ghz_compact,excepted_endpoints,0
 floralarch_fpu_1ghz_compact,exceptions,1
-floralarch_fpu_1ghz_compact,hold_slack_ns,0.009341
+floralarch_fpu_1ghz_compact,hold_slack_ns,0.008786
 floralarch_fpu_1ghz_compact,period_ns,1
-floralarch_fpu_1ghz_compact,power_mw,36.871
-floralarch_fpu_1ghz_compact,setup_slack_ns,0.018263
-floralarch_fpu_1ghz_compact,synth_cells,43340
-floralarch_fpu_1ghz_compact,timed_endpoints,41302
-floralarch_fpu_1ghz_compact,wire_length_um,337485
+floralarch_fpu_1ghz_compact,power_mw,36.7826
+floralarch_fpu_1ghz_compact,setup_slack_ns,0.018702
+floralarch_fpu_1ghz_compact,synth_cells,43352
+floralarch_fpu_1ghz_compact,timed_endpoints,41293
+floralarch_fpu_1ghz_compact,wire_length_um,346519
 floralarch_fpu_1ghz_lp,bench_cycles,3400
 floralarch_fpu_1ghz_lp,bench_error_to_replay_cycles,24
 floralarch_fpu_1ghz_lp,bench_issue_to_result_cycles,8
@@ -111,3 +111,19 @@ floralarch_fpu_eco,setup_slack_ns,0.020077
 floralarch_fpu_eco,synth_cells,42934
 floralarch_fpu_eco,timed_endpoints,41144
 floralarch_fpu_eco,wire_length_um,396762
+floralarch_fpu_reset_eco,bench_cycles,3400
+floralarch_fpu_reset_eco,bench_error_to_replay_cycles,23
+floralarch_fpu_reset_eco,bench_issue_to_result_cycles,8
+floralarch_fpu_reset_eco,bench_ops_per_cycle,1
+floralarch_fpu_reset_eco,cell_area_um2,8161.07
+floralarch_fpu_reset_eco,core_area_um2,14020
+floralarch_fpu_reset_eco,die_area_um2,14653.4
+floralarch_fpu_reset_eco,excepted_endpoints,0
+floralarch_fpu_reset_eco,exceptions,1
+floralarch_fpu_reset_eco,hold_slack_ns,0.009143
+floralarch_fpu_reset_eco,period_ns,1.176
+floralarch_fpu_reset_eco,power_mw,46.4111
+floralarch_fpu_reset_eco,setup_slack_ns,0.013046
+floralarch_fpu_reset_eco,synth_cells,41973
+floralarch_fpu_reset_eco,timed_endpoints,40429
+floralarch_fpu_reset_eco,wire_length_um,341416

@@ -1,7 +1,7 @@
 # Floralarch-FPU
 
 Floralarch-FPU is the checkpointed binary floating-point unit of an SMT-2 mainframe core, hardened
-flat on ASAP7 at 850 MHz (releases 1.0 and 1.1) and at 1 GHz (releases 1.2 to 1.5). One fused
+flat on ASAP7 at 850 MHz (releases 1.0, 1.1 and 1.0.1) and at 1 GHz (releases 1.2 to 1.5). One fused
 multiply-add pipeline executes binary64 and binary32 multiply-add, add, multiply and compare for both
 threads at one operation per cycle. Every result is checked (port parity, mod-15 residues, predicted
 parity, control parity), waits in an update buffer until the core retires it, and is then committed to
@@ -10,39 +10,41 @@ which the unit restores its FPR copy and replays the failing operation after an 
 
 ![Routed layout of release 1.5](doc/images/1ghz_compact_routed.png)
 
-The routed layout of release 1.5 (run 023), the compact build, in an outline of 140.508 x 93.69 um,
+The routed layout of release 1.5 (run 026), the compact build, in an outline of 140.508 x 93.69 um,
 10.2% smaller than release 1.0's, with release 1.0's pins on the same edges and in the same order. The
 checkpoint macros stand in two columns in the south-west, either side of the ECC channel.
 
 ## Targets and results
 
-The targets are the requirements'. Release 1.0 meets them at their 850 MHz clock, and release 1.5,
-the latest layout, at 1 GHz with the port budgets scaled to that period and in its smaller outline.
-Each figure comes from sign-off or, where marked, from an own check. Figures through the checkpoint
-macros (paths, power, IR drop) are estimates, because the macros have a typical-only view.
+The targets are the requirements'. Release 1.0.1 meets them at their 850 MHz clock with the
+checkpoint macros scaled to each corner, and release 1.5, the latest layout, at 1 GHz with the port
+budgets scaled to that period and in its smaller outline. Both carry the repairs of run 026, which
+releases 1.0 to 1.4 lack. Each figure comes from sign-off or, where marked, from an own check. Figures
+through the checkpoint macros (paths, power, IR drop) are estimates, because the macros have a
+typical-only view.
 
-| Target | Requirement | Release 1.0 (run 005) | Release 1.5 (run 023) |
+| Target | Requirement | Release 1.0.1 (run 026) | Release 1.5 (run 026) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS with 29 checks (`make signoff` at 83c3220), and 30 in release run 007 | PASS with 29 checks (run 023), and 30 in its release run (record 18 of 18) |
-| Clock, setup at SS | 850 MHz (1,176 ps) | +78.1 ps | +18.3 ps at 1,000 ps |
-| Hold at SS and FF | met | +9.1 ps (FF) | +27.4 ps (SS), +9.3 ps (FF) |
+| Sign-off | SIGNOFF PASS | PASS with 30 checks (`--record`), and 31 in its release run (record 18 of 18) | PASS with 29 checks (`--record`), and 30 in its release run (record 18 of 18) |
+| Clock, setup at SS | 850 MHz (1,176 ps) | +13.0 ps, macros scaled | +18.7 ps at 1,000 ps |
+| Hold at SS and FF | met | +25.8 ps (SS), +9.1 ps (FF) | +22.6 ps (SS), +8.8 ps (FF) |
 | Uncertainty | setup 35 ps, hold 8 ps | in the SDC, held by sign-off | the same |
 | Input delay | issue and completion 530 ps, load 470 ps, vector 590 ps | met | met at 450, 400 and 500 ps |
 | Output delay | result and status 530 ps, checkstop 470 ps | met | met at 450 and 400 ps |
-| Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | no pin over a limit | no pin over a limit, worst clock pin 56.7 ps (own check) |
-| Error-to-hold path | one cycle, no exception | +141.7 ps at SS, 2,661 endpoints in 25 groups (own check, run 006) | +105.7 ps at SS, 2,690 endpoints in 40 groups (own check) |
+| Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | no pin over a limit, worst clock pin 56.1 ps (own check) | no pin over a limit, worst clock pin 54.2 ps (own check) |
+| Error-to-hold path | one cycle, no exception | +141.8 ps at SS, 2,661 endpoints (own check) | +87.6 ps at SS, 2,690 endpoints (own check) |
 | Issue to result | at most 8 cycles | 8 | 8 |
 | Throughput | 1 operation per cycle | 1.0 | 1.0 |
-| Error to replay | at most 24 cycles | 23, and 23 over 330 injections at every checker (run 006) | 24, and 13 gate-level injections and the masked checker-10 case recovered (own check) |
-| SLVT share | at most 32% of cells | 0% (own check) | 3.2% (own check) |
-| Static IR drop | at most 3% per rail | 1.39% (macros at 1.2 mW) | 0.92% (macros at 1.42 mW) |
-| Power on the workload | at most 37.0 mW (release 1.5) | 46.4 mW | 36.87 mW, leakage 1.071 mW (own bound 1.094 mW) |
-| Outline | 3:2; at most 13,200 um2 (release 1.5) | 148.28 x 98.82 um, 14,653 um2, 54.0% | 140.508 x 93.69 um, 13,164 um2, 61.2% at the start, 66.7% after layout |
-| Size | about 50,000 placed cells | 55,664 | 58,779, of them 1,438 spares and 537 planned scan-enable buffers |
+| Error to replay | at most 24 cycles | 23 (release 1.0: 23 over 330 injections at every checker, run 006) | 24, and 13 gate-level injections and the masked checker-10 case recovered (own check) |
+| SLVT share | at most 32% of cells | 0% (own check) | 4.3% (own check) |
+| Static IR drop | at most 3% per rail | 1.39% | 0.92% |
+| Power on the workload | at most 37.0 mW (release 1.5) | 46.41 mW | 36.78 mW, leakage 1.074 mW (own bound 1.094 mW) |
+| Outline | 3:2; at most 13,200 um2 (release 1.5) | 148.28 x 98.82 um, 14,653 um2, 58.2% after layout | 140.508 x 93.69 um, 13,164 um2, 66.5% after layout |
+| Size | about 50,000 placed cells | 55,678 | 58,572, of them 1,345 spares |
 | Update-buffer depth | 6 to 12 entries | 12 | 12 |
 | DRC, LVS | no class of error beyond a stock block's, LVS clean | 0 violations, clean | 0 violations, clean |
-| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.8%, 99.7%, 28 of 30, 20 of 20 | 99.8%, 99.7%, 28 of 30, 20 of 20 |
-| Scan | full scan | every chain shifts (own check) | 8 chains of 8,175 flops shift, spare flops included (own check) |
+| Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.8%, 99.7%, 28 of 30, 100% of control | 99.8%, 99.7%, 28 of 30, 100% of control |
+| Scan | full scan | 8 chains shift (own check) | 8 chains of 8,172 flops shift, spare flops included (own check) |
 
 ## Releases
 
@@ -54,7 +56,16 @@ macros (paths, power, IR drop) are estimates, because the macros have a typical-
 | 1.3 | Low-power build of the 1 GHz grade, at most 47.7 mW | 7e256da | 017 | SIGNOFF PASS |
 | 1.4 base | Release 1.3 with 1,068 spare cells on free sites (`floralarch_fpu_1ghz_lp_spares`) | 6531692 | 019 | SIGNOFF PASS |
 | 1.4 ECO | Metal-only ECO on the base (`floralarch_fpu_1ghz_lp_metal_eco`) | 6531692 | 020 | SIGNOFF PASS |
-| 1.5 | Release 1.4's function laid out anew in a slot 10% smaller, spares designed in, at most 37.0 mW (`floralarch_fpu_1ghz_compact`) | 035a466 | 023 | SIGNOFF PASS |
+| 1.5 | Release 1.4's function laid out anew in a slot 10% smaller, spares designed in, at most 37.0 mW, with the repairs of run 026 (`floralarch_fpu_1ghz_compact`) | d0f7fa7 (first layout 035a466) | 026 (023) | SIGNOFF PASS, release run |
+| 1.0.1 | Release 1.0 with the reset repair, an ECO on its routed database, macros scaled (`floralarch_fpu_reset_eco`) | cc9f336 | 026 | SIGNOFF PASS, release run |
+
+Releases 1.0 to 1.4 carry two faults found after release (run 026): a one-cycle reset taken in
+checkstop lets the issue port take a packet during the reset sequence, and, from release 1.1, an
+INJECT of checker 10 never acts at the west write stage. They keep their layouts and are superseded
+by release 1.0.1 at 850 MHz and release 1.5 at 1 GHz. Releases 1.0 and 1.1 are now signed off and
+handed off with the macros scaled: sign-off meets it (+7.2 and +1.7 ps at SS), but on the router's
+extraction their macro read path misses by 0.2 and 5.7 ps, which their Liberty views carry as minimum
+periods of 1,176.2 and 1,181.7 ps.
 
 Every configuration passed its own sign-off run and own checks. `make signoff` from a clean clone of
 commit b38aeef rebuilt and signed off the six configurations of releases 1.0 to 1.4 in 159 minutes
@@ -85,9 +96,19 @@ Each item is described in [Releases, Open items](doc/releases.rst#open-items).
 - With checker 10 masked, a failed transfer's FPR returns to its older value at the next recovery.
   Two cases that need a second fault still stop the unit, and a retire with an upset tag under a
   masked checker 1 still leaks its entry (specification, Release 1.4, The change).
-- Release 1.5 keeps 36.87 mW against its 37.0 mW, and its clock tree's power moved by 0.3 mW between
-  placements of the same netlist. Its first routes overflow 5,217 tracks (release 1.3: 4,701), and 4
-  control registers stand 8.0 to 8.3 um from a spare group.
+- Releases 1.0 to 1.4 carry the reset and injection faults of run 026 and are superseded. On the
+  router's extraction the layouts of releases 1.0 and 1.1 miss the scaled macro view by 0.2 and 5.7 ps,
+  which their Liberty views carry; sign-off's extraction meets it.
+- Release 1.5 keeps 36.78 mW against its 37.0 mW, and its clock tree's power moved by 0.3 mW between
+  placements of the same netlist. Its first routes overflow 8,048 tracks (its first layout 5,217,
+  release 1.3 4,701), and 23 control registers stand 8.0 to 10.8 um from a spare group.
+- Two weaknesses found in the review of the repairs and not mended, each needing a second event in
+  the same cycle: a one-shot injection of checker 2 or 3 in release 1.5 is not cleared when the first
+  copy of the load-or-vector bit is upset, and checkers 4 to 8 invert their check under injection, so
+  an injection that meets a real error raises nothing.
+- The campaign now injects checker 10 only at the west write stage, and the Python model only at the
+  retire. The specification leaves open the FIR's tag when a sticky checker-10 injection meets a retire
+  and a transfer in one cycle, and when ``checkstop`` falls after a reset.
 - Release 1.5's repair buffering keeps its timing class and the fanout of the format bit and select
   lines, which are paths of the cycle, and synthesis times a looser clock than layout (run 022).
 - The macros of releases 1.0 to 1.4 stand off the M4 tracks above each column's lowest (finding 90).
@@ -102,9 +123,8 @@ Each item is described in [Releases, Open items](doc/releases.rst#open-items).
 - Release 1.3's macro model lands its flips after the macro's edge only without cell delays.
 - The first routes of releases 1.0, 1.1 and 1.2 overflow before the router's passes clear them.
 - CI runs no flow of releases 1.2 to 1.4, whose layouts are frozen.
-- The block has 55,664 placed cells in release 1.0 (58,779 in release 1.5, 1,438 spares and 537
-  planned scan-enable buffers included) against the requirements' 50,000 or so. No function was
-  added or cut to reach a count.
+- The block has 55,678 placed cells in release 1.0.1 (58,572 in release 1.5, 1,345 spares included)
+  against the requirements' 50,000 or so. No function was added or cut to reach a count.
 - `make signoff` has not passed the seven configurations in one run: its stream of releases 1.3 and
   1.4 was stopped for time at bd1d979, and those passed at b38aeef (run 024). Three sign-off streams
   peaked at 46.0 GB of the machine's 47.
@@ -121,7 +141,7 @@ tools, their versions and the step that each runs are in [the tools notes](tools
 |---|---|
 | `.ci/run` | CI: `make -j 6 --output-sync=target ci THREADS=4` after checking the tools |
 | `make ci` | What CI runs for each release (above) |
-| `make signoff` | Every release from synthesis to GDS and hand-off views, its whole sign-off run (release 1.5's with the release bars) and its own checks, in three streams side by side, each logged in build/logs/ (`SIGNOFF_SERIAL=1` runs one whole sign-off at a time) |
+| `make signoff` | Every release from synthesis to GDS and hand-off views, its whole sign-off run (release 1.5's with the release bars) and its own checks, in three streams with at most two sign-off steps at once, each logged in build/logs/ (`SIGNOFF_SERIAL=1` runs one at a time) |
 | `make place`, `make final` | Release 1.0's layout: synthesis to detailed placement, then clock tree, routing, ECO, fill, GDS, the routed picture and the pin map |
 | `make handoff`, `make handoff-read-back`, `make handoff-commit-views` | GDS, netlist, SPEF, LEF, Liberty at SS, TT and FF, each mode's SDC and the error-to-hold reports, each read back against the layout, and the LEF and Liberty copied into views/ |
 | `make own-checks` | Scan shift, four-state reset, upsets, the retire-in-rollback proof, SLVT share, error-to-hold report, clock transition |
@@ -144,6 +164,10 @@ tools, their versions and the step that each runs are in [the tools notes](tools
 | `make own-checks-1ghz-lp-metal-eco`, `make signoff-1ghz-lp-metal-eco`, `make ci-metal-eco` | The ECO's own checks, its sign-off run with them, and its short checks (part of `make ci`) |
 | `make check-clock-transition`, `make check-dead-outputs` | Transition at every clock pin at SS against 70 ps (`OWN_DEF`), and cells that drive nothing in a netlist (`OWN_NETLIST`) |
 | `make grade-start` | The 850 MHz layouts of releases 1.0 and 1.1 timed at 1.0 ns with no repair, by path class (run 010) |
-| `make compact-source`, `make compact-TARGET` | Release 1.5's sources (release 1.4's with compact/'s bench patch), and any grade target on its folder and settings, such as `compact-final`, `compact-handoff` or `compact-commit-views` |
+| `make compact-source`, `make compact-TARGET` | Release 1.5's sources (release 1.4's with compact/'s patches), and any grade target on its folder and settings, such as `compact-final`, `compact-handoff` or `compact-commit-views` |
 | `make signoff-1ghz-compact`, `make own-checks-1ghz-compact`, `make ci-compact` | Its sign-off run, its own checks (release 1.4's, with the spare report, the abstract's pins and the outline selftest), and its part of CI |
+| `make reset-eco-source`, `make reset-eco-TARGET` | Release 1.0.1's sources (release 1.0's with reset_eco/'s patches), and any of release 1.1's ECO targets on its folder, constraints and views, such as `reset-eco-final`, `reset-eco-handoff` or `reset-eco-commit-views` |
+| `make signoff-reset-eco`, `make own-checks-reset-eco`, `make ci-reset-eco`, `make reset-eco-picture` | Its sign-off run with its own checks, the own checks alone, its part of CI, and the picture of its added cells |
+| `make check-repairs-on-1.0`, `make check-repairs-on-1.4` | The repairs' bench tests on the RTL before the repairs, where each must fail with its fault's line (part of CI) |
+| `make scaled-macro-timing` | Releases 1.0 and 1.1 (`SCALED_TIMING_RELEASES` may add 1_0_1) in both modes at SS and FF with the macros scaled, on the router's extraction |
 | `make campaign-compact`, `make campaign-compact-restore-case`, `make compact-spare-report`, `make compact-pin-map` | Its campaign, the kept `port.write_restore` sequences, the spares against the final layout, and the pin map of the integration notes |
