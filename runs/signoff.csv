@@ -11,7 +11,7 @@ floralarch_fpu,exceptions,1
 floralarch_fpu,hold_slack_ns,0.009149
 floralarch_fpu,period_ns,1.176
 floralarch_fpu,power_mw,46.4108
-floralarch_fpu,setup_slack_ns,0.078127
+floralarch_fpu,setup_slack_ns,0.007151
 floralarch_fpu,synth_cells,42523
 floralarch_fpu,timed_endpoints,40429
 floralarch_fpu,wire_length_um,341288
@@ -107,7 +107,7 @@ floralarch_fpu_eco,exceptions,1
 floralarch_fpu_eco,hold_slack_ns,0.004735
 floralarch_fpu_eco,period_ns,1.176
 floralarch_fpu_eco,power_mw,47.7019
-floralarch_fpu_eco,setup_slack_ns,0.020077
+floralarch_fpu_eco,setup_slack_ns,0.001654
 floralarch_fpu_eco,synth_cells,42934
 floralarch_fpu_eco,timed_endpoints,41144
 floralarch_fpu_eco,wire_length_um,396762

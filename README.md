@@ -80,8 +80,9 @@ CI (`.ci/run`) signs off the sources, bench, mutants and coverage of release 1.0
 through global placement with the equivalence proof and the early sign-off; it checks release 1.1's
 and release 1.4's patched sources (bench, mutants, coverage, unit bench, short campaign); and it runs
 release 1.5's flow through global placement with the floorplan check, the equivalence proof, the
-early sign-off and its short campaign. The layouts of releases 1.2 to 1.4 are frozen and signed off,
-and only `make signoff` rebuilds them. `.ci/run` passed in a clean clone of commit bd1d979, with an
+early sign-off and its short campaign; it signs off release 1.0.1's sources, bench, mutants and
+coverage; and it runs the repairs' tests on the RTL of releases 1.0 and 1.4, where they must fail.
+The layouts of releases 1.2 to 1.4 are frozen and signed off, and only `make signoff` rebuilds them. `.ci/run` passed in a clean clone of commit bd1d979, with an
 empty HOME and nothing else running, in 1,115 s.
 
 ## What is open
