@@ -668,3 +668,35 @@ We saw each new check fail once:
 
 The gate-level part was not run on a netlist of the release. The netlist probe's new function returns
 nothing, and a gate-level part with that probe on the RTL compiled and passed.
+
+Checker 10 at both of its points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's repaired RTL makes an INJECT of checker 10 act at the west write stage as well as at a
+retire in C1 (interface specification, Release 1.1). With release 1.4's plan, whose first load now
+takes the injection in its write stage, the full campaign met no retire in C1 and no packets of both
+threads in E for checker 10, and failed its coverage. The bench patch ``compact/tb_repairs_campaign.patch``
+gives checker 10 plans of its own, with the same fourteen items as checker 1's and so the same draws:
+
+* in a retire case the loads wait until t+9 of the first operation, so that its retire is the first
+  item to reach an injection point (C1 in t+10) and the first write stage falls in E;
+* in a write-stage case the first load goes in t+7 and takes the injection in t+9, a cycle before
+  that C1.
+
+One-shot cases go write, retire, retire, write, so two rounds cover both points in both threads, and
+a sticky case takes the write stage in thread 0 and the retire in thread 1. Each checker-10 case fails
+if its injection acted at the other point (the INJECTION line names ``point=retire`` or
+``point=write``), and in every E outside the upset cases the unit's west write-stage flag must equal
+the model's. The model now names the transfer's thread and tag in the record when a retire and a
+transfer fail in one cycle, as the specification gives; no plan produces that case.
+
+``make campaign-compact`` then passed (run 026): checker 10 had 30 injections, all fired and
+recovered with equal state, 6 second failures, met both, c1, port and write in E 30 times each, and 12
+cases in each thread. Checkers 0 to 9 and 14, the checkstop and the masked cases gave the same records
+as before apart from cycle numbers. The upset cases gave 1,443 detected, 187 with no effect and 14
+accepted escapes, with no unexpected outcome: the clocked process's random stream, which picks the
+bit of each upset, moves with checker 10's new cycle count. ``make campaign-compact-short``, ``make
+campaign-compact-restore-case`` and ``make campaign-gates-compact`` on the routed netlist passed.
+Each new check was seen to fail once: with the write plan's first load one cycle late (two cases,
+"checker 10 took the injection at the retire, the case plans the write"), and on the RTL before the
+repair ("the unit's west write-stage flag in E=16606 is 0, the model's 1").

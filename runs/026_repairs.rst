@@ -198,6 +198,7 @@ The worst setup path of every functional row is the macro read class, ``u_ckpt.u
 +205.1 ps (1.0) and +183.4 ps (1.1) at SS.
 
 Releases 1.0 and 1.1 keep their layouts. Their sign-off configurations, hand-off SDC and Liberty and
-own checks now take the scaled view. Their Liberty views are written on the router's extraction and
+own checks now take the scaled view, and ``signoff run --record`` of each at commit 3168585 gave
+SIGNOFF PASS (29 and 30 passed): setup +7.2 and +1.7 ps at SS, hold +9.1 and +4.7 ps at FF. Their Liberty views are written on the router's extraction and
 give a minimum period of 1,176.2 ps (1.0) and 1,181.7 ps (1.1) at SS, over the 1,176 ps clock, while
 sign-off's extraction meets it. Release 1.0.1 gives 1,170.9 ps.

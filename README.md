@@ -50,12 +50,12 @@ typical-only view.
 
 | Release | What it is | Layout commit | Run | Sign-off |
 |---|---|---|---|---|
-| 1.0 | The block at 850 MHz | be347f8 | 005, release run 007 | SIGNOFF PASS |
-| 1.1 | ECO on 1.0's routed database that carries check bits to the writes | 15f31ff | 009 | SIGNOFF PASS |
-| 1.2 | Release 1.1 at 1 GHz, a new layout | 054f88d | 013 | SIGNOFF PASS |
-| 1.3 | Low-power build of the 1 GHz grade, at most 47.7 mW | 7e256da | 017 | SIGNOFF PASS |
+| 1.0 | The block at 850 MHz; superseded by 1.0.1 | be347f8 | 005, release run 007; 026 with the macros scaled | SIGNOFF PASS |
+| 1.1 | ECO on 1.0's routed database that carries check bits to the writes; superseded | 15f31ff | 009; 026 with the macros scaled | SIGNOFF PASS |
+| 1.2 | Release 1.1 at 1 GHz, a new layout; superseded | 054f88d | 013 | SIGNOFF PASS |
+| 1.3 | Low-power build of the 1 GHz grade, at most 47.7 mW; superseded | 7e256da | 017 | SIGNOFF PASS |
 | 1.4 base | Release 1.3 with 1,068 spare cells on free sites (`floralarch_fpu_1ghz_lp_spares`) | 6531692 | 019 | SIGNOFF PASS |
-| 1.4 ECO | Metal-only ECO on the base (`floralarch_fpu_1ghz_lp_metal_eco`) | 6531692 | 020 | SIGNOFF PASS |
+| 1.4 ECO | Metal-only ECO on the base (`floralarch_fpu_1ghz_lp_metal_eco`); superseded by 1.5 | 6531692 | 020 | SIGNOFF PASS |
 | 1.5 | Release 1.4's function laid out anew in a slot 10% smaller, spares designed in, at most 37.0 mW, with the repairs of run 026 (`floralarch_fpu_1ghz_compact`) | d0f7fa7 (first layout 035a466) | 026 (023) | SIGNOFF PASS, release run |
 | 1.0.1 | Release 1.0 with the reset repair, an ECO on its routed database, macros scaled (`floralarch_fpu_reset_eco`) | cc9f336 | 026 | SIGNOFF PASS, release run |
 
