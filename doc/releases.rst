@@ -849,11 +849,11 @@ Open items
   in every release checkers 4 to 8 invert their check under injection instead of forcing it, so an
   injection that meets a real error of the same checker raises nothing. Both need a second event in
   the same cycle.
-- The campaign's checker-10 injections now act at the first load's write stage, so the campaign no
-  longer injects checker 10 in C1; the bench's ``inject`` runs and ``inject_west`` case (d) still do.
-  The Python model (``model/unit.py``) injects checker 10 only at the retire.
-- The interface specification does not state which tag the FIR records when a sticky injection of
-  checker 10 reaches a retire and a transfer in one cycle, nor the cycle in which ``checkstop`` and the
-  status outputs fall after a reset; the tests check neither.
+- The Python model (``model/unit.py``) injects checker 10 only at the retire. The top-level bench's
+  model names the retire's thread in the record when a sticky injection of checker 10 reaches a retire
+  and a transfer in one cycle, where the specification names the transfer's (the campaign's model was
+  mended, run 026); no run of either bench reaches that case.
+- The interface specification does not state the cycle in which ``checkstop`` and the status outputs
+  fall after a reset, and the tests do not check it.
 - CI runs no flow of releases 1.2 to 1.4, whose layouts are frozen; ``make signoff`` rebuilds
   them.

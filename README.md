@@ -107,9 +107,9 @@ Each item is described in [Releases, Open items](doc/releases.rst#open-items).
   the same cycle: a one-shot injection of checker 2 or 3 in release 1.5 is not cleared when the first
   copy of the load-or-vector bit is upset, and checkers 4 to 8 invert their check under injection, so
   an injection that meets a real error raises nothing.
-- The campaign now injects checker 10 only at the west write stage, and the Python model only at the
-  retire. The specification leaves open the FIR's tag when a sticky checker-10 injection meets a retire
-  and a transfer in one cycle, and when ``checkstop`` falls after a reset.
+- The Python model injects checker 10 only at the retire, and the top-level bench's model names the
+  wrong thread when a sticky checker-10 injection meets a retire and a transfer in one cycle (no run
+  reaches it). The specification leaves open when ``checkstop`` falls after a reset.
 - Release 1.5's repair buffering keeps its timing class and the fanout of the format bit and select
   lines, which are paths of the cycle, and synthesis times a looser clock than layout (run 022).
 - The macros of releases 1.0 to 1.4 stand off the M4 tracks above each column's lowest (finding 90).
