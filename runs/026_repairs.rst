@@ -58,6 +58,12 @@ it holds the mend to the retire's priority. Two broken copies of the mended RTL,
 transfer take the shared one-shot and one that spoils the injected entry's parity, were each caught
 by (d) and (c).
 
+With the repaired RTL the full campaign of release 1.5 first failed its coverage of checker 10
+(no injection met a retire in C1 or packets of both threads in E), since its plan's first load now took
+every injection in its write stage. The campaign bench patch ``compact/tb_repairs_campaign.patch``
+gives checker 10 plans for each point, and ``make campaign-compact`` then passed with checker 10 met
+both, c1, port and write in E 30 times each (campaign, Release 1.5).
+
 Release 1.5: the second layout
 ------------------------------
 
