@@ -790,11 +790,11 @@ Open items
   cases, and in 8 of 48 on release 1.3's own bench: the one-shot injection acts on the other thread's
   FMADD while the rollback is armed. Those benches are locked and keep it; release 1.5's bench patch
   closes it (campaign, Release 1.5).
-- ``make signoff`` has not passed the seven configurations in one run. From a clean clone of bd1d979
-  it passed releases 1.0, 1.1, 1.2 and 1.5 (the release run) with their own checks in 105 minutes,
-  and its stream of releases 1.3 and 1.4 was stopped for time after it had rebuilt release 1.3 byte
-  for byte. Releases 1.3 and 1.4 passed from a clean clone of b38aeef. Three streams peaked at 46.0
-  GB of memory, near the machine's 47 (run 024).
+- ``make signoff`` of the eight configurations at commit 88f5446 (run 025) gave SIGNOFF PASS for all
+  eight, and fails in release 1.1's hand-off read-back, where the functional SDC with the scaled
+  macro view has -5.7 ps on the router's extraction. Release 1.0's read-back, which its own checks do
+  not hold, fails by 0.2 ps. Three whole sign-off runs at once take the machine's 47 GB, so ``make
+  signoff`` runs at most two.
 - The ECO keeps every 1.0 cell, so 2,779 cells of 1.0 drive nothing in release 1.1 (``make
   check-dead-outputs`` on its netlist). 2,585 of their outputs lie in the fan-out of the flags.
   The grade has none.

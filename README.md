@@ -67,14 +67,13 @@ handed off with the macros scaled: sign-off meets it (+7.2 and +1.7 ps at SS), b
 extraction their macro read path misses by 0.2 and 5.7 ps, which their Liberty views carry as minimum
 periods of 1,176.2 and 1,181.7 ps.
 
-Every configuration passed its own sign-off run and own checks. `make signoff` from a clean clone of
-commit b38aeef rebuilt and signed off the six configurations of releases 1.0 to 1.4 in 159 minutes
-(run 024): all six gave SIGNOFF PASS with their own checks passed, the ECO's after its make step was
-ended by a stray kill while its sign-off went on. `make signoff` of the seven configurations from a
-clean clone of commit bd1d979 gave SIGNOFF PASS with own checks for releases 1.0, 1.1, 1.2 and 1.5
-(its release run, record 18 of 18) in 105 minutes; its stream of releases 1.3 and 1.4 was stopped
-after rebuilding release 1.3 byte for byte, for lack of time (run 024). Each release's figures, pictures and closed items are in
-[Releases](doc/releases.rst), and every run is in [the runs table](runs/runs.rst).
+`make signoff` from a clean clone of commit 88f5446 rebuilt the eight configurations and ran their
+whole sign-off runs and own checks in 76 minutes, at most 35.1 GB of memory in use (run 025). All eight
+gave SIGNOFF PASS, release 1.5's in its release run, and the final DEFs of releases 1.0, 1.1, 1.5 and
+1.0.1 equal those signed off in run 026. The target failed in one own check: release 1.1's hand-off
+read-back, at -5.7 ps on its macro read path at the scaled view (the listed miss above). Each
+release's figures, pictures and closed items are in [Releases](doc/releases.rst), and every run is in
+[the runs table](runs/runs.rst).
 
 CI (`.ci/run`) signs off the sources, bench, mutants and coverage of release 1.0 and runs its flow
 through global placement with the equivalence proof and the early sign-off; it checks release 1.1's
@@ -126,9 +125,9 @@ Each item is described in [Releases, Open items](doc/releases.rst#open-items).
 - CI runs no flow of releases 1.2 to 1.4, whose layouts are frozen.
 - The block has 55,678 placed cells in release 1.0.1 (58,572 in release 1.5, 1,345 spares included)
   against the requirements' 50,000 or so. No function was added or cut to reach a count.
-- `make signoff` has not passed the seven configurations in one run: its stream of releases 1.3 and
-  1.4 was stopped for time at bd1d979, and those passed at b38aeef (run 024). Three sign-off streams
-  peaked at 46.0 GB of the machine's 47.
+- `make signoff` fails in release 1.1's hand-off read-back, the scaled macro view's miss on its layout
+  (run 025); release 1.0's read-back, which its own checks do not hold, fails it by 0.2 ps. Every
+  sign-off run passes.
 ## Running it
 
 The project needs the sign-off command `signoff`, which is the only sign-off (only SIGNOFF PASS is
