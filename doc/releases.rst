@@ -710,7 +710,8 @@ Closed in release 1.5 (runs 021 to 026):
 - ``make signoff`` of releases 1.0 to 1.4 from a clean checkout (run 024): every configuration passed.
 - ``.ci/run``, with release 1.5's flow through global placement in place of the flows of releases 1.2
   and 1.3, passed in a clean clone of commit bd1d979 with an empty HOME, alone on the machine, in
-  1,115 s.
+  1,115 s. With release 1.0.1's sources and the repairs' tests added, it passed in a clean clone of
+  commit d8cd3f4 with an empty HOME in 673 s (run 025).
 
 Release 1.0.1
 -------------

@@ -82,3 +82,10 @@ The final DEF files of releases 1.0, 1.1, 1.5 and 1.0.1 equal byte for byte thos
 off in run 026. Release 1.0's own checks hold no hand-off read-back; run by hand, ``make
 handoff-read-back`` fails it the same way, at -0.2 ps. Both are the listed miss of the scaled macro
 view on the layouts of releases 1.0 and 1.1.
+
+CI
+--
+
+``.ci/run`` passed in a clean clone of commit d8cd3f4, with an empty HOME, in 673 s (``ci 673 s``),
+release 1.0.1's sign-off of sources, bench, mutants and coverage and the repairs' tests on the RTL of
+releases 1.0 and 1.4 included. The last own checks of the run above went on beside its first minutes.

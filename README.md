@@ -81,8 +81,8 @@ and release 1.4's patched sources (bench, mutants, coverage, unit bench, short c
 release 1.5's flow through global placement with the floorplan check, the equivalence proof, the
 early sign-off and its short campaign; it signs off release 1.0.1's sources, bench, mutants and
 coverage; and it runs the repairs' tests on the RTL of releases 1.0 and 1.4, where they must fail.
-The layouts of releases 1.2 to 1.4 are frozen and signed off, and only `make signoff` rebuilds them. `.ci/run` passed in a clean clone of commit bd1d979, with an
-empty HOME and nothing else running, in 1,115 s.
+The layouts of releases 1.2 to 1.4 are frozen and signed off, and only `make signoff` rebuilds them. `.ci/run` passed in a clean clone of commit d8cd3f4, with an
+empty HOME, in 673 s; the last own checks of `make signoff` ran beside its first minutes.
 
 ## What is open
 
