@@ -19,7 +19,9 @@ checkpoint macros stand in two columns in the south-west, either side of the ECC
 The targets are the requirements'. Release 1.0.1 meets them at their 850 MHz clock with the
 checkpoint macros scaled to each corner, and release 1.5, the latest layout, at 1 GHz with the port
 budgets scaled to that period and in its smaller outline. Both carry the repairs of run 026, which
-releases 1.0 to 1.4 lack. Each figure comes from sign-off or, where marked, from an own check. Figures
+releases 1.0 to 1.4 lack. Each figure comes from sign-off or, where marked, from an own check, on
+the layouts of commits cc9f336 (release 1.0.1) and d0f7fa7 (release 1.5), which `make signoff` at
+commit 88f5446 rebuilt byte for byte. Figures
 through the checkpoint macros (paths, power, IR drop) are estimates, because the macros have a
 typical-only view.
 
