@@ -208,3 +208,10 @@ own checks now take the scaled view, and ``signoff run --record`` of each at com
 SIGNOFF PASS (29 and 30 passed): setup +7.2 and +1.7 ps at SS, hold +9.1 and +4.7 ps at FF. Their Liberty views are written on the router's extraction and
 give a minimum period of 1,176.2 ps (1.0) and 1,181.7 ps (1.1) at SS, over the 1,176 ps clock, while
 sign-off's extraction meets it. Release 1.0.1 gives 1,170.9 ps.
+
+As a trial, not kept, release 1.1's ECO was laid out again in a folder of its own with the scaled view
+in its constraints (``make eco-final ECO_DESIGN=floralarch_fpu_eco_scaled SDC_DIR=constraints/scaled_macro``
+with the matching SDC files). With every 1.0 cell frozen its repair rounds ended at -3.1 ps of setup at
+SS on the router's extraction, because the path's cells are release 1.0's. Closing it on release 1.1
+would take sizing release 1.0's cells on the path, which the ECO's frozen placement and sizing rule
+forbids.
