@@ -211,7 +211,7 @@ ifneq ($(BUILD),build/$(or $(ECO_DESIGN),$(DESIGN)_eco))
 include eco/eco.mk
 endif
 
-# RELEASE 1.0.1: THE RESET MEND AS AN ECO ON THE 1.0 DATABASE
+# RELEASE 1.0.1: THE RESET AND INJECTION MENDS AS ECOS ON THE 1.0 DATABASE
 include reset_eco/reset_eco.mk
 
 # RELEASE 1.2: THE 1 GHZ GRADE
@@ -270,18 +270,20 @@ $(UNIT_PICTURE): $(call stamp,$(BUILD)/6_1_fill.odb flow/unit_picture.tcl $(PICT
 # SIGN-OFF
 # Every release from synthesis to its hand-off views, then its whole sign-off run and own checks, in three
 # streams side by side: releases 1.0 and 1.1, releases 1.2, 1.5 and 1.0.1, and releases 1.3 and 1.4, whose
-# layouts each start from the one before (release 1.0.1 from release 1.0's). Each stream logs to its own
+# layouts each start from the one before (release 1.0.1's two edits from release 1.0's). Each stream logs to its own
 # file in build/logs. Every step runs even when another has failed, a missing target fails, and the target
 # fails naming each stream and step that failed.
 #
-# The sign-off runs of releases 1.1, 1.0.1, 1.2 and 1.3 hold their layouts to release 1.0's routed DEF, so every
+# The sign-off runs of releases 1.1, 1.2 and 1.3 hold their layouts to release 1.0's routed DEF, so every
 # stream builds release 1.0's layout under a lock before its first sign-off run, and only the first to get the
-# lock does the work. Release 1.4's runs hold theirs to the layouts before them in the same stream.
+# lock does the work. Release 1.4's runs hold theirs to the layouts before them in the same stream, and release
+# 1.0.1's to its reset edit's.
 #
 # Each sign-off step (a whole sign-off run and its own checks) holds one of SIGNOFF_SLOTS slots, so at most
 # two go at once: three at once took all 47 GB of the machine and two runs were killed for memory (run 025).
 # Release 1.5's run is its release run, with the locked limits compared and nothing open. SIGNOFF_SERIAL=1
-# runs one at a time. The memory in use on the machine is logged each minute.
+# runs one at a time. The memory in use on the machine is logged each minute. An own check that fails with
+# a row in signoff/pending is printed as open at the end, and the target then passes.
 SIGNOFF_LOGS = build/logs
 SIGNOFF_THREADS = 8
 SIGNOFF_CORES = 7
@@ -315,7 +317,7 @@ signoff:
 	  $(call signoff_step,release 1.5 layout,$(signoff_make) compact-final && $(signoff_make) compact-handoff) \
 	  $(call signoff_step,release 1.5 release sign-off,$(signoff_slot) $(signoff_make) signoff-1ghz-compact \
 	      COMPACT_SIGNOFF_OPTIONS=--release) \
-	  $(call signoff_step,release 1.0.1 layout,$(signoff_make) reset-eco-handoff) \
+	  $(call signoff_step,release 1.0.1 layout,$(signoff_make) reset-eco-base-final && $(signoff_make) reset-eco-handoff) \
 	  $(call signoff_step,release 1.0.1 sign-off,$(signoff_slot) $(signoff_make) signoff-reset-eco) \
 	  exit $$failed ) > $(SIGNOFF_LOGS)/signoff_1_2_1_5_1_0_1.log 2>&1 & stream_1_2=$$!; \
 	( failed=0; \
@@ -334,6 +336,8 @@ signoff:
 	kill $$memory; \
 	echo "make signoff: $$(( ($$(date +%s) - start) / 60 )) min, at most $$(sort -n -k2 $(SIGNOFF_LOGS)/signoff_memory.log \
 	    | tail -1 | cut -d' ' -f2) MB of memory in use"; \
+	grep -h "^own check open" $(foreach stream,1_0_1_1 1_2_1_5_1_0_1 1_3_1_4,$(SIGNOFF_LOGS)/signoff_$(stream).log) \
+	    | sed 's/^/make signoff: OPEN, /'; \
 	if [ -n "$$failed" ]; then echo "make signoff failed in$$failed"; exit 1; fi
 
 # CI

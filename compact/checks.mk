@@ -87,7 +87,7 @@ compact-commit-views:
 ci-compact:
 	+$(compact_make) ci-grade
 	$(MAKE) --no-print-directory campaign-compact-short check-compact-lef-selftest compact-check-floorplan-selftest \
-	    check-repairs-on-1.4
+	    check-repairs-on-1.4 check-inject-before-mend-1.5
 
 # PIN MAP
 # The pin map of the integration notes' Release 1.5 section, from the final DEF.

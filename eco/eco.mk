@@ -49,6 +49,9 @@ ECO_EDIT_FILE = $(ECO_BUILD)/eco_edit.tcl
 
 eco-edit: $(ECO_EDIT_FILE)
 
+# The routed netlist that the edit starts from, that of ECO_BASE
+ECO_ROUTED ?= $(BUILD)/final.v
+
 # The named nets that keep their names, how nets are matched (flow/eco_delta.py), the targets that the edit
 # rebuilds whatever their values, and the registers whose parity trees it copies whole
 ECO_DELTA_CUT ?= error_hold
@@ -57,16 +60,32 @@ ECO_PROOF_FORCE ?= tests/cases/eco/proof_force.txt
 ECO_WHOLE_TREES ?= tests/cases/eco/whole_trees.txt
 ECO_DELTA_CASES = $(if $(ECO_PROOF_FORCE),--force $(ECO_PROOF_FORCE)) $(if $(ECO_WHOLE_TREES),--whole-trees $(ECO_WHOLE_TREES))
 
-$(ECO_EDIT_FILE): $(ECO_BUILD)/1_synth.v $(call stamp,$(BUILD)/final.v flow/eco_delta.py flow/kit.mk $(ECO_PROOF_FORCE) $(ECO_WHOLE_TREES))
+# ECO_FORCE_CHECKERS may name pairs of an injection register and its checker's flag register, for which
+# flow/eco_force_checkers.py writes the edit in place of the matched one.
+ECO_FORCE_CHECKERS ?=
+ECO_EDIT_SCRIPT = $(if $(ECO_FORCE_CHECKERS),flow/eco_force_checkers.py,flow/eco_delta.py)
+
+$(ECO_EDIT_FILE): $(ECO_BUILD)/1_synth.v $(call stamp,$(ECO_ROUTED) $(ECO_EDIT_SCRIPT) flow/eco_delta.py flow/kit.mk \
+                                                       $(ECO_PROOF_FORCE) $(ECO_WHOLE_TREES))
 	@mkdir -p $(ECO_LOGS)
 	@echo "[eco_delta]"
-	@python3 flow/eco_delta.py --routed $(BUILD)/final.v --patched $(ECO_BUILD)/1_synth.v --liberty $(SLOW_LIBS) \
+ifeq ($(ECO_FORCE_CHECKERS),)
+	@python3 flow/eco_delta.py --routed $(ECO_ROUTED) --patched $(ECO_BUILD)/1_synth.v --liberty $(SLOW_LIBS) \
 	    --cut $(ECO_DELTA_CUT) --scan-flop SDFHx1_ASAP7_75t_R --inverter INVx2_ASAP7_75t_R \
 	    --tie-low TIELOx1_ASAP7_75t_R --tie-high TIEHIx1_ASAP7_75t_R $(ECO_DELTA_MATCH) $(ECO_DELTA_CASES) \
 	    --output $@.new --summary $(ECO_BUILD)/eco_delta.txt --netlist-out $(ECO_BUILD)/eco_netlist.v \
 	    > $(ECO_LOGS)/eco_delta.log 2>&1 \
 	    || { tail -25 $(ECO_LOGS)/eco_delta.log; exit 1; }
 	@grep "^eco delta" $(ECO_LOGS)/eco_delta.log
+else
+	@python3 flow/eco_force_checkers.py --routed $(ECO_ROUTED) --patched $(ECO_BUILD)/1_synth.v --liberty $(SLOW_LIBS) \
+	    $(foreach pair,$(ECO_FORCE_CHECKERS),--checker '$(firstword $(subst :, ,$(pair)))' '$(lastword $(subst :, ,$(pair)))') \
+	    --or-cell OR2x2_ASAP7_75t_R --and-cell AND2x2_ASAP7_75t_R --inverter INVx1_ASAP7_75t_R \
+	    --output $@.new --summary $(ECO_BUILD)/eco_delta.txt --netlist-out $(ECO_BUILD)/eco_netlist.v \
+	    > $(ECO_LOGS)/eco_delta.log 2>&1 \
+	    || { tail -25 $(ECO_LOGS)/eco_delta.log; exit 1; }
+	@grep "^eco force" $(ECO_LOGS)/eco_delta.log
+endif
 	@mv $@.new $@
 
 # The edited netlist is proved equal to the patched synthesis, register by register. The checker refuses
@@ -104,7 +123,7 @@ include eco/layout.mk
 ECO_SIGNOFF_CI_CHECKS = lock,design,bench,mutants,coverage
 
 ci-eco: eco-source
-	signoff run signoff/$(ECO_DESIGN).toml --only $(ECO_SIGNOFF_CI_CHECKS)
+	signoff run $(ECO_CONFIG) --only $(ECO_SIGNOFF_CI_CHECKS)
 	$(MAKE) --no-print-directory campaign-eco-short check-unit-update-buffer-eco check-unit-update-buffer-eco-selftest \
 	    check-retire-in-rollback-eco
 

@@ -1,9 +1,12 @@
 # ECO LAYOUT
 # The edit file is applied to the 1.0 routed database with every 1.0 cell locked. The new logic is placed
 # in the room of the removed fill, hung on its clock tree and scan chain, repaired and routed, and the
-# block is filled again. ECO_EDIT may name another edit file, and ECO_BASE another routed database.
+# block is filled again. ECO_EDIT may name another edit file, and ECO_BASE another routed database, whose
+# DEF is then ECO_BASE_DEF.
 ECO_BUILD ?= build/$(DESIGN)_eco
 ECO_BASE ?= $(BUILD)/final.odb
+ECO_BASE_DEF ?= $(BUILD)/final.def
+ECO_CONFIG ?= signoff/$(ECO_DESIGN).toml
 ECO_EDIT ?= $(ECO_BUILD)/eco_edit.tcl
 ECO_VIEWS ?= views/release_1_1
 ECO_STAMPS = $(ECO_BUILD)/stamps
@@ -91,7 +94,7 @@ ECO_PICTURE = doc/images/eco_cells.png
 .PHONY: eco-picture
 
 eco-picture: $(ECO_BUILD)/final.gds
-	python3 flow/new_cells.py --before $(BUILD)/final.def --after $(ECO_BUILD)/final.def > $(ECO_BUILD)/eco_cells.txt
+	python3 flow/new_cells.py --before $(ECO_BASE_DEF) --after $(ECO_BUILD)/final.def > $(ECO_BUILD)/eco_cells.txt
 	@cmp -s $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_1_fill.odb || cp $(ECO_BUILD)/final.odb $(ECO_BUILD)/6_1_fill.odb
 	$(MAKE) --no-print-directory unit-picture BUILD=$(ECO_BUILD) PICTURE_INSTANCES=$(ECO_BUILD)/eco_cells.txt \
 	    UNIT_PICTURE=$(ECO_PICTURE) -o $(ECO_BUILD)/6_1_fill.odb
@@ -106,17 +109,29 @@ ECO_OTHER_CHECKS = check-four-state-eco check-upset-eco check-retire-in-rollback
 .PHONY: signoff-eco own-checks-eco
 
 signoff-eco: eco-handoff
-	@status=0; signoff run signoff/$(ECO_DESIGN).toml || status=1; \
+	@status=0; signoff run $(ECO_CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
+# A check that fails with a row of its name in ECO_PENDING stays open, and a row under a check that passes
+# fails, since it must then be removed. Only release 1.1 reads the project's list.
+ECO_PENDING ?= signoff/pending
+
 own-checks-eco: eco-final
-	@failed=""; for check in $(ECO_LAYOUT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) || failed="$$failed $$check"; done; \
-	for check in $(ECO_OTHER_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi
-	@echo "own checks of the ECO passed"
+	@failed=""; open=""; for check in $(ECO_LAYOUT_CHECKS) $(ECO_OTHER_CHECKS); do \
+	    case " $(ECO_LAYOUT_CHECKS) " in *" $$check "*) build="BUILD=$(ECO_BUILD)";; *) build="";; esac; \
+	    if $(MAKE) --no-print-directory $$check $$build; then passed=1; else passed=0; fi; \
+	    row=""; if [ -n "$(ECO_PENDING)" ] && [ -f "$(ECO_PENDING)" ]; then \
+	        row=$$(awk -v key=$$check '$$1 == key' $(ECO_PENDING)); fi; \
+	    if [ -n "$$row" ] && [ $$passed = 0 ]; then open="$$open $$check"; \
+	        echo "own check open: $$check, listed in $(ECO_PENDING)"; \
+	    elif [ -n "$$row" ]; then failed="$$failed $$check"; \
+	        echo "FAIL $$check passed, and its row in $(ECO_PENDING) must be removed"; \
+	    elif [ $$passed = 0 ]; then failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks of the ECO failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "own checks of the ECO passed, but for the open$$open"; \
+	else echo "own checks of the ECO passed"; fi
 
 # NETS REROUTED
 # The nets whose wires differ from 1.0, by cause: new nets, nets whose pins changed, and nets that the
@@ -124,4 +139,4 @@ own-checks-eco: eco-final
 .PHONY: eco-rerouted
 
 eco-rerouted: $(ECO_BUILD)/final.gds
-	python3 flow/rerouted_nets.py --before $(BUILD)/final.def --after $(ECO_BUILD)/final.def
+	python3 flow/rerouted_nets.py --before $(ECO_BASE_DEF) --after $(ECO_BUILD)/final.def

@@ -48,11 +48,13 @@ GRADE_VARIABLES += $(GRADE_VARIABLES_$(GRADE))
 # Bench runs that a release adds to the sign-off's list. Sign-off takes at most 12, so release 1.4's masked
 # checker-10 run takes the place of the reset test's second seed, and release 1.5's tests of a one-cycle
 # reset in checkstop and of checker 10's injection at the west write stage take those of the second seeds
-# of the west and configuration tests.
+# of the west and configuration tests, and its test of an injection on a real error that of the injection
+# test.
 GRADE_DESIGN_OPTIONS_1ghz_lp_metal_eco = --drop-run '+test=reset +seed=4' --extra-run '+test=masked_write'
 GRADE_DESIGN_OPTIONS_1ghz_compact = $(GRADE_DESIGN_OPTIONS_1ghz_lp_metal_eco) --drop-run '+test=west +seed=2' \
                                     --drop-run '+test=config +seed=5' --extra-run '+test=reset_in_checkstop' \
-                                    --extra-run '+test=inject_west'
+                                    --extra-run '+test=inject_west'$(if $(wildcard compact/tb_repairs_inject.patch), \
+                                    --drop-run '+test=inject +seed=3' --extra-run '+test=inject_on_error')
 GRADE_DESIGN_OPTIONS = $(GRADE_DESIGN_OPTIONS_$(GRADE))
 grade_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_VARIABLES)
 

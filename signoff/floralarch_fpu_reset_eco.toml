@@ -1,8 +1,8 @@
-# Release 1.0.1: release 1.0 with the reset mend, an ECO on the routed database of release 1.0, timed with
-# the checkpoint macros scaled to each corner
+# Release 1.0.1: release 1.0 with the reset and injection mends, two ECOs on the routed database of release
+# 1.0, timed with the checkpoint macros scaled to each corner
 include = "signoff/floralarch_fpu.limits.toml"
 name = "floralarch_fpu_reset_eco"
-design = "build/floralarch_fpu_reset_eco/src/design.json"
+design = "build/floralarch_fpu_reset_eco_inject/src/design.json"
 patience = 3
 
 [timing]
@@ -10,9 +10,9 @@ max_slew_ns = 0.12
 max_fanout = 32
 
 [files]
-synth = "build/floralarch_fpu_reset_eco/1_synth.v"
-def = "build/floralarch_fpu_reset_eco/final.def"
-gds = "build/floralarch_fpu_reset_eco/final.gds"
+synth = "build/floralarch_fpu_reset_eco_inject/1_synth.v"
+def = "build/floralarch_fpu_reset_eco_inject/final.def"
+gds = "build/floralarch_fpu_reset_eco_inject/final.gds"
 
 [[mode]]
 name = "func"
@@ -32,22 +32,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The ECO starts from the routed database of release 1.0. Fill and decap cells are taken out to make
-# room and put back, which the placement comparison does not count.
+# The injection mend starts from the routed database of the reset mend, itself an ECO on release 1.0's.
+# Fill and decap cells are taken out to make room and put back, which the placement comparison does not
+# count.
 [frozen]
-start = "build/floralarch_fpu/final.def"
+start = "build/floralarch_fpu_reset_eco/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "a functional ECO: cells are only added, every 1.0 cell keeps its place, and the block keeps its pins"
+reason = "a functional ECO: cells are only added, every cell of the reset mend's layout keeps its place, and the block keeps its pins"
 
 [[rebuilt]]
 committed = "views/release_1_0_1/floralarch_fpu.lef"
-built = "build/floralarch_fpu_reset_eco/handoff/floralarch_fpu.lef"
+built = "build/floralarch_fpu_reset_eco_inject/handoff/floralarch_fpu.lef"
 
 [[rebuilt]]
 committed = "views/release_1_0_1/floralarch_fpu_*.lib"
-built = "build/floralarch_fpu_reset_eco/handoff/floralarch_fpu_*.lib"
+built = "build/floralarch_fpu_reset_eco_inject/handoff/floralarch_fpu_*.lib"
 
-# The mend's five gates and the buffers that repair adds on the macro read paths
+# The injection mend's nine gates and the buffers that repair may add
 [[goal]]
 figure = "cells_added"
 max = 40
@@ -59,7 +60,7 @@ max = 200
 # The upset bench of release 1.0, on the patched sources
 [[extra_bench]]
 top = "upset_tb"
-files = ["build/floralarch_fpu_reset_eco/src/tb/upset_tb.sv"]
+files = ["build/floralarch_fpu_reset_eco_inject/src/tb/upset_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=upset",
             "+test=rollback",
