@@ -61,7 +61,8 @@ ECO_WHOLE_TREES ?= tests/cases/eco/whole_trees.txt
 ECO_DELTA_CASES = $(if $(ECO_PROOF_FORCE),--force $(ECO_PROOF_FORCE)) $(if $(ECO_WHOLE_TREES),--whole-trees $(ECO_WHOLE_TREES))
 
 # ECO_FORCE_CHECKERS may name pairs of an injection register and its checker's flag register, for which
-# flow/eco_force_checkers.py writes the edit in place of the matched one.
+# flow/eco_force_checkers.py writes the edit gate by gate. flow/eco_delta.py then adds what still differs
+# from the patched synthesis, and the trees and targets of ECO_WHOLE_TREES and ECO_PROOF_FORCE.
 ECO_FORCE_CHECKERS ?=
 ECO_EDIT_SCRIPT = $(if $(ECO_FORCE_CHECKERS),flow/eco_force_checkers.py,flow/eco_delta.py)
 
@@ -81,10 +82,18 @@ else
 	@python3 flow/eco_force_checkers.py --routed $(ECO_ROUTED) --patched $(ECO_BUILD)/1_synth.v --liberty $(SLOW_LIBS) \
 	    $(foreach pair,$(ECO_FORCE_CHECKERS),--checker '$(firstword $(subst :, ,$(pair)))' '$(lastword $(subst :, ,$(pair)))') \
 	    --or-cell OR2x2_ASAP7_75t_R --and-cell AND2x2_ASAP7_75t_R --inverter INVx1_ASAP7_75t_R \
-	    --output $@.new --summary $(ECO_BUILD)/eco_delta.txt --netlist-out $(ECO_BUILD)/eco_netlist.v \
+	    --output $@.force --summary $(ECO_BUILD)/eco_force.txt --netlist-out $(ECO_BUILD)/eco_netlist_force.v \
+	    > $(ECO_LOGS)/eco_force.log 2>&1 \
+	    || { tail -25 $(ECO_LOGS)/eco_force.log; exit 1; }
+	@grep "^eco force" $(ECO_LOGS)/eco_force.log
+	@python3 flow/eco_delta.py --routed $(ECO_BUILD)/eco_netlist_force.v --patched $(ECO_BUILD)/1_synth.v --liberty $(SLOW_LIBS) \
+	    --cut $(ECO_DELTA_CUT) --scan-flop SDFHx1_ASAP7_75t_R --inverter INVx2_ASAP7_75t_R \
+	    --tie-low TIELOx1_ASAP7_75t_R --tie-high TIEHIx1_ASAP7_75t_R $(ECO_DELTA_MATCH) $(ECO_DELTA_CASES) \
+	    --output $@.trees --summary $(ECO_BUILD)/eco_delta.txt --netlist-out $(ECO_BUILD)/eco_netlist.v \
 	    > $(ECO_LOGS)/eco_delta.log 2>&1 \
 	    || { tail -25 $(ECO_LOGS)/eco_delta.log; exit 1; }
-	@grep "^eco force" $(ECO_LOGS)/eco_delta.log
+	@grep "^eco delta" $(ECO_LOGS)/eco_delta.log
+	@cat $@.force $@.trees > $@.new
 endif
 	@mv $@.new $@
 

@@ -34,7 +34,9 @@ RESET_ECO_EDIT_VARIABLES = ECO_DELTA_CUT= ECO_DELTA_MATCH= ECO_PROOF_FORCE= ECO_
 
 # The injection mend is edited gate by gate: each injection register of checkers 4 to 8 with its checker's
 # flag register. Matched by values, the edit took nets for two flags and the MASKED counter that agree with
-# the patched logic on random values, and the register-by-register proof found them different.
+# the patched logic on random values, and the register-by-register proof found them different. The parity
+# tree of ck_norm_parity[0], which synthesis of the patched RTL grouped otherwise and which sign-off's
+# equivalence check left undecided, is copied whole, as in release 1.1.
 RESET_ECO_FORCE_CHECKERS = u_fma.ck_inject[0]:u_flags.flags[4] u_fma.ck_inject[1]:u_flags.flags[5] \
                            u_fma.ck_inject[2]:u_flags.flags[6] u_fma.ck_inject[3]:u_flags.flags[7] \
                            u_fma.ck_inject[4]:u_flags.flags[8]
@@ -50,7 +52,8 @@ RESET_ECO_VARIABLES = ECO_DESIGN=$(RESET_ECO_DESIGN)_inject ECO_PATCHES="$(RESET
                       ECO_BENCH_OPTIONS="$(call reset_eco_bench_options,$(RESET_ECO_BENCH_RUNS))" \
                       ECO_BASE=$(RESET_ECO_BASE_BUILD)/final.odb ECO_BASE_DEF=$(RESET_ECO_BASE_BUILD)/final.def \
                       ECO_ROUTED=$(RESET_ECO_BASE_BUILD)/final.v ECO_PICTURE=doc/images/reset_eco_inject_cells.png \
-                      $(RESET_ECO_COMMON_VARIABLES) ECO_FORCE_CHECKERS="$(RESET_ECO_FORCE_CHECKERS)"
+                      $(RESET_ECO_COMMON_VARIABLES) ECO_FORCE_CHECKERS="$(RESET_ECO_FORCE_CHECKERS)" \
+                      ECO_WHOLE_TREES=tests/cases/reset_eco/whole_trees.txt ECO_PROOF_FORCE=tests/cases/reset_eco/proof_force.txt
 reset_eco_base_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(RESET_ECO_BASE_VARIABLES)
 reset_eco_make = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(RESET_ECO_VARIABLES)
 

@@ -48,14 +48,15 @@ built = "build/floralarch_fpu_reset_eco_inject/handoff/floralarch_fpu.lef"
 committed = "views/release_1_0_1/floralarch_fpu_*.lib"
 built = "build/floralarch_fpu_reset_eco_inject/handoff/floralarch_fpu_*.lib"
 
-# The injection mend's nine gates and the buffers that repair may add
+# The injection mend's nine gates, the parity tree of ck_norm_parity[0] copied whole from the patched
+# synthesis (140 cells), and the buffers that repair may add
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 200
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 400
 
 # The upset bench of release 1.0, on the patched sources
 [[extra_bench]]
