@@ -115,15 +115,15 @@ floralarch_fpu_reset_eco,bench_cycles,3400
 floralarch_fpu_reset_eco,bench_error_to_replay_cycles,23
 floralarch_fpu_reset_eco,bench_issue_to_result_cycles,8
 floralarch_fpu_reset_eco,bench_ops_per_cycle,1
-floralarch_fpu_reset_eco,cell_area_um2,8161.07
+floralarch_fpu_reset_eco,cell_area_um2,8181.93
 floralarch_fpu_reset_eco,core_area_um2,14020
 floralarch_fpu_reset_eco,die_area_um2,14653.4
 floralarch_fpu_reset_eco,excepted_endpoints,0
 floralarch_fpu_reset_eco,exceptions,1
-floralarch_fpu_reset_eco,hold_slack_ns,0.009143
+floralarch_fpu_reset_eco,hold_slack_ns,0.009152
 floralarch_fpu_reset_eco,period_ns,1.176
-floralarch_fpu_reset_eco,power_mw,46.4111
-floralarch_fpu_reset_eco,setup_slack_ns,0.013046
-floralarch_fpu_reset_eco,synth_cells,41973
+floralarch_fpu_reset_eco,power_mw,46.4508
+floralarch_fpu_reset_eco,setup_slack_ns,0.013047
+floralarch_fpu_reset_eco,synth_cells,42442
 floralarch_fpu_reset_eco,timed_endpoints,40429
-floralarch_fpu_reset_eco,wire_length_um,341416
+floralarch_fpu_reset_eco,wire_length_um,341973
