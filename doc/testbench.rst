@@ -509,3 +509,26 @@ caught by (d) and (c).
 Not checked: a write stage in E, a transfer whose write stage is exactly t+8 of the CFGW, the FIR's tag
 when a sticky injection meets a retire and a transfer in one cycle, and the cycle in which
 ``checkstop`` falls after the reset.
+
+``+test=inject_on_error`` (both releases, ``reset_eco/tb_inject.patch`` and
+``compact/tb_repairs_inject.patch``) holds an injection of checker 4 to a packet that carries a real
+error of the same checker. With checkers 2 and 10 masked, a load of 0x3FF0000000001234 to FPR 5 of
+thread 0 with bit 0 of ``load_parity`` inverted leaves the FPR copy with a bad parity byte. After
+its retire, MASKED is cleared, CHECK_MASK written and INJECT = 0x14 armed, and an FADD of FPR 5 and
+FPR 0 to FPR 9 (tag 0x3B) is issued after the CFGW's WB in cycle t.
+
+* Unmasked: recovery from t+8 to t+23 with no rollback, the readies low through it, FIR 0x3B008010
+  (checker 4 and the first-error bit, thread 0, tag 0x3B), INJECT 0x04, RECOVERIES 1, and the FADD
+  sent again in t+24 answers from the restored FPR 5: +0 in release 1.5, whose masked checker 2
+  dropped the load's retire, and 0x3FF0000000001234 in release 1.0.1, whose retire committed it.
+* Masked (CHECK_MASK = 0x10): no recovery, MASKED 1, INJECT 0x04, and the FADD answers
+  0x3FF0000000001234.
+
+Each case then reads FPR 9, retires the FADD and reads the checkpoint. Before the injection the test
+also reads MASKED, FIR and RECOVERIES, to show that FPR 5 holds the bad byte. The test takes the
+place of the injection test's second seed in both sign-off lists. ``make
+check-inject-before-mend-1.5`` and ``make check-inject-before-mend-1.0.1`` run it on each release's
+sources with the injection patch taken back out, where it must fail with "INJECT of checker 4 on a
+bad operand: status_recovery 0 in 112, want 1 from 112 to 127" (run 027). The check fails when given
+the mended RTL, and the test fails when it expects a MASKED of 2. The random ``inject`` test never puts an injection on an item
+that already carries a real error of the same checker, which is how the fault went unseen.
