@@ -35,18 +35,18 @@ floralarch_fpu_1ghz_compact,bench_cycles,3400
 floralarch_fpu_1ghz_compact,bench_error_to_replay_cycles,24
 floralarch_fpu_1ghz_compact,bench_issue_to_result_cycles,8
 floralarch_fpu_1ghz_compact,bench_ops_per_cycle,1
-floralarch_fpu_1ghz_compact,cell_area_um2,8355.3
+floralarch_fpu_1ghz_compact,cell_area_um2,8381.74
 floralarch_fpu_1ghz_compact,core_area_um2,12564.1
 floralarch_fpu_1ghz_compact,die_area_um2,13164.2
 floralarch_fpu_1ghz_compact,excepted_endpoints,0
 floralarch_fpu_1ghz_compact,exceptions,1
-floralarch_fpu_1ghz_compact,hold_slack_ns,0.008786
+floralarch_fpu_1ghz_compact,hold_slack_ns,0.009249
 floralarch_fpu_1ghz_compact,period_ns,1
-floralarch_fpu_1ghz_compact,power_mw,36.7826
-floralarch_fpu_1ghz_compact,setup_slack_ns,0.018702
-floralarch_fpu_1ghz_compact,synth_cells,43352
+floralarch_fpu_1ghz_compact,power_mw,36.725
+floralarch_fpu_1ghz_compact,setup_slack_ns,0.01914
+floralarch_fpu_1ghz_compact,synth_cells,43429
 floralarch_fpu_1ghz_compact,timed_endpoints,41293
-floralarch_fpu_1ghz_compact,wire_length_um,346519
+floralarch_fpu_1ghz_compact,wire_length_um,341179
 floralarch_fpu_1ghz_lp,bench_cycles,3400
 floralarch_fpu_1ghz_lp,bench_error_to_replay_cycles,24
 floralarch_fpu_1ghz_lp,bench_issue_to_result_cycles,8
