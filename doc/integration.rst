@@ -45,6 +45,9 @@ Timing
   cycles after the first cycle with ``rst_n`` high. Releases 1.0 to 1.4 open ``issue_ready``
   in the second cycle after a one-cycle reset taken in checkstop; releases 1.0.1 and 1.5 keep
   every ready low through the sequence.
+* Releases 1.0 to 1.4 invert checkers 4 to 8 under injection, so an injection on an item with a
+  real error of the same checker raises nothing. Releases 1.0.1 and 1.5 force them, as the
+  interface specification (Injection) gives.
 * The hand-off SDC of the 850 MHz releases (1.0, 1.1 and 1.0.1) scales the checkpoint macros'
   typical view to each corner as the 1 GHz grade does (Release 1.2 below). The Liberty views at SS
   give a minimum period of 1,170.9 ps for release 1.0.1, and of 1,176.2 and 1,181.7 ps for releases
@@ -318,25 +321,27 @@ pin edges, layers and order, the keep-out's place in the outline and the supply 
 * The die is 140.508 x 93.69 um (13,164 um2), against 148.284 x 98.82 um. Each pin group keeps its
   share of its edge, so every pin moves with its edge. The tables below give every group with its
   edge, layer and place, the keep-out box and the supply pins, as laid out in run 023 and unchanged
-  in the repaired layout of run 026.
+  in the repaired layouts of runs 026 and 027.
 * The keep-out lies at (51.53, 41.85) to (61.53, 51.85) um.
 * The block holds 1,345 spare cells in 87 groups, named as in release 1.4, with 40 spare flops that
   are ordinary sinks of the clock tree and links of the scan chains. None is used.
 * Release 1.5 keeps every ready low through the reset sequence after a one-cycle reset taken in
-  checkstop, and an INJECT of checker 10 also acts at the west write stage (interface
-  specification, Release 1.1); release 1.4 does neither.
+  checkstop, an INJECT of checker 10 also acts at the west write stage (interface specification,
+  Release 1.1), and an injection of checkers 4 to 8 fires also on an item with a real error of the
+  same checker; release 1.4 does none of these. Clock latency at the registers is 246 ps at SS,
+  175 ps at TT and 135 ps at FF (mean arrival, run 027).
 * The abstract and the Liberty views at SS, TT and FF are kept in ``views/release_1_5/``. The
   abstract's pins are release 1.0's, on the same edges and layers and in the same order (own check
   ``check-compact-lef``).
 
 .. include:: pin_map_1_5.rst
 
-Release 1.0.1 (reset repair of release 1.0)
--------------------------------------------
+Release 1.0.1 (repairs of release 1.0)
+--------------------------------------
 
-Release 1.0.1 is release 1.0 with the reset repair, an ECO of 14 cells on release 1.0's routed
-database. Ports, packets, registers, cycle counts, constraints, outline, pins and pin order are
-release 1.0's, and the abstract equals release 1.0's. Its hand-off SDC scales the checkpoint
-macros as above. The abstract and the Liberty views at SS, TT and FF are kept in
-``views/release_1_0_1/``; its setup slack at SS is +13.0 ps and its hold slack at FF +9.1 ps
-(run 026). It is the release to take at 850 MHz.
+Release 1.0.1 is release 1.0 with the reset repair and the injection repair of checkers 4 to 8, two
+ECOs of 14 and 152 cells on release 1.0's routed database. Ports, packets, registers, cycle counts,
+constraints, outline, pins and pin order are release 1.0's, and the abstract equals release 1.0's.
+Its hand-off SDC scales the checkpoint macros as above. The abstract and the Liberty views at SS,
+TT and FF are kept in ``views/release_1_0_1/``; its setup slack at SS is +13.0 ps and its hold
+slack at FF +9.2 ps (run 027). It is the release to take at 850 MHz.

@@ -7,13 +7,15 @@ smaller. Each is signed off by a whole run of the sign-off command on its own co
 the own checks beside it. The figures below name the run that gave them, and the runs table holds
 every run.
 
-Two faults were found after release (run 026). A one-cycle reset taken in checkstop lets
-``issue_ready`` rise in X+1 and take a packet during the reset sequence, from the FPRs of before
-the reset (releases 1.0 to 1.4). An INJECT of checker 10 never acts at the west write stage, the
+Three faults were found after release. A one-cycle reset taken in checkstop lets ``issue_ready``
+rise in X+1 and take a packet during the reset sequence, from the FPRs of before the reset
+(releases 1.0 to 1.4, run 026). An INJECT of checker 10 never acts at the west write stage, the
 second injection point that the interface specification gives it from release 1.1 (releases 1.1 to
-1.4). Release 1.0.1 mends the first at 850 MHz, as an ECO on release 1.0, and release 1.5's layout
-of commit d0f7fa7 mends both at 1 GHz. Releases 1.0 to 1.4 keep their layouts with these faults and
-are superseded: at 850 MHz by release 1.0.1, at 1 GHz by release 1.5.
+1.4, run 026). An injection of checkers 4 to 8 inverts its check instead of forcing it, so on an
+item with a real error of the same checker it raises nothing (every release, run 027). Release
+1.0.1 mends the first and the third at 850 MHz, as two ECOs on release 1.0, and release 1.5's
+layout of commit 880beda mends all three at 1 GHz. Releases 1.0 to 1.4 keep their layouts with these
+faults and are superseded: at 850 MHz by release 1.0.1, at 1 GHz by release 1.5.
 
 The 850 MHz releases are signed off and handed off with the checkpoint macros scaled to each corner
 as the grade scales them (``constraints/scaled_macro``). Releases 1.0 and 1.1 were laid out with a
@@ -629,25 +631,26 @@ Release 1.5
 Release 1.5 is release 1.4's function laid out anew for a slot about 10% smaller (specification,
 Release 1.5: the compact build), configuration ``floralarch_fpu_1ghz_compact`` (``make
 compact-final``), with the grade's limits, at most 13,200 um2 of die and at most 37.0 mW on the
-workload. Its sources are release 1.3's with the patches of metal_eco/ and compact/'s patch of the
-RTL, which mends the reset in checkstop and checker 10's injection at the west write stage; its bench
-patches mend the campaign and add the tests of those mends. The picture colours the final layout by unit (``make compact-unit-picture``):
+workload. Its sources are release 1.3's with the patches of metal_eco/ and compact/'s patches of the
+RTL, which mend the reset in checkstop, checker 10's injection at the west write stage and the
+injection of checkers 4 to 8; its bench patches mend the campaign and add the tests of those mends. The picture colours the final layout by unit (``make compact-unit-picture``):
 the units keep release 1.3's order west to east, the macros stand either side of the wider ECC
 channel, and the spare groups and the scan-enable tree are grey.
 
-Release 1.5 is the layout of commit d0f7fa7 (run 026), made anew from synthesis with the mends and
-release 1.5's settings unchanged. Its first layout, of commit 035a466 (run 023), had neither mend.
-Runs 021 and 022 decided its floorplan and its repair buffering. The whole ``signoff run --record``
-of the layout of d0f7fa7 gave SIGNOFF PASS (29 passed), and its own checks passed.
-``signoff run --release`` passed with the locked limits compared (SIGNOFF PASS, 30 passed, record
-18 of 18).
+Release 1.5 is the layout of commit 880beda (run 027), made anew from synthesis with the injection
+mend and a clock-tree skew limit of 45 ps, at which its clock draws 0.38 mW less than at the grade's
+30 ps. Its second layout, of commit d0f7fa7 (run 026), had the reset and checker-10 mends, and its
+first, of commit 035a466 (run 023), none. Runs 021 and 022 decided its floorplan and its repair
+buffering. The whole ``signoff run --record`` of the layout of 880beda gave SIGNOFF PASS (29 passed),
+and its own checks passed. ``signoff run --release`` passed with the locked limits compared
+(SIGNOFF PASS, 30 passed, record 18 of 18).
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Layout of d0f7fa7 (run 026)
+     - Layout of 880beda (run 027)
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS, 29 passed (``--record``), and 30 in the release run, record 18 of 18
@@ -656,29 +659,29 @@ of the layout of d0f7fa7 gave SIGNOFF PASS (29 passed), and its own checks passe
      - 140.508 x 93.69 um, 13,164 um2, 1.4997; the floorplan check with its outline selftest
    * - Setup at SS
      - 1.0 GHz
-     - +18.7 ps
+     - +19.1 ps
    * - Hold at SS and FF
      - met in both modes
-     - +22.6 ps, +8.8 ps
+     - +19.7 ps, +9.2 ps
    * - Power, leakage
      - at most 37.0 mW; leakage at most 1.094 mW (own check)
-     - 36.78 mW, 1.074 mW
+     - 36.73 mW, 1.072 mW
    * - IR drop, DRC
      - at most 3%; 0
      - 0.92%; 0
    * - Error-to-hold path
      - one cycle, no exception (own check)
-     - +87.6 ps (SS), +361.9 (TT), +503.9 (FF), 2,690 endpoints
+     - +122.6 ps (SS), +378.1 (TT), +520.7 (FF), 2,690 endpoints
    * - Clock transition
      - 70 ps at SS (own check)
-     - 54.2 ps
+     - 56.2 ps
    * - SLVT share
      - at most 32% (own check)
-     - 4.3%
+     - 3.7%
    * - Spares
      - designed in, over the control registers
-     - 1,345 in 87 groups, 40 flops on the clock tree and the chains; 1,998 of 2,021 control
-       registers within 8 um of a group, the other 23 within 10.8 um
+     - 1,345 in 87 groups, 40 flops on the clock tree and the chains; 2,011 of 2,021 control
+       registers within 8 um of a group, the other 10 within 9.8 um
    * - Repair buffering
      - cut at its cause
      - the scan enable's tree planned and the tie cells split before placement (run 022, on the
@@ -688,8 +691,9 @@ of the layout of d0f7fa7 gave SIGNOFF PASS (29 passed), and its own checks passe
      - 8 chains of 8,172 flops; 0 with the spares apart; 13 gate-level injections and the masked
        checker-10 case recovered on the routed netlist
    * - Repairs
-     - the faults of run 026 mended
-     - the bench's ``reset_in_checkstop`` and ``inject_west`` pass, and fail on release 1.4's RTL
+     - the faults of runs 026 and 027 mended
+     - the bench's ``reset_in_checkstop`` and ``inject_west`` pass, and fail on release 1.4's RTL;
+       ``inject_on_error`` passes, and fails on the RTL without the injection mend
    * - Hand-off
      - views read back
      - LEF and Liberty at SS, TT and FF in ``views/release_1_5``, read back; the abstract's pins on
@@ -703,6 +707,8 @@ Closed in release 1.5 (runs 021 to 026):
 - A layout in a slot 10% smaller, under release 1.4's power.
 - A one-cycle reset in checkstop no longer opens the issue port during the reset sequence, and an
   INJECT of checker 10 acts at the west write stage, raising the checker alone (run 026).
+- An injection of checkers 4 to 8 forces its checker, also on an item with a real error of the same
+  checker, which then recovers, or counts in MASKED when masked (run 027).
 - Spares designed in from placement, the ECC channel included, with the spare flops as ordinary
   sinks of the tree and links of the chains, so that no clock branch of their own is added.
 - The campaign's ``port.write_restore`` site injects on the operation that it names, and its former
@@ -716,18 +722,25 @@ Closed in release 1.5 (runs 021 to 026):
 Release 1.0.1
 -------------
 
-.. image:: images/reset_eco_cells.png
+.. image:: images/reset_eco_inject_cells.png
 
-Release 1.0.1 is release 1.0 with the reset mend: ``issue_ready``'s checkstop term is gated with the
-registered reset, so every ready stays low through the reset sequence however short the reset. It is
-an ECO on release 1.0's routed database by release 1.1's rules (``make reset-eco-final``), with
-release 1.0's RTL and bench and the patches of reset_eco/, configuration
-``floralarch_fpu_reset_eco`` on release 1.0's locked limits. Its constraints scale the checkpoint
-macros to each corner as the grade does (``constraints/scaled_macro``). The picture marks the 14
-cells that the ECO added over release 1.0's layout (``make reset-eco-picture``).
+Release 1.0.1 is release 1.0 with two mends. ``issue_ready``'s checkstop term is gated with the
+registered reset, so every ready stays low through the reset sequence however short the reset, and
+an injection of checkers 4 to 8 forces its checker instead of inverting it. Both are ECOs by release
+1.1's rules, with release 1.0's RTL and bench and the patches of reset_eco/, configuration
+``floralarch_fpu_reset_eco`` on release 1.0's locked limits. The reset edit (run 026, ``make
+reset-eco-base-final``) is 5 cells and 9 repair buffers on release 1.0's routed database. The
+injection edit (run 027, ``make reset-eco-final``) is made on the reset edit's routed database: nine
+gates, one on each injected checker's XOR, written by ``flow/eco_force_checkers.py``, and the parity
+tree of ``u_fma.ck_norm_parity[0]`` copied whole from the patched synthesis (140 cells), without
+which sign-off's equivalence check leaves that register undecided. Its constraints scale the
+checkpoint macros to each corner as the grade does (``constraints/scaled_macro``). The picture marks
+the 152 cells that the injection edit added over the reset edit's layout (``make
+reset-eco-picture``); the reset edit's 14 are in run 026.
 
-Release 1.0.1 is the layout of commit cc9f336 (run 026). Its whole ``signoff run --record`` gave
-SIGNOFF PASS (30 passed, frozen and goals included), and its own checks passed. ``signoff run
+Release 1.0.1 is the layout of commit e7a8094 (run 027); its first layout, with the reset edit alone,
+is that of commit cc9f336 (run 026). Its whole ``signoff run --record`` gave SIGNOFF PASS (30 passed,
+frozen against the reset edit's layout and goals included), and its own checks passed. ``signoff run
 --release`` passed with the locked limits compared (SIGNOFF PASS, 31 passed, record 18 of 18).
 
 .. list-table::
@@ -735,31 +748,33 @@ SIGNOFF PASS (30 passed, frozen and goals included), and its own checks passed. 
 
    * - Target
      - Limit
-     - Run 026
+     - Run 027
    * - Sign-off
      - SIGNOFF PASS
      - SIGNOFF PASS, 30 passed (``--record``), and 31 in the release run, record 18 of 18
    * - Setup at SS
      - 850 MHz, macros scaled
-     - +13.0 ps (router's extraction +5.1 ps)
+     - +13.0 ps (router's extraction +5.3 ps)
    * - Hold at SS and FF
      - met in both modes
-     - +25.8 ps, +9.1 ps
+     - +25.8 ps, +9.2 ps
    * - Power, IR drop, DRC
      - as release 1.0
-     - 46.41 mW, leakage 1.045 mW; 1.39%; 0
+     - 46.45 mW, leakage 1.045 mW; 1.39%; 0
    * - The change
-     - cells only added, every 1.0 cell in place
-     - 5 cells of the edit and 9 repair buffers, 35 nets rerouted; 58,004 cells of release 1.0 neither
-       moved nor resized (sign-off's frozen check)
+     - cells only added, every cell of the layout before in place
+     - 149 cells of the injection edit and 3 repair buffers, 324 nets rerouted; the reset edit's
+       58,018 cells neither moved nor resized (sign-off's frozen check), and those 14 cells added
+       to release 1.0's 58,004
    * - Own checks
      - as release 1.1's
      - scan through 8 chains, SLVT 0%, error to hold met at three corners, worst clock pin 56.1 ps,
        four-state reset, 50 planted upsets, retire-in-rollback proof, routed netlist proved equal,
        views read back
-   * - Repair
-     - the fault of run 026 mended
-     - the bench's ``reset_in_checkstop`` passes, and fails on release 1.0's RTL
+   * - Repairs
+     - the faults of runs 026 and 027 mended
+     - the bench's ``reset_in_checkstop`` passes and fails on release 1.0's RTL; ``inject_on_error``
+       passes and fails on the RTL without the injection mend
    * - Hand-off
      - views read back
      - LEF and Liberty at SS, TT and FF in ``views/release_1_0_1``; the LEF equals release 1.0's in
@@ -785,8 +800,8 @@ Open items
 - In release 1.4 the spare groups do not reach the ECC channel: 153 control registers there are 8 to
   18.7 um from a group, against the plan's 8 um. The base's clock and port skews rose from 19.4 and
   10.5 ps to 30.6 and 20.1 ps with the spare flops' own clocks, and its hold from +8.7 to +7.6 ps at
-  FF. Release 1.5 designs its spares in and leaves 4 control registers 8.0 to 8.3 um from a group,
-  since the last placement moves registers from where the plan saw them.
+  FF. Release 1.5 designs its spares in and leaves 10 control registers 8.0 to 9.8 um from a group
+  (run 027), since the last placement moves registers from where the plan saw them.
 - With release 1.4's bench the full campaign fails at one site, ``port.write_restore``, in 4 of 12
   cases, and in 8 of 48 on release 1.3's own bench: the one-shot injection acts on the other thread's
   FMADD while the rollback is armed. Those benches are locked and keep it; release 1.5's bench patch
@@ -841,17 +856,21 @@ Open items
 - The macros of releases 1.0 to 1.4 step by 12.28 um, so the pins of the upper three in each column
   stand off the M4 tracks (finding 90). Their signed-off layouts route clean and are kept; release
   1.5 steps them by 12.288 um.
-- Release 1.5's first routes overflow 8,048 tracks (its first layout 5,217, release 1.3 4,701),
-  tightest at 99% west of the update buffer, which the router's passes clear. The ECC channel's
-  horizontal demand is set by the checkpoint array's arrangement (finding 89).
-- In release 1.5's layout 23 of 2,021 control registers stand 8.0 to 10.8 um from a spare group,
+- Release 1.5's first routes overflow 5,945 tracks (its second layout 8,048, its first 5,217, release
+  1.3 4,701), which the router's passes clear. The ECC channel's horizontal demand is set by the
+  checkpoint array's arrangement (finding 89).
+- In release 1.5's layout 10 of 2,021 control registers stand 8.0 to 9.8 um from a spare group,
   past the plan's 8 um: the plan is drawn on a trial placement, and the final one moves registers.
 - Found in the review of the repairs and not mended (run 026): in release 1.5 an armed one-shot
   injection of checker 2 or 3 is not cleared when the first copy of the load-or-vector bit is upset
-  in that cycle, since the injection's act follows that copy while the check follows the vote; and
-  in every release checkers 4 to 8 invert their check under injection instead of forcing it, so an
-  injection that meets a real error of the same checker raises nothing. Both need a second event in
-  the same cycle.
+  in that cycle, since the injection's act follows that copy while the check follows the vote. It
+  needs a second event in the same cycle.
+- Releases 1.0 to 1.4 invert checkers 4 to 8 under injection, so an injection that meets a real
+  error of the same checker raises nothing; releases 1.0.1 and 1.5 force them (run 027).
+- Release 1.0.1's injection edit copies a parity tree whole (140 cells) for sign-off's
+  equivalence check, and the old tree's cells stay in place, since the edit only adds cells.
+- Release 1.5 takes a clock-tree skew limit of 45 ps where the grade takes 30 ps; sign-off's skew
+  came out at 19.6 ps (run 027). Its power stays within 0.28 mW of the limit.
 - The Python model (``model/unit.py``) injects checker 10 only at the retire. The top-level bench's
   model names the retire's thread in the record when a sticky injection of checker 10 reaches a retire
   and a transfer in one cycle, where the specification names the transfer's (the campaign's model was

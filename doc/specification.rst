@@ -1595,18 +1595,25 @@ Power on the workload             at most 37.0 mW          36.87 mW
 Setup, hold at FF                 at least 0               +18.3 ps, +9.3 ps
 ================================  =======================  ============================================
 
-The repaired sources were laid out anew with the same settings (run 026, commit d0f7fa7), the layout
-that release 1.5 hands off. The spare plan, drawn on a trial placement of the new netlist, gave 87
-groups (1,345 cells), and 23 of 2,021 control registers ended 8.0 to 10.8 um from a group. The
-first routes overflow 8,048 tracks on 4,038 gcell edges, tightest 99% west of the update buffer,
-which the router's passes clear. Setup +18.7 ps, hold +8.8 ps at FF, 36.78 mW, IR drop 0.92%,
-error to hold +87.6 ps at SS.
+The repaired sources were laid out anew with the same settings (run 026, commit d0f7fa7). The spare
+plan, drawn on a trial placement of the new netlist, gave 87 groups (1,345 cells), and 23 of 2,021
+control registers ended 8.0 to 10.8 um from a group. The first routes overflowed 8,048 tracks on
+4,038 gcell edges, which the router's passes cleared. Setup +18.7 ps, hold +8.8 ps at FF, 36.78 mW,
+IR drop 0.92%, error to hold +87.6 ps at SS.
 
-Release 1.0.1: the reset repair
--------------------------------
+The sources with the injection mend of checkers 4 to 8 were laid out anew again (run 027, commit
+880beda), the layout that release 1.5 hands off. With the settings unchanged the clock tree took an
+eighth level and larger buffers to balance the clock gates within the 30 ps skew limit, and the block
+drew 37.08 mW. Release 1.5 therefore lets its tree skew by 45 ps (``clock_max_skew``): the tree has
+six levels of 464 buffers, sign-off's skew is 19.6 ps, and the clock draws 0.38 mW less. Setup +19.1
+ps, hold +9.2 ps at FF, 36.73 mW, IR drop 0.92%, error to hold +122.6 ps at SS, first routes 5,945
+tracks over, and 10 of 2,021 control registers 8.0 to 9.8 um from a spare group.
 
-Release 1.0.1 is release 1.0 with the reset mend (Reset) for the core that takes the block at
-850 MHz. It is an ECO on release 1.0's routed database by release 1.1's rules: the edit, found by
+Release 1.0.1: the reset and injection repairs
+----------------------------------------------
+
+Release 1.0.1 is release 1.0 with the reset mend (Reset) and the injection mend of checkers 4 to 8
+for the core that takes the block at 850 MHz. It is an ECO on release 1.0's routed database by release 1.1's rules: the edit, found by
 matching the routed netlist against the patched synthesis by value, is 5 cells on
 ``u_ports.issue_ready``. Every cell of release 1.0 keeps its place and size, and the block keeps its
 outline, pins and pin order.
@@ -1617,3 +1624,13 @@ the 10% derate with which releases 1.0 and 1.1 were laid out. On release 1.0's l
 path into the restore's uncorrectable and corrected registers then has -0.2 ps on the router's
 extraction. The ECO stage's repair, which may add buffers and size new cells only, unloads side
 branches of that cone with 9 buffers and leaves +5.1 ps (+13.0 ps on sign-off's extraction).
+
+The injection mend turns each of the CK compare's five XORs of check and injection into an OR, so that
+an injection forces its checker (interface specification, Injection). It is a second ECO, on the
+reset edit's routed database. Each injection register of checkers 4 to 8 feeds one gate of the routed
+netlist that joins it to the check; that gate's output, or its complement, is ORed with the injection
+by nine new cells (``flow/eco_force_checkers.py``), since an edit matched by value took nets that
+agree with the patched logic only where a residue or parity check fails. Synthesis of the patched RTL
+grouped the parity tree of ``u_fma.ck_norm_parity[0]`` otherwise than the layout, so the edit copies
+that tree whole (140 cells), as release 1.1 did. The stage added 152 cells, rerouted 324 nets, and
+moved or resized none of the reset edit's cells (run 027).

@@ -284,6 +284,26 @@ timing is sign-off's, from extracted parasitics over every mode and corner.
      - 0
      - 55,678
      - 8,161
+   * - `027 <027_injection_mend.rst>`_ (1.5)
+     - 880beda
+     - release 1.5 with the injection mend, laid out anew with a 45 ps clock skew limit, whole sign-off with record (SIGNOFF PASS) and release run
+     - +19.1
+     - 0
+     - +9.2 (FF)
+     - 5,945 first, 4 after the passes
+     - 0
+     - 59,022
+     - 8,382
+   * - `027 <027_injection_mend.rst>`_ (1.0.1)
+     - e7a8094
+     - injection mend as an ECO on release 1.0.1's reset edit, macros scaled, whole sign-off with record (SIGNOFF PASS) and release run
+     - +13.0
+     - 0
+     - +9.2 (FF)
+     - 0 in the incremental routes; a whole re-route in a trial: 5,651 first, 1 at the end
+     - 0
+     - 55,830
+     - 8,182
 
 Run 006 (error injection, error to hold at three corners and the hand-off views) is on the
 layout of run 005 and has no row of its own: `006 <006_error_injection.rst>`_.
@@ -304,7 +324,8 @@ Release 1.4 is the spare-cell base of run 019 (`019 <019_spares_base.rst>`_), bu
 database, and the metal-only ECO of run 020 (`020 <020_metal_eco.rst>`_) on it. Run 018 is the first
 base, which the review and its sign-off replaced.
 
-Release 1.5 is the compact build of run 026 (`026 <026_repairs.rst>`_), laid out anew with the
-repairs; its first layout is run 023 (`023 <023_compact_final.rst>`_), to which runs 021 and 022 led.
-Release 1.0.1 is the ECO of run 026 on release 1.0's layout. Runs 024 (`024 <024_make_signoff.rst>`_)
+Release 1.5 is the compact build of run 027 (`027 <027_injection_mend.rst>`_), laid out anew with the
+injection mend; its earlier layouts are those of run 026 (`026 <026_repairs.rst>`_) and run 023
+(`023 <023_compact_final.rst>`_), to which runs 021 and 022 led. Release 1.0.1 is the injection edit
+of run 027 on the reset edit of run 026, itself on release 1.0's layout. Runs 024 (`024 <024_make_signoff.rst>`_)
 and 025 (`025 <025_make_signoff.rst>`_) hold the runs of ``make signoff`` from clean checkouts.

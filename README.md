@@ -10,7 +10,7 @@ which the unit restores its FPR copy and replays the failing operation after an 
 
 ![Routed layout of release 1.5](doc/images/1ghz_compact_routed.png)
 
-The routed layout of release 1.5 (run 026), the compact build, in an outline of 140.508 x 93.69 um,
+The routed layout of release 1.5 (run 027), the compact build, in an outline of 140.508 x 93.69 um,
 10.2% smaller than release 1.0's, with release 1.0's pins on the same edges and in the same order. The
 checkpoint macros stand in two columns in the south-west, either side of the ECC channel.
 
@@ -18,31 +18,30 @@ checkpoint macros stand in two columns in the south-west, either side of the ECC
 
 The targets are the requirements'. Release 1.0.1 meets them at their 850 MHz clock with the
 checkpoint macros scaled to each corner, and release 1.5, the latest layout, at 1 GHz with the port
-budgets scaled to that period and in its smaller outline. Both carry the repairs of run 026, which
-releases 1.0 to 1.4 lack. Each figure comes from sign-off or, where marked, from an own check, on
-the layouts of commits cc9f336 (release 1.0.1) and d0f7fa7 (release 1.5), which `make signoff` at
-commit 88f5446 rebuilt byte for byte. Figures
+budgets scaled to that period and in its smaller outline. Both carry the repairs of runs 026 and 027,
+which releases 1.0 to 1.4 lack. Each figure comes from sign-off or, where marked, from an own check, on
+the layouts of commits e7a8094 (release 1.0.1) and 880beda (release 1.5). Figures
 through the checkpoint macros (paths, power, IR drop) are estimates, because the macros have a
 typical-only view.
 
-| Target | Requirement | Release 1.0.1 (run 026) | Release 1.5 (run 026) |
+| Target | Requirement | Release 1.0.1 (run 027) | Release 1.5 (run 027) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS with 30 checks (`--record`), and 31 in its release run (record 18 of 18) | PASS with 29 checks (`--record`), and 30 in its release run (record 18 of 18) |
-| Clock, setup at SS | 850 MHz (1,176 ps) | +13.0 ps, macros scaled | +18.7 ps at 1,000 ps |
-| Hold at SS and FF | met | +25.8 ps (SS), +9.1 ps (FF) | +22.6 ps (SS), +8.8 ps (FF) |
+| Clock, setup at SS | 850 MHz (1,176 ps) | +13.0 ps, macros scaled | +19.1 ps at 1,000 ps |
+| Hold at SS and FF | met | +25.8 ps (SS), +9.2 ps (FF) | +19.7 ps (SS), +9.2 ps (FF) |
 | Uncertainty | setup 35 ps, hold 8 ps | in the SDC, held by sign-off | the same |
 | Input delay | issue and completion 530 ps, load 470 ps, vector 590 ps | met | met at 450, 400 and 500 ps |
 | Output delay | result and status 530 ps, checkstop 470 ps | met | met at 450 and 400 ps |
-| Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | no pin over a limit, worst clock pin 56.1 ps (own check) | no pin over a limit, worst clock pin 54.2 ps (own check) |
-| Error-to-hold path | one cycle, no exception | +141.8 ps at SS, 2,661 endpoints (own check) | +87.6 ps at SS, 2,690 endpoints (own check) |
+| Electrical limits | 120 ps data and 70 ps clock transition, 60 fF, fanout 32 | no pin over a limit, worst clock pin 56.1 ps (own check) | no pin over a limit, worst clock pin 56.2 ps (own check) |
+| Error-to-hold path | one cycle, no exception | +141.6 ps at SS, 2,661 endpoints (own check) | +122.6 ps at SS, 2,690 endpoints (own check) |
 | Issue to result | at most 8 cycles | 8 | 8 |
 | Throughput | 1 operation per cycle | 1.0 | 1.0 |
 | Error to replay | at most 24 cycles | 23 (release 1.0: 23 over 330 injections at every checker, run 006) | 24, and 13 gate-level injections and the masked checker-10 case recovered (own check) |
-| SLVT share | at most 32% of cells | 0% (own check) | 4.3% (own check) |
+| SLVT share | at most 32% of cells | 0% (own check) | 3.7% (own check) |
 | Static IR drop | at most 3% per rail | 1.39% | 0.92% |
-| Power on the workload | at most 37.0 mW (release 1.5) | 46.41 mW | 36.78 mW, leakage 1.074 mW (own bound 1.094 mW) |
-| Outline | 3:2; at most 13,200 um2 (release 1.5) | 148.28 x 98.82 um, 14,653 um2, 58.2% after layout | 140.508 x 93.69 um, 13,164 um2, 66.5% after layout |
-| Size | about 50,000 placed cells | 55,678 | 58,572, of them 1,345 spares |
+| Power on the workload | at most 37.0 mW (release 1.5) | 46.45 mW | 36.73 mW, leakage 1.072 mW (own bound 1.094 mW) |
+| Outline | 3:2; at most 13,200 um2 (release 1.5) | 148.28 x 98.82 um, 14,653 um2, 58.4% after layout | 140.508 x 93.69 um, 13,164 um2, 66.7% after layout |
+| Size | about 50,000 placed cells | 55,830 | 59,022, of them 1,345 spares |
 | Update-buffer depth | 6 to 12 entries | 12 | 12 |
 | DRC, LVS | no class of error beyond a stock block's, LVS clean | 0 violations, clean | 0 violations, clean |
 | Coverage, mutants | 90% lines and branches, 85% and 70% of mutants | 99.8%, 99.7%, 28 of 30, 100% of control | 99.8%, 99.7%, 28 of 30, 100% of control |
@@ -58,13 +57,15 @@ typical-only view.
 | 1.3 | Low-power build of the 1 GHz grade, at most 47.7 mW; superseded | 7e256da | 017 | SIGNOFF PASS |
 | 1.4 base | Release 1.3 with 1,068 spare cells on free sites (`floralarch_fpu_1ghz_lp_spares`) | 6531692 | 019 | SIGNOFF PASS |
 | 1.4 ECO | Metal-only ECO on the base (`floralarch_fpu_1ghz_lp_metal_eco`); superseded by 1.5 | 6531692 | 020 | SIGNOFF PASS |
-| 1.5 | Release 1.4's function laid out anew in a slot 10% smaller, spares designed in, at most 37.0 mW, with the repairs of run 026 (`floralarch_fpu_1ghz_compact`) | d0f7fa7 (first layout 035a466) | 026 (023) | SIGNOFF PASS, release run |
-| 1.0.1 | Release 1.0 with the reset repair, an ECO on its routed database, macros scaled (`floralarch_fpu_reset_eco`) | cc9f336 | 026 | SIGNOFF PASS, release run |
+| 1.5 | Release 1.4's function laid out anew in a slot 10% smaller, spares designed in, at most 37.0 mW, with the repairs of runs 026 and 027 (`floralarch_fpu_1ghz_compact`) | 880beda (earlier layouts d0f7fa7, 035a466) | 027 (026, 023) | SIGNOFF PASS, release run |
+| 1.0.1 | Release 1.0 with the reset and injection repairs, two ECOs on its routed database, macros scaled (`floralarch_fpu_reset_eco`) | e7a8094 (reset edit alone cc9f336) | 027 (026) | SIGNOFF PASS, release run |
 
-Releases 1.0 to 1.4 carry two faults found after release (run 026): a one-cycle reset taken in
-checkstop lets the issue port take a packet during the reset sequence, and, from release 1.1, an
-INJECT of checker 10 never acts at the west write stage. They keep their layouts and are superseded
-by release 1.0.1 at 850 MHz and release 1.5 at 1 GHz. Releases 1.0 and 1.1 are now signed off and
+Releases 1.0 to 1.4 carry three faults found after release: a one-cycle reset taken in checkstop
+lets the issue port take a packet during the reset sequence, from release 1.1 an INJECT of checker 10
+never acts at the west write stage (run 026), and an injection of checkers 4 to 8 inverts its check
+instead of forcing it, so on an item with a real error of the same checker it raises nothing (run
+027). They keep their layouts and are superseded by release 1.0.1 at 850 MHz and release 1.5 at
+1 GHz. Releases 1.0 and 1.1 are now signed off and
 handed off with the macros scaled: sign-off meets it (+7.2 and +1.7 ps at SS), but on the router's
 extraction their macro read path misses by 0.2 and 5.7 ps, which their Liberty views carry as minimum
 periods of 1,176.2 and 1,181.7 ps.
@@ -82,7 +83,8 @@ through global placement with the equivalence proof and the early sign-off; it c
 and release 1.4's patched sources (bench, mutants, coverage, unit bench, short campaign); and it runs
 release 1.5's flow through global placement with the floorplan check, the equivalence proof, the
 early sign-off and its short campaign; it signs off release 1.0.1's sources, bench, mutants and
-coverage; and it runs the repairs' tests on the RTL of releases 1.0 and 1.4, where they must fail.
+coverage; and it runs the repairs' tests on the RTL of releases 1.0 and 1.4, and the injection
+test on the sources of releases 1.0.1 and 1.5 without the injection mend, where they must fail.
 The layouts of releases 1.2 to 1.4 are frozen and signed off, and only `make signoff` rebuilds them. `.ci/run` passed in a clean clone of commit d8cd3f4, with an
 empty HOME, in 673 s; the last own checks of `make signoff` ran beside its first minutes.
 
@@ -101,13 +103,15 @@ Each item is described in [Releases, Open items](doc/releases.rst#open-items).
 - Releases 1.0 to 1.4 carry the reset and injection faults of run 026 and are superseded. On the
   router's extraction the layouts of releases 1.0 and 1.1 miss the scaled macro view by 0.2 and 5.7 ps,
   which their Liberty views carry; sign-off's extraction meets it.
-- Release 1.5 keeps 36.78 mW against its 37.0 mW, and its clock tree's power moved by 0.3 mW between
-  placements of the same netlist. Its first routes overflow 8,048 tracks (its first layout 5,217,
-  release 1.3 4,701), and 23 control registers stand 8.0 to 10.8 um from a spare group.
-- Two weaknesses found in the review of the repairs and not mended, each needing a second event in
-  the same cycle: a one-shot injection of checker 2 or 3 in release 1.5 is not cleared when the first
-  copy of the load-or-vector bit is upset, and checkers 4 to 8 invert their check under injection, so
-  an injection that meets a real error raises nothing.
+- Release 1.5 keeps 36.73 mW against its 37.0 mW. Its clock tree's power moves by 0.3 mW between
+  placements of nearly the same netlist, and its tree skews up to 45 ps where the grade allows 30
+  (19.6 ps at sign-off). Its first routes overflow 5,945 tracks (release 1.3 4,701), and 10 control
+  registers stand 8.0 to 9.8 um from a spare group.
+- A weakness found in the review of the repairs and not mended, needing a second event in the same
+  cycle: a one-shot injection of checker 2 or 3 in release 1.5 is not cleared when the first copy of
+  the load-or-vector bit is upset.
+- Release 1.0.1's injection edit copies a parity tree whole (140 cells) for sign-off's equivalence
+  check, and the old tree's cells stay in place.
 - The Python model injects checker 10 only at the retire, and the top-level bench's model names the
   wrong thread when a sticky checker-10 injection meets a retire and a transfer in one cycle (no run
   reaches it). The specification leaves open when ``checkstop`` falls after a reset.
@@ -168,8 +172,10 @@ tools, their versions and the step that each runs are in [the tools notes](tools
 | `make grade-start` | The 850 MHz layouts of releases 1.0 and 1.1 timed at 1.0 ns with no repair, by path class (run 010) |
 | `make compact-source`, `make compact-TARGET` | Release 1.5's sources (release 1.4's with compact/'s patches), and any grade target on its folder and settings, such as `compact-final`, `compact-handoff` or `compact-commit-views` |
 | `make signoff-1ghz-compact`, `make own-checks-1ghz-compact`, `make ci-compact` | Its sign-off run, its own checks (release 1.4's, with the spare report, the abstract's pins and the outline selftest), and its part of CI |
-| `make reset-eco-source`, `make reset-eco-TARGET` | Release 1.0.1's sources (release 1.0's with reset_eco/'s patches), and any of release 1.1's ECO targets on its folder, constraints and views, such as `reset-eco-final`, `reset-eco-handoff` or `reset-eco-commit-views` |
+| `make reset-eco-source`, `make reset-eco-TARGET` | Release 1.0.1's sources (release 1.0's with reset_eco/'s patches), and any of release 1.1's ECO targets on its folder, constraints and views, such as `reset-eco-final`, `reset-eco-handoff` or `reset-eco-commit-views`; the layout targets need `make reset-eco-base-final` first |
+| `make reset-eco-base-TARGET` | The same targets for release 1.0.1's reset edit alone on release 1.0's routed database, whose routed database the injection edit starts from |
 | `make signoff-reset-eco`, `make own-checks-reset-eco`, `make ci-reset-eco`, `make reset-eco-picture` | Its sign-off run with its own checks, the own checks alone, its part of CI, and the picture of its added cells |
 | `make check-repairs-on-1.0`, `make check-repairs-on-1.4` | The repairs' bench tests on the RTL before the repairs, where each must fail with its fault's line (part of CI) |
+| `make check-inject-before-mend-1.5`, `make check-inject-before-mend-1.0.1` | The injection test on each release's sources with its injection patch taken out, where it must fail with its fault's line (part of CI) |
 | `make scaled-macro-timing` | Releases 1.0 and 1.1 (`SCALED_TIMING_RELEASES` may add 1_0_1) in both modes at SS and FF with the macros scaled, on the router's extraction |
 | `make campaign-compact`, `make campaign-compact-restore-case`, `make compact-spare-report`, `make compact-pin-map` | Its campaign, the kept `port.write_restore` sequences, the spares against the final layout, and the pin map of the integration notes |
