@@ -806,13 +806,13 @@ Open items
   cases, and in 8 of 48 on release 1.3's own bench: the one-shot injection acts on the other thread's
   FMADD while the rollback is armed. Those benches are locked and keep it; release 1.5's bench patch
   closes it (campaign, Release 1.5).
-- ``make signoff`` of the eight configurations at commit 88f5446 (run 025) gave SIGNOFF PASS for all
-  eight, and fails in release 1.1's hand-off read-back, where the functional SDC with the scaled
-  macro view has -5.7 ps on the router's extraction. Release 1.0's read-back, which its own checks do
-  not hold, fails by 0.2 ps. An ECO of release 1.1 laid out again with the scaled view and every 1.0
-  cell frozen ended at -3.1 ps (run 026, not kept): closing it needs release 1.0's cells on the path
-  sized. Three whole sign-off runs at once take the machine's 47 GB, so ``make signoff`` runs at most
-  two.
+- ``make signoff`` of the eight configurations at commit 6999d13 (run 028) gave SIGNOFF PASS for all
+  eight, and ends OPEN on release 1.1's hand-off read-back, listed in ``signoff/pending``, where the
+  functional SDC with the scaled macro view has -5.7 ps on the router's extraction. Release 1.0's
+  read-back, which its own checks do not hold, failed by 0.2 ps (run 025). An ECO of release 1.1
+  laid out again with the scaled view and every 1.0 cell frozen ended at -3.1 ps (run 026, not kept):
+  closing it needs release 1.0's cells on the path sized. Three whole sign-off runs at once take the
+  machine's 47 GB, so ``make signoff`` runs at most two.
 - The ECO keeps every 1.0 cell, so 2,779 cells of 1.0 drive nothing in release 1.1 (``make
   check-dead-outputs`` on its netlist). 2,585 of their outputs lie in the fan-out of the flags.
   The grade has none.

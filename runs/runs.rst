@@ -327,5 +327,6 @@ base, which the review and its sign-off replaced.
 Release 1.5 is the compact build of run 027 (`027 <027_injection_mend.rst>`_), laid out anew with the
 injection mend; its earlier layouts are those of run 026 (`026 <026_repairs.rst>`_) and run 023
 (`023 <023_compact_final.rst>`_), to which runs 021 and 022 led. Release 1.0.1 is the injection edit
-of run 027 on the reset edit of run 026, itself on release 1.0's layout. Runs 024 (`024 <024_make_signoff.rst>`_)
-and 025 (`025 <025_make_signoff.rst>`_) hold the runs of ``make signoff`` from clean checkouts.
+of run 027 on the reset edit of run 026, itself on release 1.0's layout. Runs 024 (`024 <024_make_signoff.rst>`_),
+025 (`025 <025_make_signoff.rst>`_) and 028 (`028 <028_make_signoff.rst>`_) hold the runs of ``make
+signoff`` from clean checkouts.

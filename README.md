@@ -20,7 +20,8 @@ The targets are the requirements'. Release 1.0.1 meets them at their 850 MHz clo
 checkpoint macros scaled to each corner, and release 1.5, the latest layout, at 1 GHz with the port
 budgets scaled to that period and in its smaller outline. Both carry the repairs of runs 026 and 027,
 which releases 1.0 to 1.4 lack. Each figure comes from sign-off or, where marked, from an own check, on
-the layouts of commits e7a8094 (release 1.0.1) and 880beda (release 1.5). Figures
+the layouts of commits e7a8094 (release 1.0.1) and 880beda (release 1.5), which `make signoff` at
+commit 6999d13 rebuilt byte for byte. Figures
 through the checkpoint macros (paths, power, IR drop) are estimates, because the macros have a
 typical-only view.
 
@@ -70,13 +71,14 @@ handed off with the macros scaled: sign-off meets it (+7.2 and +1.7 ps at SS), b
 extraction their macro read path misses by 0.2 and 5.7 ps, which their Liberty views carry as minimum
 periods of 1,176.2 and 1,181.7 ps.
 
-`make signoff` from a clean clone of commit 88f5446 rebuilt the eight configurations and ran their
-whole sign-off runs and own checks in 76 minutes, at most 35.1 GB of memory in use (run 025). All eight
+`make signoff` from a clean clone of commit 6999d13 rebuilt the eight configurations and ran their
+whole sign-off runs and own checks in 83 minutes, at most 36.5 GB of memory in use (run 028). All eight
 gave SIGNOFF PASS, release 1.5's in its release run, and the final DEFs of releases 1.0, 1.1, 1.5 and
-1.0.1 equal those signed off in run 026. The target failed in one own check: release 1.1's hand-off
-read-back, at -5.7 ps on its macro read path at the scaled view (the listed miss above). Each
-release's figures, pictures and closed items are in [Releases](doc/releases.rst), and every run is in
-[the runs table](runs/runs.rst).
+1.0.1 equal those signed off in run 027. Every own check passed but one, which stands in
+`signoff/pending`: release 1.1's hand-off read-back, at -5.7 ps on its macro read path at the scaled
+view (the miss above). The target therefore ends OPEN, and release 1.1 is not signed off in full.
+Each release's figures, pictures and closed items are in [Releases](doc/releases.rst), and every run
+is in [the runs table](runs/runs.rst).
 
 CI (`.ci/run`) signs off the sources, bench, mutants and coverage of release 1.0 and runs its flow
 through global placement with the equivalence proof and the early sign-off; it checks release 1.1's
@@ -131,9 +133,9 @@ Each item is described in [Releases, Open items](doc/releases.rst#open-items).
 - CI runs no flow of releases 1.2 to 1.4, whose layouts are frozen.
 - The block has 55,678 placed cells in release 1.0.1 (58,572 in release 1.5, 1,345 spares included)
   against the requirements' 50,000 or so. No function was added or cut to reach a count.
-- `make signoff` fails in release 1.1's hand-off read-back, the scaled macro view's miss on its layout
-  (run 025); release 1.0's read-back, which its own checks do not hold, fails it by 0.2 ps. Every
-  sign-off run passes.
+- `make signoff` ends OPEN on release 1.1's hand-off read-back, the scaled macro view's miss on its
+  layout, listed in `signoff/pending` (run 028); release 1.0's read-back, which its own checks do not
+  hold, failed it by 0.2 ps (run 025). Every sign-off run passes.
 ## Running it
 
 The project needs the sign-off command `signoff`, which is the only sign-off (only SIGNOFF PASS is
