@@ -87,8 +87,8 @@ release 1.5's flow through global placement with the floorplan check, the equiva
 early sign-off and its short campaign; it signs off release 1.0.1's sources, bench, mutants and
 coverage; and it runs the repairs' tests on the RTL of releases 1.0 and 1.4, and the injection
 test on the sources of releases 1.0.1 and 1.5 without the injection mend, where they must fail.
-The layouts of releases 1.2 to 1.4 are frozen and signed off, and only `make signoff` rebuilds them. `.ci/run` passed in a clean clone of commit d8cd3f4, with an
-empty HOME, in 673 s; the last own checks of `make signoff` ran beside its first minutes.
+The layouts of releases 1.2 to 1.4 are frozen and signed off, and only `make signoff` rebuilds them. `.ci/run` passed in a clean clone of commit aea3035, with an
+empty HOME, alone on the machine, in 647 s.
 
 ## What is open
 
